@@ -1,0 +1,266 @@
+chios-smon specification
+========================
+
+chios-smon is the wideband spectrum monitor of a radio unit's receive path.
+Eight antenna streams of 12-bit I/Q samples at 983.04 Msps enter on the
+south edge. Each stream is windowed, transformed into 256 bins, converted to
+log power, tracked per bin (average, max-hold, min-hold and a mask check)
+and written into a 32-frame spectrogram buffer. A trigger from any antenna
+freezes all eight buffers on the same frame, and the frozen frames are read
+out over AXI4-Stream to the radio unit's DMA. Control is by APB on its own
+200 MHz clock.
+
+The design has two levels. ``smon_antenna`` is a hardened partition that
+serves one antenna, with eleven SRAM macros. ``chios_smon`` is the top, with
+eight placed copies of the partition and the top logic. The ports,
+registers and packet formats are in ``interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Domain
+   * - main
+     - ``clk``
+     - 1.125 GHz (888.9 ps)
+     - partitions, top datapath, registers, readout
+   * - APB
+     - ``pclk``
+     - 200 MHz, asynchronous to ``clk``
+     - APB side of the bridge, ``irq``
+   * - scan shift
+     - ``clk`` and ``pclk``
+     - 100 MHz in mode ``shift``
+     - every scan chain
+
+- ``rst_n`` and ``presetn`` are asynchronous, active low. Each is
+  synchronized in the top (asserted at once, released after two clock
+  edges). The partitions get the synchronized main reset, registered again
+  at the partition boundary. ASAP7 has no scan flop with an asynchronous
+  reset, so every register other than the reset synchronizers uses a
+  synchronous reset or none.
+- The main reset is also synchronized into ``pclk`` through a flag that
+  ``rst_n`` sets asynchronously, so the APB side sees a main reset of any
+  length (see ``interface.rst``, Resets).
+- Sign-off modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and
+  ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns).
+  Capture runs at speed and is timed by ``func``.
+- Uncertainty is 27 ps for setup and 8 ps for hold on every clock, with 5%
+  OCV derates. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF.
+
+Datapath arithmetic
+-------------------
+
+The reference model (``model/smon_model_pkg.sv``) computes exactly what this
+section defines, and the RTL must match it bit for bit.
+
+Notation. All values are two's complement integers unless marked unsigned.
+RNE_s(v) is v / 2^s rounded to the nearest integer, ties to the even
+integer: with q = floor(v / 2^s) and r = v - q 2^s, the result is q + 1 if r
+> 2^(s-1), or if r = 2^(s-1) and q is odd, and q otherwise. Complex values
+are pairs of components of the stated width each.
+
+Window and fold
+~~~~~~~~~~~~~~~
+
+For slot n (0 to 255) of the current frame, x3[n] is the current frame's
+sample, x2[n] the previous frame's, x1[n] the one before and x0[n] the
+oldest. Coefficient word n holds four signed 16-bit coefficients, lane k in
+bits [16k+15:16k], with c_k[n] = h[n + 256k]. For I and Q separately:
+
+    y[n] = RNE_10( c0[n] x0[n] + c1[n] x1[n] + c2[n] x2[n] + c3[n] x3[n] )
+
+The sum is at most 2^28 in magnitude, so y is a 20-bit value with no
+saturation.
+
+FFT
+~~~
+
+The 256-point FFT is decimation in frequency, radix 2^4, as eight radix-2
+stages. Let a[p] (p = 0 to 255) be the frame in slot order, a[p] = y[p] at
+the input. Stage s (1 to 8) has span D = 2^(8-s) and replaces every pair p,
+p + D with p mod 2D < D by
+
+    a[p] = a[p] + a[p + D]
+    a[p + D] = a[p] - a[p + D]
+
+and then multiplies every element by a factor that depends on p. Bits of p
+are written p[i], with p[0] the least significant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After stage
+     - Factor on a[p]
+     - Rounding
+     - Width out
+   * - 1
+     - (-j)^(p[7] p[6])
+     - exact
+     - 21
+   * - 2
+     - W16^e, e = p[5:4] x (p[7] + 2 p[6])
+     - RNE_15
+     - 22
+   * - 3
+     - (-j)^(p[5] p[4])
+     - exact
+     - 23
+   * - 4
+     - W256^e, e = p[3:0] x bitrev4(p[7:4])
+     - RNE_15
+     - 24
+   * - 5
+     - (-j)^(p[3] p[2])
+     - exact
+     - 25
+   * - 6
+     - W16^e, e = p[1:0] x (p[3] + 2 p[2])
+     - RNE_15
+     - 26
+   * - 7
+     - (-j)^(p[1] p[0])
+     - exact
+     - 27
+   * - 8
+     - 1
+     - exact
+     - 28
+
+(-j) times (a + jb) is b - ja. A factor W_N^e is the coefficient pair c =
+round(16384 cos(2 pi e / N)), s = round(-16384 sin(2 pi e / N)), rounded half
+away from zero, and the product with a + jb is
+
+    RNE_15(a c - b s) + j RNE_15(a s + b c)
+
+so each rotation also halves the scale. Every multiplication by W, W^0
+included, is done this way, so the three rotating stages scale the frame by
+1/8 in all. The W16 exponents used are 0, 1, 2, 3, 4, 6 and 9.
+
+After stage 8, slot p holds bin bitrev8(p). Its output is requantized to 18
+bits:
+
+    X[p] = sat18( RNE_10( a[p] ) )
+
+where sat18 limits to -131072 to 131071.
+
+The widths in the table hold at any input. A butterfly adds one bit. A
+rotation grows a component by at most sqrt(2) and halves it, so it keeps the
+width. The (-j) factors fall only on differences, whose range is symmetric,
+so their negation cannot overflow.
+
+In the single-path delay feedback pipeline the stages with spans 128, 64 and
+32 hold their inputs and differences in the register-file macros. Their
+words are 2 x 21, 2 x 22 and 2 x 23 bits (real part in the low half), which
+is why the first rotation is placed after stage 2 and rounds by one more bit
+than its coefficient scale.
+
+Power and log
+~~~~~~~~~~~~~
+
+    P = I^2 + Q^2    (unsigned, below 2^35)
+
+For P = 0 the log power is 0. Otherwise let e = floor(log2 P) and f = the
+four bits of P below its leading one, f = floor(16 P / 2^e) - 16. Then
+
+    L = min(255, max(0, 8 e + T[f] - 32))
+
+with T = 0, 1, 1, 2, 3, 3, 4, 4, 5, 5, 6, 6, 6, 7, 7, 8 for f = 0 to 15, so
+L is log power in steps of 3/8 dB and is unsigned 8-bit.
+
+Statistics
+~~~~~~~~~~
+
+For every slot p of a clean frame, with the trace entry (avg, max, min) of
+slot p and the average shift a (0 to 7) from ``CONTROL``:
+
+- first clean frame: avg = 256 L, max = L, min = L.
+- later clean frames: avg = avg + RNE_a(256 L - avg), max = max(max, L), min
+  = min(min, L). For a = 0 the average is 256 L.
+- mask hit when mask checking is enabled and L > upper or L < lower.
+
+The first hit of a frame raises the partition's trigger with that frame's
+sequence number. Frames that are not clean change no trace entry and raise
+no trigger.
+
+Sequence numbers and stop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's frame counter is 8 bits wide. It advances at every frame start
+taken by the input stage and is set to 0 at the frame start at which a
+restart is applied. A frame keeps the number that it had when its first
+sample entered, and every stage after the input stage carries it with the
+data. The spectrogram slot of frame f is f mod 32.
+
+The partition writes every frame up to and including the stop frame and none
+after it. A stop frame received while the frame just finished is the stop
+frame, and before the first word of the next frame has been written, stops
+the writer before that word. Stop frames are compared on all 8 bits.
+
+Memories
+--------
+
+Each partition has eleven macros. Every macro input is driven by a register
+and every macro output is registered before use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Content and access
+   * - Window history (3)
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - One past frame each. Word n/2 holds slots n and n+1, 24 bits each (I in the low 12 bits). All three are read at even slots, and the macro with the oldest frame is written with the new pair at the following odd slot.
+   * - Window coefficients
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Word n as above. One read per valid slot, APB writes in other cycles.
+   * - FFT delay 128
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 2 x 21 bits. One read and one write per valid slot.
+   * - FFT delay 64
+     - ``fakeregfile_64x64``
+     - 64 x 64
+     - 2 x 22 bits
+   * - FFT delay 32
+     - ``fakeregfile_32x46``
+     - 32 x 46
+     - 2 x 23 bits
+   * - Traces
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - Trace word j (slots j and j+128). Read at slot j, written back a few cycles later.
+   * - Mask limits
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - Mask word j. Pipeline reads, APB writes on the write port.
+   * - Spectrogram (2)
+     - ``fakeram_256x128``
+     - 256 x 128
+     - Frame slots 0 to 15 and 16 to 31. Word 16 (s mod 16) + w of macro s / 16 holds slots 16w to 16w+15 of frame slot s, slot 16w + i in byte i.
+
+A macro read has a fixed latency whatever valid does. Its data goes into a
+two-entry buffer that the held pipeline pops on valid, so a gap in valid
+never loses a read word. Accesses that use cycles without a valid sample
+(trace readout, coefficient writes) take only cycles with no pipeline read
+pending.
+
+The window history macros never pass data to each other. A frame pointer
+maps the three macros to coefficient lanes 0 to 2, and the new pair
+overwrites the macro that holds the oldest frame. The trace and mask
+memories pair slot j with slot j + 128, so the two entries that share a word
+are 128 valid slots apart, and the read, update and write-back of one slot
+never meets the pipeline's own write.
+
+The macros have typical-only Liberty views (218 ps clock to output,
+50 ps setup and hold), timed with a 10% derate. Figures that rest on them
+are estimates.

@@ -264,3 +264,67 @@ never meets the pipeline's own write.
 The macros have typical-only Liberty views (218 ps clock to output,
 50 ps setup and hold), timed with a 10% derate. Figures that rest on them
 are estimates.
+
+Partition units
+---------------
+
+Every unit advances one slot per valid input cycle and holds otherwise.
+Between units a stream carries ``valid``, the slot number, the frame's
+sequence number and the data, all from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Input
+     - Output
+   * - input stage
+     - ``smon_input_stage``
+     - partition sample ports, commands
+     - ``in_valid``, ``in_slot[7:0]``, ``in_seq[7:0]``, ``in_i[11:0]``, ``in_q[11:0]``, frame records
+   * - window and fold
+     - ``smon_window``
+     - input stage stream
+     - ``win_valid``, ``win_slot``, ``win_seq``, ``win_i[19:0]``, ``win_q[19:0]``
+   * - FFT
+     - ``smon_fft``
+     - window stream
+     - ``fft_valid``, ``fft_slot``, ``fft_seq``, ``fft_i[17:0]``, ``fft_q[17:0]``
+   * - power and log
+     - ``smon_power_log``
+     - FFT stream
+     - ``log_valid``, ``log_slot``, ``log_seq``, ``log_power[7:0]``
+   * - statistics
+     - ``smon_statistics``
+     - log stream, mask writes, trace readout requests
+     - trigger, trace words
+   * - spectrogram writer
+     - ``smon_spectrogram``
+     - log stream, stop frame
+     - ``stop_armed``, ``stopped``, spectrogram words
+   * - readout
+     - ``smon_readout``
+     - readout start and credits
+     - readout beats
+   * - control
+     - ``smon_control``
+     - configuration port
+     - configuration, memory write requests, ``cfg_done``
+
+The input stage decides for every frame whether it is good and clean, and
+tags the frame with markers for a restart or release applied at its start.
+The later units act on these markers when the frame's slot 0 reaches them,
+so a command applies to the same frame in every unit. A frame's clean flag
+is taken by the statistics unit and the writer when its slot 0 arrives, and
+is cleared for the rest of that frame if a misplaced frame start occurs
+meanwhile. Slots of a frame in flight that were processed before a
+misplaced frame start keep their trace updates. The bench exercises a
+misplaced frame start only with a stationary signal, for which these
+updates do not change the traces.
+
+Clock gates near the partition's clock root serve each unit. Every gate
+enable comes from a register in the partition, never straight from a port,
+and every gate takes ``scan_en`` on its test enable. With valid low only the
+input stage, the control unit and the gate enables' own registers are
+clocked.

@@ -328,3 +328,128 @@ enable comes from a register in the partition, never straight from a port,
 and every gate takes ``scan_en`` on its test enable. With valid low only the
 input stage, the control unit and the gate enables' own registers are
 clocked.
+
+Top logic
+---------
+
+- APB bridge. A four-phase request and acknowledge handshake carries each
+  access from ``pclk`` to ``clk``. Address, write data and direction are
+  held while the request is up. Every register lives in the ``clk`` domain.
+  A reset synchronizer of ``rst_n`` into ``pclk`` tells the APB side that
+  the main domain is in reset.
+- Register file and a configuration bus along the spine. The bus is
+  pipelined, shared by all partitions, with a select line for each.
+- Capture control. Trigger combining, stop frame computation and broadcast,
+  the frame counter, restart and release delivery, the alignment check and
+  interrupt status.
+- Readout. Credit-based requests to one partition at a time, a pipelined
+  collection path along the spine, header completion, and a FIFO in front
+  of the AXI4-Stream output sized for the round trip.
+- North-edge outputs. The AXI4-Stream output stage (a two-entry skid
+  buffer) and the ``trig_out`` register stand in a strip at the north edge,
+  clocked from a branch near the ``clk`` port, because a register in the
+  spine cannot reach the north-edge output budgets across the upper row.
+
+Freeze path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - partition trigger register (``trig``)
+   * - 1
+     - top register next to the partition
+   * - 2
+     - combine and stop-frame register at the spine centre
+   * - 3
+     - top register next to each partition
+   * - 4
+     - partition freeze input register (``stop_armed``)
+
+The limit is 5 cycles. ``stop_armed`` returns to the centre over two
+registers, so ``FREEZE_LATENCY`` reads the register-to-register count.
+
+Floorplan
+---------
+
+The partition is a near-square rectangle, because the top's 2:1 outline
+needs a partition about as tall as it is wide. Every macro has all its
+pins on one M4 edge, so macros stand unrotated (R0 or MY) with a pin edge
+facing west or east. The pin edges add up to 420 um, more than the
+partition's perimeter can carry, so macros stand in columns and facing
+pairs across shared pin channels that hold the logic they serve:
+
+- the window history and coefficient macros in a column on the west edge,
+  facing east;
+- the FFT and statistics register files along the north edge, with a
+  channel at each pin edge;
+- the two spectrogram macros facing each other across the writer and
+  readout logic in the east.
+
+The south edge stays free for the signal pins and the input and readout
+logic. The outline is derived from the first synthesis area at 53%
+starting utilization (see the trial synthesis record in ``runs/``).
+
+The top is about twice as wide as tall, with the partitions in two rows of
+four and plain channels of at most 10 um between them. The upper row is
+placed R0 and the lower row MX, so every partition faces the central
+horizontal spine with the same edge and the same pin order. The top logic
+sits in the spine. Samples cross the lower row on M7 to reach the spine,
+so the sample wires of both rows are about equally long. North-edge ports
+cross the upper row on M7.
+
+Layers: partitions route signals up to M6 and the top up to M7. M8 and M9
+carry the top's power, fed from bumps on M9.
+
+Power
+-----
+
+Partitions have M1 rails and M5/M6 straps, with macro grids joining the
+SRAMs' M4 pins, and their supply pins on M6. The top joins them through M7
+from M8. The static IR drop limit of 3% per rail is shared as 1% in the
+partition and 2% at the top, because the drops of the two levels add. The
+macros draw about 25 mW per partition (2 mW per two-port or 128x64 macro, 3
+mW per 256-word macro, estimates).
+
+Clock
+-----
+
+``clk`` enters at the north edge centre, runs down the middle channel to
+the spine centre, and an H-tree along the spine reaches each partition's
+clock pin (the centre of its spine-facing edge) and the spine registers. A
+partition's registers are clocked one internal insertion delay after its
+clock pin, so the top's tree clocks the spine registers next to each
+partition at the partition's register arrival, taken from the partition's
+timing view, and not at the clock pin. Inside a partition, clock gates near
+the root serve each unit. Flops and clock buffers are LVT.
+
+Scan
+----
+
+Each partition has two chains, wired to top ports 2p and 2p+1. The top's own
+``clk`` and ``pclk`` registers form chains 16 and 17. Clock gates take
+``scan_en`` on their test enable. The reset synchronizers stay off the
+chains. Chains are stitched by location after a first global placement.
+
+Timing budgets
+--------------
+
+Full scan makes every flop an SDFHx1 (QN output only), so the logic that
+fits in one cycle at SS is
+
+    888.9 - 27 (uncertainty) - 45 (OCV) - 95 (clock to QN) - 30 (setup) = about 690 ps
+
+Stages are sized to about 690 ps. Multipliers take two stages, and adders
+wider than 24 bits one stage each.
+
+Partition ports are registered inside the partition. Budget version 1
+gives the partition 20% of the period (178 ps) on each port path and the
+top the rest, both counted from the partition's register clock arrival,
+which the top's tree matches at the spine registers. Version 2 comes from
+the first flat timing with extracted parasitics, and both stay in the
+partition's constraint set. The samples have 489 ps inside the design (55%
+of the period), of which 178 ps in the partition and about 300 ps for the
+top's input buffer and the wire across the lower row.

@@ -261,7 +261,7 @@ ignored without error.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - Frames started on antenna 0 since the last restart
+     - Sequence number of the latest frame started on antenna 0 (0 after reset, 1 at its first frame start)
    * - 0x024
      - ``TRIGGER_FRAME``
      - RO

@@ -191,9 +191,10 @@ no trigger.
 Sequence numbers and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's frame counter is 8 bits wide. It advances at every frame start
-taken by the input stage and is set to 0 at the frame start at which a
-restart is applied. A frame keeps the number that it had when its first
+A partition's frame counter is 8 bits wide and 0 after reset. It advances
+at every frame start taken by the input stage, enabled or not, before the
+frame takes its number, so the first frame after reset is frame 1. The frame
+at which a restart is applied is frame 0. A frame keeps the number that it had when its first
 sample entered, and every stage after the input stage carries it with the
 data. The spectrogram slot of frame f is f mod 32.
 

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it. A second set of cases was later raised
+by reading the plan against the requirements. Every case below held for
+the plan as it then stood, and the plan was changed as the fix column
+says. The last column names the test or run that covers the case, and
+"open" where none exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Antenna 0 starts frame F at cycle T and antenna 5 at T + 4. A restart reaching both at T + 1 numbers antenna 0 from F + 1 and antenna 5 from F, so a freeze stops the buffers a frame apart under one sequence number.
+     - serious
+     - The top delivers the restart 128 cycles after a frame start of antenna 0, through equal pipeline depth, and each partition applies it at its next frame start. Frame starts must lie within the alignment window, and a violation is reported.
+     - bench run ``test=restart``
+   * - R2
+     - After enable the window history and FFT delays hold power-up contents, a bin exceeds its mask in frame 0 and all buffers freeze on garbage.
+     - serious
+     - Good frames are counted; mask checks and trace updates wait for clean frames; the first clean frame loads the traces; slots carry written and clean flags.
+     - bench run ``test=warmup``
+   * - R3
+     - Valid 1, 1, 0, 1: a register-file word sits on the macro output only in the gap cycle and the held register misses it.
+     - serious
+     - Fixed-latency macro reads into a two-entry buffer popped on valid.
+     - bench run ``test=gaps``
+   * - R4
+     - With words shifting from one history macro to the next, a single-port macro would need a write and a read in one cycle.
+     - serious
+     - History macros never pass data. The new pair overwrites the oldest frame, and a frame pointer maps macros to coefficients.
+     - bench runs ``test=workload`` and ``test=gaps``
+   * - R5
+     - At full scale, without rounding after the first W16 rotation, the stage 3 difference reaches 11.3 x 2^19, beyond a 23-bit delay word.
+     - serious
+     - Widths are tabulated stage by stage and the first rotation rounds one more bit, so the delays hold 2 x 21, 2 x 22 and 2 x 23 bits.
+     - bench run ``test=fullscale``; the model's width check after every stage
+   * - R6
+     - The request rises, ``rst_n`` pulses for 3 ns, the main side leaves reset, sees the request and performs a write that the APB side has already refused.
+     - serious
+     - After reset the main side takes a request only after seeing it low. The APB side raises no request until the previous handshake is idle.
+     - bench run ``test=resets``
+   * - R7
+     - An APB mask write to word j in the cycle the pipeline reads word j gives an undefined limit for one frame.
+     - serious
+     - The write is held one cycle and the read returns the old limits.
+     - bench run ``test=mask_reload``; assertion in the statistics unit
+   * - R8
+     - P = 32 makes the stop frame overwrite the trigger frame. P = 0 with a hit on the last bin lets a leading partition write the next frame's first word.
+     - serious
+     - P is limited to 0 to 31, stop frames are compared on 8 bits, and the trigger reaches every freeze register within 5 cycles.
+     - bench runs ``test=trigger`` (0, 50 and 100%, first and last slot)
+   * - R9
+     - Macro pin edges add up to 420 um against about 347 um of usable edge in a ring with pins toward the core.
+     - serious
+     - Macros stand unrotated in columns and facing pairs across shared pin channels.
+     - partition placement run and the floorplan check
+   * - R10
+     - The top's tree clocks spine registers with the partition clock pin, one partition insertion delay early, and hold fails at every top-to-partition bit.
+     - serious
+     - The top's tree clocks the spine registers next to each partition at the partition's register arrival.
+     - open: flat timing of both levels after clock tree synthesis
+   * - R11
+     - The locked cell counts are twice the planned sizes.
+     - none
+     - No change. The locked figure is a ceiling; the planned sizes are tracked by the trial synthesis record.
+     - trial synthesis record in ``runs/``
+   * - R12
+     - ``scan_out`` has no output delay and the resets no bound, so endpoints are unconstrained.
+     - minor
+     - Scan ports get delays in ``shift`` and resets get set_max_delay with hold false paths.
+     - early sign-off run of both levels in CI
+   * - R13
+     - Full scan makes every flop SDFHx1, so about 690 ps of logic remain per cycle, not 740.
+     - minor
+     - Stages are sized to 690 ps and the flops' Vt is named (LVT).
+     - placed timing of the partition at SS
+   * - R14
+     - A trace is 32 bits a bin, and its 128 words come from spare slots over about four frames, which a spectrogram packet cannot carry.
+     - minor
+     - A trace packet of its own, whose header and trailer give the first and last frame read.
+     - bench run ``test=traces``
+   * - C1
+     - An APB access waits with its request up and ``rst_n`` pulses for 1 ns. A synchronizer of the main reset's state into ``pclk`` misses it, the APB side keeps waiting and the main side waits for the request to fall, so PREADY stays low for good.
+     - serious
+     - ``rst_n`` resets a synchronizer in the ``pclk`` domain asynchronously, and the APB side ends the waiting access with PSLVERR and lowers its request.
+     - bench run ``test=resets``
+   * - C2
+     - After a freeze is released, the written flags still mean "written since enable", so frames from before the release are read out as new pre-trigger history. A release in mid-frame leaves a slot half old.
+     - serious
+     - A release is delivered like a restart and applied at the next frame start in every partition. Release and restart clear every written flag and cancel a pending stop.
+     - bench run ``test=release``
+   * - C3
+     - Outputs launched from the spine cannot meet the north-edge output budgets across the upper row (trig_out has 373 ps for the clock, register, buffers and about 300 um of wire).
+     - serious
+     - The AXI4-Stream output stage and ``trig_out`` stand in a strip at the north edge on an early clock branch, pipelined from the spine.
+     - open: top timing after clock tree synthesis
+   * - C4
+     - A trace packet's header would need the last frame read before the words are sent, and ``axis_tready`` can stretch the readout without limit.
+     - serious
+     - The header carries the first frame read, and a trailer beat after the data carries the last, with ``axis_tlast`` on the trailer.
+     - bench run ``test=traces``
+   * - C5
+     - One lost sample on antenna 3 leaves the effect of an early frame start undefined, and short frames can enter the traces and freeze all buffers.
+     - serious
+     - A misplaced frame start realigns the partition, reports an error, numbers the new frame and restarts the warm-up, so the affected frames are neither checked nor traced.
+     - bench run ``test=misplaced``

@@ -163,7 +163,7 @@ than its coefficient scale.
 Power and log
 ~~~~~~~~~~~~~
 
-    P = I^2 + Q^2    (unsigned, below 2^35)
+    P = I^2 + Q^2    (unsigned, at most 2^35)
 
 For P = 0 the log power is 0. Otherwise let e = floor(log2 P) and f = the
 four bits of P below its leading one, f = floor(16 P / 2^e) - 16. Then

@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram_256x128 macro with plain writes and a held read port.
+module fakeram_256x128 (
+  output reg [127:0]  rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  // A write leaves rd_out unchanged, and so does a cycle with ce_in low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Behavioural model of the fakeregfile_64x64 macro with a masked write port and a held read port.
+module fakeregfile_64x64 (
+  output reg [63:0]  rdata_out,
+  input  wire [5:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire        rclk,
+  input  wire [5:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        wclk
+);
+
+  reg [63:0] memory [0:63];
+
+  // READ PORT
+  // A read at the edge of a write to the same word returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule

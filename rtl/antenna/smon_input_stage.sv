@@ -1,0 +1,216 @@
+// Sample input registers, frame alignment, sequence numbers and warm-up of one antenna.
+module smon_input_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // SAMPLE PORTS
+  input  logic [11:0] rx_i,
+  input  logic [11:0] rx_q,
+  input  logic        rx_valid,
+  input  logic        rx_sof,
+
+  // CONTROL
+  input  logic        enable,         // CONTROL.enable
+  input  logic        cmd_restart,
+  input  logic        cmd_release,
+
+  // SAMPLE STREAM
+  output logic        in_valid,
+  output logic [7:0]  in_slot,
+  output logic [7:0]  in_seq,
+  output logic [11:0] in_i,
+  output logic [11:0] in_q,
+
+  // FRAME REPORTS
+  output logic        frame_start,
+  output logic [7:0]  frame_seq,
+  output logic        frame_error,
+
+  // FRAME TABLE
+  output logic [3:0]  frame_clean,
+  output logic [3:0]  frame_restart,
+  output logic [3:0]  frame_release,
+  output logic        realign
+);
+
+  // PORT REGISTERS
+  logic        sample_valid;
+  logic        sample_sof;
+  logic [11:0] sample_i;
+  logic [11:0] sample_q;
+  logic        restart_command;
+  logic        release_command;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid    <= 1'b0;
+      restart_command <= 1'b0;
+      release_command <= 1'b0;
+    end else begin
+      sample_valid    <= rx_valid;
+      restart_command <= cmd_restart;
+      release_command <= cmd_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_sof <= rx_sof;
+    sample_i   <= rx_i;
+    sample_q   <= rx_q;
+  end
+
+  // FRAME ALIGNMENT
+  logic       started;      // a frame start has been seen since reset
+  logic [7:0] count;        // slot of the next sample
+  logic       frame_begin;
+  logic       misplaced;
+  logic       sample_taken;
+  logic [7:0] slot;
+
+  assign frame_begin  = sample_valid & (sample_sof | (started & (count == 8'd0)));
+  assign misplaced    = sample_valid & started & (sample_sof != (count == 8'd0));
+  assign sample_taken = sample_valid & (sample_sof | started);
+  assign slot         = frame_begin ? 8'd0 : count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      count   <= 8'd0;
+    end else if (sample_taken) begin
+      started <= 1'b1;
+      count   <= slot + 8'd1;
+    end
+  end
+
+  // COMMANDS
+  logic restart_pending;
+  logic release_pending;
+  logic restart_applied;
+  logic release_applied;
+
+  assign restart_applied = frame_begin & restart_pending;
+  assign release_applied = frame_begin & release_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+      release_pending <= 1'b0;
+    end else begin
+      restart_pending <= (restart_pending & ~frame_begin) | restart_command;
+      release_pending <= (release_pending & ~frame_begin) | release_command;
+    end
+  end
+
+  // SEQUENCE NUMBER
+  logic [7:0] sequence_number;
+  logic [7:0] next_sequence;
+
+  assign next_sequence = restart_applied ? 8'd0 : sequence_number + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_number <= 8'd0;
+    end else if (frame_begin) begin
+      sequence_number <= next_sequence;
+    end
+  end
+
+  // ENABLE AND WARM-UP
+  // Enable changes take effect at frame starts, so that every frame sent on
+  // is whole. A frame is processed if enable was high at its start.
+  logic       active;        // current frame is processed
+  logic       enable_steady; // enable high since the current frame started
+  logic [1:0] good_frames;   // completed good frames before this one, saturating
+  logic       warmup_restart;
+  logic       sample_active;
+  logic       frame_complete;
+
+  assign warmup_restart = restart_applied | misplaced | ~active | ~enable_steady;
+  assign sample_active  = frame_begin ? enable : active;
+  assign frame_complete = sample_taken & sample_active & (slot == 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active        <= 1'b0;
+      enable_steady <= 1'b0;
+    end else if (frame_begin) begin
+      active        <= enable;
+      enable_steady <= enable;
+    end else begin
+      enable_steady <= enable_steady & enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      good_frames <= 2'd0;
+    end else if (frame_begin && warmup_restart) begin
+      good_frames <= 2'd0;
+    end else if (frame_complete && good_frames != 2'd3) begin
+      good_frames <= good_frames + 2'd1;
+    end
+  end
+
+  // FRAME TABLE
+  logic [1:0] entry;
+
+  assign entry = frame_begin ? next_sequence[1:0] : sequence_number[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_clean   <= 4'd0;
+      frame_restart <= 4'd0;
+      frame_release <= 4'd0;
+    end else if (frame_begin) begin
+      frame_clean[entry]   <= 1'b0;
+      frame_restart[entry] <= restart_applied;
+      frame_release[entry] <= release_applied;
+    end else if (frame_complete && good_frames == 2'd3) begin
+      frame_clean[entry]   <= 1'b1;
+    end
+  end
+
+  // FRAME REPORTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b0;
+      frame_error <= 1'b0;
+      frame_seq   <= 8'd0;
+    end else begin
+      frame_start <= frame_begin;
+      frame_error <= misplaced;
+      if (frame_begin) begin
+        frame_seq <= next_sequence;
+      end
+    end
+  end
+
+  assign realign = frame_error;
+
+  // SAMPLE STREAM
+  logic stream_clock;
+
+  smon_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= sample_taken & sample_active;
+    end
+  end
+
+  always_ff @(posedge stream_clock) begin
+    in_slot <= slot;
+    in_seq  <= frame_begin ? next_sequence : sequence_number;
+    in_i    <= sample_i;
+    in_q    <= sample_q;
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+// Single-port 256x128 memory on fakeram_256x128, three cycles from read request to data.
+module smon_ram_256x128 (
+  input  logic         clk,
+  input  logic         en,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // MACRO INPUT REGISTERS
+  logic         chip_enable;
+  logic         write_enable;
+  logic [7:0]   address;
+  logic [127:0] write_data;
+
+  always_ff @(posedge clk) begin
+    chip_enable  <= en;
+    write_enable <= we;
+    address      <= addr;
+    write_data   <= wdata;
+  end
+
+  // MACRO
+  logic [127:0] macro_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (macro_data)
+  );
+
+  // OUTPUT REGISTER
+  // Loaded only in the cycle after a macro read, because the macro output is
+  // undefined after a cycle with ce_in low and after a write.
+  logic read_returning;
+
+  always_ff @(posedge clk) begin
+    read_returning <= chip_enable & ~write_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_returning) begin
+      rdata <= macro_data;
+    end
+  end
+
+endmodule

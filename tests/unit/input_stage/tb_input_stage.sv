@@ -1,0 +1,364 @@
+// Unit testbench of the input stage against a sample-level model of frame alignment and warm-up.
+`timescale 1ns / 1ps
+
+module tb_input_stage;
+
+  // DUT
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [11:0] rx_i = '0;
+  logic [11:0] rx_q = '0;
+  logic        rx_valid = 1'b0;
+  logic        rx_sof = 1'b0;
+  logic        enable = 1'b0;
+  logic        cmd_restart = 1'b0;
+  logic        cmd_release = 1'b0;
+  logic        in_valid;
+  logic [7:0]  in_slot;
+  logic [7:0]  in_seq;
+  logic [11:0] in_i;
+  logic [11:0] in_q;
+  logic        frame_start;
+  logic [7:0]  frame_seq;
+  logic        frame_error;
+  logic [3:0]  frame_clean;
+  logic [3:0]  frame_restart;
+  logic [3:0]  frame_release;
+  logic        realign;
+
+  smon_input_stage dut (.*);
+
+  always #0.5 clk = ~clk;
+
+  // RANDOM NUMBERS
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  // MODEL
+  // Follows the rules of frame alignment, warm-up and sequence numbers for
+  // every sample, one cycle after the DUT registered it. Its outputs are due
+  // in the next cycle.
+  bit         model_started;
+  int         model_count;
+  int         model_seq;
+  bit         model_restart_pending;
+  bit         model_release_pending;
+  bit         model_frame_processed;
+  bit         model_enable_dropped;
+  int         model_good;
+  bit [3:0]   model_clean;
+  bit [3:0]   model_restart;
+  bit [3:0]   model_release;
+
+  bit         expect_valid;
+  int         expect_slot;
+  int         expect_seq;
+  logic [23:0] expect_sample;
+  bit         expect_start;
+  int         expect_start_seq;
+  bit         expect_error;
+
+  // inputs as the DUT registered them at the last edge
+  bit          last_valid;
+  bit          last_sof;
+  logic [23:0] last_sample;
+  bit          last_restart;
+  bit          last_release;
+
+  // counters for the summary
+  int errors = 0;
+  int samples_out = 0;
+  int starts_seen = 0;
+  int errors_seen = 0;
+  int clean_frames = 0;
+
+  task automatic model_reset();
+    model_started = 0;
+    model_count = 0;
+    model_seq = 0;
+    model_restart_pending = 0;
+    model_release_pending = 0;
+    model_frame_processed = 0;
+    model_enable_dropped = 0;
+    model_good = 0;
+    model_clean = '0;
+    model_restart = '0;
+    model_release = '0;
+    expect_valid = 0;
+    expect_start = 0;
+    expect_error = 0;
+    last_valid = 0;
+    last_restart = 0;
+    last_release = 0;
+  endtask
+
+  task automatic model_step();
+    bit begins;
+    bit misplaced;
+    bit warm;
+    int slot;
+
+    expect_valid = 0;
+    expect_start = 0;
+    expect_error = 0;
+
+    if (!enable) begin
+      model_enable_dropped = 1;
+    end
+
+    if (last_valid) begin
+      misplaced = model_started && (last_sof != (model_count == 0));
+      begins = last_sof || (model_started && model_count == 0);
+      if (begins) begin
+        warm = model_frame_processed && !model_enable_dropped && !misplaced && !model_restart_pending;
+        model_seq = model_restart_pending ? 0 : (model_seq + 1) % 256;
+        model_restart[model_seq % 4] = model_restart_pending;
+        model_release[model_seq % 4] = model_release_pending;
+        model_clean[model_seq % 4] = 0;
+        model_restart_pending = 0;
+        model_release_pending = 0;
+        model_frame_processed = enable;
+        model_enable_dropped = !enable;
+        if (!warm) begin
+          model_good = 0;
+        end
+        expect_start = 1;
+        expect_error = misplaced;
+      end
+      if (begins || model_started) begin
+        slot = begins ? 0 : model_count;
+        model_started = 1;
+        model_count = (slot + 1) % 256;
+        if (model_frame_processed) begin
+          expect_valid = 1;
+          expect_slot = slot;
+          expect_seq = model_seq;
+          expect_sample = last_sample;
+          if (slot == 255) begin
+            if (model_good >= 3) begin
+              model_clean[model_seq % 4] = 1;
+            end
+            if (model_good < 3) begin
+              model_good++;
+            end
+          end
+        end
+      end
+    end
+
+    model_restart_pending |= last_restart;
+    model_release_pending |= last_release;
+  endtask
+
+  // CHECK
+  task automatic check(input string name, input logic [31:0] actual, input logic [31:0] expected);
+    if (actual !== expected) begin
+      errors++;
+      if (errors < 30) begin
+        $display("ERROR %0t %s: got %0h, expected %0h", $time, name, actual, expected);
+      end
+    end
+  endtask
+
+  bit [3:0] table_clean;
+  bit [3:0] table_restart;
+  bit [3:0] table_release;
+  bit [3:0] previous_clean;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      model_reset();
+      table_clean = '0;
+      table_restart = '0;
+      table_release = '0;
+    end else begin
+      // outputs of this cycle against the expectation of the last edge
+      check("in_valid", 32'(in_valid), 32'(expect_valid));
+      if (expect_valid && in_valid) begin
+        check("in_slot", 32'(in_slot), 32'(expect_slot));
+        check("in_seq", 32'(in_seq), 32'(expect_seq));
+        check("in_sample", 32'({in_q, in_i}), 32'(expect_sample));
+        samples_out++;
+      end
+      check("frame_start", 32'(frame_start), 32'(expect_start));
+      check("frame_error", 32'(frame_error), 32'(expect_error));
+      check("realign", 32'(realign), 32'(expect_error));
+      if (expect_start) begin
+        check("frame_seq", 32'(frame_seq), 32'(expect_start_seq));
+        starts_seen++;
+      end
+      errors_seen += int'(frame_error);
+      check("frame_clean", 32'(frame_clean), 32'(table_clean));
+      check("frame_restart", 32'(frame_restart), 32'(table_restart));
+      check("frame_release", 32'(frame_release), 32'(table_release));
+      clean_frames += $countones(frame_clean & ~previous_clean);
+      previous_clean = frame_clean;
+
+      // next expectation
+      model_step();
+      expect_start_seq = model_seq;
+      table_clean = model_clean;
+      table_restart = model_restart;
+      table_release = model_release;
+    end
+
+    last_valid   = rx_valid;
+    last_sof     = rx_sof;
+    last_sample  = {rx_q, rx_i};
+    last_restart = cmd_restart;
+    last_release = cmd_release;
+  end
+
+  // STIMULUS
+  // Inputs change on the falling edge, as from registers outside.
+  task automatic idle(input int cycles);
+    rx_valid = 0;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic sample(input bit sof, input int gap_percent);
+    while ((next_random() % 100) < gap_percent) begin
+      rx_valid = 0;
+      rx_sof = next_random() % 2 == 1;
+      @(negedge clk);
+    end
+    rx_valid = 1;
+    rx_sof = sof;
+    rx_i = 12'(next_random());
+    rx_q = 12'(next_random());
+    @(negedge clk);
+    rx_valid = 0;
+    rx_sof = 0;
+  endtask
+
+  // One frame of length samples; actions at given counts
+  task automatic frame(input int length, input int gap_percent,
+                       input int restart_at = -1, input int release_at = -1,
+                       input int enable_off_at = -1, input int enable_on_at = -1);
+    for (int n = 0; n < length; n++) begin
+      cmd_restart = (n == restart_at);
+      cmd_release = (n == release_at);
+      if (n == enable_off_at) begin
+        enable = 0;
+      end
+      if (n == enable_on_at) begin
+        enable = 1;
+      end
+      sample(n == 0, gap_percent);
+      cmd_restart = 0;
+      cmd_release = 0;
+    end
+  endtask
+
+  initial begin
+    @(negedge clk);
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    idle(3);
+
+    // samples before the first frame start are ignored
+    for (int n = 0; n < 20; n++) begin
+      sample(0, 20);
+    end
+
+    // disabled: frames are counted, nothing is sent
+    frame(256, 10);
+    frame(256, 0);
+
+    // enable in the middle of a frame, processing from the next one
+    frame(256, 10, -1, -1, -1, 128);
+    for (int f = 0; f < 6; f++) begin
+      frame(256, (f % 2) * 30);
+    end
+
+    // restart and release
+    frame(256, 5, 128);
+    frame(256, 5, -1, 40);
+    for (int f = 0; f < 4; f++) begin
+      frame(256, 0);
+    end
+
+    // misplaced frame start: sof at count 100
+    frame(100, 10);
+    for (int f = 0; f < 5; f++) begin
+      frame(256, 0);
+    end
+
+    // misplaced frame start: count 0 without sof
+    frame(256, 0);
+    for (int n = 0; n < 256; n++) begin
+      sample(0, 0);
+    end
+    for (int f = 0; f < 5; f++) begin
+      frame(256, 20);
+    end
+
+    // enable falls in the middle of a frame, which is still sent whole
+    frame(256, 0, -1, -1, 50);
+    frame(256, 0, 10);
+    frame(256, 0);
+
+    // enable rises again, then drops and returns within one frame
+    frame(256, 0, -1, -1, -1, 30);
+    frame(256, 0);
+    frame(256, 0, -1, -1, 60, 70);
+    for (int f = 0; f < 5; f++) begin
+      frame(256, 0);
+    end
+
+    // restart and release in the same cycle, long gap inside a frame
+    frame(256, 0, 30, 30);
+    frame(256, 0);
+    frame(256, 0);
+    idle(500);
+    frame(256, 0);
+    frame(256, 0);
+    idle(10);
+
+    // commands that reach the stage together with a frame start wait for the next one
+    frame(256, 0, 0);
+    frame(256, 0, -1, 0);
+    frame(256, 0);
+
+    // sof at count 255 and a short first frame after it
+    frame(255, 0);
+    frame(256, 0);
+
+    // reset in the middle of a frame
+    frame(50, 0);
+    rst_n = 0;
+    idle(3);
+    rst_n = 1;
+    idle(2);
+    for (int f = 0; f < 5; f++) begin
+      frame(256, 5);
+    end
+    idle(5);
+
+    $display("input stage: %0d samples out, %0d frame starts, %0d frame errors, %0d clean frames",
+             samples_out, starts_seen, errors_seen, clean_frames);
+    if (errors_seen != 3) begin
+      errors++;
+      $display("ERROR %0d frame errors, expected 3", errors_seen);
+    end
+    if (clean_frames < 10) begin
+      errors++;
+      $display("ERROR only %0d clean frames", clean_frames);
+    end
+    if (errors == 0) begin
+      $display("PASS tb_input_stage");
+    end else begin
+      $display("FAIL tb_input_stage: %0d errors", errors);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule

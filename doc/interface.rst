@@ -371,11 +371,20 @@ Frame alignment
 ---------------
 
 A frame starts on a valid sample with ``rxN_sof`` high. The partition counts
-valid samples from 0 to 255 from a frame start. A frame start at any count
-other than 0, or a valid sample at count 0 without ``rxN_sof`` after the
-first frame start, is misplaced: the partition reports a frame error, takes
-the sample as slot 0 of a new frame and restarts its warm-up. Until the
-first frame start after reset or enable, samples are ignored.
+valid samples from 0 to 255 from a frame start. Until the first frame start
+after reset, samples are ignored. A frame start at any count other than 0,
+or a valid sample at count 0 without ``rxN_sof``, is misplaced and reported
+as a frame error.
+
+- A frame start at count n > 0 cuts the current frame short. That frame is
+  completed with zero samples in slots n to 255, processed and written, and
+  marked not clean. The frame that starts at the misplaced frame start gets
+  its sequence number but is dropped: it is not processed, and its
+  spectrogram slot is marked not written. A restart or release pending at
+  that frame start is applied at the next one. The warm-up starts again
+  with the frame after the dropped one.
+- A valid sample at count 0 without ``rxN_sof`` starts a new frame, which is
+  processed normally, and the warm-up starts again with it.
 
 The top checks the alignment of the enabled antennas. Their frame starts,
 as reported by the partitions, must all fall within 5 consecutive cycles
@@ -387,7 +396,8 @@ Warm-up
 -------
 
 A partition counts good frames, which are complete frames of 256 valid
-samples since its last enable, restart or misplaced frame start. A frame is
+samples since its last enable, restart or misplaced frame start (see Frame
+alignment for the frame dropped after an early frame start). A frame is
 clean when it is at least the fourth good frame, because the window uses
 the current and three previous frames. Mask checks and trace updates are
 done only on clean frames. The first clean frame loads the traces (average

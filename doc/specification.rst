@@ -317,12 +317,15 @@ The input stage decides for every frame whether it is good and clean, and
 tags the frame with markers for a restart or release applied at its start.
 The later units act on these markers when the frame's slot 0 reaches them,
 so a command applies to the same frame in every unit. A frame's clean flag
-is taken by the statistics unit and the writer when its slot 0 arrives, and
-is cleared for the rest of that frame if a misplaced frame start occurs
-meanwhile. Slots of a frame in flight that were processed before a
-misplaced frame start keep their trace updates. The bench exercises a
-misplaced frame start only with a stationary signal, for which these
-updates do not change the traces.
+is taken by the statistics unit and the writer when its slot 0 arrives.
+
+Every frame that leaves the window is whole, with slots 0 to 255 in order.
+After an early frame start the window fills the cut frame with zero slots
+in the cycles of the next frame, which it drops. The FFT therefore never
+sees a short frame, and frames already in flight are computed correctly.
+The writer marks the slot of a dropped frame not written when the frame
+after it arrives, and a stop frame that has passed unwritten stops the
+writer before the next frame's first word.
 
 Clock gates near the partition's clock root serve each unit. Every gate
 enable comes from a register in the partition, never straight from a port,

@@ -30,8 +30,7 @@ module smon_input_stage (
   // FRAME TABLE
   output logic [3:0]  frame_clean,
   output logic [3:0]  frame_restart,
-  output logic [3:0]  frame_release,
-  output logic        realign
+  output logic [3:0]  frame_release
 );
 
   // PORT REGISTERS
@@ -89,16 +88,23 @@ module smon_input_stage (
   logic restart_applied;
   logic release_applied;
 
-  assign restart_applied = frame_begin & restart_pending;
-  assign release_applied = frame_begin & release_pending;
+  // The window drops a frame that cuts the previous one short, so a command
+  // waits for the next frame start instead of being lost with it.
+  logic cut_start;
+  logic command_start;
+
+  assign cut_start       = frame_begin & misplaced & (count != 8'd0);
+  assign command_start   = frame_begin & ~cut_start;
+  assign restart_applied = command_start & restart_pending;
+  assign release_applied = command_start & release_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_pending <= 1'b0;
       release_pending <= 1'b0;
     end else begin
-      restart_pending <= (restart_pending & ~frame_begin) | restart_command;
-      release_pending <= (release_pending & ~frame_begin) | release_command;
+      restart_pending <= (restart_pending & ~command_start) | restart_command;
+      release_pending <= (release_pending & ~command_start) | release_command;
     end
   end
 
@@ -122,13 +128,22 @@ module smon_input_stage (
   logic       active;        // current frame is processed
   logic       enable_steady; // enable high since the current frame started
   logic [1:0] good_frames;   // completed good frames before this one, saturating
+  logic       dropped;       // current frame cut the previous one short
   logic       warmup_restart;
   logic       sample_active;
   logic       frame_complete;
 
   assign warmup_restart = restart_applied | misplaced | ~active | ~enable_steady;
   assign sample_active  = frame_begin ? enable : active;
-  assign frame_complete = sample_taken & sample_active & (slot == 8'd255);
+  assign frame_complete = sample_taken & sample_active & (slot == 8'd255) & ~dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else if (frame_begin) begin
+      dropped <= cut_start;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +201,6 @@ module smon_input_stage (
     end
   end
 
-  assign realign = frame_error;
 
   // SAMPLE STREAM
   logic stream_clock;

@@ -1,0 +1,250 @@
+// Spectrogram writer: 32 frame slots of log power, slot flags and the freeze on the stop frame.
+module smon_spectrogram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         log_valid,
+  input  logic         log_valid_next,
+  input  logic [7:0]   log_slot,
+  input  logic [7:0]   log_seq,
+  input  logic [7:0]   log_power,
+  input  logic [3:0]   frame_clean,
+  input  logic [3:0]   frame_restart,
+  input  logic [3:0]   frame_release,
+  input  logic         enable,
+  input  logic         stop_valid,        // partition port, not registered
+  input  logic [7:0]   stop_seq,          // partition port, not registered
+  output logic         stop_armed,
+  output logic         stopped,
+  output logic [7:0]   frozen_seq,        // stop frame of the last freeze
+  output logic [31:0]  slot_written,
+  output logic [31:0]  slot_clean,
+  input  logic         read_active,       // readout of this buffer in progress
+  output logic         read_ready,        // reads may be issued in this cycle
+  input  logic         read_en,
+  input  logic [4:0]   read_slot,
+  input  logic [3:0]   read_word,
+  output logic [127:0] read_data_low,     // frame slots 0 to 15
+  output logic [127:0] read_data_high     // frame slots 16 to 31
+);
+
+  // CLOCK GATE
+  logic gate_enable;
+  logic gated_clk;
+  logic enable_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= log_valid_next | log_valid | (enable ^ enable_seen) | read_active;
+    end
+  end
+
+  smon_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  assign read_ready = gate_enable;
+
+  // FRAME STATE
+  logic [4:0] frame_slot;
+  logic [3:0] word_index;
+  logic       frame_start;
+  logic       marker;
+  logic       enable_rise;
+  logic       table_clean;
+  logic       clean_copy;
+
+  assign frame_slot  = log_seq[4:0];
+  assign word_index  = log_slot[7:4];
+  assign frame_start = log_valid & (log_slot == 8'd0);
+  assign marker      = frame_start & (frame_restart[log_seq[1:0]] | frame_release[log_seq[1:0]]);
+  assign table_clean = frame_clean[log_seq[1:0]];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      enable_seen <= 1'b0;
+    end else begin
+      enable_seen <= enable;
+    end
+  end
+
+  assign enable_rise = enable & ~enable_seen;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      clean_copy <= 1'b0;
+    end else if (frame_start) begin
+      clean_copy <= table_clean;
+    end
+  end
+
+  // SKIPPED FRAMES
+  // The window drops a frame that cuts the previous one short, and an early
+  // start inside that frame drops the next one as well. Their slots still
+  // hold older frames, which must not be read out under the new numbers. A
+  // frozen buffer keeps its flags.
+  logic [7:0]  last_frame;
+  logic [7:0]  skipped_count;
+  logic        frame_skipped;
+  logic [31:0] skipped_slots;
+
+  always_ff @(posedge gated_clk) begin
+    if (frame_start) begin
+      last_frame <= log_seq;
+    end
+  end
+
+  assign skipped_count = log_seq - last_frame - 8'd1;
+  assign frame_skipped = frame_start & ~frozen & (skipped_count != 8'd0);
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      skipped_slots[slot] = {3'd0, 5'(slot) - last_frame[4:0] - 5'd1} < skipped_count;
+    end
+  end
+
+  // FREEZE INPUT REGISTER
+  logic [7:0] stop_frame;
+  logic       frozen;
+  logic       frozen_next;
+  logic       freeze_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_armed <= 1'b0;
+    end else if (stop_valid) begin
+      stop_armed <= 1'b1;
+    end else if (freeze_now | marker | frozen) begin
+      stop_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_valid) begin
+      stop_frame <= stop_seq;
+    end
+  end
+
+  // STOP RULE
+  // The stop frame is written whole and then the writer freezes. A stop frame
+  // that arrives after its last word and before the next frame's first word
+  // freezes the writer before that word.
+  logic word_end;
+  logic first_word;
+  logic last_word;
+  logic stop_behind;
+  logic stop_current;
+  logic word_write;
+
+  assign word_end     = log_valid & (log_slot[3:0] == 4'd15) & enable & ~frozen;
+  assign first_word   = word_index == 4'd0;
+  assign last_word    = word_index == 4'd15;
+  logic [7:0] stop_distance;
+
+  // A stop frame that has passed, because it arrived late or was dropped,
+  // stops the writer before the next frame's first word.
+  assign stop_distance = log_seq - stop_frame;
+  assign stop_behind  = stop_armed & first_word & (stop_distance != 8'd0) & ~stop_distance[7];
+  assign stop_current = stop_armed & last_word & (stop_frame == log_seq);
+  assign word_write   = word_end & ~stop_behind;
+  assign freeze_now   = (word_end & stop_behind) | (word_write & stop_current);
+  assign frozen_next  = ~marker & (frozen | freeze_now);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      frozen <= 1'b0;
+    end else begin
+      frozen <= frozen_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      frozen_seq <= '0;
+    end else if (freeze_now) begin
+      frozen_seq <= stop_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped <= 1'b1;
+    end else begin
+      stopped <= frozen_next | ~enable;
+    end
+  end
+
+  // SLOT FLAGS
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      slot_written <= '0;
+      slot_clean   <= '0;
+    end else if (marker | enable_rise) begin
+      slot_written <= '0;
+    end else if (frame_skipped) begin
+      slot_written <= slot_written & ~skipped_slots;
+    end else if (word_write & first_word) begin
+      slot_written[frame_slot] <= 1'b0;
+      slot_clean[frame_slot]   <= 1'b0;
+    end else if (word_write & last_word) begin
+      slot_written[frame_slot] <= 1'b1;
+      slot_clean[frame_slot]   <= clean_copy;
+    end
+  end
+
+  // PACKING
+  // Bytes 0 to 14 wait here and byte 15 goes straight to the memory with them.
+  logic [119:0] packed_bytes;
+
+  always_ff @(posedge gated_clk) begin
+    for (int byte_index = 0; byte_index < 15; byte_index++) begin
+      if (log_valid & (log_slot[3:0] == 4'(byte_index))) begin
+        packed_bytes[8*byte_index +: 8] <= log_power;
+      end
+    end
+  end
+
+  // MEMORIES
+  // Writes take precedence. Reads come only from a readout of the frozen
+  // buffer, so the two meet only if software releases during a readout.
+  logic [7:0] write_address;
+  logic [7:0] read_address;
+  logic       write_low;
+  logic       write_high;
+  logic       read_low;
+  logic       read_high;
+
+  assign write_address = {frame_slot[3:0], word_index};
+  assign read_address  = {read_slot[3:0], read_word};
+  assign write_low     = word_write & ~frame_slot[4];
+  assign write_high    = word_write & frame_slot[4];
+  assign read_low      = read_en & ~read_slot[4];
+  assign read_high     = read_en & read_slot[4];
+
+  smon_ram_256x128 u_buffer_low (
+    .clk   (gated_clk),
+    .en    (write_low | read_low),
+    .we    (write_low),
+    .addr  (write_low ? write_address : read_address),
+    .wdata ({log_power, packed_bytes}),
+    .rdata (read_data_low)
+  );
+
+  smon_ram_256x128 u_buffer_high (
+    .clk   (gated_clk),
+    .en    (write_high | read_high),
+    .we    (write_high),
+    .addr  (write_high ? write_address : read_address),
+    .wdata ({log_power, packed_bytes}),
+    .rdata (read_data_high)
+  );
+
+  // CHECKS
+  gate_open : assert property (@(posedge clk) disable iff (!rst_n) (log_valid | read_en) |-> gate_enable);
+
+endmodule

@@ -245,7 +245,7 @@ ignored without error.
    * - 0x014
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000FF00
      - [0] armed, [1] stop pending, [2] frozen, [3] readout busy, [4] restart pending, [5] release pending, [15:8] partition stopped
    * - 0x018
      - ``IRQ_STATUS``
@@ -349,6 +349,12 @@ cycles after the partition trigger register that caused it.
 After the freeze the buffer of each antenna holds 32 frames, S + P - 31 to S
 + P, that is 32 - P frames up to and including the trigger frame and P after
 it. Arm has no effect while the buffers are frozen or a stop is pending.
+
+``STATUS.frozen`` needs a stop since the last restart or release, because a
+disabled partition always reports stopped. Triggers are ignored while a
+restart or release is pending, that is until every enabled partition has
+resumed writing, so a software trigger written together with a release is
+lost.
 
 A release and a restart are both delivered to the partitions 128 cycles
 after a frame start of antenna 0, and each partition applies them at its

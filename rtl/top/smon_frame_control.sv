@@ -1,0 +1,184 @@
+// Frame counter, restart and release delivery, and frame alignment check.
+module smon_frame_control (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        restart_request,
+  input  logic        release_request,
+  input  logic [7:0]  enable,
+  input  logic        stop_pending,
+
+  // FROM THE PARTITIONS
+  input  logic [7:0]  frame_start,
+  input  logic [7:0]  frame_seq,        // antenna 0
+  input  logic        reference_error,  // antenna 0
+  input  logic [7:0]  stopped,
+
+  // TO THE PARTITIONS
+  output logic        cmd_restart,
+  output logic        cmd_release,
+
+  output logic [31:0] frame_count,
+  output logic        restart_pending,
+  output logic        release_pending,
+  output logic        command_busy,
+  output logic        command_applied,
+  output logic [7:0]  misaligned
+);
+
+  localparam logic [7:0] ISSUE_PHASE = 8'd127;   // command register set 128 cycles after the frame start
+  localparam logic [7:0] APPLY_PHASE = 8'd132;   // command held in every partition by then
+
+  logic [7:0] phase;
+  logic       reference_start;
+  logic       restart_wanted;
+  logic       release_wanted;
+  logic       restart_sent;
+  logic       release_sent;
+  logic       restart_settling;
+  logic       release_settling;
+  logic       issue;
+  logic       took_command;
+  logic       apply;
+  logic       settled;
+
+  assign reference_start = frame_start[0];
+
+  // FRAME PHASE
+  // Counts cycles since antenna 0's last frame start and saturates, so nothing is
+  // issued until antenna 0 is receiving.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 8'hFF;
+    end else if (reference_start) begin
+      phase <= 8'd1;
+    end else if (phase != 8'hFF) begin
+      phase <= phase + 8'd1;
+    end
+  end
+
+  // COMMAND DELIVERY
+  // A command goes out half a frame away from every frame start, so all partitions
+  // within the alignment window apply it at the same frame.
+  assign issue = (phase == ISSUE_PHASE) && !reference_start && !restart_sent && !release_sent
+              && (restart_wanted || release_wanted);
+
+  // A frame start that cuts a frame short leaves the command pending in the partitions,
+  // and the top cannot tell it from a start that took the command but was misplaced
+  // otherwise. A restart is therefore recognised by frame number 0, and a release by a
+  // clean frame start. The latter may see a release one frame late, which only delays
+  // the pending flag.
+  assign took_command = restart_sent ? (frame_seq == 8'd0) : !reference_error;
+  assign apply = reference_start && (phase >= APPLY_PHASE) && (restart_sent || release_sent) && took_command;
+  assign settled = !stop_pending && ((stopped & enable) == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_wanted <= 1'b0;
+      release_wanted <= 1'b0;
+      restart_sent <= 1'b0;
+      release_sent <= 1'b0;
+      restart_settling <= 1'b0;
+      release_settling <= 1'b0;
+      cmd_restart <= 1'b0;
+      cmd_release <= 1'b0;
+      command_applied <= 1'b0;
+    end else begin
+      cmd_restart <= issue && restart_wanted;
+      cmd_release <= issue && release_wanted;
+      command_applied <= apply;
+
+      if (restart_request) begin
+        restart_wanted <= 1'b1;
+      end else if (issue) begin
+        restart_wanted <= 1'b0;
+      end
+      if (release_request) begin
+        release_wanted <= 1'b1;
+      end else if (issue) begin
+        release_wanted <= 1'b0;
+      end
+
+      if (issue) begin
+        restart_sent <= restart_wanted;
+        release_sent <= release_wanted;
+      end else if (apply) begin
+        restart_sent <= 1'b0;
+        release_sent <= 1'b0;
+      end
+
+      // The written and stopped flags clear only when the applied frame reaches each writer.
+      if (apply) begin
+        restart_settling <= restart_sent;
+        release_settling <= release_sent;
+      end else if (settled) begin
+        restart_settling <= 1'b0;
+        release_settling <= 1'b0;
+      end
+    end
+  end
+
+  assign restart_pending = restart_wanted || restart_sent || restart_settling;
+  assign release_pending = release_wanted || release_sent || release_settling;
+  assign command_busy = restart_pending || release_pending;
+
+  // FRAME COUNT
+  // The low byte follows antenna 0's own frame numbers, so it always matches the
+  // partitions, and the upper bits count its wraps.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= 32'd0;
+    end else if (reference_start) begin
+      if (apply && restart_sent) begin
+        frame_count <= 32'd0;
+      end else begin
+        frame_count[7:0] <= frame_seq;
+        if (frame_seq < frame_count[7:0]) begin
+          frame_count[31:8] <= frame_count[31:8] + 24'd1;
+        end
+      end
+    end
+  end
+
+  // ALIGNMENT WINDOW
+  // The window covers the first frame start and the four cycles after it. Frame starts
+  // later in the same frame were already reported, so they open no window of their own.
+  localparam logic [6:0] WINDOW_END = 7'd4;
+
+  logic       tracking;
+  logic [6:0] age;
+  logic [7:0] seen;
+  logic [7:0] starts;
+
+  assign starts = frame_start & enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+      age <= 7'd0;
+      seen <= 8'd0;
+      misaligned <= 8'd0;
+    end else begin
+      misaligned <= 8'd0;
+      if (!tracking) begin
+        if (starts != 8'd0) begin
+          tracking <= 1'b1;
+          age <= 7'd1;
+          seen <= starts;
+        end
+      end else begin
+        age <= age + 7'd1;
+        if (age <= WINDOW_END) begin
+          seen <= seen | starts;
+        end
+        if (age == WINDOW_END) begin
+          misaligned <= enable & ~(seen | starts);
+        end
+        if (age == 7'h7F) begin
+          tracking <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// Shared controls and records between the top bench and its partition stand-ins.
+package standin_pkg;
+
+  longint cycle;                        // clk cycles since time 0
+
+  // CONFIGURATION PORT
+  int     cfg_delay [8];                // cycles from the input register to cfg_done
+  bit     cfg_hold [8];                 // hold cfg_done back while set
+  int     cfg_writes [8];
+  logic [2:0]  cfg_last_addr [8];
+  logic [31:0] cfg_register [8][8];     // last data per partition register
+  int     cfg_count_by_addr [8][8];
+
+  // COMMANDS AND FREEZE
+  longint restart_seen [8];             // cycle at which cmd_restart was taken
+  longint release_seen [8];
+  longint stop_taken [8];               // first cycle with stop_armed high
+  longint trig_raised [8];              // first cycle with trig high
+  bit     trig_request [8];
+  logic [7:0] trig_request_seq [8];
+  logic [7:0] current_seq [8];
+  logic [7:0] applied_restart_seq [8];
+  int     restarts_applied [8];
+  int     releases_applied [8];
+
+  // READOUT
+  int     readout_latency = 4;
+  int     readout_errors;
+  logic [7:0] trace_first_seq [8];
+  logic [7:0] trace_last_seq [8];
+
+endpackage

@@ -1,0 +1,801 @@
+// Unit bench of the top logic with behavioural partition stand-ins.
+`timescale 1ps / 1ps
+
+module tb;
+
+  import standin_pkg::*;
+
+  localparam int CLK_HALF = 444;
+  localparam int PCLK_HALF = 2500;
+  localparam int FRAME_VALID = 256;
+  localparam int FRAME_IDLE = 4;
+
+  // REGISTER ADDRESSES
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] POST_TRIGGER = 12'h008;
+  localparam logic [11:0] COMMAND = 12'h00C;
+  localparam logic [11:0] READOUT = 12'h010;
+  localparam logic [11:0] STATUS = 12'h014;
+  localparam logic [11:0] IRQ_STATUS = 12'h018;
+  localparam logic [11:0] IRQ_ENABLE = 12'h01C;
+  localparam logic [11:0] FRAME_COUNT = 12'h020;
+  localparam logic [11:0] TRIGGER_FRAME = 12'h024;
+  localparam logic [11:0] STOP_FRAME = 12'h028;
+  localparam logic [11:0] TRIGGER_SOURCE = 12'h02C;
+  localparam logic [11:0] ERROR_DETAIL = 12'h030;
+  localparam logic [11:0] FREEZE_LATENCY = 12'h034;
+  localparam logic [11:0] COEF_LO = 12'h040;
+  localparam logic [11:0] COEF_HI = 12'h044;
+  localparam logic [11:0] COEF_WRITE = 12'h048;
+  localparam logic [11:0] MASK_DATA = 12'h050;
+  localparam logic [11:0] MASK_WRITE = 12'h054;
+
+  // DUT
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic [7:0]  rx_valid = 8'd0;
+  logic [7:0]  rx_sof = 8'd0;
+  logic [63:0] axis_tdata;
+  logic        axis_tvalid;
+  logic        axis_tready = 1'b1;
+  logic        axis_tlast;
+  logic        axis_tuser;
+  logic        trig_in = 1'b0;
+  logic        trig_out;
+  logic [11:0] apb_paddr = 12'd0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = 32'd0;
+  logic [3:0]  apb_pstrb = 4'd0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [17:0] scan_out;
+
+  chios_smon dut (
+    .clk (clk), .rst_n (rst_n), .pclk (pclk), .presetn (presetn),
+    .rx0_i (12'd0), .rx0_q (12'd0), .rx0_valid (rx_valid[0]), .rx0_sof (rx_sof[0]),
+    .rx1_i (12'd0), .rx1_q (12'd0), .rx1_valid (rx_valid[1]), .rx1_sof (rx_sof[1]),
+    .rx2_i (12'd0), .rx2_q (12'd0), .rx2_valid (rx_valid[2]), .rx2_sof (rx_sof[2]),
+    .rx3_i (12'd0), .rx3_q (12'd0), .rx3_valid (rx_valid[3]), .rx3_sof (rx_sof[3]),
+    .rx4_i (12'd0), .rx4_q (12'd0), .rx4_valid (rx_valid[4]), .rx4_sof (rx_sof[4]),
+    .rx5_i (12'd0), .rx5_q (12'd0), .rx5_valid (rx_valid[5]), .rx5_sof (rx_sof[5]),
+    .rx6_i (12'd0), .rx6_q (12'd0), .rx6_valid (rx_valid[6]), .rx6_sof (rx_sof[6]),
+    .rx7_i (12'd0), .rx7_q (12'd0), .rx7_valid (rx_valid[7]), .rx7_sof (rx_sof[7]),
+    .axis_tdata (axis_tdata), .axis_tvalid (axis_tvalid), .axis_tready (axis_tready),
+    .axis_tlast (axis_tlast), .axis_tuser (axis_tuser),
+    .trig_in (trig_in), .trig_out (trig_out),
+    .apb_paddr (apb_paddr), .apb_psel (apb_psel), .apb_penable (apb_penable), .apb_pwrite (apb_pwrite),
+    .apb_pwdata (apb_pwdata), .apb_pstrb (apb_pstrb), .apb_prdata (apb_prdata), .apb_pready (apb_pready),
+    .apb_pslverr (apb_pslverr), .irq (irq),
+    .scan_en (1'b0), .test_mode (1'b0), .scan_in (18'd0), .scan_out (scan_out)
+  );
+
+  // CLOCKS
+  always #(CLK_HALF) clk = !clk;
+  always #(PCLK_HALF) pclk = !pclk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // CHECKS
+  int passes;
+  int failures;
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      passes++;
+    end else begin
+      failures++;
+      $display("FAIL at %0t: %s", $time, what);
+    end
+  endfunction
+
+  // SAMPLE STREAMS
+  // Each antenna sends frames of 256 valid samples and a short gap. A start delay sets the
+  // skew, and extra idle cycles once move an antenna later without a misplaced frame start.
+  bit stream_on;
+  int position [8];
+  int start_delay [8] = '{0, 1, 2, 3, 4, 2, 1, 0};
+  int extra_idle [8];
+  bit misplace [8];
+  int misplace_at = 100;
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      rx_valid[n] <= 1'b0;
+      rx_sof[n] <= 1'b0;
+      if (!stream_on) begin
+        position[n] = -start_delay[n];
+      end else begin
+        if (position[n] >= 0 && position[n] < FRAME_VALID) begin
+          rx_valid[n] <= 1'b1;
+          rx_sof[n] <= (position[n] == 0) || (misplace[n] && position[n] == misplace_at);
+          if (misplace[n] && position[n] == misplace_at) begin
+            misplace[n] = 1'b0;
+            position[n] = 0;
+          end
+        end
+        position[n]++;
+        if (position[n] >= FRAME_VALID + FRAME_IDLE + extra_idle[n]) begin
+          position[n] = 0;
+          extra_idle[n] = 0;
+        end
+      end
+    end
+  end
+
+  // TOP-LEVEL OBSERVATION
+  longint reference_start_cycle;
+  longint restart_issue_cycle;
+  longint release_issue_cycle;
+  longint restart_issue_gap;
+  longint release_issue_gap;
+  int     trig_out_pulses;
+  longint trig_out_cycle;
+
+  always @(posedge clk) begin
+    if (dut.centre_frame_start[0]) begin
+      reference_start_cycle <= cycle;
+    end
+    if (dut.cmd_restart) begin
+      restart_issue_cycle <= cycle;
+      restart_issue_gap <= cycle - reference_start_cycle;
+    end
+    if (dut.cmd_release) begin
+      release_issue_cycle <= cycle;
+      release_issue_gap <= cycle - reference_start_cycle;
+    end
+    if (trig_out) begin
+      trig_out_pulses <= trig_out_pulses + 1;
+      trig_out_cycle <= cycle;
+    end
+  end
+
+  // STREAM SINK
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [63:0] data;
+  } beat_t;
+
+  beat_t beats [$];
+  int    ready_percent = 100;
+  int    ready_hold;
+
+  always @(posedge clk) begin
+    if (axis_tvalid && axis_tready) begin
+      beats.push_back('{user: axis_tuser, last: axis_tlast, data: axis_tdata});
+    end
+    if (ready_hold > 0) begin
+      ready_hold <= ready_hold - 1;
+      axis_tready <= 1'b0;
+    end else begin
+      axis_tready <= ($urandom_range(99) < ready_percent);
+    end
+  end
+
+  // APB MASTER
+  // The master drives and samples at falling edges only, so nothing races the
+  // registers that change at rising edges. Each access ends with an idle cycle.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error,
+                            output int waits);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_pstrb = write ? strobe : 4'd0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (!apb_pready && waits < 20000) begin
+      @(negedge pclk);
+      waits++;
+    end
+    if (waits >= 20000) begin
+      $error("APB access to %h hung", address);
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input logic [3:0] strobe = 4'hF,
+                           input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    apb_access(1'b1, address, wdata, strobe, unused, error, waits);
+    check(error == expect_error, $sformatf("write %h: PSLVERR %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 1'b0);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, 32'd0, 4'd0, rdata, error, waits);
+    check(error == expect_error, $sformatf("read %h: PSLVERR %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    apb_read(address, value);
+    check((value & mask) == (expected & mask), $sformatf("read %h = %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int limit_us, input string what);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      apb_read(STATUS, value);
+    end while (value[bit_index] != level && (cycle - start) < longint'(limit_us) * 1125);
+    check(value[bit_index] == level, $sformatf("%s: STATUS[%0d] stayed %0d", what, bit_index, !level));
+  endtask
+
+  // Waits for a cycle well inside antenna 0's frame, away from frame starts.
+  task automatic wait_mid_frame();
+    do @(posedge clk); while (position[0] != 60);
+  endtask
+
+  // READOUT CHECKS
+  task automatic collect(input int count, input int limit_cycles);
+    longint start;
+    start = cycle;
+    while (beats.size() < count && (cycle - start) < limit_cycles) begin
+      @(posedge clk);
+    end
+    check(beats.size() == count, $sformatf("collected %0d beats, expected %0d", beats.size(), count));
+  endtask
+
+  task automatic check_spectrogram(input logic [7:0] mask, input logic [31:0] stop_frame, input int post);
+    beat_t beat;
+    int errors;
+    errors = 0;
+    for (int antenna = 0; antenna < 8; antenna++) begin
+      if (mask[antenna]) begin
+        for (int frame = 0; frame < 32; frame++) begin
+          logic [63:0] header;
+          header = 64'd0;
+          header[31:0] = stop_frame - 32'd31 + 32'(frame);
+          header[34:32] = 3'(antenna);
+          header[40] = (frame >= 2);
+          header[41] = frame[0];
+          header[42] = (frame > 31 - post);
+          header[43] = (frame == 31 - post);
+          beat = beats.pop_front();
+          if (!(beat.user && !beat.last && beat.data == header)) begin
+            errors++;
+            if (errors < 5) begin
+              $display("  header antenna %0d frame %0d: user %0d last %0d data %h, expected %h",
+                       antenna, frame, beat.user, beat.last, beat.data, header);
+            end
+          end
+          for (int word = 1; word <= 32; word++) begin
+            logic [63:0] expected;
+            expected = {8'(antenna), 8'(frame), 8'(word), 8'hA5, 32'(frame * 33 + word)};
+            beat = beats.pop_front();
+            if (!(!beat.user && beat.last == (word == 32) && beat.data == expected)) begin
+              errors++;
+              if (errors < 5) begin
+                $display("  data antenna %0d frame %0d word %0d: user %0d last %0d data %h, expected %h",
+                         antenna, frame, word, beat.user, beat.last, beat.data, expected);
+              end
+            end
+          end
+        end
+      end
+    end
+    check(errors == 0, $sformatf("spectrogram framing: %0d bad beats", errors));
+    check(beats.size() == 0, "no beats beyond the spectrogram packets");
+  endtask
+
+  task automatic check_trace(input int antenna, input logic [31:0] count_after);
+    beat_t beat;
+    int errors;
+    errors = 0;
+    beat = beats.pop_front();
+    if (!(beat.user && !beat.last && beat.data[39:36] == 4'd1 && beat.data[34:32] == 3'(antenna)
+          && beat.data[7:0] == trace_first_seq[antenna] && beat.data[31:0] <= count_after
+          && count_after - beat.data[31:0] < 32'd256 && beat.data[63:40] == 24'd0)) begin
+      errors++;
+      $display("  trace header: user %0d last %0d data %h (count %0d)", beat.user, beat.last, beat.data, count_after);
+    end
+    for (int word = 0; word < 128; word++) begin
+      beat = beats.pop_front();
+      if (!(!beat.user && !beat.last && beat.data == {16'(antenna), 16'(word), 32'hC0DE_0000 | 32'(word)})) begin
+        errors++;
+      end
+    end
+    beat = beats.pop_front();
+    if (!(beat.user && beat.last && beat.data[39:36] == 4'd2 && beat.data[34:32] == 3'(antenna)
+          && beat.data[7:0] == trace_last_seq[antenna] && count_after - beat.data[31:0] < 32'd256)) begin
+      errors++;
+      $display("  trace trailer: user %0d last %0d data %h", beat.user, beat.last, beat.data);
+    end
+    check(errors == 0, $sformatf("trace framing of antenna %0d: %0d bad beats", antenna, errors));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(200_000_000);
+    $display("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // TEST SEQUENCE
+  logic [31:0] value;
+  logic [31:0] saved;
+  bit          error;
+  int          waits;
+  longint      started;
+  int          control_writes;
+  logic [11:0] unmapped [6] = '{12'h038, 12'h03C, 12'h04C, 12'h058, 12'h100, 12'hFFC};
+
+  initial begin
+    for (int n = 0; n < 8; n++) begin
+      cfg_delay[n] = 2;
+    end
+
+    // RESET
+    $display("%0t ns  reset", $time / 1000);
+    #(20_000);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // REGISTER MAP
+    $display("%0t ns  register map", $time / 1000);
+    expect_read(ID, 32'h534D_4F4E);
+    expect_read(CONTROL, 32'd0);
+    expect_read(STATUS, 32'h0000_FF00);
+    apb_write(POST_TRIGGER, 32'hFFFF_FF32);
+    expect_read(POST_TRIGGER, 32'h32);
+    apb_write(POST_TRIGGER, 32'h0000_0011, 4'b0000);
+    expect_read(POST_TRIGGER, 32'h32);
+    apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(IRQ_ENABLE, 32'h1F);
+    apb_write(COEF_LO, 32'h1111_2222);
+    apb_write(COEF_LO, 32'hAABB_CCDD, 4'b1010);
+    expect_read(COEF_LO, 32'hAA11_CC22);
+    apb_write(COEF_HI, 32'h3333_4444);
+    expect_read(COEF_HI, 32'h3333_4444);
+    apb_write(MASK_DATA, 32'h8040_C020);
+    expect_read(MASK_DATA, 32'h8040_C020);
+    apb_write(FRAME_COUNT, 32'h1234_5678);
+    expect_read(FRAME_COUNT, 32'd0);
+    expect_read(COMMAND, 32'd0);
+    expect_read(READOUT, 32'd0);
+    expect_read(COEF_WRITE, 32'd0);
+    expect_read(MASK_WRITE, 32'd0);
+    expect_read(FREEZE_LATENCY, 32'd0);
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1'b1);
+      check(value == 32'd0, $sformatf("unmapped read %h returns %h", unmapped[i], value));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 1'b1);
+    end
+    check(cfg_writes[0] == 0, "no partition write before CONTROL");
+
+    // POST-TRIGGER SHARE
+    $display("%0t ns  post-trigger share", $time / 1000);
+    begin
+      int bad;
+      bad = 0;
+      for (int percent = 0; percent < 128; percent++) begin
+        int frames;
+        frames = (32 * ((percent > 100) ? 100 : percent)) / 100;
+        if (frames > 31) begin
+          frames = 31;
+        end
+        apb_write(POST_TRIGGER, 32'(percent));
+        if (dut.post_count != 5'(frames)) begin
+          bad++;
+          $display("  POST_TRIGGER %0d gives %0d frames, expected %0d", percent, dut.post_count, frames);
+        end
+      end
+      check(bad == 0, "post-trigger frames for 0 to 127 percent");
+    end
+
+    // CONTROL TO THE PARTITIONS
+    $display("%0t ns  control to the partitions", $time / 1000);
+    cfg_delay[6] = 60;
+    started = cycle;
+    apb_write(CONTROL, 32'h0003_A5FF);
+    check(cycle - started > 60, $sformatf("CONTROL write waited for the slow partition (%0d cycles)", cycle - started));
+    cfg_delay[6] = 2;
+    expect_read(CONTROL, 32'h0003_A5FF);
+    for (int n = 0; n < 8; n++) begin
+      logic [31:0] expected;
+      expected = {25'd0, 3'd3, 2'b00, 1'(8'hA5 >> n), 1'b1};
+      check(cfg_register[n][0] == expected && cfg_count_by_addr[n][0] == 1,
+            $sformatf("partition %0d CONTROL %h, expected %h", n, cfg_register[n][0], expected));
+    end
+
+    // COEFFICIENT AND MASK WRITES
+    $display("%0t ns  coefficient and mask writes", $time / 1000);
+    apb_write(COEF_WRITE, 32'hFFFF_FF5A);
+    for (int n = 0; n < 8; n++) begin
+      check(cfg_register[n][1] == 32'hAA11_CC22 && cfg_register[n][2] == 32'h3333_4444
+            && cfg_register[n][3] == 32'h5A && cfg_count_by_addr[n][3] == 1,
+            $sformatf("partition %0d coefficient write", n));
+    end
+    apb_write(MASK_WRITE, 32'h0000_8133);
+    for (int n = 0; n < 8; n++) begin
+      bit selected;
+      selected = (n == 0) || (n == 7);
+      check(cfg_count_by_addr[n][5] == (selected ? 1 : 0)
+            && (!selected || (cfg_register[n][4] == 32'h8040_C020 && cfg_register[n][5] == 32'h33)),
+            $sformatf("partition %0d mask write", n));
+    end
+    apb_write(MASK_WRITE, 32'h0000_0012);
+    check(cfg_count_by_addr[1][5] == 0 && cfg_count_by_addr[0][5] == 1, "mask write with no antenna sends nothing");
+    apb_write(CONTROL, 32'h0003_FFFF);
+
+    // FRAMES
+    $display("%0t ns  frames", $time / 1000);
+    stream_on = 1'b1;
+    wait_clk(8 * 260);
+    wait_mid_frame();
+    apb_read(FRAME_COUNT, value);
+    check(value == 32'(current_seq[0]) && value >= 7, $sformatf("FRAME_COUNT %0d follows antenna 0 (%0d)", value, current_seq[0]));
+    expect_read(ERROR_DETAIL, 32'd0);
+    expect_read(IRQ_STATUS, 32'd0);
+
+    // RESTART
+    $display("%0t ns  restart", $time / 1000);
+    apb_write(COMMAND, 32'h1);
+    expect_read(STATUS, 32'h10, 32'h30);
+    wait_status(4, 1'b0, 5, "restart");
+    check(restart_issue_gap == 128, $sformatf("restart issued %0d cycles after the frame start", restart_issue_gap));
+    begin
+      bit same;
+      same = 1'b1;
+      for (int n = 1; n < 8; n++) begin
+        same &= (restart_seen[n] == restart_seen[0]) && (restarts_applied[n] == 1) && (applied_restart_seq[n] == 8'd0);
+      end
+      check(same && restarts_applied[0] == 1, "restart reached every partition in the same cycle and was applied once");
+    end
+    wait_clk(3 * 260);
+    wait_mid_frame();
+    apb_read(FRAME_COUNT, value);
+    begin
+      bit same;
+      same = 1'b1;
+      for (int n = 1; n < 8; n++) begin
+        same &= (current_seq[n] == current_seq[0]);
+      end
+      check(same && value == 32'(current_seq[0]) && value >= 2 && value <= 4,
+            $sformatf("FRAME_COUNT %0d restarted with the partitions (%0d)", value, current_seq[0]));
+    end
+
+    // TRIGGER AND FREEZE
+    $display("%0t ns  trigger and freeze", $time / 1000);
+    apb_write(POST_TRIGGER, 32'd50);
+    apb_write(COMMAND, 32'h2);
+    expect_read(STATUS, 32'h1, 32'h7);
+    wait_mid_frame();
+    begin
+      logic [7:0]  seq;
+      logic [31:0] count;
+      logic [31:0] expected_trigger;
+      seq = current_seq[5] - 8'd1;
+      count = dut.frame_count;
+      expected_trigger = count - 32'((count[7:0] - seq) & 8'hFF);
+      trig_request_seq[5] = seq;
+      trig_request[5] = 1'b1;
+      wait_clk(12);
+      for (int n = 0; n < 8; n++) begin
+        check(stop_taken[n] - trig_raised[5] == 4,
+              $sformatf("freeze register of partition %0d at %0d cycles", n, stop_taken[n] - trig_raised[5]));
+      end
+      check(trig_out_pulses == 1, "trig_out pulsed once");
+      expect_read(FREEZE_LATENCY, 32'd4);
+      expect_read(TRIGGER_SOURCE, 32'h20);
+      expect_read(TRIGGER_FRAME, expected_trigger);
+      expect_read(STOP_FRAME, expected_trigger + 32'd16);
+      expect_read(STATUS, 32'h2, 32'h7);
+      saved = expected_trigger + 32'd16;
+    end
+    apb_write(COMMAND, 32'h2);
+    expect_read(STATUS, 32'h2, 32'h7);
+    wait_status(2, 1'b1, 30, "freeze");
+    expect_read(STATUS, 32'h0000_FF04, 32'h0000_FF07);
+    expect_read(IRQ_STATUS, 32'h1);
+    wait_clk(20);
+    check(irq == 1'b1, "irq follows the frozen status");
+    apb_write(IRQ_STATUS, 32'h1);
+    expect_read(IRQ_STATUS, 32'h0);
+    wait_clk(20);
+    check(irq == 1'b0, "irq falls after the clear");
+
+    // SPECTROGRAM READOUT
+    $display("%0t ns  spectrogram readout", $time / 1000);
+    ready_percent = 60;
+    readout_latency = 6;
+    apb_write(READOUT, 32'h0000_00A5);
+    ready_hold = 300;
+    expect_read(STATUS, 32'h8, 32'h8);
+    apb_write(READOUT, 32'h0000_0001);
+    expect_read(IRQ_STATUS, 32'h10, 32'h10);
+    collect(4 * 1056, 40000);
+    wait_status(3, 1'b0, 5, "readout end");
+    expect_read(IRQ_STATUS, 32'h12);
+    check_spectrogram(8'hA5, saved, 16);
+    check(readout_errors == 0, "no stand-in readout errors");
+    apb_write(IRQ_STATUS, 32'h1F);
+
+    // FULL-RATE READOUT
+    $display("%0t ns  full-rate readout", $time / 1000);
+    ready_percent = 100;
+    readout_latency = 4;
+    started = cycle;
+    apb_write(READOUT, 32'h0000_0080);
+    collect(1056, 5000);
+    check(cycle - started < 1056 + 80, $sformatf("one spectrogram in %0d cycles", cycle - started));
+    $display("  one spectrogram of 1056 beats in %0d cycles from the READOUT write", cycle - started);
+    check_spectrogram(8'h80, saved, 16);
+    wait_status(3, 1'b0, 5, "readout end");
+
+    // RELEASE
+    $display("%0t ns  release", $time / 1000);
+    apb_write(COMMAND, 32'h4);
+    expect_read(STATUS, 32'h20, 32'h20);
+    wait_status(5, 1'b0, 10, "release");
+    check(release_issue_gap == 128, $sformatf("release issued %0d cycles after the frame start", release_issue_gap));
+    expect_read(STATUS, 32'h0, 32'h0000_FF3F);
+    apb_write(IRQ_STATUS, 32'h1F);
+    apb_write(READOUT, 32'h0000_0001);
+    expect_read(IRQ_STATUS, 32'h10);
+    apb_write(IRQ_STATUS, 32'h1F);
+
+    // TRACE READOUT
+    $display("%0t ns  trace readout", $time / 1000);
+    apb_write(READOUT, 32'h0000_0102);
+    collect(130, 4000);
+    wait_status(3, 1'b0, 5, "trace end");
+    apb_read(FRAME_COUNT, value);
+    check_trace(1, value);
+    expect_read(IRQ_STATUS, 32'h2);
+    apb_write(IRQ_STATUS, 32'h1F);
+
+    // EXTERNAL TRIGGER
+    $display("%0t ns  external trigger", $time / 1000);
+    apb_write(POST_TRIGGER, 32'd0);
+    apb_write(COMMAND, 32'h2);
+    wait_mid_frame();
+    saved = dut.frame_count;
+    trig_in <= 1'b1;
+    wait_clk(3);
+    trig_in <= 1'b0;
+    wait_clk(12);
+    check(trig_out_pulses == 2, "trig_out pulsed for the external trigger");
+    expect_read(TRIGGER_SOURCE, 32'h100);
+    expect_read(TRIGGER_FRAME, saved);
+    expect_read(STOP_FRAME, saved);
+    expect_read(FREEZE_LATENCY, 32'd4);
+    wait_status(2, 1'b1, 5, "freeze on trig_in");
+    apb_write(COMMAND, 32'h4);
+    wait_status(5, 1'b0, 10, "release");
+
+    // SIMULTANEOUS HITS
+    $display("%0t ns  simultaneous hits", $time / 1000);
+    apb_write(POST_TRIGGER, 32'd100);
+    apb_write(COMMAND, 32'h2);
+    wait_mid_frame();
+    begin
+      logic [31:0] count;
+      count = dut.frame_count;
+      trig_request_seq[6] = current_seq[6] - 8'd2;
+      trig_request_seq[3] = current_seq[3] - 8'd1;
+      trig_request[6] = 1'b1;
+      trig_request[3] = 1'b1;
+      wait_clk(12);
+      expect_read(TRIGGER_SOURCE, 32'h48);
+      expect_read(TRIGGER_FRAME, count - 32'd1);
+      expect_read(STOP_FRAME, count + 32'd30);
+    end
+    apb_write(COMMAND, 32'h4);
+    wait_status(5, 1'b0, 10, "release");
+    wait_status(1, 1'b0, 10, "stop cancelled");
+
+    // SOFTWARE TRIGGER WITH ARM
+    $display("%0t ns  software trigger with arm", $time / 1000);
+    apb_write(COMMAND, 32'hA);
+    wait_clk(12);
+    expect_read(TRIGGER_SOURCE, 32'h200);
+    expect_read(STATUS, 32'h2, 32'h3);
+    apb_write(COMMAND, 32'h4);
+    wait_status(5, 1'b0, 10, "release");
+
+    // TRIGGERS WHILE NOT ARMED
+    $display("%0t ns  triggers while not armed", $time / 1000);
+    trig_request_seq[2] = current_seq[2];
+    trig_request[2] = 1'b1;
+    apb_write(COMMAND, 32'h8);
+    wait_clk(12);
+    expect_read(STATUS, 32'h0, 32'h7);
+    check(trig_out_pulses == 4, $sformatf("no trig_out while disarmed (%0d pulses)", trig_out_pulses));
+
+    // ALIGNMENT
+    $display("%0t ns  alignment", $time / 1000);
+    apb_write(IRQ_STATUS, 32'h1F);
+    extra_idle[4] = 3;
+    wait_clk(2 * 260);
+    expect_read(ERROR_DETAIL, 32'h1000);
+    expect_read(IRQ_STATUS, 32'h4, 32'h0C);
+    apb_write(CONTROL, 32'h0003_EFEF);
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+    wait_clk(2 * 260);
+    expect_read(ERROR_DETAIL, 32'h0);
+    expect_read(IRQ_STATUS, 32'h0);
+
+    // FRAME ERROR
+    $display("%0t ns  frame error", $time / 1000);
+    misplace[4] = 1'b1;
+    wait_clk(2 * 260);
+    expect_read(ERROR_DETAIL, 32'h0010, 32'h00FF);
+    expect_read(IRQ_STATUS, 32'h8, 32'h8);
+    apb_write(ERROR_DETAIL, 32'h00FF, 4'b0001);
+    expect_read(ERROR_DETAIL, 32'h0, 32'h00FF);
+
+    // RESTART ACROSS A CUT FRAME
+    // Antenna 0 cuts a frame short after the restart went out, so the partitions apply
+    // it one frame later, and FRAME_COUNT must restart there too.
+    begin
+      int applied;
+      applied = restarts_applied[0];
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (!dut.cmd_restart);
+      misplace_at = 200;
+      misplace[0] = 1'b1;
+      do @(posedge clk); while (!dut.centre_frame_error[0]);
+      wait_clk(20);
+      expect_read(STATUS, 32'h10, 32'h10);
+      apb_read(FRAME_COUNT, value);
+      check(value == 32'(current_seq[0]) && value != 32'd0,
+            $sformatf("FRAME_COUNT %0d not restarted at the cut frame (%0d)", value, current_seq[0]));
+      wait_status(4, 1'b0, 5, "restart across a cut frame");
+      check(restarts_applied[0] == applied + 1 && restarts_applied[1] == applied + 1,
+            "restart applied once, after the cut frame");
+      wait_clk(2 * 260);
+      apb_read(FRAME_COUNT, value);
+      check(value == 32'(current_seq[0]) && value <= 3,
+            $sformatf("FRAME_COUNT %0d restarted with antenna 0 (%0d)", value, current_seq[0]));
+    end
+
+    // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
+    $display("%0t ns  main reset held: accesses refused at once", $time / 1000);
+    rst_n = 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_access(1'b0, ID, 32'd0, 4'd0, value, error, waits);
+    check(error && value == 32'd0 && waits == 0, $sformatf("access in main reset: error %0d data %h waits %0d", error, value, waits));
+    check(axis_tvalid == 1'b0, "no stream in reset");
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    expect_read(ID, 32'h534D_4F4E);
+    expect_read(CONTROL, 32'd0);
+
+    // SHORT MAIN RESET DURING A WAITING ACCESS
+    $display("%0t ns  short main reset during a waiting access", $time / 1000);
+    cfg_hold[3] = 1'b1;
+    fork
+      begin
+        apb_access(1'b1, COEF_WRITE, 32'h7, 4'hF, value, error, waits);
+      end
+      begin
+        #(60_000);
+        rst_n = 1'b0;
+        #(1_000);
+        rst_n = 1'b1;
+      end
+    join
+    check(error == 1'b1, "waiting access ends with PSLVERR after a 1 ns main reset");
+    cfg_hold[3] = 1'b0;
+    expect_read(ID, 32'h534D_4F4E);
+    apb_write(IRQ_ENABLE, 32'h3);
+    expect_read(IRQ_ENABLE, 32'h3);
+
+    // SHORT MAIN RESET AT EACH PHASE OF A WRITE
+    $display("%0t ns  short main reset at each phase of a write", $time / 1000);
+    begin
+      int late;
+      int refused;
+      late = 0;
+      refused = 0;
+      for (int offset = 0; offset < 64; offset++) begin
+        fork
+          begin
+            apb_access(1'b1, IRQ_ENABLE, 32'h15, 4'hF, value, error, waits);
+          end
+          begin
+            @(posedge pclk);
+            #(offset * 500);
+            rst_n = 1'b0;
+            #(1_000);
+            rst_n = 1'b1;
+          end
+        join
+        refused += error;
+        repeat (4) @(posedge pclk);
+        apb_read(IRQ_ENABLE, value);
+        if (value != 32'd0) begin
+          late++;
+          $display("  reset %0d ps into the write: IRQ_ENABLE %h after it", offset * 500, value);
+        end
+        apb_read(ID, value);
+        if (value != 32'h534D_4F4E) begin
+          late++;
+        end
+      end
+      check(late == 0, "no write carried out after a main reset refused it");
+      check(refused > 0 && refused < 64, $sformatf("reset sweep covers refused and completed writes (%0d refused)", refused));
+      $display("  %0d of 64 writes refused by the reset pulse", refused);
+    end
+
+    // APB RESET ALONE DURING A WAITING WRITE
+    $display("%0t ns  apb reset alone during a waiting write", $time / 1000);
+    control_writes = cfg_count_by_addr[1][0];
+    cfg_hold[1] = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = CONTROL;
+    apb_pwdata = 32'h0000_00FF;
+    apb_pstrb = 4'hF;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (6) @(negedge pclk);
+    check(apb_pready == 1'b0, "CONTROL write waiting before the APB reset");
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(7_000);
+    check(apb_pready == 1'b1, "PREADY high in APB reset");
+    presetn = 1'b1;
+    cfg_hold[1] = 1'b0;
+    // The first cycle after the APB reset: two edges after presetn rises.
+    repeat (2) @(posedge pclk);
+    apb_access(1'b0, CONTROL, 32'd0, 4'd0, value, error, waits);
+    check(!error && value == 32'h0000_00FF, $sformatf("first access after APB reset: error %0d data %h", error, value));
+    wait_clk(20);
+    check(cfg_count_by_addr[1][0] == control_writes + 1,
+          $sformatf("abandoned write carried out once (%0d)", cfg_count_by_addr[1][0] - control_writes));
+    apb_write(POST_TRIGGER, 32'd20);
+    expect_read(POST_TRIGGER, 32'd20);
+
+    // APB RESET ALONE WHILE IDLE
+    $display("%0t ns  apb reset alone while idle", $time / 1000);
+    presetn = 1'b0;
+    #(3_000);
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+    apb_access(1'b0, POST_TRIGGER, 32'd0, 4'd0, value, error, waits);
+    check(!error && value == 32'd20, "access in the first cycle after an idle APB reset");
+
+    $display("%0d passed, %0d failed", passes, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,46 @@
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+
+read_db $results_dir/2_scan.odb
+
+# SUPPLY NETS
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+  -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
+add_pdn_stripe -grid core -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
+  -pitch [dict get $strap_m6 pitch] -offset [dict get $strap_m6 offset]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRIDS
+# The macros' supply pins are M4 bars across their full width. The core straps
+# on M5 run over them, and these grids drop the M4 to M5 vias.
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $block_masters $master] < 0} {
+    lappend block_masters $master
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $block_masters \
+  -orient $macro_orientations -halo $macro_grid_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECK
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+# SAVE
+write_db $results_dir/3_pdn.odb
+write_def $results_dir/3_pdn.def

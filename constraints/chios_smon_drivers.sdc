@@ -1,0 +1,2 @@
+# Every input, the clock included, is driven by a BUFx4.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -1,0 +1,63 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 4
+
+# LIBRARIES
+# Slow corner, as synthesis and the equivalence check read it. The LVT flop
+# library comes first, because it sets the units (ps, fF), and it is the only
+# sequential one. The macros' views are in ns and come last.
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LOGIC_VTS := LVT RVT SLVT
+MACROS := fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+SLOW_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,$(LOGIC_VTS),$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(MACROS:%=$(ASAP7_LIB)/%.lib)
+
+# SYNTHESIS
+# RTL_<level>, UNITS_<level> and BOXES_<level> come from the Makefile: the
+# level's sources, the modules whose cells are counted apart, and the hardened
+# blocks that stay instances.
+SYNTH_SCRIPT := tools/synth.tcl
+
+build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_func.sdc constraints/%_drivers.sdc $(wildcard rtl/*/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) top $* out $(@D) threads $(THREADS) libs "$(SLOW_LIBS)" \
+	  rtl "$(RTL_$*)" units "$(UNITS_$*)" boxes "$(BOXES_$*)" \
+	  sdc "constraints/$*_func.sdc constraints/$*_drivers.sdc" > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-04[026]|SDC-00|SLVT share" $(@D)/synth.log || true
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL. The pass file is written only when
+# the checker exits with 0.
+build/eqcheck/%/pass: build/synth/%/synth.v tools/equivalence.py tools/eqcheck/%.yaml
+	python3 tools/equivalence.py --top $* --netlist $< --stages build/synth/$*/stages \
+	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$* --threads $(THREADS) \
+	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
+	touch $@
+
+# PLACE AND ROUTE
+# Each step is a script of flow/<level>/, run from the project's root, so that
+# for example pnr/smon_antenna/place runs flow/smon_antenna/place.tcl.
+PNR_SCRIPT = $(PNR) -threads $(THREADS) -no_splash -exit
+
+pnr/%:
+	mkdir -p build/phys/logs
+	$(PNR_SCRIPT) -log build/phys/logs/$(subst /,_,$*).log flow/$*.tcl
+
+# SIMULATION
+# SIM_FILES_<bench> and SIM_ARGS_<bench> come from the Makefile. A bench
+# passes when the simulator exits with 0.
+SIM_RUN = $(SIM) sim --threads $(THREADS) --error-exit 1
+
+build/sim/%.log: $(wildcard rtl/*/*.sv tb/*.sv model/*.sv)
+	mkdir -p $(@D)
+	$(SIM_RUN) $(SIM_FILES_$*) --top $* $(SIM_ARGS_$*) > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }
+	mv $@.part $@

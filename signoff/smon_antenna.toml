@@ -1,0 +1,60 @@
+include = "signoff/smon_antenna.limits.toml"
+design = "designs/smon_antenna.json"
+
+[files]
+synth = "build/synth/smon_antenna/synth.v"
+def = "build/smon_antenna/final.def"
+gds = "build/smon_antenna/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smon_antenna_func.sdc", "constraints/smon_antenna_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smon_antenna_shift.sdc", "constraints/smon_antenna_drivers.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# Budget version 1: the partition keeps 20% of the period on every port path.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

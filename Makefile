@@ -1,0 +1,91 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth place eqcheck bench unit model-check early floorplan-check mutants ci signoff clean FORCE
+
+include tools/tools.mk
+
+# SOURCES
+RTL_smon_antenna := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/memory/*.sv)) $(sort $(wildcard rtl/antenna/*.sv))
+RTL_chios_smon := $(RTL_smon_antenna) $(sort $(wildcard rtl/top/*.sv))
+UNITS_smon_antenna := smon_input_stage smon_window smon_fft smon_power_log smon_statistics smon_spectrogram smon_readout smon_control
+UNITS_chios_smon :=
+BOXES_smon_antenna :=
+BOXES_chios_smon := smon_antenna
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp file is rewritten only when the checksums differ.
+build/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+INPUTS_synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc $(RTL_smon_antenna)
+INPUTS_synth-chios_smon := $(SYNTH_SCRIPT) tools/tools.mk constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc $(RTL_chios_smon)
+
+synth: build/synth/smon_antenna/synth.v build/synth/chios_smon/synth.v
+
+# LAYOUT
+# Each stage reads the database of the stage before it. The top reads the
+# partition's abstract and timing view, which its placement writes.
+define stage
+INPUTS_$(1)-$(2) := flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(3)
+build/phys/$(1)/$(4): build/stamps/$(1)-$(2).md5
+	$$(call run_stage,$(1),$(2))
+endef
+
+$(eval $(call stage,smon_antenna,floorplan,build/synth/smon_antenna/synth.v,1_floorplan.odb))
+$(eval $(call stage,smon_antenna,scan_swap,build/phys/smon_antenna/1_floorplan.odb,2_scan.odb))
+$(eval $(call stage,smon_antenna,pdn,build/phys/smon_antenna/2_scan.odb,3_pdn.odb))
+$(eval $(call stage,smon_antenna,place,build/phys/smon_antenna/3_pdn.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,4_place.odb))
+$(eval $(call stage,chios_smon,floorplan,build/synth/chios_smon/synth.v build/phys/smon_antenna/4_place.odb,1_floorplan.odb))
+$(eval $(call stage,chios_smon,scan_swap,build/phys/chios_smon/1_floorplan.odb,2_scan.odb))
+$(eval $(call stage,chios_smon,pdn,build/phys/chios_smon/2_scan.odb,3_pdn.odb))
+$(eval $(call stage,chios_smon,place,build/phys/chios_smon/3_pdn.odb constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc,4_place.odb))
+
+place: build/phys/smon_antenna/4_place.odb build/phys/chios_smon/4_place.odb
+
+# EQUIVALENCE
+INPUTS_eqcheck-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)
+INPUTS_eqcheck-chios_smon := build/synth/chios_smon/synth.v tools/equivalence.py tools/eqcheck/chios_smon.yaml $(RTL_chios_smon)
+
+eqcheck: build/eqcheck/smon_antenna/pass build/eqcheck/chios_smon/pass
+
+# SIMULATION
+bench:
+	scripts/bench.sh
+
+unit:
+	@for script in tests/unit/*/run.sh; do echo "== $$script"; $$script || exit 1; done
+
+model-check:
+	scripts/model_check.sh
+
+# CHECKS
+FLOORPLAN_CHECK := openroad -python -exit scripts/check_floorplan.py
+
+# SIGN-OFF
+# The early run judges each level's constraints and taps on the placed
+# partition and on the top's netlist.
+early: build/phys/smon_antenna/4_place.def build/synth/chios_smon/synth.v
+	signoff run signoff/smon_antenna.toml --early build/phys/smon_antenna/4_place.def --out build/signoff/smon_antenna.early
+	signoff run signoff/chios_smon.toml --early build/synth/chios_smon/synth.v --out build/signoff/chios_smon.early
+
+floorplan-check: build/phys/smon_antenna/4_place.def
+	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml build/phys/smon_antenna/4_place.def
+
+mutants:
+	signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
+	signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	signoff run signoff/smon_antenna.toml
+	signoff run signoff/chios_smon.toml
+
+clean:
+	rm -rf build/*

@@ -25,7 +25,7 @@ SLOW_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # blocks that stay instances.
 SYNTH_SCRIPT := tools/synth.tcl
 
-build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_func.sdc constraints/%_drivers.sdc $(wildcard rtl/*/*.sv)
+build/synth/%/synth.v: build/stamps/synth-%.md5
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) top $* out $(@D) threads $(THREADS) libs "$(SLOW_LIBS)" \
@@ -37,20 +37,22 @@ build/synth/%/synth.v: $(SYNTH_SCRIPT) constraints/%_func.sdc constraints/%_driv
 # EQUIVALENCE
 # The synthesized netlist against the RTL. The pass file is written only when
 # the checker exits with 0.
-build/eqcheck/%/pass: build/synth/%/synth.v tools/equivalence.py tools/eqcheck/%.yaml
-	python3 tools/equivalence.py --top $* --netlist $< --stages build/synth/$*/stages \
+build/eqcheck/%/pass: build/stamps/eqcheck-%.md5
+	python3 tools/equivalence.py --top $* --netlist build/synth/$*/synth.v --stages build/synth/$*/stages \
 	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$* --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 
 # PLACE AND ROUTE
-# Each step is a script of flow/<level>/, run from the project's root, so that
-# for example pnr/smon_antenna/place runs flow/smon_antenna/place.tcl.
+# run_stage,LEVEL,STAGE runs flow/LEVEL/STAGE.tcl from the project's root; the
+# script writes its database and DEF under build/phys/LEVEL/.
 PNR_SCRIPT = $(PNR) -threads $(THREADS) -no_splash -exit
 
-pnr/%:
-	mkdir -p build/phys/logs
-	$(PNR_SCRIPT) -log build/phys/logs/$(subst /,_,$*).log flow/$*.tcl
+define run_stage
+mkdir -p build/phys/logs
+$(PNR_SCRIPT) -log build/phys/logs/$(1)-$(2).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+  || { tail -n 40 build/phys/logs/$(1)-$(2).log; exit 1; }
+endef
 
 # SIMULATION
 # SIM_FILES_<bench> and SIM_ARGS_<bench> come from the Makefile. A bench

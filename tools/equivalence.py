@@ -20,6 +20,16 @@ def remove_output_ports(text, top, ports):
     return text
 
 
+def tie_open_scan_inputs(text):
+    """Before stitching, scan flops have no SI net; scan_en is held at 0, so SI is tied low for the proof."""
+    def tie(match):
+        statement = match.group(0)
+        if ".SI(" in statement:
+            return statement
+        return match.group(1) + ".SI(1'b0),\n    " + match.group(2)
+    return re.sub(r"(\bSDFH\w+\s+\S+\s+\()([^;]*;)", tie, text)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--netlist", required=True)
@@ -29,6 +39,8 @@ parser.add_argument("--run", required=True, help="folder of the run")
 parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--blackbox", action="append", default=[])
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--tie-open-scan-inputs", action="store_true",
+                    help="tie SI of scan flops that no chain reaches yet to 0, in the copy only")
 parser.add_argument("--threads", default="4")
 parser.add_argument("sources", nargs="+")
 options = parser.parse_args()
@@ -59,6 +71,8 @@ for line in (inputs / "ref.findings").read_text().splitlines():
 netlist = Path(options.netlist).read_text()
 if options.remove_port:
     netlist = remove_output_ports(netlist, options.top, options.remove_port)
+if options.tie_open_scan_inputs:
+    netlist = tie_open_scan_inputs(netlist)
 (inputs / "net.v").write_text(netlist)
 shutil.copytree(options.stages, inputs / "stages")
 

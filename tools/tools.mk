@@ -5,6 +5,12 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS ?= 4
 
+tools-present:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad verilator; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing kit: asap7 under FLOW_HOME"; exit 1; }
+
 # LIBRARIES
 # Slow corner, as synthesis and the equivalence check read it. The LVT flop
 # library comes first, because it sets the units (ps, fF), and it is the only
@@ -40,6 +46,13 @@ build/synth/%/synth.v: build/stamps/synth-%.md5
 build/eqcheck/%/pass: build/stamps/eqcheck-%.md5
 	python3 tools/equivalence.py --top $* --netlist build/synth/$*/synth.v --stages build/synth/$*/stages \
 	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$* --threads $(THREADS) \
+	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
+	touch $@
+
+# The placed partition against the RTL, with scan held off.
+build/eqcheck/%-placed/pass: build/stamps/eqcheck-%-placed.md5
+	python3 tools/equivalence.py --top $* --netlist build/phys/$*/4_place.v --stages build/synth/$*/stages --tie-open-scan-inputs \
+	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$*-placed --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 

@@ -1,9 +1,11 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth place eqcheck bench unit model-check early floorplan-check mutants ci signoff clean FORCE
+.PHONY: tools-present all synth place eqcheck bench unit model-check early floorplan-check mutants ci signoff clean FORCE
 
 include tools/tools.mk
+
+.DEFAULT_GOAL := all
 
 # SOURCES
 RTL_smon_antenna := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/memory/*.sv)) $(sort $(wildcard rtl/antenna/*.sv))
@@ -16,7 +18,8 @@ BOXES_chios_smon := smon_antenna
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates:
 # its stamp file is rewritten only when the checksums differ.
-build/stamps/%.md5: FORCE
+.SECONDEXPANSION:
+build/stamps/%.md5: FORCE $$(INPUTS_$$*)
 	@mkdir -p $(@D)
 	@md5sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
@@ -24,6 +27,8 @@ build/stamps/%.md5: FORCE
 # SYNTHESIS
 INPUTS_synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc $(RTL_smon_antenna)
 INPUTS_synth-chios_smon := $(SYNTH_SCRIPT) tools/tools.mk constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc $(RTL_chios_smon)
+
+all: place
 
 synth: build/synth/smon_antenna/synth.v build/synth/chios_smon/synth.v
 
@@ -50,6 +55,8 @@ place: build/phys/smon_antenna/4_place.odb build/phys/chios_smon/4_place.odb
 # EQUIVALENCE
 INPUTS_eqcheck-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)
 INPUTS_eqcheck-chios_smon := build/synth/chios_smon/synth.v tools/equivalence.py tools/eqcheck/chios_smon.yaml $(RTL_chios_smon)
+
+INPUTS_eqcheck-smon_antenna-placed := build/phys/smon_antenna/4_place.odb tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)
 
 eqcheck: build/eqcheck/smon_antenna/pass build/eqcheck/chios_smon/pass
 

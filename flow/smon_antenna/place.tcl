@@ -228,6 +228,7 @@ puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt_count $cell_count [expr {1
 # SAVE
 write_db $results_dir/4_place.odb
 write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v
 
 # CONGESTION ESTIMATE
 global_route -allow_congestion -verbose -congestion_report_file $results_dir/4_place_congestion.rpt

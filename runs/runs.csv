@@ -1,0 +1,5 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+trial_synthesis,smon_antenna,synthesis,-5 (estimate),,,,,10586,trial_synthesis.rst
+trial_synthesis,chios_smon,synthesis,0 (estimate),,,,,1365,trial_synthesis.rst
+partition_placement,smon_antenna,global placement,16.2,0,not timed (ideal clocks),0,not routed,11444,partition_placement.rst
+top_placement,chios_smon,global placement,77.7,0,not timed (ideal clocks),255,not routed,169373 (die 192660),top_placement.rst

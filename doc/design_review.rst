@@ -110,5 +110,5 @@ says. The last column names the test or run that covers the case, and
    * - C5
      - One lost sample on antenna 3 leaves the effect of an early frame start undefined, and short frames can enter the traces and freeze all buffers.
      - serious
-     - A misplaced frame start realigns the partition, reports an error, numbers the new frame and restarts the warm-up, so the affected frames are neither checked nor traced.
+     - A misplaced frame start is reported. The cut frame is completed with zeros and marked not clean, the frame that cut it is dropped and its slot marked not written, and the warm-up restarts, so the affected frames are neither checked nor traced.
      - bench run ``test=misplaced``

@@ -487,8 +487,10 @@ Header and trailer beat fields:
 
 Other bits are 0. The trace words are read from the statistics memory in
 cycles in which the statistics pipeline does not read it, so a trace packet
-spans several frames. Each trace word equals the trace state after one of
-the frames from the header's frame minus 1 to the trailer's frame. The
+spans several frames. Each trace entry (the average, max-hold and min-hold
+of one slot) equals its state after one of the frames from the header's
+frame minus 1 to the trailer's frame. The two entries of one word are
+updated 128 slots apart, so they can show different frames. The
 spectrogram readout reads the frozen buffer, which no write can change. The
 stream follows ``axis_tready``, which may be held low for any time.
 
@@ -566,7 +568,7 @@ Resets
    * - ``rst_n`` alone
      - Every ``clk`` register returns to reset: configuration, capture state, frame counter, readout. Memory contents (coefficients, masks, traces, spectrograms) are kept but the flags that make them valid are cleared. While it is low and until the main domain has left reset, an APB access ends at once with PSLVERR and read data 0, ``axis_tvalid`` is low and samples are ignored. An access waiting when it starts ends with PSLVERR.
    * - ``presetn`` alone
-     - The APB side returns to idle with PREADY high. The main domain keeps running with its configuration. A write already passed to the main domain is carried out exactly once; its response is lost.
+     - The APB side returns to idle and holds PREADY low until its reset ends. The main domain keeps running with its configuration. A write already passed to the main domain is carried out exactly once; its response is lost.
    * - Both
      - As after power-up.
 
@@ -579,5 +581,6 @@ within three ``pclk`` edges after the main domain leaves reset. An access
 that starts before then ends with PSLVERR and has no effect. After its reset
 the main side takes a request only once it has seen the request line low, so
 a request raised before a reset is never carried out after it was refused.
-An APB access in the first ``pclk`` cycle after ``presetn`` has been
-released is carried out normally.
+An APB access that starts in the first ``pclk`` cycle after ``presetn``
+rises waits, with PREADY low, until the APB reset ends two edges later, and
+is then carried out normally.

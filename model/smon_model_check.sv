@@ -9,6 +9,7 @@ module smon_model_check;
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
   real dft_cos[256];
   real dft_sin[256];
+  logic [63:0] default_window[256];
 
   // REPORTING
 
@@ -622,21 +623,8 @@ module smon_model_check;
     ok = ok && model.stopped && !model.written[12];
     report("partition_release", ok, "release clears the flags, a stop on the last frame acts at once");
 
-    // misplaced frame start after a full lap of the buffer
-    model.push_frame(i_s, q_s, 1'b0, 1'b1, hit_slot, frame_seq, frame_clean);
-    for (int frame = 14; frame < 46; frame++) begin
-      model.push_frame(i_s, q_s, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
-    end
-    model.misplaced_frame(100);
-    ok = !model.written[46 % 32] && model.written[45 % 32] && model.written[47 % 32] && model.seq == 46;
-    for (int frame = 47; frame < 51; frame++) begin
-      model.push_frame(i_s, q_s, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
-      ok = ok && frame_seq == frame && frame_clean == (frame == 50);
-    end
-    ok = ok && int'(model.last_log[tone_slot]) == level;
-    report("partition_misplaced", ok, "cut frame not written, three frames not clean after it");
-
     // running average towards a new level
+    model.push_frame(i_s, q_s, 1'b0, 1'b1, hit_slot, frame_seq, frame_clean);
     model.avg_shift = 1;
     tone_frame(5, 750, i_s, q_s);
     model.push_frame(i_s, q_s, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
@@ -645,6 +633,192 @@ module smon_model_check;
       && model.trace[tone_slot % 128][63:56] == model.last_log[tone_slot]
       && model.trace[tone_slot % 128][55:48] == 8'(level);
     report("partition_average", ok, "average, max-hold and min-hold after a step");
+  endtask
+
+  // MISPLACED FRAME STARTS
+  // Every case starts from a partition warmed up on one tone for frames 0 to 39, so every
+  // slot is written and clean, and a hit is set on the tone slot.
+
+  function automatic smon_antenna_model warm_model(input int i_s[256], input int q_s[256]);
+    smon_antenna_model model;
+    int hit_slot;
+    int frame_seq;
+    bit frame_clean;
+
+    model = new();
+    model.enable = 1'b1;
+    model.mask_enable = 1'b1;
+    model.avg_shift = 2;
+    for (int n = 0; n < 256; n++) begin
+      model.coef[n] = default_coefficient_word(n);
+    end
+    for (int j = 0; j < 128; j++) begin
+      model.mask[j] = 32'hFF00_FF00;
+    end
+    for (int frame = 0; frame < 40; frame++) begin
+      model.push_frame(i_s, q_s, frame == 0, 1'b0, hit_slot, frame_seq, frame_clean);
+    end
+    return model;
+  endfunction
+
+  function automatic void set_upper_limit(smon_antenna_model model, int slot, int limit);
+    model.mask[slot % 128][16 * (slot / 128) + 8 +: 8] = 8'(limit);
+  endfunction
+
+  function automatic int written_count(smon_antenna_model model);
+    int count;
+
+    count = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      count += int'(model.written[slot]);
+    end
+    return count;
+  endfunction
+
+  // Log power of a frame cut after n samples with the same tone in the three frames before.
+  function automatic void cut_reference(input int i_s[256], input int q_s[256], input int n_samples,
+                                        output byte unsigned levels[256]);
+    longint x_i[256];
+    longint x_q[256];
+    longint y_i[256];
+    longint y_q[256];
+    longint bin_i[256];
+    longint bin_q[256];
+
+    for (int n = 0; n < 256; n++) begin
+      x_i[n] = longint'(i_s[n]);
+      x_q[n] = longint'(q_s[n]);
+    end
+    window_fold(x_i, x_i, x_i, x_i, default_window, y_i);
+    window_fold(x_q, x_q, x_q, x_q, default_window, y_q);
+    for (int n = n_samples; n < 256; n++) begin
+      y_i[n] = 0;
+      y_q[n] = 0;
+    end
+    fft256(y_i, y_q, bin_i, bin_q);
+    for (int p = 0; p < 256; p++) begin
+      levels[p] = byte'(log_power(bin_i[p], bin_q[p]));
+    end
+  endfunction
+
+  task automatic check_misplaced();
+    smon_antenna_model model;
+    smon_antenna_model probe;
+    int loud_i[256];
+    int loud_q[256];
+    int quiet_i[256];
+    int quiet_q[256];
+    int hit_slot;
+    int frame_seq;
+    bit frame_clean;
+    bit ok;
+    int tone_slot;
+    int loud_level;
+    int quiet_level;
+    logic [63:0] trace_before[128];
+    byte unsigned expected[256];
+    logic [31:0] entry;
+
+    tone_frame(5, 1500, loud_i, loud_q);
+    tone_frame(5, 750, quiet_i, quiet_q);
+    tone_slot = bitrev8(5);
+    for (int n = 0; n < 256; n++) begin
+      default_window[n] = default_coefficient_word(n);
+    end
+
+    // levels of both tones in a clean frame
+    probe = warm_model(quiet_i, quiet_q);
+    quiet_level = int'(probe.last_log[tone_slot]);
+    probe = warm_model(loud_i, loud_q);
+    loud_level = int'(probe.last_log[tone_slot]);
+
+    // cut frame 40 and dropped frame 41
+    model = warm_model(loud_i, loud_q);
+    set_upper_limit(model, tone_slot, quiet_level - 1);
+    trace_before = model.trace;
+    cut_reference(loud_i, loud_q, 100, expected);
+    model.misplaced_frame(loud_i, loud_q, 100);
+    ok = model.seq == 41 && model.last_exact && model.last_log == expected && model.trace == trace_before;
+    ok = ok && model.written[8] && !model.clean_flag[8] && model.spec_data[8] == expected;
+    ok = ok && !model.written[9] && model.written[7] && model.clean_flag[7] && model.written[10];
+    ok = ok && int'(expected[tone_slot]) < loud_level;
+    report("misplaced_cut", ok,
+           $sformatf("frame 40 cut after 100 samples, tone level %0d instead of %0d, written not clean, frame 41 dropped",
+                     expected[tone_slot], loud_level));
+
+    // warm-up from frame 42 on a quieter tone
+    ok = 1'b1;
+    for (int frame = 42; frame < 48; frame++) begin
+      model.push_frame(quiet_i, quiet_q, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      ok = ok && frame_seq == frame && frame_clean == (frame >= 45) && model.last_exact == (frame >= 45);
+      ok = ok && hit_slot == ((frame >= 45) ? tone_slot : -1);
+      if (frame == 45) begin
+        entry = model.trace[tone_slot % 128][32 * (tone_slot / 128) +: 32];
+        ok = ok && entry == {8'(quiet_level), 8'(quiet_level), 16'(256 * quiet_level)};
+      end
+    end
+    ok = ok && written_count(model) == 31 && !model.written[9];
+    report("misplaced_warm_up", ok,
+           "frames 42 to 44 neither clean, exact nor triggering, 45 clean, loads the traces and hits");
+
+    // restart and release pending at the dropped frame
+    model = warm_model(loud_i, loud_q);
+    model.set_stop(50);
+    model.misplaced_frame(loud_i, loud_q, 17);
+    model.push_frame(loud_i, loud_q, 1'b1, 1'b0, hit_slot, frame_seq, frame_clean);
+    ok = frame_seq == 0 && !frame_clean && !model.stop_pending && written_count(model) == 1 && model.written[0];
+    for (int frame = 1; frame < 4; frame++) begin
+      model.push_frame(loud_i, loud_q, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      ok = ok && frame_seq == frame && frame_clean == (frame == 3);
+    end
+    model = warm_model(loud_i, loud_q);
+    model.misplaced_frame(loud_i, loud_q, 255);
+    model.push_frame(loud_i, loud_q, 1'b0, 1'b1, hit_slot, frame_seq, frame_clean);
+    ok = ok && frame_seq == 42 && written_count(model) == 1 && model.written[10];
+    report("misplaced_commands", ok,
+           "a restart passed to the frame after the dropped one numbers it 0, a release clears the flags there");
+
+    // stop frames around the cut
+    model = warm_model(loud_i, loud_q);
+    model.set_stop(41);
+    model.misplaced_frame(loud_i, loud_q, 100);
+    ok = !model.stopped && model.stop_pending && model.written[8] && !model.written[9];
+    model.push_frame(loud_i, loud_q, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+    ok = ok && model.stopped && !model.stop_pending && model.finished_seq == 40 && frame_seq == 42;
+    model = warm_model(loud_i, loud_q);
+    model.misplaced_frame(loud_i, loud_q, 100);
+    model.set_stop(41);
+    ok = ok && model.stopped && !model.stop_pending;
+    model = warm_model(loud_i, loud_q);
+    model.set_stop(40);
+    model.misplaced_frame(loud_i, loud_q, 100);
+    ok = ok && model.stopped && model.finished_seq == 40 && model.written[9] && written_count(model) == 32;
+    report("misplaced_stop", ok,
+           "a dropped stop frame stops the writer before the next frame, a stopped writer keeps the dropped slot's flag");
+
+    // sample at count 0 without a frame start
+    model = warm_model(loud_i, loud_q);
+    set_upper_limit(model, tone_slot, quiet_level - 1);
+    model.missing_sof();
+    ok = 1'b1;
+    for (int frame = 40; frame < 45; frame++) begin
+      model.push_frame(quiet_i, quiet_q, 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      ok = ok && frame_seq == frame && frame_clean == (frame >= 43) && model.last_exact;
+      ok = ok && hit_slot == ((frame >= 43) ? tone_slot : -1);
+      if (frame == 43) begin
+        entry = model.trace[tone_slot % 128][32 * (tone_slot / 128) +: 32];
+        ok = ok && entry == {8'(quiet_level), 8'(quiet_level), 16'(256 * quiet_level)};
+      end
+    end
+    ok = ok && written_count(model) == 32;
+    report("missing_sof", ok, "frames 40 to 42 not clean, 43 clean and loads the traces, nothing dropped");
+
+    // disabled partition
+    model = warm_model(loud_i, loud_q);
+    model.enable = 1'b0;
+    model.misplaced_frame(loud_i, loud_q, 100);
+    ok = model.seq == 41 && written_count(model) == 32 && model.clean_flag[8];
+    report("misplaced_disabled", ok, "a disabled partition only counts the cut and the dropped frame");
   endtask
 
   // FAULTS
@@ -684,6 +858,7 @@ module smon_model_check;
     check_full_scale();
     check_log_power();
     check_partition();
+    check_misplaced();
 
     $display("CHECK DONE %0d passed, %0d failed, %0d range errors", passed, failed, range_errors);
     if (failed > 0 || range_errors > 0) begin

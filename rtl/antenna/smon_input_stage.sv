@@ -130,11 +130,16 @@ module smon_input_stage (
   logic [1:0] good_frames;   // completed good frames before this one, saturating
   logic       dropped;       // current frame cut the previous one short
   logic       warmup_restart;
+  logic       frame_active;
   logic       sample_active;
   logic       frame_complete;
 
+  // The window completes a cut frame in the cycles of the frame that cut it,
+  // so that frame is sent if the cut frame was and not otherwise, whatever
+  // enable is.
+  assign frame_active   = cut_start ? active : enable;
   assign warmup_restart = restart_applied | misplaced | ~active | ~enable_steady;
-  assign sample_active  = frame_begin ? enable : active;
+  assign sample_active  = frame_begin ? frame_active : active;
   assign frame_complete = sample_taken & sample_active & (slot == 8'd255) & ~dropped;
 
   always_ff @(posedge clk) begin
@@ -150,7 +155,7 @@ module smon_input_stage (
       active        <= 1'b0;
       enable_steady <= 1'b0;
     end else if (frame_begin) begin
-      active        <= enable;
+      active        <= frame_active;
       enable_steady <= enable;
     end else begin
       enable_steady <= enable_steady & enable;

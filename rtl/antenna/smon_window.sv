@@ -349,7 +349,8 @@ module smon_window (
   // completed with zero slots in the cycles of the new frame, the new frame
   // is dropped, and output resumes at the next frame start, so that every
   // frame sent on has slots 0 to 255 in order. Between frames the guard
-  // waits in DROP for a slot 0.
+  // waits in DROP for a slot 0 that follows a slot 255, because a frame that
+  // starts misplaced is dropped by the input stage's count too.
   typedef enum logic [1:0] {
     PASS,
     FILL,
@@ -364,9 +365,19 @@ module smon_window (
   logic         emit_item;
   logic         emit_fill;
 
+  logic [7:0]   last_item_slot;
+
   assign item_ready    = in_valid & stage_full[2];
   assign item_in_order = (guard_state == PASS) ? (total_slot == expected_slot) :
-                         (guard_state == DROP) ? (total_slot == 8'd0) : 1'b0;
+                         (guard_state == DROP) ? (total_slot == 8'd0) & (last_item_slot == 8'd255) : 1'b0;
+
+  always_ff @(posedge pipeline_clock) begin
+    if (!rst_n) begin
+      last_item_slot <= 8'd255;
+    end else if (item_ready) begin
+      last_item_slot <= total_slot;
+    end
+  end
   assign emit_item     = item_ready & item_in_order;
   assign emit_fill     = item_ready & ~item_in_order & (guard_state != DROP);
 

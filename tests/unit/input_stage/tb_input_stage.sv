@@ -25,7 +25,6 @@ module tb_input_stage;
   logic [3:0]  frame_clean;
   logic [3:0]  frame_restart;
   logic [3:0]  frame_release;
-  logic        realign;
 
   smon_input_stage dut (.*);
 
@@ -52,6 +51,7 @@ module tb_input_stage;
   bit         model_release_pending;
   bit         model_frame_processed;
   bit         model_enable_dropped;
+  bit         model_dropped;
   int         model_good;
   bit [3:0]   model_clean;
   bit [3:0]   model_restart;
@@ -87,6 +87,7 @@ module tb_input_stage;
     model_release_pending = 0;
     model_frame_processed = 0;
     model_enable_dropped = 0;
+    model_dropped = 0;
     model_good = 0;
     model_clean = '0;
     model_restart = '0;
@@ -102,6 +103,9 @@ module tb_input_stage;
   task automatic model_step();
     bit begins;
     bit misplaced;
+    bit cut;
+    bit restart_applied;
+    bit release_applied;
     bit warm;
     int slot;
 
@@ -116,15 +120,23 @@ module tb_input_stage;
     if (last_valid) begin
       misplaced = model_started && (last_sof != (model_count == 0));
       begins = last_sof || (model_started && model_count == 0);
+      // An early frame start drops the frame it begins, which is sent only if
+      // the cut frame was, and leaves the commands pending.
       if (begins) begin
-        warm = model_frame_processed && !model_enable_dropped && !misplaced && !model_restart_pending;
-        model_seq = model_restart_pending ? 0 : (model_seq + 1) % 256;
-        model_restart[model_seq % 4] = model_restart_pending;
-        model_release[model_seq % 4] = model_release_pending;
+        cut = misplaced && model_count != 0;
+        restart_applied = !cut && model_restart_pending;
+        release_applied = !cut && model_release_pending;
+        warm = model_frame_processed && !model_enable_dropped && !misplaced && !restart_applied;
+        model_seq = restart_applied ? 0 : (model_seq + 1) % 256;
+        model_restart[model_seq % 4] = restart_applied;
+        model_release[model_seq % 4] = release_applied;
         model_clean[model_seq % 4] = 0;
-        model_restart_pending = 0;
-        model_release_pending = 0;
-        model_frame_processed = enable;
+        if (!cut) begin
+          model_restart_pending = 0;
+          model_release_pending = 0;
+          model_frame_processed = enable;
+        end
+        model_dropped = cut;
         model_enable_dropped = !enable;
         if (!warm) begin
           model_good = 0;
@@ -141,7 +153,7 @@ module tb_input_stage;
           expect_slot = slot;
           expect_seq = model_seq;
           expect_sample = last_sample;
-          if (slot == 255) begin
+          if (slot == 255 && !model_dropped) begin
             if (model_good >= 3) begin
               model_clean[model_seq % 4] = 1;
             end
@@ -189,7 +201,6 @@ module tb_input_stage;
       end
       check("frame_start", 32'(frame_start), 32'(expect_start));
       check("frame_error", 32'(frame_error), 32'(expect_error));
-      check("realign", 32'(realign), 32'(expect_error));
       if (expect_start) begin
         check("frame_seq", 32'(frame_seq), 32'(expect_start_seq));
         starts_seen++;
@@ -215,6 +226,66 @@ module tb_input_stage;
     last_restart = cmd_restart;
     last_release = cmd_release;
   end
+
+  // FRAME RECORD
+  // What the stage reported for every frame start, in order.
+  int record_count = 0;
+  int record_seq[int];
+  bit record_error[int];
+  bit record_restart[int];
+  bit record_release[int];
+  bit record_clean[int];
+  int record_samples[int];
+
+  always @(posedge clk) begin
+    int last;
+
+    if (rst_n) begin
+      if (frame_start) begin
+        record_seq[record_count]     = int'(frame_seq);
+        record_error[record_count]   = frame_error;
+        record_restart[record_count] = frame_restart[frame_seq[1:0]];
+        record_release[record_count] = frame_release[frame_seq[1:0]];
+        record_clean[record_count]   = 1'b0;
+        record_samples[record_count] = 0;
+        record_count++;
+      end
+      if (record_count > 0) begin
+        last = record_count - 1;
+        if (frame_clean[record_seq[last] % 4]) begin
+          record_clean[last] = 1'b1;
+        end
+        if (in_valid) begin
+          record_samples[last]++;
+        end
+      end
+    end
+  end
+
+  // A field of -1 is not checked.
+  task automatic expect_record(input string name, input int index, input int seq, input int error,
+                               input int restart, input int release_flag, input int clean,
+                               input int samples);
+    string found;
+
+    found = $sformatf("seq %0d error %0d restart %0d release %0d clean %0d samples %0d", record_seq[index],
+                      record_error[index], record_restart[index], record_release[index],
+                      record_clean[index], record_samples[index]);
+    if ((seq >= 0 && record_seq[index] != seq) || (error >= 0 && record_error[index] != error)
+        || (restart >= 0 && record_restart[index] != restart)
+        || (release_flag >= 0 && record_release[index] != release_flag)
+        || (clean >= 0 && record_clean[index] != clean) || (samples >= 0 && record_samples[index] != samples)) begin
+      errors++;
+      $display("ERROR %s, frame start %0d: %s", name, index, found);
+    end
+  endtask
+
+  // Frame starts first to last are clean from first_clean on.
+  task automatic expect_clean_from(input string name, input int first, input int first_clean, input int last);
+    for (int index = first; index <= last; index++) begin
+      expect_record(name, index, -1, -1, -1, -1, int'(index >= first_clean), -1);
+    end
+  endtask
 
   // STIMULUS
   // Inputs change on the falling edge, as from registers outside.
@@ -258,6 +329,8 @@ module tb_input_stage;
   endtask
 
   initial begin
+    int first;
+
     @(negedge clk);
     repeat (4) @(negedge clk);
     rst_n = 1;
@@ -285,20 +358,67 @@ module tb_input_stage;
       frame(256, 0);
     end
 
-    // misplaced frame start: sof at count 100
-    frame(100, 10);
+    // early frame start with a restart pending at it
+    first = record_count;
+    frame(100, 10, 50);
+    for (int f = 0; f < 6; f++) begin
+      frame(256, 0);
+    end
+    idle(3);
+    expect_record("cut frame", first, -1, 0, -1, -1, 0, 100);
+    expect_record("dropped frame", first + 1, (record_seq[first] + 1) % 256, 1, 0, 0, 0, 256);
+    expect_record("restart after the dropped frame", first + 2, 0, 0, 1, 0, -1, 256);
+    expect_clean_from("warm-up after a cut", first, first + 5, first + 6);
+
+    // an early start inside the dropped frame, with a release pending
+    first = record_count;
+    frame(256, 0);
+    frame(30, 0, -1, 20);
+    frame(200, 0);
+    for (int f = 0; f < 7; f++) begin
+      frame(256, 5);
+    end
+    idle(3);
+    expect_record("dropped frame cut again", first + 2, -1, 1, 0, 0, 0, 200);
+    expect_record("second dropped frame", first + 3, -1, 1, 0, 0, 0, 256);
+    expect_record("release after two dropped frames", first + 4, (record_seq[first] + 4) % 256, 0, 0, 1, -1, 256);
+    expect_clean_from("warm-up after two cuts", first + 1, first + 7, first + 9);
+
+    // enable falls at an early frame start: the dropped frame still carries
+    // the zero slots of the cut frame through the window
+    first = record_count;
+    frame(256, 0);
+    frame(80, 0);
+    frame(256, 0, -1, -1, 0);
+    frame(256, 0);
+    idle(3);
+    expect_record("dropped frame with enable low", first + 2, -1, 1, -1, -1, 0, 256);
+    expect_record("frame after it", first + 3, -1, 0, -1, -1, 0, 0);
+
+    // enable rises at an early frame start: nothing to complete, nothing sent
+    first = record_count;
+    frame(120, 0);
+    frame(256, 0, -1, -1, -1, 0);
     for (int f = 0; f < 5; f++) begin
       frame(256, 0);
     end
+    idle(3);
+    expect_record("dropped frame of a disabled cut frame", first + 1, -1, 1, -1, -1, 0, 0);
+    expect_record("first frame sent", first + 2, -1, 0, -1, -1, 0, 256);
+    expect_clean_from("warm-up after enable", first, first + 5, first + 6);
 
-    // misplaced frame start: count 0 without sof
-    frame(256, 0);
+    // count 0 without sof, with a restart pending at it
+    first = record_count;
+    frame(256, 0, 100);
     for (int n = 0; n < 256; n++) begin
       sample(0, 0);
     end
     for (int f = 0; f < 5; f++) begin
       frame(256, 20);
     end
+    idle(3);
+    expect_record("frame without sof", first + 1, 0, 1, 1, 0, 0, 256);
+    expect_clean_from("warm-up after a missing sof", first + 1, first + 4, first + 6);
 
     // enable falls in the middle of a frame, which is still sent whole
     frame(256, 0, -1, -1, 50);
@@ -344,9 +464,9 @@ module tb_input_stage;
 
     $display("input stage: %0d samples out, %0d frame starts, %0d frame errors, %0d clean frames",
              samples_out, starts_seen, errors_seen, clean_frames);
-    if (errors_seen != 3) begin
+    if (errors_seen != 7) begin
       errors++;
-      $display("ERROR %0d frame errors, expected 3", errors_seen);
+      $display("ERROR %0d frame errors, expected 7", errors_seen);
     end
     if (clean_frames < 10) begin
       errors++;

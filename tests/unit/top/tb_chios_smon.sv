@@ -767,13 +767,14 @@ module tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     #(7_000);
-    check(apb_pready == 1'b1, "PREADY high in APB reset");
+    check(apb_pready == 1'b0, "PREADY low in APB reset");
     presetn = 1'b1;
     cfg_hold[1] = 1'b0;
-    // The first cycle after the APB reset: two edges after presetn rises.
-    repeat (2) @(posedge pclk);
+    // The first cycle after presetn rises: the access waits for the reset to end.
+    @(negedge pclk);
     apb_access(1'b0, CONTROL, 32'd0, 4'd0, value, error, waits);
     check(!error && value == 32'h0000_00FF, $sformatf("first access after APB reset: error %0d data %h", error, value));
+    check(waits >= 2, $sformatf("first access after APB reset waited %0d cycles", waits));
     wait_clk(20);
     check(cfg_count_by_addr[1][0] == control_writes + 1,
           $sformatf("abandoned write carried out once (%0d)", cfg_count_by_addr[1][0] - control_writes));

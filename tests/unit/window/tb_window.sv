@@ -250,7 +250,7 @@ module tb_window;
         // guard rule
         out_fill = 1'b0;
         out_frame = -1;
-        if ((state == 0 && n == expected) || (state == 2 && n == 0)) begin
+        if ((state == 0 && n == expected) || (state == 2 && n == 0 && (f == 0 || frame_length[f - 1] == 256))) begin
           out_frame = f;
           out_slot = n;
           fill_frame = f;

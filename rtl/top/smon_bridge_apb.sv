@@ -33,7 +33,7 @@ module smon_bridge_apb (
 
   logic acknowledge_sync;
   logic irq_sync;
-  logic setup;
+  logic start;
   logic pending;
   logic handshake_idle;
   logic complete;
@@ -51,16 +51,18 @@ module smon_bridge_apb (
   );
 
   // ACCESS CONTROL
-  assign setup = apb_psel && !apb_penable;
+  // PREADY is low during the APB reset, so an access that begins before the
+  // reset has ended waits in its access phase and starts once it has.
+  assign start = apb_psel && !pending && (!apb_penable || !apb_pready);
   assign handshake_idle = !request && !acknowledge_sync;
   assign complete = pending && request && acknowledge_sync;
-  assign refuse = !main_reset_n && (setup || pending);
+  assign refuse = !main_reset_n && (start || pending);
 
   always_ff @(posedge pclk) begin
     if (!preset_n) begin
       request <= 1'b0;
       pending <= 1'b0;
-      apb_pready <= 1'b1;
+      apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (!main_reset_n) begin
       request <= 1'b0;
@@ -69,7 +71,7 @@ module smon_bridge_apb (
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
       end
-    end else if (setup) begin
+    end else if (start) begin
       pending <= 1'b1;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -87,10 +89,10 @@ module smon_bridge_apb (
   end
 
   // REQUEST FIELDS
-  // Loaded in the setup phase only, so they stay still while the request is up.
+  // Loaded when the access starts only, so they stay still while the request is up.
   smon_clock_gate u_request_gate (
     .clk         (pclk),
-    .enable      (setup),
+    .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );

@@ -41,22 +41,22 @@ says. The last column names the test or run that covers the case, and
      - At full scale, without rounding after the first W16 rotation, the stage 3 difference reaches 11.3 x 2^19, beyond a 23-bit delay word.
      - serious
      - Widths are tabulated stage by stage and the first rotation rounds one more bit, so the delays hold 2 x 21, 2 x 22 and 2 x 23 bits.
-     - bench run ``test=fullscale``; the model's width check after every stage
+     - bench run ``test=full_scale``; the model's width check after every stage
    * - R6
      - The request rises, ``rst_n`` pulses for 3 ns, the main side leaves reset, sees the request and performs a write that the APB side has already refused.
      - serious
      - After reset the main side takes a request only after seeing it low. The APB side raises no request until the previous handshake is idle.
-     - bench run ``test=resets``
+     - bench run ``test=resets``; the top's unit bench (a 1 ns pulse over 64 phases of a write)
    * - R7
      - An APB mask write to word j in the cycle the pipeline reads word j gives an undefined limit for one frame.
      - serious
      - The write is held one cycle and the read returns the old limits.
-     - bench run ``test=mask_reload``; assertion in the statistics unit
+     - bench run ``test=mask``; assertion in the statistics unit
    * - R8
      - P = 32 makes the stop frame overwrite the trigger frame. P = 0 with a hit on the last bin lets a leading partition write the next frame's first word.
      - serious
      - P is limited to 0 to 31, stop frames are compared on 8 bits, and the trigger reaches every freeze register within 5 cycles.
-     - bench runs ``test=trigger`` (0, 50 and 100%, first and last slot)
+     - bench run ``test=trigger`` (0, 50 and 100%, first and last slot)
    * - R9
      - Macro pin edges add up to 420 um against about 347 um of usable edge in a ring with pins toward the core.
      - serious
@@ -86,7 +86,7 @@ says. The last column names the test or run that covers the case, and
      - A trace is 32 bits a bin, and its 128 words come from spare slots over about four frames, which a spectrogram packet cannot carry.
      - minor
      - A trace packet of its own, whose header and trailer give the first and last frame read.
-     - bench run ``test=traces``
+     - bench run ``test=trace``
    * - C1
      - An APB access waits with its request up and ``rst_n`` pulses for 1 ns. A synchronizer of the main reset's state into ``pclk`` misses it, the APB side keeps waiting and the main side waits for the request to fall, so PREADY stays low for good.
      - serious
@@ -106,9 +106,9 @@ says. The last column names the test or run that covers the case, and
      - A trace packet's header would need the last frame read before the words are sent, and ``axis_tready`` can stretch the readout without limit.
      - serious
      - The header carries the first frame read, and a trailer beat after the data carries the last, with ``axis_tlast`` on the trailer.
-     - bench run ``test=traces``
+     - bench run ``test=trace``
    * - C5
      - One lost sample on antenna 3 leaves the effect of an early frame start undefined, and short frames can enter the traces and freeze all buffers.
      - serious
      - A misplaced frame start is reported. The cut frame is completed with zeros and marked not clean, the frame that cut it is dropped and its slot marked not written, and the warm-up restarts, so the affected frames are neither checked nor traced.
-     - bench run ``test=misplaced``
+     - bench run ``test=release`` (a lost sample on antenna 3, a frame start without sof on antenna 6); unit benches of the input stage, window, writer and partition

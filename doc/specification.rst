@@ -395,10 +395,18 @@ pairs across shared pin channels that hold the logic they serve:
 
 The south edge stays free for the signal pins and the input and readout
 logic. The outline is derived from the first synthesis area at 53%
-starting utilization (see the trial synthesis record in ``runs/``).
+starting utilization:
+
+    (4,977 um2 of cells + 5,774 um2 of macros) / 0.53 = 20,285 um2
+
+taken square and rounded up to the site width and two rows, a core of
+142.56 x 142.56 um and a die of 144.72 x 144.72 um (``runs/trial_synthesis.rst``).
+The plan's 130 x 125 um assumed about 2,900 um2 of cells.
 
 The top is about twice as wide as tall, with the partitions in two rows of
-four and plain channels of at most 10 um between them. The upper row is
+four and plain channels of at most 10 um between them. Four partitions,
+three channels of 9.94 um and margins of 2.16 um give 613.0 um, and two rows
+with a 20.5 um spine give 314.3 um (aspect 1.95). The upper row is
 placed R0 and the lower row MX, so every partition faces the central
 horizontal spine with the same edge and the same pin order. The top logic
 sits in the spine. Samples cross the lower row on M7 to reach the spine,
@@ -412,8 +420,9 @@ Power
 -----
 
 Partitions have M1 rails and M5/M6 straps, with macro grids joining the
-SRAMs' M4 pins, and their supply pins on M6. The top joins them through M7
-from M8. The static IR drop limit of 3% per rail is shared as 1% in the
+SRAMs' M4 pins, and their supply pins on M6. M6 and M8 both run
+horizontally, so the top joins the partitions' M6 straps with via stacks
+from M9. The static IR drop limit of 3% per rail is shared as 1% in the
 partition and 2% at the top, because the drops of the two levels add. The
 macros draw about 25 mW per partition (2 mW per two-port or 128x64 macro, 3
 mW per 256-word macro, estimates).

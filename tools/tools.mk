@@ -72,6 +72,10 @@ endef
 # passes when the simulator exits with 0.
 SIM_RUN = $(SIM) sim --threads $(THREADS) --error-exit 1
 
+# One run of a self-checking bench of the project's own checks, from power-up
+# X in four states. The scripts fill in {files}, {top} and {seed}.
+SIM_CHECK = $(SIM) sim --threads $(THREADS) --error-exit 1 -nospecify -f {files} --top {top} --seed {seed}
+
 build/sim/%.log: $(wildcard rtl/*/*.sv tb/*.sv model/*.sv)
 	mkdir -p $(@D)
 	$(SIM_RUN) $(SIM_FILES_$*) --top $* $(SIM_ARGS_$*) > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }

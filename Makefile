@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: tools-present all synth place eqcheck bench unit model-check early floorplan-check mutants ci signoff clean FORCE
+.PHONY: tools-present all synth place eqcheck bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -72,6 +72,21 @@ model-check:
 
 # CHECKS
 FLOORPLAN_CHECK := openroad -python -exit scripts/check_floorplan.py
+
+# OWN CHECKS
+# Each check reads what the flow has already built and fails on a missing file.
+MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
+SCAN_NETLIST ?= build/phys/smon_antenna/5_stitch.v
+SCAN_CHAINS ?= build/phys/smon_antenna/scan_chains.txt
+
+check-reset-x:
+	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(RTL_chios_smon)
+
+check-slvt:
+	scripts/check_slvt.py build/phys/smon_antenna/4_place.def build/phys/chios_smon/4_place.def
+
+check-scan-shift:
+	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # SIGN-OFF
 # The early run judges each level's constraints and taps on the placed

@@ -51,9 +51,9 @@ module smon_fft_read_control (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) consume |-> (tail_live || count != 2'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) consume |-> (tail_live || count != 2'd0))
     else $error("FFT read buffer empty at an advance");
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !(count == 2'd2 && !pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !(count == 2'd2 && !pop))
     else $error("FFT read buffer overflow");
 
 endmodule

@@ -202,6 +202,6 @@ module smon_power_log (
   assign log_valid_next = valid_power;
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (!rst_n) fft_valid |-> gate_enable);
+  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fft_valid |-> gate_enable);
 
 endmodule

@@ -245,6 +245,6 @@ module smon_spectrogram (
   );
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (!rst_n) (log_valid | read_en) |-> gate_enable);
+  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (log_valid | read_en) |-> gate_enable);
 
 endmodule

@@ -322,12 +322,12 @@ module smon_statistics (
   assign trace_write_data    = update_half ? {updated_entry, update_other} : {update_other, updated_entry};
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (!rst_n) log_valid |-> gate_enable);
+  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) log_valid |-> gate_enable);
 
-  mask_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  mask_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(log_valid & mask_write_enable & (log_slot[6:0] == mask_write_addr)));
 
-  trace_collision : assert property (@(posedge clk) disable iff (!rst_n)
+  trace_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(trace_read_enable & trace_write_enable & (trace_read_address == trace_write_address)));
 
 endmodule

@@ -67,7 +67,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_ant0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=gaps +seed=2",
+      "+test=full_scale +seed=3",
+      "+test=trigger +seed=4",
+      "+test=restart +seed=5",
+      "+test=warmup +seed=6",
+      "+test=resets +seed=7",
+      "+test=mask +seed=8",
+      "+test=trace +seed=9",
+      "+test=release +seed=10",
+      "+test=coefficients +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

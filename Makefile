@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: tools-present all synth place eqcheck bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
+.PHONY: tools-present all synth place route eqcheck bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -36,7 +36,7 @@ synth: build/synth/smon_antenna/synth.v build/synth/chios_smon/synth.v
 # Each stage reads the database of the stage before it. The top reads the
 # partition's abstract and timing view, which its placement writes.
 define stage
-INPUTS_$(1)-$(2) := flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(3)
+INPUTS_$(1)-$(2) := flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(wildcard flow/common/*.tcl) $(3)
 build/phys/$(1)/$(4): build/stamps/$(1)-$(2).md5
 	$$(call run_stage,$(1),$(2))
 endef
@@ -45,12 +45,34 @@ $(eval $(call stage,smon_antenna,floorplan,build/synth/smon_antenna/synth.v,1_fl
 $(eval $(call stage,smon_antenna,scan_swap,build/phys/smon_antenna/1_floorplan.odb,2_scan.odb))
 $(eval $(call stage,smon_antenna,pdn,build/phys/smon_antenna/2_scan.odb,3_pdn.odb))
 $(eval $(call stage,smon_antenna,place,build/phys/smon_antenna/3_pdn.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,4_place.odb))
+$(eval $(call stage,smon_antenna,scan_stitch,build/phys/smon_antenna/4_place.odb,5_stitch.odb))
+$(eval $(call stage,smon_antenna,cts,build/phys/smon_antenna/5_stitch.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,6_cts.odb))
+$(eval $(call stage,smon_antenna,route,build/phys/smon_antenna/6_cts.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,7_route.odb))
 $(eval $(call stage,chios_smon,floorplan,build/synth/chios_smon/synth.v build/phys/smon_antenna/4_place.odb,1_floorplan.odb))
 $(eval $(call stage,chios_smon,scan_swap,build/phys/chios_smon/1_floorplan.odb,2_scan.odb))
 $(eval $(call stage,chios_smon,pdn,build/phys/chios_smon/2_scan.odb,3_pdn.odb))
 $(eval $(call stage,chios_smon,place,build/phys/chios_smon/3_pdn.odb constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc,4_place.odb))
 
 place: build/phys/smon_antenna/4_place.odb build/phys/chios_smon/4_place.odb
+
+# The routing stage writes the partition's final database, DEF and netlist.
+FINAL_smon_antenna := build/smon_antenna/final.odb build/smon_antenna/final.def build/smon_antenna/final.v
+$(FINAL_smon_antenna): build/phys/smon_antenna/7_route.odb
+	@test -f $@
+
+PYTHON_EXE ?= python3
+build/smon_antenna/final.gds: build/smon_antenna/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@
+
+# Each corner's timing view is written in a session of its own.
+VIEWS_smon_antenna := build/smon_antenna/views/smon_antenna.lef \
+  $(foreach corner,slow typical fast,build/smon_antenna/views/smon_antenna_$(corner).lib)
+INPUTS_smon_antenna-views := flow/smon_antenna/settings.tcl flow/smon_antenna/views.tcl build/smon_antenna/final.odb \
+  constraints/smon_antenna_func.sdc
+$(VIEWS_smon_antenna) &: build/stamps/smon_antenna-views.md5
+	$(call run_stage,smon_antenna,views)
+
+route: $(FINAL_smon_antenna) build/smon_antenna/final.gds $(VIEWS_smon_antenna)
 
 # EQUIVALENCE
 INPUTS_eqcheck-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)

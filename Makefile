@@ -34,7 +34,7 @@ synth: build/synth/smon_antenna/synth.v build/synth/chios_smon/synth.v
 
 # LAYOUT
 # Each stage reads the database of the stage before it. The top reads the
-# partition's abstract and timing view, which its placement writes.
+# partition's final abstract and timing views, written from its routed database.
 define stage
 INPUTS_$(1)-$(2) := flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(wildcard flow/common/*.tcl) $(3)
 build/phys/$(1)/$(4): build/stamps/$(1)-$(2).md5
@@ -46,12 +46,15 @@ $(eval $(call stage,smon_antenna,scan_swap,build/phys/smon_antenna/1_floorplan.o
 $(eval $(call stage,smon_antenna,pdn,build/phys/smon_antenna/2_scan.odb,3_pdn.odb))
 $(eval $(call stage,smon_antenna,place,build/phys/smon_antenna/3_pdn.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,4_place.odb))
 $(eval $(call stage,smon_antenna,scan_stitch,build/phys/smon_antenna/4_place.odb,5_stitch.odb))
-$(eval $(call stage,smon_antenna,cts,build/phys/smon_antenna/5_stitch.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,6_cts.odb))
-$(eval $(call stage,smon_antenna,route,build/phys/smon_antenna/6_cts.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,7_route.odb))
-$(eval $(call stage,chios_smon,floorplan,build/synth/chios_smon/synth.v build/phys/smon_antenna/4_place.odb,1_floorplan.odb))
+$(eval $(call stage,smon_antenna,cts,build/phys/smon_antenna/5_stitch.odb flow/smon_antenna/timing.tcl constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,6_cts.odb))
+$(eval $(call stage,smon_antenna,route,build/phys/smon_antenna/6_cts.odb flow/smon_antenna/timing.tcl constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc,7_route.odb))
+$(eval $(call stage,chios_smon,floorplan,build/synth/chios_smon/synth.v build/smon_antenna/views/smon_antenna.lef build/smon_antenna/views/smon_antenna_slow.lib,1_floorplan.odb))
 $(eval $(call stage,chios_smon,scan_swap,build/phys/chios_smon/1_floorplan.odb,2_scan.odb))
 $(eval $(call stage,chios_smon,pdn,build/phys/chios_smon/2_scan.odb,3_pdn.odb))
 $(eval $(call stage,chios_smon,place,build/phys/chios_smon/3_pdn.odb constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc,4_place.odb))
+$(eval $(call stage,chios_smon,scan_stitch,build/phys/chios_smon/4_place.odb build/phys/smon_antenna/5_stitch.odb,5_stitch.odb))
+$(eval $(call stage,chios_smon,cts,build/phys/chios_smon/5_stitch.odb build/smon_antenna/views/smon_antenna_fast.lib constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc,6_cts.odb))
+$(eval $(call stage,chios_smon,route,build/phys/chios_smon/6_cts.odb constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc,7_route.odb))
 
 place: build/phys/smon_antenna/4_place.odb build/phys/chios_smon/4_place.odb
 
@@ -72,7 +75,15 @@ INPUTS_smon_antenna-views := flow/smon_antenna/settings.tcl flow/smon_antenna/vi
 $(VIEWS_smon_antenna) &: build/stamps/smon_antenna-views.md5
 	$(call run_stage,smon_antenna,views)
 
-route: $(FINAL_smon_antenna) build/smon_antenna/final.gds $(VIEWS_smon_antenna)
+# The top's GDS holds eight copies of the partition's.
+FINAL_chios_smon := build/chios_smon/final.odb build/chios_smon/final.def build/chios_smon/final.v
+$(FINAL_chios_smon): build/phys/chios_smon/7_route.odb
+	@test -f $@
+
+build/chios_smon/final.gds: build/chios_smon/final.def build/smon_antenna/final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --block smon_antenna=build/smon_antenna/final.gds --out $@
+
+route: $(FINAL_smon_antenna) build/smon_antenna/final.gds $(VIEWS_smon_antenna) $(FINAL_chios_smon) build/chios_smon/final.gds
 
 # EQUIVALENCE
 INPUTS_eqcheck-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)

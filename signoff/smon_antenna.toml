@@ -58,3 +58,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is part of the partition's test interface for the chip's test controller; scan shift needs only scan_en, which every clock gate takes on its test enable"

@@ -123,3 +123,41 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ*
 set report_path_count 20
 set unit_path_count 20000
 set unit_slack_margin 100                ;# ps, endpoints counted in the unit table
+
+# SCAN STITCH
+set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$}
+set scan_bucket 5.0                      ;# grid of the nearest-neighbour search that orders each domain
+set scan_chain_file $results_dir/scan_chains.txt
+
+# CLOCK TREE
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set clock_port clk
+set clock_gate_rise 2.16                 ;# um between the clock pin and the row of clock gates
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20                    ;# ps
+set setup_margin 10                      ;# ps
+set hold_margin 5                        ;# ps, what flat timing at the top was seen to lose inside a block
+set hold_pad_cell BUFx2_ASAP7_75t_SL
+set hold_pad_room 25                     ;# ps of setup slack a pin needs to take a hold pad
+set hold_pad_rounds 4
+set scan_hold_margin 10                  ;# ps, at the scan inputs
+
+# ROUTE
+set router_thread_count 8                ;# detailed routing repeats exactly only at a fixed count
+set router_seed 1
+set route_setup_limit -30                ;# ps, worst setup slack at global route that is worth routing
+set route_hold_limit -10                 ;# ps, worst hold slack at global route that is worth routing
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set final_dir [setting_from_env FINAL_DIR $project_dir/build/$design]
+
+# VIEWS
+set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+set views_dir $final_dir/views
+set view_corners {slow typical fast}

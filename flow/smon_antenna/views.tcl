@@ -1,0 +1,46 @@
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $thread_count
+
+# Each view is written in a session of its own: with several corners loaded,
+# every timing view gets the slow corner's clock to output. The first session
+# writes the abstract and starts this script again once for each corner.
+if {![info exists ::env(VIEW_CORNER)]} {
+
+  # ABSTRACT
+  file mkdir $views_dir
+  read_db $final_dir/final.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+  # TIMING VIEWS
+  set log_dir [file join [file dirname $results_dir] logs]
+  foreach corner $view_corners {
+    set log $log_dir/$design-views-$corner.log
+    if {[catch {exec env VIEW_CORNER=$corner [info nameofexecutable] -threads $thread_count -no_splash -exit \
+        -log $log [info script] > /dev/null 2>@1}]} {
+      error "views: the $corner session failed, see $log"
+    }
+    if {![file exists $views_dir/${design}_$corner.lib]} {
+      error "views: the $corner session wrote no view, see $log"
+    }
+    puts "views: wrote $views_dir/${design}_$corner.lib"
+  }
+
+} else {
+
+  # ONE CORNER
+  set corner $::env(VIEW_CORNER)
+  set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner]
+  foreach lib [concat $libs $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $final_dir/final.odb
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+  # The driving cells name the slow library and would count into every arc, so
+  # the views read the functional constraints alone.
+  set ::clock_tree_built 1
+  read_sdc $project_dir/constraints/${design}_func.sdc
+  set_propagated_clock [all_clocks]
+  report_clock_latency -digits 1
+  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+}

@@ -3,3 +3,4 @@ trial_synthesis,smon_antenna,synthesis,-5 (estimate),,,,,10586,trial_synthesis.r
 trial_synthesis,chios_smon,synthesis,0 (estimate),,,,,1365,trial_synthesis.rst
 partition_placement,smon_antenna,global placement,16.2,0,not timed (ideal clocks),0,not routed,11444,partition_placement.rst
 top_placement,chios_smon,global placement,77.7,0,not timed (ideal clocks),255,not routed,169373 (die 192660),top_placement.rst
+partition_route,smon_antenna,routed and signed off but for drc/lvs/structure/record,0.24,0,0.26 (FF),0,0 router; drc deck see record,11801 (cells and macros),partition_route.rst

@@ -3,9 +3,8 @@ Integration notes
 
 These notes are for the team that places ``chios_smon`` in the radio unit's
 chip, and for the top's own integration of the eight ``smon_antenna``
-partitions. The design is not signed off yet: the views below come from
-placed databases with ideal clocks, and figures that rest on them are
-estimates.
+partitions. The design is not signed off yet. Figures that rest on the
+macros' typical-only views are estimates.
 
 Top-level block
 ---------------
@@ -68,9 +67,10 @@ pin order along the spine is the same for all eight.
 Views
 -----
 
-The partition's placement writes an abstract LEF and a slow-corner timing
-view (``build/phys/smon_antenna/``), which the top's placement reads. They
-come from the placed database with ideal clocks and still count the input
-driving cell. The hand-off views of the release (GDS, LEF, Liberty for each
-corner written in a session of its own from an SDC without the driving-cell
-lines, netlist, SPEF and SDC) come with routing.
+The partition's routed database gives its hand-off views in
+``build/smon_antenna/``: ``final.gds``, ``final.def``, ``final.v``, and in
+``views/`` the abstract LEF and the Liberty views of the slow, typical and
+fast corner, each written in a session of its own from the functional SDC
+without the driving-cell lines, so that the fast view keeps the fast clock
+to output. The top reads the final abstract and views. The register-file
+macros have no GDS in the kit and stand as empty cells in the GDS.

@@ -109,7 +109,7 @@ FLOORPLAN_CHECK := openroad -python -exit scripts/check_floorplan.py
 # OWN CHECKS
 # Each check reads what the flow has already built and fails on a missing file.
 MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
-SCAN_NETLIST ?= build/phys/smon_antenna/5_stitch.v
+SCAN_NETLIST ?= build/smon_antenna/final.v
 SCAN_CHAINS ?= build/phys/smon_antenna/scan_chains.txt
 
 check-reset-x:

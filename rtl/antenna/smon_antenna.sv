@@ -70,6 +70,7 @@ module smon_antenna (
   logic [3:0]  frame_clean;
   logic [3:0]  frame_restart;
   logic [3:0]  frame_release;
+  logic [3:0]  frame_enable;
 
   logic        win_valid;
   logic [7:0]  win_slot;
@@ -145,7 +146,8 @@ module smon_antenna (
     .frame_error   (frame_error),
     .frame_clean   (frame_clean),
     .frame_restart (frame_restart),
-    .frame_release (frame_release)
+    .frame_release (frame_release),
+    .frame_enable  (frame_enable)
   );
 
   // WINDOW AND FFT
@@ -271,6 +273,7 @@ module smon_antenna (
     .frame_clean    (frame_clean),
     .frame_restart  (frame_restart),
     .frame_release  (frame_release),
+    .frame_enable   (frame_enable),
     .enable         (enable),
     .stop_valid     (stop_valid),
     .stop_seq       (stop_seq),

@@ -30,7 +30,8 @@ module smon_input_stage (
   // FRAME TABLE
   output logic [3:0]  frame_clean,
   output logic [3:0]  frame_restart,
-  output logic [3:0]  frame_release
+  output logic [3:0]  frame_release,
+  output logic [3:0]  frame_enable
 );
 
   // PORT REGISTERS
@@ -177,15 +178,20 @@ module smon_input_stage (
 
   assign entry = frame_begin ? next_sequence[1:0] : sequence_number[1:0];
 
+  // The enable marker goes on the first frame processed after one that was
+  // not processed throughout, because frames still in the window and FFT from
+  // before the enable come out after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_clean   <= 4'd0;
       frame_restart <= 4'd0;
       frame_release <= 4'd0;
+      frame_enable  <= 4'd0;
     end else if (frame_begin) begin
       frame_clean[entry]   <= 1'b0;
       frame_restart[entry] <= restart_applied;
       frame_release[entry] <= release_applied;
+      frame_enable[entry]  <= frame_active & ~(active & enable_steady);
     end else if (frame_complete && good_frames == 2'd3) begin
       frame_clean[entry]   <= 1'b1;
     end

@@ -11,6 +11,7 @@ module smon_spectrogram (
   input  logic [3:0]   frame_clean,
   input  logic [3:0]   frame_restart,
   input  logic [3:0]   frame_release,
+  input  logic [3:0]   frame_enable,
   input  logic         enable,
   input  logic         stop_valid,        // partition port, not registered
   input  logic [7:0]   stop_seq,          // partition port, not registered
@@ -56,6 +57,7 @@ module smon_spectrogram (
   logic       frame_start;
   logic       marker;
   logic       enable_rise;
+  logic       enable_mark;
   logic       table_clean;
   logic       clean_copy;
 
@@ -63,6 +65,7 @@ module smon_spectrogram (
   assign word_index  = log_slot[7:4];
   assign frame_start = log_valid & (log_slot == 8'd0);
   assign marker      = frame_start & (frame_restart[log_seq[1:0]] | frame_release[log_seq[1:0]]);
+  assign enable_mark = frame_start & frame_enable[log_seq[1:0]];
   assign table_clean = frame_clean[log_seq[1:0]];
 
   always_ff @(posedge gated_clk) begin
@@ -184,7 +187,7 @@ module smon_spectrogram (
     if (!rst_n) begin
       slot_written <= '0;
       slot_clean   <= '0;
-    end else if (marker | enable_rise) begin
+    end else if (marker | enable_rise | enable_mark) begin
       slot_written <= '0;
     end else if (frame_skipped) begin
       slot_written <= slot_written & ~skipped_slots;

@@ -11,6 +11,7 @@ module tb_spectrogram;
   logic [3:0]   frame_clean = '0;
   logic [3:0]   frame_restart = '0;
   logic [3:0]   frame_release = '0;
+  logic [3:0]   frame_enable = '0;
   logic         enable = 1'b1;
   logic         stop_valid = 1'b0;
   logic [7:0]   stop_seq = '0;
@@ -37,6 +38,7 @@ module tb_spectrogram;
     .frame_clean    (frame_clean),
     .frame_restart  (frame_restart),
     .frame_release  (frame_release),
+    .frame_enable   (frame_enable),
     .enable         (enable),
     .stop_valid     (stop_valid),
     .stop_seq       (stop_seq),

@@ -25,6 +25,7 @@ module tb_input_stage;
   logic [3:0]  frame_clean;
   logic [3:0]  frame_restart;
   logic [3:0]  frame_release;
+  logic [3:0]  frame_enable;
 
   smon_input_stage dut (.*);
 

@@ -140,7 +140,8 @@ set clock_max_skew 20                    ;# ps
 set setup_margin 10                      ;# ps
 set hold_margin 5                        ;# ps, what flat timing at the top was seen to lose inside a block
 set hold_pad_cell BUFx2_ASAP7_75t_SL
-set hold_pad_room 25                     ;# ps of setup slack a pin needs to take a hold pad
+set hold_pad_room 12                     ;# ps of setup slack a pin needs to take a hold pad
+set hold_pad_margin 6                    ;# ps; detailed routing took up to 4 ps from input port paths at FF
 set hold_pad_rounds 4
 set scan_hold_margin 10                  ;# ps, at the scan inputs
 

@@ -51,9 +51,20 @@ module smon_fft_read_control (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) consume |-> (tail_live || count != 2'd0))
+`ifndef SYNTHESIS
+  // Checks start once reset has acted, because registers start at random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) consume |-> (tail_live || count != 2'd0))
     else $error("FFT read buffer empty at an advance");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !(count == 2'd2 && !pop))
+  assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) push |-> !(count == 2'd2 && !pop))
     else $error("FFT read buffer overflow");
+`endif
 
 endmodule

@@ -202,6 +202,17 @@ module smon_power_log (
   assign log_valid_next = valid_power;
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fft_valid |-> gate_enable);
+`ifndef SYNTHESIS
+  // Checks start once reset has acted, because registers start at random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  gate_open : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) fft_valid |-> gate_enable);
+`endif
 
 endmodule

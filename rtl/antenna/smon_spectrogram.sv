@@ -248,6 +248,17 @@ module smon_spectrogram (
   );
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (log_valid | read_en) |-> gate_enable);
+`ifndef SYNTHESIS
+  // Checks start once reset has acted, because registers start at random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  gate_open : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) (log_valid | read_en) |-> gate_enable);
+`endif
 
 endmodule

@@ -322,12 +322,23 @@ module smon_statistics (
   assign trace_write_data    = update_half ? {updated_entry, update_other} : {update_other, updated_entry};
 
   // CHECKS
-  gate_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) log_valid |-> gate_enable);
+`ifndef SYNTHESIS
+  // Checks start once reset has acted, because registers start at random.
+  logic checks_armed = 1'b0;
 
-  mask_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  gate_open : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n) log_valid |-> gate_enable);
+
+  mask_collision : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     !(log_valid & mask_write_enable & (log_slot[6:0] == mask_write_addr)));
 
-  trace_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  trace_collision : assert property (@(posedge clk) disable iff (!checks_armed || !rst_n)
     !(trace_read_enable & trace_write_enable & (trace_read_address == trace_write_address)));
+`endif
 
 endmodule

@@ -414,8 +414,17 @@ module smon_window (
 
   // CHECKS
 `ifndef SYNTHESIS
+  // Checks start once reset has acted, because registers start at random.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(history_pop && !history_held && !history_live))
         else $error("smon_window: history word taken before it arrived");
       assert (!(coefficient_pop && coefficient_from_output && !coefficient_live))

@@ -80,8 +80,8 @@ FINAL_chios_smon := build/chios_smon/final.odb build/chios_smon/final.def build/
 $(FINAL_chios_smon): build/phys/chios_smon/7_route.odb
 	@test -f $@
 
-build/chios_smon/final.gds: build/chios_smon/final.def build/smon_antenna/final.gds scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --block smon_antenna=build/smon_antenna/final.gds --out $@
+build/chios_smon/final.gds: build/chios_smon/final.def build/smon_antenna/views/smon_antenna.lef build/smon_antenna/final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --block smon_antenna build/smon_antenna/views/smon_antenna.lef build/smon_antenna/final.gds --out $@
 
 route: $(FINAL_smon_antenna) build/smon_antenna/final.gds $(VIEWS_smon_antenna) $(FINAL_chios_smon) build/chios_smon/final.gds
 
@@ -120,6 +120,40 @@ check-slvt:
 
 check-scan-shift:
 	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# OWN CHECKS ON THE ROUTED LEVELS
+# Each check copies the routed netlists and DEFs it reads and extracts their
+# parasitics afresh. Until the top is routed, its placed netlist stands in
+# without parasitics:
+#   make flat-timing FLAT_TOP_NETLIST=build/phys/chios_smon/4_place.v FLAT_TOP_DEF=
+.PHONY: flat-timing idle-power
+PARTITION_NETLIST ?= build/smon_antenna/final.v
+PARTITION_DEF ?= build/smon_antenna/final.def
+FLAT_TOP_NETLIST ?= build/chios_smon/final.v
+FLAT_TOP_DEF ?= build/chios_smon/final.def
+TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Setup and hold at SS and hold at FF, for every partition instance.
+flat-timing:
+	scripts/flat_timing.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --work build/flat_timing \
+	  --top-netlist $(FLAT_TOP_NETLIST) $(if $(FLAT_TOP_DEF),--top-def $(FLAT_TOP_DEF)) \
+	  --partition-netlist $(PARTITION_NETLIST) --partition-def $(PARTITION_DEF)
+
+# The busy window is the workload's capture, from the trigger at frame 7 to
+# the freeze after frame 38: every antenna at full rate, the spectrograms
+# written and the traces read. The idle window is the bench's own, unless
+# IDLE_POWER_IDLE_NS gives another. The top's RTL stands around the routed
+# partitions unless IDLE_POWER_TOP_NETLIST names the top's netlist.
+IDLE_POWER_BUSY_NS ?= 37000:45000
+IDLE_POWER_IDLE_NS ?=
+IDLE_POWER_TOP_NETLIST ?=
+
+idle-power:
+	scripts/idle_power.sh --simulator "$(SIM_ACTIVITY)" --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" \
+	  --work build/idle_power --netlist $(PARTITION_NETLIST) --def $(PARTITION_DEF) \
+	  --busy-window $(IDLE_POWER_BUSY_NS) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
+	  $(if $(IDLE_POWER_TOP_NETLIST),--top-netlist $(IDLE_POWER_TOP_NETLIST)) \
+	  --rtl "$(RTL_chios_smon)" --top-rtl "$(TOP_RTL)"
 
 # SIGN-OFF
 # The early run judges each level's constraints and taps on the placed

@@ -18,8 +18,8 @@ def arguments():
     parser.add_argument("--gds", nargs="*", help="cell GDS files; default: the platform's standard cells")
     parser.add_argument("--allow-empty", default="fake.*",
                         help="masters that may stay empty cells, as a regular expression")
-    parser.add_argument("--block", action="append", default=[], metavar="MASTER=GDS",
-                        help="layout of a hardened block placed in the DEF as MASTER")
+    parser.add_argument("--block", action="append", default=[], nargs=3, metavar=("MASTER", "LEF", "GDS"),
+                        help="a hardened block placed in the DEF as MASTER, with its abstract and its layout")
     return parser.parse_args()
 
 
@@ -105,6 +105,7 @@ def main():
     lef_folder = os.path.join(args.platform, "lef")
     technology_lef = os.path.join(lef_folder, "asap7_tech_1x_201209.lef")
     lef_files = [technology_lef] + (args.lef or masters_lefs(args.def_file, lef_folder))
+    lef_files += [lef for _, lef, _ in args.block]
     for lef in lef_files:
         if not os.path.isfile(lef):
             sys.exit(f"merge_gds: no LEF at {lef}")
@@ -132,10 +133,9 @@ def main():
     for gds in gds_files:
         layout.read(gds)
         print(f"merge_gds: read {gds}")
-    for entry in args.block:
-        master, _, gds = entry.partition("=")
-        if not gds or not os.path.isfile(gds):
-            sys.exit(f"merge_gds: no block layout in '{entry}'")
+    for master, _, gds in args.block:
+        if not os.path.isfile(gds):
+            sys.exit(f"merge_gds: no layout of {master} at {gds}")
         merge_block(layout, master, gds)
 
     # EMPTY MASTERS

@@ -86,6 +86,47 @@ set track_origin [expr {double([lindex $track_xs 0]) / $dbu}]
 set track_step [expr {double([lindex $track_xs 1] - [lindex $track_xs 0]) / $dbu}]
 set edge_ys [dict create south [expr {[lindex $pin_size 1] / 2.0}] north [expr {$die_height - [lindex $pin_size 1] / 2.0}]]
 
+# Over the partitions the power grid drops a via stack from every M9 strap to
+# each M6 strap below it, so the M7 tracks under the M9 straps are cut about
+# every 2.7 um. A pin on such a track has to jog at the die edge to a free
+# track, and the few free tracks between a strap pair overflowed. Pins are
+# kept to the tracks between the stacks.
+set stack_columns {}
+set strap_width [dict get $strap_m9 width]
+set strap_centre [expr {$core_margin + [dict get $strap_m9 offset]}]
+while {$strap_centre - $strap_width / 2.0 < $die_width} {
+  foreach centre [list $strap_centre [expr {$strap_centre + $strap_width + [dict get $strap_m9 spacing]}]] {
+    lappend stack_columns [expr {$centre - $strap_width / 2.0 - $pin_stack_clearance}] \
+      [expr {$centre + $strap_width / 2.0 + $pin_stack_clearance}]
+  }
+  set strap_centre [expr {$strap_centre + [dict get $strap_m9 pitch]}]
+}
+
+proc clear_of_stacks {x} {
+  global stack_columns
+  foreach {low high} $stack_columns {
+    if {$x > $low && $x < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Pin places from x along the edge, one pitch apart and off the stack
+# columns, walking east (step 1) or west (step -1).
+proc pin_places {x count step} {
+  global pin_pitch track_origin track_step
+  set x [expr {$track_origin + round(($x - $track_origin) / $track_step) * $track_step}]
+  set places {}
+  while {[llength $places] < $count} {
+    if {[clear_of_stacks $x]} {
+      lappend places $x
+    }
+    set x [expr {$x + $step * $pin_pitch}]
+  }
+  return [lsort -real $places]
+}
+
 set placed_pins {}
 set previous_end [dict create south 0.0 north 0.0]
 foreach {edge share ports} $pin_groups {
@@ -107,7 +148,7 @@ foreach {edge share ports} $pin_groups {
       lappend names [lindex $bit 1]
     }
   }
-  set group_width [expr {([llength $names] - 1) * $pin_pitch}]
+  set count [llength $names]
   if {$share eq "partition"} {
     set pin_xs {}
     set rows {}
@@ -121,28 +162,33 @@ foreach {edge share ports} $pin_groups {
       }
     }
     set rows [lsort -unique $rows]
-    if {[llength $pin_xs] != [llength $names] || [llength $rows] != 1} {
+    if {[llength $pin_xs] != $count || [llength $rows] != 1} {
       error "pins: [lindex $ports 0] does not lead straight to the pins of one partition"
     }
-    set centre [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
-    set offset [expr {($group_width / 2.0 + $pin_pitch) * ($rows == 0 ? -1 : 1)}]
-    set start [expr {$centre + $offset - $group_width / 2.0}]
+    set centre [expr {[tcl::mathop::+ {*}$pin_xs] / $count}]
+    if {$rows == 0} {
+      set places [pin_places [expr {$centre - $pin_pitch}] $count -1]
+    } else {
+      set places [pin_places [expr {$centre + $pin_pitch}] $count 1]
+    }
   } else {
-    set start [expr {$share * $die_width - $group_width / 2.0}]
+    # Centred on the share once the skipped columns are known
+    set target [expr {$share * $die_width}]
+    set places [pin_places [expr {$target - ($count - 1) * $pin_pitch / 2.0}] $count 1]
+    set shift [expr {$target - ([lindex $places 0] + [lindex $places end]) / 2.0}]
+    set places [pin_places [expr {[lindex $places 0] + $shift}] $count 1]
   }
-  set start [expr {$track_origin + round(($start - $track_origin) / $track_step) * $track_step}]
+  set start [lindex $places 0]
   if {$start < [dict get $previous_end $edge] + $pin_pitch || $start < $core_margin} {
     error "pins: group at $share overlaps its western neighbour or the corner"
   }
-  set x $start
-  foreach name $names {
+  foreach name $names x $places {
     place_pin -pin_name $name -layer $pin_layer -location [list [format %.3f $x] [dict get $edge_ys $edge]] \
       -pin_size $pin_size -force_to_die_boundary
     lappend placed_pins $name
-    dict set previous_end $edge $x
-    set x [expr {$x + $pin_pitch}]
   }
-  puts [format "pins: %-5s %-12s %3d pins from %.3f to %.3f um" $edge [lindex $ports 0] [llength $names] \
+  dict set previous_end $edge [lindex $places end]
+  puts [format "pins: %-5s %-12s %3d pins from %.3f to %.3f um" $edge [lindex $ports 0] $count \
     $start [dict get $previous_end $edge]]
 }
 dict for {edge end} $previous_end {

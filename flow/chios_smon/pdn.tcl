@@ -21,14 +21,17 @@ foreach {layer strap} [list M5 $strap_m5 M8 $strap_m8 M9 $strap_m9] {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -split_cuts $stack_split_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # PARTITION GRIDS
 # The partitions' supply pins are M6 straps. M6 and M8 both run across, so the
-# stacks come down from the M9 straps that cross them.
+# stacks come down from the M9 straps that cross them. The wide M6 to M7 cut of
+# the power via rule stands 34 nm from the next, under the 45 nm that the rules
+# ask, so it is left out.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -orient $row_orientations
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_cut_pitch -dont_use_vias $wide_cut_vias \
+  -split_cuts $partition_split_cuts
 
 pdngen
 

@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. A second set of cases was later raised
-by reading the plan against the requirements. Every case below held for
-the plan as it then stood, and the plan was changed as the fix column
-says. The last column names the test or run that covers the case, and
+by reading the plan against the requirements. Every case below but C3
+held for the plan as it then stood, and the plan was changed as the fix
+column says. The last column names the test or run that covers the case, and
 "open" where none exists yet.
 
 .. list-table::
@@ -66,7 +66,7 @@ says. The last column names the test or run that covers the case, and
      - The top's tree clocks spine registers with the partition clock pin, one partition insertion delay early, and hold fails at every top-to-partition bit.
      - serious
      - The top's tree clocks the spine registers next to each partition at the partition's register arrival.
-     - open: flat timing of both levels after clock tree synthesis
+     - the top's clock tree stage, which stops if a spine register is more than 30 ps from the partition's register arrival (measured -15.5 to +1.7 ps); the top's sign-off timing with the partition's views (hold +5.1 ps at FF); flat timing of both levels per context is still open
    * - R11
      - The locked cell counts are twice the planned sizes.
      - none
@@ -99,9 +99,9 @@ says. The last column names the test or run that covers the case, and
      - bench run ``test=release``
    * - C3
      - Outputs launched from the spine cannot meet the north-edge output budgets across the upper row (trig_out has 373 ps for the clock, register, buffers and about 300 um of wire).
-     - serious
-     - The AXI4-Stream output stage and ``trig_out`` stand in a strip at the north edge on an early clock branch, pipelined from the spine.
-     - open: top timing after clock tree synthesis
+     - none (the case does not hold)
+     - None needed. The port budgets count from the mean clock arrival at the registers, so the tree's insertion delay is not charged to the output paths. The output stage and ``trig_out`` stand at the north side of the spine, on the main tree.
+     - the top's sign-off timing: every output meets its budget at SS (worst output +142 ps, ``trig_out`` +222 ps at TT)
    * - C4
      - A trace packet's header would need the last frame read before the words are sent, and ``axis_tready`` can stretch the readout without limit.
      - serious

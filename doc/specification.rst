@@ -350,9 +350,11 @@ Top logic
   collection path along the spine, header completion, and a FIFO in front
   of the AXI4-Stream output sized for the round trip.
 - North-edge outputs. The AXI4-Stream output stage (a two-entry skid
-  buffer) and the ``trig_out`` register stand in a strip at the north edge,
-  clocked from a branch near the ``clk`` port, because a register in the
-  spine cannot reach the north-edge output budgets across the upper row.
+  buffer, so that ``axis_tready`` feeds only register enables) and the
+  ``trig_out`` register stand at the north side of the spine. Port budgets
+  count from the mean clock arrival at the registers, so the tree's
+  insertion delay is not charged to these outputs, and the wire across the
+  upper row fits in the budget.
 
 Freeze path
 ~~~~~~~~~~~

@@ -6,7 +6,7 @@ EQUIV := eqcheck
 THREADS ?= 4
 
 tools-present:
-	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad verilator; do \
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad sta verilator; do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing kit: asap7 under FLOW_HOME"; exit 1; }
@@ -80,3 +80,15 @@ build/sim/%.log: $(wildcard rtl/*/*.sv tb/*.sv model/*.sv)
 	mkdir -p $(@D)
 	$(SIM_RUN) $(SIM_FILES_$*) --top $* $(SIM_ARGS_$*) > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }
 	mv $@.part $@
+
+# OWN CHECKS
+# The open timer and the extractor run a Tcl file given last, with their
+# settings in the environment.
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# One run of a bench with the activity of one instance recorded as SAIF from
+# a time on. The scripts fill in {files}, {top}, {seed}, {activity}, {scope}
+# (the instance, with dots between levels) and {from_ps}.
+SIM_ACTIVITY = $(SIM) sim --threads $(THREADS) --error-exit 1 -nospecify --timescale 1ns/1ps -f {files} --top {top} \
+  --seed {seed} --activity {activity} --activity-scope {scope} --activity-from {from_ps}

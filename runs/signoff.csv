@@ -1,0 +1,18 @@
+name,figure,value
+smon_antenna,bench_bins_per_valid_cycle,1
+smon_antenna,bench_cycles,64733
+smon_antenna,bench_idle_end_ns,57482.8
+smon_antenna,bench_idle_start_ns,54482.8
+smon_antenna,bench_trigger_freeze_cycles,4
+smon_antenna,cell_area_um2,6027.58
+smon_antenna,core_area_um2,20323.4
+smon_antenna,die_area_um2,20943.9
+smon_antenna,excepted_endpoints,0
+smon_antenna,exceptions,2
+smon_antenna,hold_slack_ns,0.000986
+smon_antenna,period_ns,0.8889
+smon_antenna,power_mw,29.3291
+smon_antenna,setup_slack_ns,0.0013
+smon_antenna,synth_cells,35612
+smon_antenna,timed_endpoints,29512
+smon_antenna,wire_length_um,192530

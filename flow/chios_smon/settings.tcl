@@ -156,6 +156,7 @@ set setup_margin 10                      ;# ps
 set hold_margin 5                        ;# ps
 set hold_pad_cell BUFx2_ASAP7_75t_SL
 set hold_pad_room 25                     ;# ps of setup slack a pin needs to take a hold pad
+set hold_pad_margin 0                     ;# ps
 set hold_pad_rounds 4
 set scan_hold_margin 10                  ;# ps, at the scan inputs
 

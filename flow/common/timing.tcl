@@ -87,8 +87,8 @@ proc pad_hold_misses {margin endpoints} {
 }
 
 proc pad_hold {estimate} {
-  global hold_pad_rounds scan_hold_margin
-  foreach {margin endpoints} [list 0 {} $scan_hold_margin [get_pins */SI]] {
+  global hold_pad_rounds hold_pad_margin scan_hold_margin
+  foreach {margin endpoints} [list $hold_pad_margin {} $scan_hold_margin [get_pins */SI]] {
     for {set round 1} {$round <= $hold_pad_rounds} {incr round} {
       set padded [pad_hold_misses $margin $endpoints]
       puts "hold pads: margin $margin ps, round $round, $padded buffers"

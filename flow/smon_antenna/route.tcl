@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $thread_count
 
-source $flow_dir/timing.tcl
+source [file join $flow_dir .. common timing.tcl]
 read_db $results_dir/6_cts.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

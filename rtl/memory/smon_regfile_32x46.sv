@@ -56,8 +56,18 @@ module smon_regfile_32x46 (
 
   // COLLISION CHECK
 `ifndef SYNTHESIS
+  // The check starts once both requests have been low, because the
+  // registers that drive them are random until reset has acted.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rd_en && wr_en) begin
+    if (!rd_en && !wr_en) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rd_en && wr_en) begin
       assert (rd_addr != wr_addr)
         else $error("smon_regfile_32x46: read and write of word %0d requested in one cycle", rd_addr);
     end

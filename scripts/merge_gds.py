@@ -151,6 +151,8 @@ def main():
     # WRITE
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that a rebuild from the same layout gives the same file.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     layout.write(args.out, save)

@@ -116,17 +116,22 @@ check-reset-x:
 	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(RTL_chios_smon)
 
 check-slvt:
-	scripts/check_slvt.py build/phys/smon_antenna/4_place.def build/phys/chios_smon/4_place.def
+	scripts/check_slvt.py build/smon_antenna/final.def build/chios_smon/final.def
 
 check-scan-shift:
 	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+# All 18 chains of the top, through the routed partitions.
+check-scan-shift-top:
+	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) \
+	  --netlist build/smon_antenna/final.v build/chios_smon/final.v build/phys/chios_smon/scan_chains.txt
 
 # OWN CHECKS ON THE ROUTED LEVELS
 # Each check copies the routed netlists and DEFs it reads and extracts their
 # parasitics afresh. Until the top is routed, its placed netlist stands in
 # without parasitics:
 #   make flat-timing FLAT_TOP_NETLIST=build/phys/chios_smon/4_place.v FLAT_TOP_DEF=
-.PHONY: flat-timing idle-power
+.PHONY: flat-timing idle-power check-scan-shift-top
 PARTITION_NETLIST ?= build/smon_antenna/final.v
 PARTITION_DEF ?= build/smon_antenna/final.def
 FLAT_TOP_NETLIST ?= build/chios_smon/final.v
@@ -172,9 +177,12 @@ mutants:
 ci:
 	scripts/ci.sh
 
-signoff:
+# Every level from its sources to GDS, sign-off of each, and the project's
+# own checks of what sign-off does not measure.
+signoff: route
 	signoff run signoff/smon_antenna.toml
 	signoff run signoff/chios_smon.toml
+	$(MAKE) check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check flat-timing idle-power
 
 clean:
 	rm -rf build/*

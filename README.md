@@ -11,26 +11,31 @@ hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 
 ![Placed top: eight partitions in two rows of four around the spine](runs/chios_smon_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed; clock
-trees, routing, GDS and the full sign-off run are not done yet.
+**Status: not signed off.** The partition `smon_antenna` gives SIGNOFF PASS
+(`runs/partition_route.rst`). The top `chios_smon` is routed with timing met;
+its full sign-off run is recorded in `runs/top_route.rst`. The RTL is frozen
+at commit 2c9d219 ("Writer clears the written flags again at the first frame
+processed after an enable"); later RTL commits change only assertions, each
+with the report that called for it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +16.2 ps, top +77.7 ps worst setup slack after placement, ideal clocks | `runs/partition_placement.rst`, `runs/top_placement.rst` |
-| Hold at SS and FF | no violation | not measured (no clock tree) | |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +1.3 ps, top +104 ps worst setup slack at sign-off | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Hold at SS and FF | no violation | partition +1.0 ps at FF, top +5.1 ps at FF | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive, least +5.4 ps FF hold (u_ant3, scan input) | `runs/flat_timing.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Partition size | about 27,000 cells | 35,469 | `runs/trial_synthesis.rst` |
+| Idle standard-cell power | at most 15% of the workload's | 4.2% (1.16 of 27.5 mW, u_ant0, typical) | `runs/idle_power.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.58%, top 0.33% (estimates: macro power from their typical views) | `runs/partition_route.rst`, `runs/top_route.rst` |
+| SLVT share | at most 25% of cells | partition 6.0%, top 2.5% | `make check-slvt` on the routed partition and placed top |
+| Partition size | about 27,000 cells | 35,612 | `runs/trial_synthesis.rst` |
 | Top size (own logic) | about 11,000 cells | 7,482 | `runs/trial_synthesis.rst` |
 | Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um, aspect 1.00, 52.9% at floorplan | `runs/partition_placement.rst` |
 | Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (1.95), channels 9.94 um | `runs/top_placement.rst` |
-| SLVT share | at most 25% of cells | partition 5.2%, top 1.2% after placement | `runs/partition_placement.rst`, `runs/top_placement.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | set in the flow; not routed | |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | not measured | |
-| Idle standard-cell power | at most 15% of the workload's | not measured | |
-| Flat sign-off, both corners, eight contexts | SIGNOFF PASS | not run | |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS, top see its record | `runs/partition_route.rst`, `runs/top_route.rst` |
 
 ## Layout of the repository
 
@@ -60,7 +65,9 @@ judges every level. `build/` holds all results.
 | `make eqcheck` | equivalence of both synthesized netlists with the RTL |
 | `make bench`, `make unit`, `make model-check` | the top-level bench, the unit benches, the model's self-check |
 | `make early`, `make floorplan-check` | early sign-off of both levels, the floorplan and scan rules |
-| `make signoff` | the full sign-off of both levels (fails until the layout is routed) |
+| `make route` | both levels to their routed databases, GDS and the partition's views |
+| `make signoff` | rebuilds every level to GDS and runs sign-off and the project's own checks |
+| `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure |
 
 A stage is redone when the content of its inputs changes. Open items stand
 in `signoff/pending` and `tb/pending`.

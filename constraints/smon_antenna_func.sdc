@@ -25,13 +25,17 @@ set_load 5 [all_outputs]
 # PORT BUDGETS
 # Shares of the period outside the partition, by budget version, counted from
 # the mean clock arrival at the partition's registers. Version 1 leaves the
-# partition 20% of the period on every port path. A version is chosen by
-# setting budget_version before this file is read.
+# partition 20% of the period on every port path. Version 2 comes from the
+# first flat timing of both levels, which left at least 160 ps of setup slack
+# on every path into a partition and 116 ps out of one: it moves 100 ps of
+# each to the partition. A version is chosen by setting budget_version before
+# this file is read.
 if {![info exists budget_version]} {
   set budget_version 1
 }
 set outside_share [dict get {
   1 {samples 0.80 control 0.80 configuration 0.80 frames 0.80 readout 0.80 scan 0.80}
+  2 {samples 0.6875 control 0.6875 configuration 0.6875 frames 0.6875 readout 0.6875 scan 0.6875}
 } $budget_version]
 
 source /opt/signoff/sdc.tcl

@@ -56,8 +56,9 @@ pin order along the spine is the same for all eight.
 - Budget version 1 gives the partition 20% of the period (178 ps) on each
   port path, counted from the partition's register clock arrival. The top's
   tree must clock its registers next to each partition at that arrival, not
-  at the clock pin. Version 2 will follow from flat timing with extracted
-  parasitics, and both stay in ``constraints/smon_antenna_func.sdc``.
+  at the clock pin. Version 2, from the first flat timing with extracted
+  parasitics, gives the partition 278 ps; both stand in
+  ``constraints/smon_antenna_func.sdc`` and version 1 is in use.
 - The partition's supply pins are its M6 straps (VDD and VSS). M6 and M8 both
   run horizontally, so the top reaches them with M6 to M9 via stacks from M9
   rather than from M8.

@@ -464,7 +464,9 @@ Partition ports are registered inside the partition. Budget version 1
 gives the partition 20% of the period (178 ps) on each port path and the
 top the rest, both counted from the partition's register clock arrival,
 which the top's tree matches at the spine registers. Version 2 comes from
-the first flat timing with extracted parasitics, and both stay in the
-partition's constraint set. The samples have 489 ps inside the design (55%
+the first flat timing with extracted parasitics, which left at least 160 ps
+of setup slack on every path into a partition and 116 ps out of one. It
+moves 100 ps of each to the partition (278 ps on each port path). Both stay
+in the partition's constraint set, and version 1 remains in use. The samples have 489 ps inside the design (55%
 of the period), of which 178 ps in the partition and about 300 ps for the
 top's input buffer and the wire across the lower row.

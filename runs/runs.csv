@@ -4,3 +4,6 @@ trial_synthesis,chios_smon,synthesis,0 (estimate),,,,,1365,trial_synthesis.rst
 partition_placement,smon_antenna,global placement,16.2,0,not timed (ideal clocks),0,not routed,11444,partition_placement.rst
 top_placement,chios_smon,global placement,77.7,0,not timed (ideal clocks),255,not routed,169373 (die 192660),top_placement.rst
 partition_route,smon_antenna,routed and signed off but for drc/lvs/structure/record,0.24,0,0.26 (FF),0,0 router; drc deck see record,11801 (cells and macros),partition_route.rst
+partition_signoff,smon_antenna,signed off (SIGNOFF PASS),1.3,0,1.0 (FF),0,0,11801 (cells and macros),partition_route.rst
+top_route,chios_smon,routed,85.3 (flow) / 104 (sign-off),0,5.1 (FF sign-off),0,0,192656 (die),top_route.rst
+flat_timing,both,flat timing of eight contexts,22.5,0,9.1 (FF),,,,flat_timing.rst

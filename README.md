@@ -29,7 +29,7 @@ with the report that called for it.
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
 | Idle standard-cell power | at most 15% of the workload's | 4.2% (1.16 of 27.5 mW, u_ant0, typical) | `runs/idle_power.rst` |
 | Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.58%, top 0.33% (estimates: macro power from their typical views) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| SLVT share | at most 25% of cells | partition 6.0%, top 2.5% | `make check-slvt` on the routed partition and placed top |
+| SLVT share | at most 25% of cells | partition 6.0%, top 4.4% (own cells) | `make check-slvt` on both routed levels |
 | Partition size | about 27,000 cells | 35,612 | `runs/trial_synthesis.rst` |
 | Top size (own logic) | about 11,000 cells | 7,482 | `runs/trial_synthesis.rst` |
 | Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um, aspect 1.00, 52.9% at floorplan | `runs/partition_placement.rst` |

@@ -110,3 +110,50 @@ Setup at SS and hold at FF pass by a quarter of a picosecond. The input port
 paths have only 10 to 20 ps between their hold and setup windows, because
 of the 5% derates on a 235 ps tree and the 178 ps port budget, so budget
 version 2 has to look at them first.
+
+Later runs
+----------
+
+After the last RTL change (written flags cleared at the first frame after an
+enable) the partition was rebuilt and its second full run failed hold at FF::
+
+    fail hold/func/FF: -0.002237 ns (at least 0), rx_valid to u_input_stage.sample_valid$_SDFF_PP0_/D; 6 of 14665 endpoints miss
+
+The flow's own estimate showed -4.2 ps at FF on ``stop_valid`` to the stop
+frame register: detailed routing takes a few picoseconds from these input
+port paths, and the hold pads had no margin and needed 25 ps of setup room.
+The pads now go to a 6 ps margin where a pin has 12 ps of setup room. The
+flow then ended at +0.7 ps hold at FF and +1.5 ps setup at SS, and the third
+run gave SIGNOFF PASS. A fourth run, after the assertions were armed only
+once reset has acted (no netlist change), gave SIGNOFF PASS again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Final run
+   * - setup slack, func SS
+     - +0.24 ps
+     - +1.3 ps
+   * - hold slack, func FF
+     - +0.26 ps
+     - +1.0 ps
+   * - clock latency, skew
+     - 215 ps, 16 ps
+     - 221 ps, 12 ps
+   * - IR drop
+     - 0.58%
+     - 0.58%
+   * - power (TT workload)
+     - 29.2 mW
+     - 29.3 mW
+   * - coverage, lines and branches
+     - 99.8%, 98.9%
+     - 99.8%, 99.5%
+   * - mutants, all and control
+     - 96.7%, 80%
+     - 96.7%, 85%
+   * - verdict
+     - FAIL (structure, drc, lvs, record)
+     - PASS

@@ -131,7 +131,7 @@ check-scan-shift-top:
 # parasitics afresh. Until the top is routed, its placed netlist stands in
 # without parasitics:
 #   make flat-timing FLAT_TOP_NETLIST=build/phys/chios_smon/4_place.v FLAT_TOP_DEF=
-.PHONY: flat-timing idle-power check-scan-shift-top
+.PHONY: flat-timing idle-power check-scan-shift-top floorplan-check-routed
 PARTITION_NETLIST ?= build/smon_antenna/final.v
 PARTITION_DEF ?= build/smon_antenna/final.def
 FLAT_TOP_NETLIST ?= build/chios_smon/final.v
@@ -170,6 +170,11 @@ early: build/phys/smon_antenna/4_place.def build/synth/chios_smon/synth.v
 floorplan-check: build/phys/smon_antenna/4_place.def
 	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml build/phys/smon_antenna/4_place.def
 
+# The same rules on both routed levels, chains included.
+floorplan-check-routed:
+	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml --stitched build/smon_antenna/final.def
+	$(FLOORPLAN_CHECK) --settings flow/chios_smon/settings.tcl --limits signoff/chios_smon.limits.toml --stitched build/chios_smon/final.def
+
 mutants:
 	signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
 	signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
@@ -182,7 +187,7 @@ ci:
 signoff: route
 	signoff run signoff/smon_antenna.toml
 	signoff run signoff/chios_smon.toml
-	$(MAKE) check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check flat-timing idle-power
+	$(MAKE) check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power
 
 clean:
 	rm -rf build/*

@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser(
     description="Hold a placed design (DEF) and its flow settings to the floorplan and scan targets.")
 parser.add_argument("--settings", required=True, help="the level's flow settings (settings.tcl)")
 parser.add_argument("--limits", required=True, help="the level's limits file (*.limits.toml)")
+parser.add_argument("--stitched", action="store_true", help="the design's scan chains are stitched, whatever the settings say")
 parser.add_argument("def_file", help="placed or routed design")
 args = parser.parse_args()
 
@@ -258,7 +259,7 @@ chain_count = int(setting("scan_chain_count"))
 scan_in = setting("scan_in_port")
 scan_out = setting("scan_out_port")
 connected_inputs = [inst for inst in scan_flops if inst.findITerm("SI").getNet() is not None]
-if setting("scan_chains_stitched") != "1":
+if setting("scan_chains_stitched") != "1" and not args.stitched:
     if connected_inputs:
         report(False, "scan chains", f"settings say unstitched, but {len(connected_inputs)} SI pins are wired")
     else:
@@ -281,7 +282,7 @@ else:
                 if inst.isBlock() and name.startswith(scan_in + "["):
                     return ("block", iterm)
                 outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
-                if depth < 4 and len(outputs) == 1 and outputs[0].getNet() is not None \
+                if depth < 32 and len(outputs) == 1 and outputs[0].getNet() is not None \
                         and not scan_pattern.match(inst.getMaster().getName()):
                     pending.append((outputs[0].getNet(), depth + 1))
         return None

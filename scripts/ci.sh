@@ -27,8 +27,8 @@ step() {
 
 # FUNCTION
 step model scripts/model_check.sh
-step bench_top signoff run signoff/chios_smon.toml --only lock,design,bench --out build/signoff/chios_smon.bench
-step bench_partition signoff run signoff/smon_antenna.toml --only lock,design,bench --out build/signoff/smon_antenna.bench
+step bench_top signoff run signoff/chios_smon.toml --only lock,design,bench,coverage --out build/signoff/chios_smon.bench
+step bench_partition signoff run signoff/smon_antenna.toml --only lock,design,bench,coverage --out build/signoff/smon_antenna.bench
 step mutants_top signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
 step mutants_partition signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
 

@@ -13,7 +13,9 @@ Top-level block
   (``rx0`` to ``rx7``) lie on the south edge, every other port on the north
   edge, on M7.
 - Signals route up to M7. M8 and M9 carry power, and M9 is the supply pin
-  layer, to be fed from bumps at a pitch of about 40 um or less.
+  layer. The static drop is met with bumps at 21.6 um across and 20 um down
+  for each supply (the two supplies offset by 10.8 um); at a 40 um pitch the
+  top's drop reads 3.9%, over its 2% share.
 - Input and output delays are the specification's shares of the period:
   samples 45% of ``clk``, AXI4-Stream 50%, triggers 55%, APB 40% of
   ``pclk``. Every top input goes into a register after at most a buffer, and

@@ -429,6 +429,12 @@ partition and 2% at the top, because the drops of the two levels add. The
 macros draw about 25 mW per partition (2 mW per two-port or 128x64 macro, 3
 mW per 256-word macro, estimates).
 
+Bumps feed the M9 straps at 21.6 um across and 20 um down for each supply,
+the two supplies offset by 10.8 um, each pad feeding its strap over 12 um.
+At the 40 um pitch first planned, the top's drop read 3.9% on VDD with the
+thin M8 and M9 straps (1.6 um on a 10.8 um pitch) carrying the current
+between bumps; at this pitch it reads 1.84% (``runs/top_route.rst``).
+
 Clock
 -----
 

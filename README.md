@@ -28,7 +28,7 @@ with the report that called for it.
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
 | Idle standard-cell power | at most 15% of the workload's | 4.2% (1.16 of 27.5 mW, u_ant0, typical) | `runs/idle_power.rst` |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.58%, top 0.33% (estimates: macro power from their typical views) | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.58%, top 1.84% from bumps at 21.6 x 20 um (estimates: macro power from their typical views) | `runs/partition_route.rst`, `runs/top_route.rst` |
 | SLVT share | at most 25% of cells | partition 6.0%, top 4.4% (own cells) | `make check-slvt` on both routed levels |
 | Partition size | about 27,000 cells | 35,612 | `runs/trial_synthesis.rst` |
 | Top size (own logic) | about 11,000 cells | 7,482 | `runs/trial_synthesis.rst` |

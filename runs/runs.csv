@@ -7,3 +7,4 @@ partition_route,smon_antenna,routed and signed off but for drc/lvs/structure/rec
 partition_signoff,smon_antenna,signed off (SIGNOFF PASS),1.3,0,1.0 (FF),0,0,11801 (cells and macros),partition_route.rst
 top_route,chios_smon,routed,85.3 (flow) / 104 (sign-off),0,5.1 (FF sign-off),0,0,192656 (die),top_route.rst
 flat_timing,both,flat timing of eight contexts,22.5,0,9.1 (FF),,,,flat_timing.rst
+top_signoff,chios_smon,full sign-off (28 passed; ir failed at 40 um bumps; ir 1.84% at 21.6 x 20 um bumps),119.6,0,6.2 (FF),0,0,192656 (die),top_route.rst

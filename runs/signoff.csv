@@ -1,4 +1,22 @@
 name,figure,value
+chios_smon,bench_bins_per_valid_cycle,1
+chios_smon,bench_cycles,64733
+chios_smon,bench_idle_end_ns,57482.8
+chios_smon,bench_idle_start_ns,54482.8
+chios_smon,bench_trigger_freeze_cycles,4
+chios_smon,cell_area_um2,2266.58
+chios_smon,core_area_um2,11175.5
+chios_smon,die_area_um2,192656
+chios_smon,excepted_endpoints,356
+chios_smon,exceptions,26
+chios_smon,hold_slack_ns,0.006187
+chios_smon,max_delays_ns,10.8889
+chios_smon,period_ns,0.8889
+chios_smon,power_mw,237.951
+chios_smon,setup_slack_ns,0.119582
+chios_smon,synth_cells,7473
+chios_smon,timed_endpoints,14722
+chios_smon,wire_length_um,311484
 smon_antenna,bench_bins_per_valid_cycle,1
 smon_antenna,bench_cycles,64733
 smon_antenna,bench_idle_end_ns,57482.8

@@ -74,4 +74,53 @@ and resets are now listed), ``gatesim`` (partition assertions firing at time
 failed ``gatesim`` again from the all-ones start on the register files'
 collision check, now armed once both requests have been low.
 
-The final run is recorded below.
+Final run
+---------
+
+The run on the final partition (``signoff run signoff/chios_smon.toml
+--record``, 30 minutes) passed 28 checks and failed one::
+
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.929 % (at most 2), 27.5 mV at u_ant0 (74.52, 239.577)
+            fail drop/VSS: 3.6497 % (at most 2), 25.5 mV at u_ant2 (383.832, 239.193)
+    SIGNOFF FAIL chios_smon (not signed off): 28 passed; failed: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS / shift SS
+     - +119.6 ps / +4.38 ns
+   * - hold slack, func SS / FF
+     - +21.1 / +6.2 ps
+   * - clock latency, skew, port skew
+     - 436 ps, 25 ps, 8.8 ps
+   * - power on the workload (TT, eight partitions)
+     - 238 mW
+   * - coverage, lines and branches
+     - 99.3%, 98.7%
+   * - mutants, all and control
+     - 93.3%, 75%
+   * - cells at both levels
+     - 292,301
+
+The drop was fed from single points 40 um apart on M9. Its worst points lie
+over the partitions' middle: the M8 and M9 straps (1.6 um on a 10.8 um
+pitch, M9 at 0.4 ohm a square) carry the current between bumps. Modelling
+each bump as a 16 um pad that feeds its strap at five points brought VDD to
+3.46%. Bumps at 21.6 um across and 20 um down for each supply (within the
+plan's "40 um or less"), each pad feeding its strap over 12 um, give::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD 1.8374 % (at most 2), 12.9 mV at u_ant2 (383.832, 239.577)
+    drop/VSS 1.4994 % (at most 2), 10.5 mV at u_ant3 (538.488, 239.193)
+
+from ``--only power,ir`` runs with the new sources. A full run of the top
+with them has not been made, so the top is not signed off. Wider M8 and M9
+straps would allow the 40 um bump pitch again; they were not tried.

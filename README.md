@@ -12,8 +12,11 @@ hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 ![Placed top: eight partitions in two rows of four around the spine](runs/chios_smon_placed.png)
 
 **Status: not signed off.** The partition `smon_antenna` gives SIGNOFF PASS
-(`runs/partition_route.rst`). The top `chios_smon` is routed with timing met;
-its full sign-off run is recorded in `runs/top_route.rst`. The RTL is frozen
+(`runs/partition_route.rst`). The top `chios_smon` passed 28 of its 29
+sign-off checks in its last full run and failed the static drop at a 40 um
+bump pitch; with the bump plan now in its configuration the drop check
+passes (1.84%) in a run of the power and drop checks alone, and no full run
+has been made since (`runs/top_route.rst`). The RTL is frozen
 at commit 2c9d219 ("Writer clears the written flags again at the first frame
 processed after an enable"); later RTL commits change only assertions, each
 with the report that called for it.
@@ -35,7 +38,7 @@ with the report that called for it.
 | Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um, aspect 1.00, 52.9% at floorplan | `runs/partition_placement.rst` |
 | Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (1.95), channels 9.94 um | `runs/top_placement.rst` |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS, top see its record | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top 28 of 29 checks in its last full run, the drop check passing since in a run of its own | `runs/partition_route.rst`, `runs/top_route.rst` |
 
 ## Layout of the repository
 

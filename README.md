@@ -27,7 +27,7 @@ with the report that called for it.
 |---|---|---|---|
 | Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +1.3 ps, top +104 ps worst setup slack at sign-off | `runs/partition_route.rst`, `runs/top_route.rst` |
 | Hold at SS and FF | no violation | partition +1.0 ps at FF, top +5.1 ps at FF | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive, least +5.4 ps FF hold (u_ant3, scan input) | `runs/flat_timing.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive; least FF hold +9.1 ps inside a partition, +24.7 ps on a boundary (u_ant3 scan input) | `runs/flat_timing.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
 | Idle standard-cell power | at most 15% of the workload's | 4.2% (1.16 of 27.5 mW, u_ant0, typical) | `runs/idle_power.rst` |

@@ -43,16 +43,16 @@ build/synth/%/synth.v: build/stamps/synth-%.md5
 # EQUIVALENCE
 # The synthesized netlist against the RTL. The pass file is written only when
 # the checker exits with 0.
-build/eqcheck/%/pass: build/stamps/eqcheck-%.md5
+build/equivalence/%/pass: build/stamps/equivalence-%.md5
 	python3 tools/equivalence.py --top $* --netlist build/synth/$*/synth.v --stages build/synth/$*/stages \
-	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$* --threads $(THREADS) \
+	  --job tools/jobs/$*.yaml --run build/equivalence/$* --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 
 # The placed partition against the RTL, with scan held off.
-build/eqcheck/%-placed/pass: build/stamps/eqcheck-%-placed.md5
+build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
 	python3 tools/equivalence.py --top $* --netlist build/phys/$*/4_place.v --stages build/synth/$*/stages --tie-open-scan-inputs \
-	  --job tools/eqcheck/$*.yaml --run build/eqcheck/$*-placed --threads $(THREADS) \
+	  --job tools/jobs/$*.yaml --run build/equivalence/$*-placed --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 

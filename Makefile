@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: tools-present all synth place route eqcheck bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
+.PHONY: tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -86,12 +86,12 @@ build/chios_smon/final.gds: build/chios_smon/final.def build/smon_antenna/views/
 route: $(FINAL_smon_antenna) build/smon_antenna/final.gds $(VIEWS_smon_antenna) $(FINAL_chios_smon) build/chios_smon/final.gds
 
 # EQUIVALENCE
-INPUTS_eqcheck-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)
-INPUTS_eqcheck-chios_smon := build/synth/chios_smon/synth.v tools/equivalence.py tools/eqcheck/chios_smon.yaml $(RTL_chios_smon)
+INPUTS_equivalence-smon_antenna := build/synth/smon_antenna/synth.v tools/equivalence.py tools/jobs/smon_antenna.yaml $(RTL_smon_antenna)
+INPUTS_equivalence-chios_smon := build/synth/chios_smon/synth.v tools/equivalence.py tools/jobs/chios_smon.yaml $(RTL_chios_smon)
 
-INPUTS_eqcheck-smon_antenna-placed := build/phys/smon_antenna/4_place.odb tools/equivalence.py tools/eqcheck/smon_antenna.yaml $(RTL_smon_antenna)
+INPUTS_equivalence-smon_antenna-placed := build/phys/smon_antenna/4_place.odb tools/equivalence.py tools/jobs/smon_antenna.yaml $(RTL_smon_antenna)
 
-eqcheck: build/eqcheck/smon_antenna/pass build/eqcheck/chios_smon/pass
+equivalence: build/equivalence/smon_antenna/pass build/equivalence/chios_smon/pass
 
 # SIMULATION
 bench:

@@ -35,7 +35,7 @@ step mutants_partition signoff run signoff/smon_antenna.toml --only mutants --ou
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth
 step placement make build/phys/smon_antenna/4_place.odb
-step equivalence make build/eqcheck/smon_antenna-placed/pass
+step equivalence make build/equivalence/smon_antenna-placed/pass
 step floorplan make floorplan-check
 step early make early
 

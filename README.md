@@ -65,7 +65,7 @@ judges every level. `build/` holds all results.
 |---|---|
 | `make ci` | the test command: model check, bench and mutants of both levels, synthesis and placement of the partition with its fault checks, equivalence of the placed netlist, the floorplan check and early sign-off of both levels |
 | `make synth`, `make place` | synthesis and placement of both levels |
-| `make eqcheck` | equivalence of both synthesized netlists with the RTL |
+| `make equivalence` | equivalence of both synthesized netlists with the RTL |
 | `make bench`, `make unit`, `make model-check` | the top-level bench, the unit benches, the model's self-check |
 | `make early`, `make floorplan-check` | early sign-off of both levels, the floorplan and scan rules |
 | `make route` | both levels to their routed databases, GDS and the partition's views |

@@ -9,7 +9,7 @@ reads out. It is built in ASAP7 at 1.125 GHz as eight placed copies of one
 hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 (`chios_smon`).
 
-![Placed top: eight partitions in two rows of four around the spine](runs/chios_smon_placed.png)
+![Routed top: eight partitions in two rows of four around the spine](runs/chios_smon_routed.png)
 
 **Status: not signed off.** The partition `smon_antenna` gives SIGNOFF PASS
 (`runs/partition_route.rst`). The top `chios_smon` passed 28 of its 29
@@ -25,8 +25,8 @@ with the report that called for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +1.3 ps, top +104 ps worst setup slack at sign-off | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Hold at SS and FF | no violation | partition +1.0 ps at FF, top +5.1 ps at FF | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +1.3 ps, top +119.6 ps worst setup slack at sign-off | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Hold at SS and FF | no violation | partition +1.0 ps at FF, top +6.2 ps at FF | `runs/partition_route.rst`, `runs/top_route.rst` |
 | Flat timing, both corners, eight contexts | no violation | every context positive; least FF hold +9.1 ps inside a partition, +24.7 ps on a boundary (u_ant3 scan input) | `runs/flat_timing.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |

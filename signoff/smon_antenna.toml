@@ -63,3 +63,9 @@ load_ff = 5
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is part of the partition's test interface for the chip's test controller; scan shift needs only scan_en, which every clock gate takes on its test enable"
+
+# Power is the sustained workload's: the capture window, every antenna at
+# full rate, out of the workload run.
+[power]
+from_ns = "capture_start_ns"
+to_ns = "capture_end_ns"

@@ -28,10 +28,10 @@ set_load 5 [all_outputs]
 # partition 20% of the period on every port path. Version 2 comes from the
 # first flat timing of both levels, which left at least 160 ps of setup slack
 # on every path into a partition and 116 ps out of one: it moves 100 ps of
-# each to the partition. A version is chosen by setting budget_version before
-# this file is read.
+# each to the partition. Version 2 is in use; version 1 is chosen by setting
+# budget_version to 1 before this file is read.
 if {![info exists budget_version]} {
-  set budget_version 1
+  set budget_version 2
 }
 set outside_share [dict get {
   1 {samples 0.80 control 0.80 configuration 0.80 frames 0.80 readout 0.80 scan 0.80}

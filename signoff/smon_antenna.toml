@@ -42,12 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
-# Budget version 1: the partition keeps 20% of the period on every port path.
+# Budget version 2: the partition keeps 31.25% of the period (278 ps) on every
+# port path.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [0.0, 68.75]
+output_pct = [0.0, 68.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -39,13 +39,14 @@ foreach vt {L R SL} {
 # FLOORPLAN
 set floorplan_level partition
 set site asap7sc7p5t
-set core_utilization 0.53                ;# cells and macros of the synthesized netlist over the core
-set core_aspect 1.0                      ;# height over width
+# The outline was frozen with the RTL. It came from 53% starting utilization
+# of the netlist at the freeze on a square core; a later netlist must start
+# between 50 and 56% in it.
+set die_size {144.72 144.72}
+set utilization_range {0.50 0.56}        ;# cells and macros of the synthesized netlist over the core
 set aspect_range {0.667 1.5}             ;# width over height
 set utilization_limit 0.70               ;# placed cells and macros over the core
 set core_margin 1.08                     ;# four rows, twenty sites
-set width_grid 0.432                     ;# sites and M5 tracks
-set height_grid 0.54                     ;# two rows
 
 # MACROS
 # A role is a master and an instance name pattern. All pins of every macro lie on

@@ -22,8 +22,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
-# The macros' supply pins are M4 bars across their full width. The core straps
-# on M5 run over them, and these grids drop the M4 to M5 vias.
+# The macros' supply pins are M4 bars across their full width. A regfile is
+# only 6 um wide, so the core straps would reach its bars through one M5 strap;
+# the macro grids lay their own M5 straps at a finer pitch, joined to the bars
+# below and the M6 straps above.
 set block_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -33,7 +35,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $block_masters \
   -orient $macro_orientations -halo $macro_grid_halo
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_macro_m5 width] \
+  -spacing [dict get $strap_macro_m5 spacing] -pitch [dict get $strap_macro_m5 pitch] -offset [dict get $strap_macro_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -113,6 +113,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_macro_m5 {width 0.216 spacing 0.096 pitch 2.16 offset 0.3}
 set macro_grid_halo 1.0
 
 # PLACEMENT

@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
+.PHONY: bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -159,6 +159,12 @@ idle-power:
 	  --busy-window $(IDLE_POWER_BUSY_NS) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
 	  $(if $(IDLE_POWER_TOP_NETLIST),--top-netlist $(IDLE_POWER_TOP_NETLIST)) \
 	  --rtl "$(RTL_chios_smon)" --top-rtl "$(TOP_RTL)"
+
+# BUMPS
+# The top's feed points under the bump array, written from its power grid and
+# committed with the sign-off configuration.
+bumps: build/phys/chios_smon/3_pdn.def
+	scripts/bump_sources.py --def $< --out signoff/chios_smon.bumps.toml
 
 # SIGN-OFF
 # The early run judges each level's constraints and taps on the placed

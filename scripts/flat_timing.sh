@@ -77,4 +77,5 @@ done
 top_note="top $top_netlist, parasitics from $top_def"
 [ -n "$top_def" ] || top_note="top $top_netlist, without parasitics"
 scripts/flat_timing_table.py "$work/SS.tsv" "$work/FF.tsv" --out "$work/contexts.txt" \
-  --note "$top_note" --note "partition $partition_netlist, parasitics from $partition_def"
+  --note "$top_note" --note "partition $partition_netlist, parasitics from $partition_def" \
+  ${top_def:+--top-def "$top_def"}

@@ -21,11 +21,23 @@ def read_results(path):
     return notes, rows
 
 
+def read_orientations(def_path):
+    """Orientation of each placed instance in a DEF, by name."""
+    orientations = {}
+    with open(def_path) as source:
+        for line in source:
+            match = re.match(r"\s*- (\S+) \S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) (\S+) ;", line)
+            if match:
+                orientations[match.group(1)] = match.group(2)
+    return orientations
+
+
 def main():
     parser = argparse.ArgumentParser(description="table of the flat timing contexts")
     parser.add_argument("results", nargs="+", help="one result file of scripts/flat_timing.tcl for each corner")
     parser.add_argument("--out", required=True)
     parser.add_argument("--note", action="append", default=[], help="a line on the sources, above the table")
+    parser.add_argument("--top-def", help="top DEF, for the orientation of each instance")
     arguments = parser.parse_args()
 
     notes = {}
@@ -43,6 +55,7 @@ def main():
             notes[corner] = corner_notes
             results[(instance, context, column)] = (slack, start, end)
     instances = sorted({instance for instance, _, _ in results})
+    orientations = read_orientations(arguments.top_def) if arguments.top_def else {}
 
     # PARASITICS
     for corner, corner_notes in notes.items():
@@ -57,7 +70,7 @@ def main():
     lines += [f"{corner}: {note}" for corner, corner_notes in notes.items() for note in corner_notes
               if note.startswith("drivers")]
     lines += ["", "Worst slack (ps)", ""]
-    lines.append(f"{'instance':10}{'context':20}" + "".join(f"{column:>11}" for column in columns))
+    lines.append(f"{'instance':10}{'orient':8}{'context':20}" + "".join(f"{column:>11}" for column in columns))
     for instance in instances:
         for context in CONTEXTS:
             cells = []
@@ -68,7 +81,17 @@ def main():
                     problems.append(f"{instance} {context}: no path at {column}")
                 elif slack < 0:
                     problems.append(f"{instance} {context}: {slack:.1f} ps at {column}")
-            lines.append(f"{instance:10}{context:20}" + "".join(f"{cell:>11}" for cell in cells))
+            orientation = orientations.get(instance, "-")
+            lines.append(f"{instance:10}{orientation:8}{context:20}" + "".join(f"{cell:>11}" for cell in cells))
+
+    lines += ["", "Worst boundary path of each instance and check", ""]
+    for instance in instances:
+        for column in columns:
+            found = [results[(instance, context, column)] for context in CONTEXTS[1:]
+                     if (instance, context, column) in results and results[(instance, context, column)][0] is not None]
+            if found:
+                slack, start, end = min(found)
+                lines.append(f"{instance:10}{column:9} {slack:>8.1f}  {start} -> {end}")
 
     lines += ["", "Worst path of each context and check", ""]
     for context in CONTEXTS:

@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
+.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
 
 include tools/tools.mk
 
@@ -159,6 +159,12 @@ idle-power:
 	  --busy-window $(IDLE_POWER_BUSY_NS) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
 	  $(if $(IDLE_POWER_TOP_NETLIST),--top-netlist $(IDLE_POWER_TOP_NETLIST)) \
 	  --rtl "$(RTL_chios_smon)" --top-rtl "$(TOP_RTL)"
+
+# HAND-OFF VIEWS
+# What chip integration receives of each level, built from the final
+# databases into build/handoff/, and read back once.
+handoff: route
+	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" --out build/handoff
 
 # BUMPS
 # The top's feed points under the bump array, written from its power grid and

@@ -403,7 +403,10 @@ starting utilization:
 
 taken square and rounded up to the site width and two rows, a core of
 142.56 x 142.56 um and a die of 144.72 x 144.72 um (``runs/trial_synthesis.rst``).
-The plan's 130 x 125 um assumed about 2,900 um2 of cells.
+The plan's 130 x 125 um assumed about 2,900 um2 of cells. This outline was
+frozen with the RTL. The floorplan places it by its dimensions and stops
+when a later netlist starts outside 50 to 56% utilization in it (the final
+netlist starts at 52.9%).
 
 The top is about twice as wide as tall, with the partitions in two rows of
 four and plain channels of at most 10 um between them. Four partitions,
@@ -473,6 +476,9 @@ which the top's tree matches at the spine registers. Version 2 comes from
 the first flat timing with extracted parasitics, which left at least 160 ps
 of setup slack on every path into a partition and 116 ps out of one. It
 moves 100 ps of each to the partition (278 ps on each port path). Both stay
-in the partition's constraint set, and version 1 remains in use. The samples have 489 ps inside the design (55%
-of the period), of which 178 ps in the partition and about 300 ps for the
-top's input buffer and the wire across the lower row.
+in the partition's constraint set. Version 2 is in use: the partition's
+constraints default to it, its sign-off port budget is 68.75% of the period
+outside the partition, and the final databases of both levels were built
+with it. The budgets are revised this once. The samples have 489 ps inside
+the design (55% of the period), of which 278 ps in the partition and the
+rest for the top's input buffer and the wire across the lower row.

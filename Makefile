@@ -196,10 +196,20 @@ ci:
 
 # Every level from its sources to GDS, sign-off of each, and the project's
 # own checks of what sign-off does not measure.
+# Every step runs even after one fails, and the target fails at the end.
+# Sign-off records its figures in runs/signoff.csv.
+OWN_CHECKS := check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power
+
 signoff: route
-	signoff run signoff/smon_antenna.toml
-	signoff run signoff/chios_smon.toml
-	$(MAKE) check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power
+	@failed=""; \
+	for level in smon_antenna chios_smon; do \
+	  signoff run signoff/$$level.toml -j 8 --record || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both levels and every own check passed"
 
 clean:
 	rm -rf build/*

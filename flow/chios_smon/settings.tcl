@@ -153,7 +153,7 @@ set partition_arrival_limit 30           ;# ps between a partition's registers a
 set north_cells u_north.*
 set north_arrival_limit 30               ;# ps off the mean, the port skew limit
 set setup_margin 10                      ;# ps
-set hold_margin 5                        ;# ps
+set hold_margin 15                       ;# ps; detailed routing took 13 ps from a north input path at FF
 set hold_pad_cell BUFx2_ASAP7_75t_SL
 set hold_pad_room 25                     ;# ps of setup slack a pin needs to take a hold pad
 set hold_pad_margin 0                     ;# ps

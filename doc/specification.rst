@@ -424,19 +424,33 @@ carry the top's power, fed from bumps on M9.
 Power
 -----
 
-Partitions have M1 rails and M5/M6 straps, with macro grids joining the
-SRAMs' M4 pins, and their supply pins on M6. M6 and M8 both run
-horizontally, so the top joins the partitions' M6 straps with via stacks
-from M9. The static IR drop limit of 3% per rail is shared as 1% in the
-partition and 2% at the top, because the drops of the two levels add. The
-macros draw about 25 mW per partition (2 mW per two-port or 128x64 macro, 3
-mW per 256-word macro, estimates).
+Partitions have M1 rails and M5/M6 straps, and their supply pins are the M6
+straps. The macros' supply pins are M4 bars across their width, and a
+register file is only 6 um wide, so macro grids lay their own M5 straps
+(0.216 um, a VDD and VSS pair every 2.16 um) over every macro, joined to the
+bars below and to the M6 straps above. M6 and M8 both run horizontally, so
+the top joins the partitions' M6 straps with via stacks from M9. The top's
+M8 and M9 straps are 1.6 um wide, a pair every 10.8 um.
 
-Bumps feed the M9 straps at 21.6 um across and 20 um down for each supply,
-the two supplies offset by 10.8 um, each pad feeding its strap over 12 um.
-At the 40 um pitch first planned, the top's drop read 3.9% on VDD with the
-thin M8 and M9 straps (1.6 um on a 10.8 um pitch) carrying the current
-between bumps; at this pitch it reads 1.84% (``runs/top_route.rst``).
+The static IR drop limit of 3% per rail is shared as 1% in the partition
+and 2% at the top, because the drops of the two levels add. Drop is judged
+at the power of the sustained workload, the capture window of the workload
+run in which every antenna runs at full rate. There a partition draws 77.6
+mW (27.5 mW of cells, 50.1 mW of macros) and the whole design about 625 mW,
+3.2 W/mm2. The macros' figures come from their typical-only Liberty views
+and are estimates. Each lies above the estimate that the requirements give
+(2 mW per two-port or 128x64 macro, 3 mW per 256-word macro), so nothing is
+added to them.
+
+Bumps stand every 40 um for each supply, the VSS array offset from the VDD
+array by half a pitch in x and in y, and each 16 um pad feeds the M9 straps
+of its supply under it. The partition's drop is 0.80% of its 1%. The top's
+drop at this pitch is 7.1% on VDD and 8.5% on VSS, over its 2%, and the
+sum over both levels is over 3%. The top's analysis draws each partition's
+111 mA on one line at the partition's centre, so the drop is the spreading
+in M8 and M9 (0.4 ohm/sq) from the bumps to those lines. Denser and wider
+M8 and M9 straps brought it to 5.2% at best (``runs/closure.rst``), so the
+miss stays open in ``signoff/pending``.
 
 Clock
 -----

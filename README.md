@@ -73,4 +73,4 @@ judges every level. `build/` holds all results.
 | `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure |
 
 A stage is redone when the content of its inputs changes. Open items stand
-in `signoff/pending` and `tb/pending`.
+in `signoff/pending`.

@@ -144,21 +144,23 @@ flat-timing:
 	  --top-netlist $(FLAT_TOP_NETLIST) $(if $(FLAT_TOP_DEF),--top-def $(FLAT_TOP_DEF)) \
 	  --partition-netlist $(PARTITION_NETLIST) --partition-def $(PARTITION_DEF)
 
-# The busy window is the workload's capture, from the trigger at frame 7 to
-# the freeze after frame 38: every antenna at full rate, the spectrograms
-# written and the traces read. The idle window is the bench's own, unless
-# IDLE_POWER_IDLE_NS gives another. The top's RTL stands around the routed
-# partitions unless IDLE_POWER_TOP_NETLIST names the top's netlist.
-IDLE_POWER_BUSY_NS ?= 37000:45000
+# Idle against busy standard-cell power of the whole design: the top's
+# routed netlist with the routed partition in each of its eight instances,
+# both with their parasitics. The busy window is the workload's capture, from
+# the trigger at frame 7 to the freeze after frame 38, and the idle window
+# the bench's stretch with valid low. Both come from a run of the RTL unless
+# IDLE_POWER_BUSY_NS or IDLE_POWER_IDLE_NS gives FROM:TO in ns.
+IDLE_POWER_BUSY_NS ?=
 IDLE_POWER_IDLE_NS ?=
-IDLE_POWER_TOP_NETLIST ?=
+IDLE_POWER_TOP_NETLIST ?= build/chios_smon/final.v
+IDLE_POWER_TOP_DEF ?= build/chios_smon/final.def
 
 idle-power:
 	scripts/idle_power.sh --simulator "$(SIM_ACTIVITY)" --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" \
-	  --work build/idle_power --netlist $(PARTITION_NETLIST) --def $(PARTITION_DEF) \
-	  --busy-window $(IDLE_POWER_BUSY_NS) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
-	  $(if $(IDLE_POWER_TOP_NETLIST),--top-netlist $(IDLE_POWER_TOP_NETLIST)) \
-	  --rtl "$(RTL_chios_smon)" --top-rtl "$(TOP_RTL)"
+	  --work build/idle_power --top-netlist $(IDLE_POWER_TOP_NETLIST) --top-def $(IDLE_POWER_TOP_DEF) \
+	  --netlist $(PARTITION_NETLIST) --def $(PARTITION_DEF) \
+	  $(if $(IDLE_POWER_BUSY_NS),--busy-window $(IDLE_POWER_BUSY_NS)) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
+	  --rtl "$(RTL_chios_smon)"
 
 # HAND-OFF VIEWS
 # What chip integration receives of each level, built from the final

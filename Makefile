@@ -136,7 +136,6 @@ PARTITION_NETLIST ?= build/smon_antenna/final.v
 PARTITION_DEF ?= build/smon_antenna/final.def
 FLAT_TOP_NETLIST ?= build/chios_smon/final.v
 FLAT_TOP_DEF ?= build/chios_smon/final.def
-TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Setup and hold at SS and hold at FF, for every partition instance.
 flat-timing:
@@ -211,7 +210,7 @@ signoff: route
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both levels and every own check passed"
+	echo "make signoff: no step failed; each level's verdict line says whether it is signed off or open"
 
 clean:
 	rm -rf build/*

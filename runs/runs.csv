@@ -8,3 +8,8 @@ partition_signoff,smon_antenna,signed off (SIGNOFF PASS),1.3,0,1.0 (FF),0,0,1180
 top_route,chios_smon,routed,85.3 (flow) / 104 (sign-off),0,5.1 (FF sign-off),0,0,192656 (die),top_route.rst
 flat_timing,both,flat timing of eight contexts,22.5,0,9.1 (FF),,,,flat_timing.rst
 top_signoff,chios_smon,full sign-off (28 passed; ir failed at 40 um bumps; ir 1.84% at 21.6 x 20 um bumps),119.6,0,6.2 (FF),0,0,192656 (die),top_route.rst
+power_window,smon_antenna,power and drop over the capture window on the first-pass database (ir failed: 1.56% against 1%),1.3,0,1.0 (FF),0,0,11801 (cells and macros),closure.rst
+new_grids,chios_smon,full sign-off on the new partition (drc failed: 17154 M4.W.3 pads; ir open at 40 um bumps),64.8,0,6.3 (FF),0,17154 (M4.W.3),192656 (die),closure.rst
+release,smon_antenna,make signoff from a clean checkout (SIGNOFF PASS),31.0,0,8.8 (FF),0,0,20944 (die),release.rst
+release,chios_smon,make signoff from a clean checkout (SIGNOFF OPEN: ir 7.13% VDD 8.47% VSS),46.5,0,9.4 (FF),0,0,192656 (die),release.rst
+release,both,flat timing of eight contexts on the final databases,34.8,0,8.8 (FF),,,,flat_timing.rst

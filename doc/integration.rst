@@ -3,8 +3,10 @@ Integration notes
 
 These notes are for the team that places ``chios_smon`` in the radio unit's
 chip, and for the top's own integration of the eight ``smon_antenna``
-partitions. The design is not signed off yet. Figures that rest on the
-macros' typical-only views are estimates.
+partitions. The partition is signed off. The top is not: its static IR drop
+at the planned bump pitch is over its share (see the README and
+``signoff/pending``). Figures that rest on the macros' typical-only views
+are estimates.
 
 Top-level block
 ---------------
@@ -13,27 +15,35 @@ Top-level block
   (``rx0`` to ``rx7``) lie on the south edge, every other port on the north
   edge, on M7.
 - Signals route up to M7. M8 and M9 carry power, and M9 is the supply pin
-  layer. The static drop is met with bumps at 21.6 um across and 20 um down
-  for each supply (the two supplies offset by 10.8 um); at a 40 um pitch the
-  top's drop reads 3.9%, over its 2% share.
+  layer. The top's M9 straps are 1.6 um wide, a VDD and VSS pair every 10.8
+  um. The bump plan is a 40 um array for each supply, the VSS array offset
+  by half a pitch in x and y, each 16 um pad over the M9 straps of its
+  supply. ``signoff/chios_smon.bumps.toml`` lists the feed points (written
+  by ``make bumps``).
+- At the sustained workload the design draws about 625 mW (77.6 mW per
+  partition, of which 50.1 mW are macros, estimates).
 - Input and output delays are the specification's shares of the period:
   samples 45% of ``clk``, AXI4-Stream 50%, triggers 55%, APB 40% of
   ``pclk``. Every top input goes into a register after at most a buffer, and
   every output comes straight from a register.
+- ``clk`` enters at the north edge centre. The top's tree clocks the spine
+  registers beside each partition at the partition's register arrival, not
+  at its clock pin.
 - ``rst_n`` and ``presetn`` are asynchronous and may be asserted alone. The
   interface document gives what each does.
 - Scan: 18 chains, ``scan_in[17:0]`` to ``scan_out[17:0]``, shifted at 100
   MHz with ``scan_en`` and ``test_mode`` high. Chains 2p and 2p+1 run through
   antenna p, chain 16 through the top's ``clk`` registers and chain 17
-  through its ``pclk`` registers. The chains are not stitched yet.
+  through its ``pclk`` registers.
 
 Partition in its contexts
 -------------------------
 
 The one partition database is placed eight times: ``u_ant0`` to ``u_ant3``
-in the upper row in R0 and ``u_ant4`` to ``u_ant7`` in the lower row in MX,
-so that every copy faces the spine with its south edge. MX keeps x, so the
-pin order along the spine is the same for all eight.
+in the upper row in R0 (N in DEF) and ``u_ant4`` to ``u_ant7`` in the lower
+row in MX (FS in DEF), so that every copy faces the spine with its south
+edge. MX keeps x, so the pin order along the spine is the same for all
+eight.
 
 .. list-table::
    :header-rows: 1
@@ -55,25 +65,205 @@ pin order along the spine is the same for all eight.
 
 - Every partition input is registered inside the partition and every output
   (``scan_out`` aside) comes from a partition register.
-- Budget version 1 gives the partition 20% of the period (178 ps) on each
-  port path, counted from the partition's register clock arrival. The top's
-  tree must clock its registers next to each partition at that arrival, not
-  at the clock pin. Version 2, from the first flat timing with extracted
-  parasitics, gives the partition 278 ps; both stand in
-  ``constraints/smon_antenna_func.sdc`` and version 1 is in use.
-- The partition's supply pins are its M6 straps (VDD and VSS). M6 and M8 both
-  run horizontally, so the top reaches them with M6 to M9 via stacks from M9
-  rather than from M8.
+- The partition's registers are clocked 163 to 225 ps after its clock pin
+  at SS (106 to 147 ps at FF), the macros last, in the final database's
+  timing views. Port budgets count from the mean register arrival.
+- The partition's supply pins are its M6 straps (VDD and VSS, 0.288 um, a
+  pair every 5.4 um). M6 and M8 both run horizontally, so the top reaches
+  them with M6 to M9 via stacks from M9.
 - Partition signals route up to M6, so the top may route M7 over it.
 - The partition's static IR drop share is 1% of the supply and the top's 2%.
 
-Views
------
+Partition constraint set
+------------------------
 
-The partition's routed database gives its hand-off views in
-``build/smon_antenna/``: ``final.gds``, ``final.def``, ``final.v``, and in
-``views/`` the abstract LEF and the Liberty views of the slow, typical and
-fast corner, each written in a session of its own from the functional SDC
-without the driving-cell lines, so that the fast view keeps the fast clock
-to output. The top reads the final abstract and views. The register-file
-macros have no GDS in the kit and stand as empty cells in the GDS.
+The partition has one constraint set, by mode, in ``constraints/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Files
+     - Clock and case analysis
+   * - functional (``func``)
+     - ``smon_antenna_func.sdc``, ``smon_antenna_drivers.sdc``
+     - ``clk`` 888.9 ps, ``scan_en`` = 0, ``test_mode`` = 0
+   * - scan shift (``shift``)
+     - ``smon_antenna_shift.sdc``, ``smon_antenna_drivers.sdc``
+     - ``clk`` 10 ns, ``scan_en`` = 1, ``test_mode`` = 1
+
+Both modes have 27 ps of setup and 8 ps of hold uncertainty, derates of
+0.95 and 1.05 (0.90 and 1.10 on the macros, whose views are typical only), 5
+fF on every output, and every input driven by a BUFx4. In shift every port
+has half the period outside the partition.
+
+In the functional mode the port budgets come in two versions, by port
+group. Each gives the share of the period outside the partition, counted
+from the mean clock arrival at the partition's registers, with no minimum
+delay. Version 2 is in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Version 1 (outside / inside)
+     - Version 2 (outside / inside)
+   * - samples
+     - ``rx_i``, ``rx_q``, ``rx_valid``, ``rx_sof``
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+   * - control
+     - ``rst_n``, ``cmd_restart``, ``cmd_release``, ``stop_valid``, ``stop_seq``
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+   * - configuration
+     - ``cfg_*`` in, ``cfg_done`` out
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+   * - frames
+     - ``frame_*``, ``trig``, ``trig_seq``, ``stop_armed``, ``stopped`` out
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+   * - readout
+     - ``rd_start``, ``rd_kind``, ``rd_credit`` in, ``rd_*`` out
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 80% / 178 ps
+     - 68.75% / 278 ps
+
+Version 2 comes from the first flat timing with extracted parasitics across
+both levels (``runs/flat_timing.rst``). It left at least 160 ps of setup
+slack on every path from the top into a partition and 116 ps on every path
+out, while the partition's own port paths were the tightest of the design
+(setup +1.3 ps, hold +1.0 ps at sign-off under version 1). Version 2 moves
+100 ps of each boundary path to the partition, so the top keeps at least
+60 ps of setup slack in every context. The budgets are revised this once.
+``set budget_version 1`` before the functional SDC is read selects version 1.
+
+Worst slack per context
+-----------------------
+
+``make flat-timing`` on the final databases of both levels (the
+``make signoff`` run of ``runs/release.rst``) times each of the eight
+instances through the one partition netlist, with extracted parasitics of
+both levels, at SS (setup and hold) and FF (hold). The contexts are the
+paths inside the partition, from the top into it, and from it to the top.
+Every figure is met. None of the worst paths touches a macro; paths through
+the macros rest on their typical-only views, are estimates, and have more
+slack than these. N is R0 and FS is MX.
+
+::
+
+    instance  orient  context                SS setup    SS hold    FF hold
+    u_ant0    N       inside                     34.8       30.0        8.8
+    u_ant0    N       top_to_partition          133.9       82.3       38.8
+    u_ant0    N       partition_to_top           94.0      176.5       75.2
+    u_ant1    N       inside                     34.8       30.0        8.8
+    u_ant1    N       top_to_partition          132.6       85.6       40.9
+    u_ant1    N       partition_to_top          102.2      162.6       69.8
+    u_ant2    N       inside                     34.8       30.0        8.8
+    u_ant2    N       top_to_partition          136.9       85.4       37.3
+    u_ant2    N       partition_to_top          175.5      107.7       52.6
+    u_ant3    N       inside                     34.8       30.0        8.8
+    u_ant3    N       top_to_partition          131.1       93.1       44.2
+    u_ant3    N       partition_to_top          167.2      135.0       63.8
+    u_ant4    FS      inside                     34.8       30.0        8.8
+    u_ant4    FS      top_to_partition          132.4       85.5       40.8
+    u_ant4    FS      partition_to_top           94.9      185.2       77.1
+    u_ant5    FS      inside                     34.8       30.0        8.8
+    u_ant5    FS      top_to_partition          123.8       88.8       43.2
+    u_ant5    FS      partition_to_top           92.2      156.6       66.3
+    u_ant6    FS      inside                     34.8       30.0        8.8
+    u_ant6    FS      top_to_partition          130.5       88.2       39.6
+    u_ant6    FS      partition_to_top          166.8      117.8       56.1
+    u_ant7    FS      inside                     34.8       30.0        8.8
+    u_ant7    FS      top_to_partition          127.9       94.2       46.0
+    u_ant7    FS      partition_to_top          162.5      150.0       62.4
+
+    Worst boundary path of each instance and check
+
+    u_ant0    SS setup      94.0  u_ant0/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[1]
+    u_ant0    SS hold       82.3  scan_in[1] -> u_ant0/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant0    FF hold       38.8  scan_in[1] -> u_ant0/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant1    SS setup     102.2  u_ant1/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[3]
+    u_ant1    SS hold       85.6  scan_in[3] -> u_ant1/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant1    FF hold       40.9  scan_in[3] -> u_ant1/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant2    SS setup     136.9  scan_in[4] -> u_ant2/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant2    SS hold       85.4  scan_in[5] -> u_ant2/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant2    FF hold       37.3  scan_in[5] -> u_ant2/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant3    SS setup     131.1  scan_in[6] -> u_ant3/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant3    SS hold       93.1  scan_in[7] -> u_ant3/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant3    FF hold       44.2  scan_in[7] -> u_ant3/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant4    SS setup      94.9  u_ant4/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[9]
+    u_ant4    SS hold       85.5  scan_in[9] -> u_ant4/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant4    FF hold       40.8  scan_in[9] -> u_ant4/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant5    SS setup      92.2  u_ant5/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[11]
+    u_ant5    SS hold       88.8  scan_in[11] -> u_ant5/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant5    FF hold       43.2  scan_in[11] -> u_ant5/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant6    SS setup     130.5  rx6_q[7] -> u_ant6/u_input_stage.sample_q[7]$_DFF_P_/D
+    u_ant6    SS hold       88.2  scan_in[13] -> u_ant6/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant6    FF hold       39.6  rx6_q[10] -> u_ant6/u_input_stage.sample_q[10]$_DFF_P_/D
+    u_ant7    SS setup     127.9  scan_in[14] -> u_ant7/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant7    SS hold       94.2  scan_in[15] -> u_ant7/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant7    FF hold       46.0  scan_in[15] -> u_ant7/u_power_log.products_seq[6]$_DFFE_PP_/SI
+
+The least setup slack is +34.8 ps and the least FF hold +8.8 ps, both
+inside the partition; on the boundaries they are +92.2 ps (``u_ant5``
+``scan_out[11]``) and +37.3 ps (``u_ant2`` scan input).
+
+Hand-off views
+--------------
+
+``make handoff`` builds each level's views from its final database into
+``build/handoff/``, reads each one back with the tool that would use it,
+and writes ``build/handoff/readback.txt``. Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (per level)
+     - Made by
+     - Use
+   * - GDS
+     - ``smon_antenna.gds``, ``chios_smon.gds``
+     - the GDS merge of ``make route``
+     - layout for the chip merge; the top holds the eight partitions, and
+       the kit's memories are empty cells
+   * - LEF
+     - ``smon_antenna.lef``, ``chios_smon.lef``
+     - the views stage of ``make route`` (partition), ``flow/chios_smon/views.tcl`` (top)
+     - abstract with signal pins, VDD and VSS (M6 in the partition, M9 at
+       the top) and obstructions up to that layer
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the same views scripts, one corner in a session of its own, from the
+       functional SDC without driving cells
+     - timing model of the level at SS, TT and FF
+   * - netlist
+     - ``LEVEL.v``
+     - the routing stage
+     - Verilog with scan and the clock tree; the top keeps ``u_ant0`` to
+       ``u_ant7`` as instances
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``scripts/extract_parasitics.tcl`` on the final DEF
+     - the level's own nets; ASAP7 has one RC rule set, so the three files
+       hold the same extraction
+   * - SDC
+     - ``smon_antenna_func_v1.sdc``, ``_func_v2.sdc`` (in use),
+       ``_shift.sdc``; ``chios_smon_func.sdc``, ``_shift.sdc``
+     - ``scripts/handoff_sdc.tcl``, written by the timer from the routed
+       design at SS
+     - self-contained, in ps and fF, with propagated clocks and the port
+       budgets on ``-reference_pin`` registers; the integrator adds the
+       driving cells
+
+The read-back loads the top's netlist, functional SDC and SPEF with the
+partition's Liberty and compares the worst setup (SS) and hold (FF) slack
+with the top's sign-off run on the same layout. The views of the timing
+models are read for their cells, pins and arcs, and their delays are not
+compared with the netlists' timing.

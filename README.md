@@ -11,34 +11,65 @@ hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 
 ![Routed top: eight partitions in two rows of four around the spine](runs/chios_smon_routed.png)
 
-**Status: not signed off.** The partition `smon_antenna` gives SIGNOFF PASS
-(`runs/partition_route.rst`). The top `chios_smon` passed 28 of its 29
-sign-off checks in its last full run and failed the static drop at a 40 um
-bump pitch; with the bump plan now in its configuration the drop check
-passes (1.84%) in a run of the power and drop checks alone, and no full run
-has been made since (`runs/top_route.rst`). The RTL is frozen
-at commit 2c9d219 ("Writer clears the written flags again at the first frame
-processed after an enable"); later RTL commits change only assertions, each
-with the report that called for it.
+**Status: not signed off.** In one run of `make signoff` from a clean
+checkout at commit 484f8fe, the partition `smon_antenna` gives SIGNOFF PASS
+and the top `chios_smon` gives SIGNOFF OPEN: 27 checks pass and its static
+IR drop at the planned 40 um bump pitch (7.13% on VDD, 8.47% on VSS,
+against its 2% share) stays open in `signoff/pending`. Every own check of
+that run passes, and flat timing is met at both corners in all eight
+contexts from the one partition database (`runs/release.rst`). The RTL is
+frozen at commit 2c9d219; later RTL commits change only assertions.
 
 ## Targets
 
+Measured figures come from the `make signoff` run at commit 484f8fe
+(`runs/release.rst`) unless the row names another run. Power and drop rest
+on the macros' typical-only views and are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | partition +1.3 ps, top +119.6 ps worst setup slack at sign-off | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Hold at SS and FF | no violation | partition +1.0 ps at FF, top +6.2 ps at FF | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive; least FF hold +9.1 ps inside a partition, +24.7 ps on a boundary (u_ant3 scan input) | `runs/flat_timing.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +31.0 ps, top +46.5 ps | `runs/release.rst` |
+| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +9.4 ps | `runs/release.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive; least setup +34.8 ps and least FF hold +8.8 ps inside a partition, least boundary FF hold +37.3 ps (`u_ant2` scan input) | `runs/flat_timing.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Idle standard-cell power | at most 15% of the workload's | 4.2% (1.16 of 27.5 mW, u_ant0, typical) | `runs/idle_power.rst` |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.58%, top 1.84% from bumps at 21.6 x 20 um (estimates: macro power from their typical views) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| SLVT share | at most 25% of cells | partition 6.0%, top 4.4% (own cells) | `make check-slvt` on both routed levels |
-| Partition size | about 27,000 cells | 35,612 | `runs/trial_synthesis.rst` |
-| Top size (own logic) | about 11,000 cells | 7,482 | `runs/trial_synthesis.rst` |
-| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um, aspect 1.00, 52.9% at floorplan | `runs/partition_placement.rst` |
-| Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (1.95), channels 9.94 um | `runs/top_placement.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top 28 of 29 checks in its last full run, the drop check passing since in a run of its own | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 4.7% of the whole design (10.69 of 226.98 mW, typical); partitions 77% of the idle power, top 23% | `runs/idle_power.rst` (commit 783e8cb on the same databases) |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.80%; top 7.13% VDD, 8.47% VSS at 40 um bumps (open) | `runs/closure.rst` |
+| Power at the sustained workload | (input to the drop) | 77.7 mW per partition, 625.7 mW in all | `runs/closure.rst` |
+| SLVT share | at most 25% of cells | partition 6.9%, top 5.5% (own cells) | `make check-slvt` in `runs/release.rst` |
+| Partition size | about 27,000 cells | 35,320 after synthesis | `runs/trial_synthesis.rst`, `runs/closure.rst` |
+| Top size (own logic) | about 11,000 cells | 7,473 after synthesis | `runs/release.rst` |
+| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um (20,944 um2), aspect 1.00, 52.9% at floorplan | `runs/release.rst` |
+| Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (192,656 um2, 1.95), channels 9.94 um | `runs/release.rst` |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/release.rst` |
+| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels | `runs/release.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (IR drop) | `runs/release.rst` |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its databases are those of the
+`make signoff` run at commit 484f8fe; the commits after it change only
+scripts of the own checks, documents and records, and
+`git diff 484f8fe v1.0 -- rtl constraints flow signoff tools/synth.tcl`
+shows no change to what builds the layouts. `make handoff` writes the
+hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, and SDC by mode, with both budget versions of
+the partition and version 2 in use) and reads each back
+(`doc/integration.rst`). Under `signoff run --release` the partition gives
+SIGNOFF PASS and the top SIGNOFF FAIL on its open drop alone
+(`runs/release.rst`).
+
+Known limitations:
+
+- The top's static drop at the 40 um bump pitch is over its share, and the
+  two levels add to over 3% (`signoff/pending`, `runs/closure.rst`).
+- The kit's SRAM and register-file macros have typical-only Liberty views
+  and no layout, so macro timing, power and drop are estimates, and the
+  macros stand as empty cells in the GDS.
+- The partition has 35,320 cells against the first estimate of 27,000
+  (`runs/trial_synthesis.rst`).
+- The partition's DRC check runs the deck on a draw of windows, not the
+  whole die.
 
 ## Layout of the repository
 
@@ -69,8 +100,10 @@ judges every level. `build/` holds all results.
 | `make bench`, `make unit`, `make model-check` | the top-level bench, the unit benches, the model's self-check |
 | `make early`, `make floorplan-check` | early sign-off of both levels, the floorplan and scan rules |
 | `make route` | both levels to their routed databases, GDS and the partition's views |
-| `make signoff` | rebuilds every level to GDS and runs sign-off and the project's own checks |
+| `make signoff` | rebuilds every level to GDS, runs sign-off of each (recording its figures) and every own check |
 | `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
+| `make bumps` | rewrites the top's feed points under the bump array from its power grid |
 
 A stage is redone when the content of its inputs changes. Open items stand
 in `signoff/pending`.

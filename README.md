@@ -48,10 +48,10 @@ on the macros' typical-only views and are estimates.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its databases are those of the
-`make signoff` run at commit 484f8fe; the commits after it change only
-scripts of the own checks, documents and records, and
-`git diff 484f8fe v1.0 -- rtl constraints flow signoff tools/synth.tcl`
-shows no change to what builds the layouts. `make handoff` writes the
+`make signoff` run at commit 484f8fe. The commits after it change only the
+own checks' scripts, the hand-off, documents, records and the wording of the
+pending row: `git diff 484f8fe v1.0 -- rtl tb model designs constraints flow tools/synth.tcl tools/tools.mk signoff/*.toml`
+is empty. `make handoff` writes the
 hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, and SDC by mode, with both budget versions of
 the partition and version 2 in use) and reads each back

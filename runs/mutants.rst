@@ -57,3 +57,24 @@ Survivors left
      - a window history read around a cut frame; it most likely changes only the three frames after a dropped frame, which the model does not compute exactly
    * - 104 (control)
      - the warm-up restart on an inactive frame; re-enabling an antenna and a frame start without sof both behave the same with the mutant, and no port difference was found
+
+Release run
+-----------
+
+In the ``make signoff`` run of ``runs/release.rst`` the top's draw left the
+same seven survivors as above. The partition's own draw passed its bars
+and left four survivors, for which no better test has been written yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+   * - 28 (all)
+     - ``slot_clean[31]`` stuck at 1 where the readout picks a slot's clean flag (``smon_readout.sv`` line 123)
+   * - 98 (control)
+     - ``credits > 1`` turned into ``credits > 0`` in the readout's room for two beats (``smon_readout.sv`` line 94)
+   * - 100 (control)
+     - ``read3_valid & read3_clean`` stuck at 1 in the statistics update address (``smon_statistics.sv`` line 276)
+   * - 109 (control)
+     - ``guard_state == PASS`` stuck at 1 in the window's order check (``smon_window.sv`` line 371)

@@ -103,7 +103,7 @@ if [ $readback_only -eq 0 ]; then
 
   # CONSTRAINTS
   # Each mode is written out of a session that has the routed design, so that
-  # the port budgets name their reference register and need no helper.
+  # the port budgets name their reference register and source nothing.
   write_sdc() {
     local level=$1 mode=$2 name=$3
     shift 3

@@ -353,7 +353,7 @@ port path.
 Constraints
 
 The constraints are written by the timer from the routed design, so they
-need no helper. The input and output delays count from the register whose
+source nothing. The input and output delays count from the register whose
 clock arrival is nearest the mean at SS, named with -reference_pin, and the
 clocks are propagated. Times are in ps and loads in fF, as the first line
 states. The driving cells of the sign-off (every input behind a

@@ -35,6 +35,50 @@ add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $stack_cut_pitch -do
 
 pdngen
 
+# PARTITION PIN PIECES
+# A stack that stands over a joint between two pieces of a partition's supply
+# pin is cut in two, so every joint must lie between the straps of its net.
+set block [ord::get_db_block]
+set joints_under_straps 0
+foreach net_name [list $power_net $ground_net] {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $power_pin_layer} {
+        lappend straps [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set pieces {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        [$inst getTransform] apply $rect
+        lappend pieces [list [$rect xMin] [$rect xMax] [$rect yMin]]
+      }
+    }
+    set wests {}
+    foreach piece $pieces { dict set wests [lindex $piece 0],[lindex $piece 2] 1 }
+    foreach piece $pieces {
+      lassign $piece west east row
+      if {![dict exists $wests $east,$row]} continue
+      foreach strap $straps {
+        if {$east >= [lindex $strap 0] && $east <= [lindex $strap 1]} {
+          puts "pdn: [$inst getName] $net_name pin joint at [expr {$east / double([$block getDbUnitsPerMicron])}] um lies under a $net_name strap"
+          incr joints_under_straps
+        }
+      }
+    }
+  }
+}
+if {$joints_under_straps > 0} {
+  error "pdn: $joints_under_straps partition pin joints lie under supply straps"
+}
+puts "pdn: every partition pin joint lies between the straps of its net"
+
 # CHECK
 check_power_grid -net $power_net
 check_power_grid -net $ground_net

@@ -9,6 +9,43 @@ if {![info exists ::env(VIEW_CORNER)]} {
   # ABSTRACT
   file mkdir $views_dir
   read_db $final_dir/final.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # SUPPLY PIN PIECES
+  # The abstract gives each M6 supply strap in pieces, one for each of the
+  # top's M9 stacks of its net. The top's drop analysis draws a block's current
+  # at the centre of each pin shape, so whole straps would put all of it on the
+  # block's centre line. The joints lie in the gaps between the top's stacks in
+  # all four columns, and the top's grid stage stops if a stack covers one.
+  # Only the abstract changes: the database is not written again.
+  set pin_piece_pitch 10.8                  ;# the top's M9 pitch
+  set pin_piece_joints {VDD 2.872 VSS 4.16} ;# um past the west edge, modulo the pitch
+  foreach {net_name joint} $pin_piece_joints {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set pieces {}
+        foreach box [$bpin getBoxes] {
+          set edges [list [$box xMin]]
+          set cut [expr {round(($joint + $pin_piece_pitch * ceil(([$box xMin] / double($dbu) - $joint) / $pin_piece_pitch)) * $dbu)}]
+          while {$cut < [$box xMax]} {
+            if {$cut > [$box xMin]} { lappend edges $cut }
+            set cut [expr {round($cut + $pin_piece_pitch * $dbu)}]
+          }
+          lappend edges [$box xMax]
+          foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+            lappend pieces [list [$box getTechLayer] $west [$box yMin] $east [$box yMax]]
+          }
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach piece $pieces { odb::dbBox_create $bpin {*}$piece }
+        $bpin setPlacementStatus $status
+        puts "views: $net_name pin in [llength $pieces] pieces"
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
   # TIMING VIEWS

@@ -3,10 +3,8 @@ Integration notes
 
 These notes are for the team that places ``chios_smon`` in the radio unit's
 chip, and for the top's own integration of the eight ``smon_antenna``
-partitions. The partition is signed off. The top is not: its static IR drop
-at the planned bump pitch is over its share (see the README and
-``signoff/pending``). Figures that rest on the macros' typical-only views
-are estimates.
+partitions. Both levels are signed off (see the README). Figures that rest
+on the macros' typical-only views are estimates.
 
 Top-level block
 ---------------
@@ -71,6 +69,13 @@ eight.
 - The partition's supply pins are its M6 straps (VDD and VSS, 0.288 um, a
   pair every 5.4 um). M6 and M8 both run horizontally, so the top reaches
   them with M6 to M9 via stacks from M9.
+- The abstract gives each supply strap in pieces of 10.8 um, so that the
+  drop analysis draws a partition's current where the top feeds it. The
+  joints stand 2.872 um (VDD) and 4.16 um (VSS) past the west edge, modulo
+  10.8 um, between the top's stacks in all four columns. A top that moves
+  the partitions or its M9 straps must keep every joint clear of its
+  stacks (the top's grid stage stops otherwise), or the grid generator
+  splits the stacks at the joints.
 - Partition signals route up to M6, so the top may route M7 over it.
 - The partition's static IR drop share is 1% of the supply and the top's 2%.
 

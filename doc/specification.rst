@@ -444,13 +444,20 @@ added to them.
 
 Bumps stand every 40 um for each supply, the VSS array offset from the VDD
 array by half a pitch in x and in y, and each 16 um pad feeds the M9 straps
-of its supply under it. The partition's drop is 0.80% of its 1%. The top's
-drop at this pitch is 7.1% on VDD and 8.5% on VSS, over its 2%, and the
-sum over both levels is over 3%. The top's analysis draws each partition's
-111 mA on one line at the partition's centre, so the drop is the spreading
-in M8 and M9 (0.4 ohm/sq) from the bumps to those lines. Denser and wider
-M8 and M9 straps brought it to 5.2% at best (``runs/closure.rst``), so the
-miss stays open in ``signoff/pending``.
+of its supply under it.
+
+The drop analysis joins a hardened block's current to the centre of each of
+its supply pin shapes. The partition's abstract therefore gives each M6
+strap in pieces of 10.8 um, the top's M9 pitch, with one of the top's stacks
+of its net in each piece, so that each partition's current enters the top's
+grid where the top feeds it. The joints stand 2.872 um (VDD) and 4.16 um
+(VSS) past the partition's west edge, modulo 10.8 um, in the gaps that the
+stacks leave over all four columns, and the top's grid stage stops if a
+joint lies under a stack. The partition's drop is 0.80% (VDD) and 0.73%
+(VSS) of its 1%, and the top's 1.01% and 1.59% of its 2%
+(``runs/closure_run.rst``). The drop along M6 within a piece, about 0.08%,
+is in neither figure (``runs/top_drop.rst``), and the sum of all three stays
+under 3% per rail.
 
 Clock
 -----

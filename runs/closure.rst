@@ -150,6 +150,10 @@ drop by less than 0.3 points. The drop stays open in ``signoff/pending``.
 The two levels add to about 8 to 9%, over the requirements' 3% per rail,
 so the split between them is not what blocks closure.
 
+The cause was found afterwards in the partition's abstract, whose whole M6
+straps put each partition's current on its centre line. The abstract now
+gives the straps in pieces (``runs/top_drop.rst``).
+
 Budget version 2
 ----------------
 
@@ -215,7 +219,8 @@ of every boundary path from the top to the partition, as intended.
 Not done
 --------
 
-- The top's drop at the 40 um bump pitch is open.
+- The top's drop at the 40 um bump pitch was open here and was closed
+  later (``runs/top_drop.rst``).
 - The partition's drc check draws 45 of 225 windows, so a rule broken only
   in part of the die can pass it; the M4 fix was confirmed with that one
   rule on the whole GDS, not with the whole deck.

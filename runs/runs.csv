@@ -13,3 +13,5 @@ new_grids,chios_smon,full sign-off on the new partition (drc failed: 17154 M4.W.
 release,smon_antenna,make signoff from a clean checkout (SIGNOFF PASS),31.0,0,8.8 (FF),0,0,20944 (die),release.rst
 release,chios_smon,make signoff from a clean checkout (SIGNOFF OPEN: ir 7.13% VDD 8.47% VSS),46.5,0,9.4 (FF),0,0,192656 (die),release.rst
 release,both,flat timing of eight contexts on the final databases,34.8,0,8.8 (FF),,,,flat_timing.rst
+closure_run,smon_antenna,make signoff from a clean checkout at 2c60fc1 (SIGNOFF PASS; drop 0.80% VDD 0.73% VSS),31.0,0,8.8 (FF),0,0,20944 (die),closure_run.rst
+closure_run,chios_smon,make signoff from a clean checkout at 2c60fc1 (SIGNOFF PASS; drop 1.01% VDD 1.59% VSS at 40 um bumps),46.5,0,9.4 (FF),0,0,192656 (die),closure_run.rst

@@ -109,6 +109,20 @@ Before and after
      - 29 of 30, 17 of 20
      - 30 of 30, 19 of 20
 
+Release bars
+------------
+
+``signoff run --release`` ran on each level in the checkout of commit
+d8e279f after its ``make signoff``, at 4 threads and with an output folder
+of its own. That commit has the same layout and RTL, and the bench before
+the checks of ``runs/mutants.rst``::
+
+    SIGNOFF PASS smon_antenna: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chios_smon: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Mutants
+-------
+
 The top's draw caught 28 of 30 and 15 of 20, leaving the seven survivors
 listed in ``runs/mutants.rst``. Of those, 95, 102 and 104 are not shown to
 change nothing, and no better test for them has been written yet.

@@ -11,58 +11,70 @@ hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 
 ![Routed top: eight partitions in two rows of four around the spine](runs/chios_smon_routed.png)
 
-**Status: not signed off.** In one run of `make signoff` from a clean
-checkout at commit 484f8fe, the partition `smon_antenna` gives SIGNOFF PASS
-and the top `chios_smon` gives SIGNOFF OPEN: 27 checks pass and its static
-IR drop at the planned 40 um bump pitch (7.13% on VDD, 8.47% on VSS,
-against its 2% share) stays open in `signoff/pending`. Every own check of
-that run passes, and flat timing is met at both corners in all eight
-contexts from the one partition database (`runs/release.rst`). The RTL is
-frozen at commit 2c9d219; later RTL commits change only assertions.
+**Status: signed off.** In one run of `make signoff` from a clean checkout
+at commit 2c60fc1, the partition `smon_antenna` and the top `chios_smon` both
+give SIGNOFF PASS, and every own check passes (`runs/closure_run.rst`).
+Flat timing is met at both corners in all eight contexts from the one
+partition database. The RTL is frozen at commit 2c9d219; later RTL commits
+change only assertions.
 
 ## Targets
 
-Measured figures come from the `make signoff` run at commit 484f8fe
-(`runs/release.rst`) unless the row names another run. Power and drop rest
-on the macros' typical-only views and are estimates.
+Measured figures come from the `make signoff` run at commit 2c60fc1
+(`runs/closure_run.rst`) unless the row names another run. Its databases
+and timing are those of the release run at commit 484f8fe
+(`runs/release.rst`), whose layout it rebuilt unchanged. Power and drop
+rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +31.0 ps, top +46.5 ps | `runs/release.rst` |
-| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +9.4 ps | `runs/release.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive; least setup +34.8 ps and least FF hold +8.8 ps inside a partition, least boundary FF hold +37.3 ps (`u_ant2` scan input) | `runs/flat_timing.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +31.0 ps, top +46.5 ps | `runs/closure_run.rst` |
+| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +9.4 ps | `runs/closure_run.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive; least setup +34.8 ps and least FF hold +8.8 ps inside a partition, least boundary FF hold +37.3 ps (`u_ant2` scan input) | `runs/flat_timing.rst`, `runs/closure_run.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Idle standard-cell power | at most 15% of the sustained workload's | 4.7% of the whole design (10.69 of 226.98 mW, typical); partitions 77% of the idle power, top 23% | `runs/idle_power.rst` (commit 783e8cb on the same databases) |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.80%; top 7.13% VDD, 8.47% VSS at 40 um bumps (open) | `runs/closure.rst` |
-| Power at the sustained workload | (input to the drop) | 77.7 mW per partition, 625.7 mW in all | `runs/closure.rst` |
-| SLVT share | at most 25% of cells | partition 6.9%, top 5.5% (own cells) | `make check-slvt` in `runs/release.rst` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 4.7% of the whole design (10.69 of 226.98 mW, typical); partitions 77% of the idle power, top 23% | `runs/closure_run.rst`, `runs/idle_power.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.80% VDD, 0.73% VSS; top 1.01% VDD, 1.59% VSS at 40 um bumps | `runs/closure_run.rst`, `runs/top_drop.rst` |
+| Power at the sustained workload | (input to the drop) | 77.7 mW per partition, 625.7 mW in all | `runs/closure_run.rst` |
+| SLVT share | at most 25% of cells | partition 6.9%, top 5.5% (own cells) | `make check-slvt` in `runs/closure_run.rst` |
 | Partition size | about 27,000 cells | 35,320 after synthesis | `runs/trial_synthesis.rst`, `runs/closure.rst` |
-| Top size (own logic) | about 11,000 cells | 7,473 after synthesis | `runs/release.rst` |
-| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um (20,944 um2), aspect 1.00, 52.9% at floorplan | `runs/release.rst` |
-| Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (192,656 um2, 1.95), channels 9.94 um | `runs/release.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/release.rst` |
-| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels | `runs/release.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (IR drop) | `runs/release.rst` |
+| Top size (own logic) | about 11,000 cells | 7,473 after synthesis | `runs/closure_run.rst` |
+| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um (20,944 um2), aspect 1.00, 52.9% at floorplan | `runs/closure_run.rst` |
+| Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (192,656 um2, 1.95), channels 9.94 um | `runs/closure_run.rst` |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/closure_run.rst` |
+| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels | `runs/closure_run.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS, top PASS | `runs/closure_run.rst` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its databases are those of the
-`make signoff` run at commit 484f8fe. The commits after it change only the
-own checks' scripts, the hand-off, documents, records and the wording of the
-pending row: `git diff 484f8fe v1.0 -- rtl tb model designs constraints flow tools/synth.tcl tools/tools.mk signoff/*.toml`
-is empty. `make handoff` writes the
-hand-off views of both levels into `build/handoff/` (GDS, LEF, Liberty at
-SS, TT and FF, netlist, SPEF, and SDC by mode, with both budget versions of
-the partition and version 2 in use) and reads each back
-(`doc/integration.rst`). Under `signoff run --release` the partition gives
-SIGNOFF PASS and the top SIGNOFF FAIL on its open drop alone
-(`runs/release.rst`).
+Release 1.1 is the commit tagged `v1.1`. Its partition abstract gives the
+supply straps in pieces between the top's via stacks, so that the top's
+drop analysis draws each partition's current where the top feeds it
+(`runs/top_drop.rst`). The layout of both levels is that of release 1.0:
+the routed DEFs, netlists and the partition's GDS came out unchanged. The
+bench gained checks that catch three mutants which survived the release
+run (`runs/mutants.rst`). Under `signoff run --release` both levels give
+SIGNOFF PASS, in runs at commit d8e279f on the same layout, before those
+bench checks (`runs/closure_run.rst`).
+
+Release 1.0 is the commit tagged `v1.0`, with the databases of the
+`make signoff` run at commit 484f8fe (`runs/release.rst`). Under `--release`
+its partition gave SIGNOFF PASS and its top SIGNOFF FAIL on the static drop
+alone.
+
+`make handoff` writes the hand-off views of both levels into
+`build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and
+SDC by mode, with both budget versions of the partition and version 2 in
+use) and reads each back (`doc/integration.rst`).
 
 Known limitations:
 
-- The top's static drop at the 40 um bump pitch is over its share, and the
-  two levels add to over 3% (`signoff/pending`, `runs/closure.rst`).
+- The drop along M6 inside one piece of the partition's supply pins is in
+  neither level's drop figure. It is estimated at 0.08% of the supply
+  (`runs/top_drop.rst`).
+- A top that moves the partitions or its M9 straps must keep the pieces'
+  joints clear of its stacks. The top's grid stage stops otherwise
+  (`doc/integration.rst`).
 - The kit's SRAM and register-file macros have typical-only Liberty views
   and no layout, so macro timing, power and drop are estimates, and the
   macros stand as empty cells in the GDS.
@@ -70,6 +82,9 @@ Known limitations:
   (`runs/trial_synthesis.rst`).
 - The partition's DRC check runs the deck on a draw of windows, not the
   whole die.
+- Mutant 100 of the partition's draw is left as a survivor. It changes no
+  output by the reasoning in `runs/mutants.rst`, but sign-off's proof did
+  not finish.
 
 ## Layout of the repository
 
@@ -81,7 +96,7 @@ Known limitations:
 | `tb/` | the self-checking top-level testbench; `tests/unit/` holds unit benches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, scan swap, power grid and placement scripts for each level |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and the bump feed points |
 | `scripts/` | the project's own checks and the CI driver |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `runs/` | the run table, run records and layout pictures |
@@ -105,5 +120,6 @@ judges every level. `build/` holds all results.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make bumps` | rewrites the top's feed points under the bump array from its power grid |
 
-A stage is redone when the content of its inputs changes. Open items stand
-in `signoff/pending`.
+A stage is redone when the content of its inputs changes. An item that a
+run leaves open stands in `signoff/pending`; at present there is none, and
+the file is absent.

@@ -132,5 +132,8 @@ Not checked
 
 - The drop along M6 inside a piece of the partition's supply pins is in
   neither level's figure. It is estimated at 0.08% (``runs/top_drop.rst``).
-- The partition's drc check draws 45 of 225 windows, not the whole die.
+- The drc check runs the deck on a draw of windows, not the whole die: 45
+  of 225 in the partition and 397 of 1984 in the top. Two more draws of
+  the partition (``--seed 2`` and ``--seed 3``) and one of the top
+  (``--seed 2``) on these layouts, each with ``--only drc``, also passed.
 - Macro power and drop rest on the macros' typical-only views.

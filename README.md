@@ -80,8 +80,9 @@ Known limitations:
   macros stand as empty cells in the GDS.
 - The partition has 35,320 cells against the first estimate of 27,000
   (`runs/trial_synthesis.rst`).
-- The partition's DRC check runs the deck on a draw of windows, not the
-  whole die.
+- The DRC check runs the deck on a draw of windows, not the whole die (a
+  fifth of each level's windows in each draw; three draws of the partition
+  and two of the top passed, `runs/closure_run.rst`).
 - Mutant 100 of the partition's draw is left as a survivor. It changes no
   output by the reasoning in `runs/mutants.rst`, but sign-off's proof did
   not finish.

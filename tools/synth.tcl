@@ -4,6 +4,13 @@ foreach {key value} $argv {
 set top $option(top)
 set out $option(out)
 set_thread_count $option(threads)
+# Optional words: gating (on or off), effort (of synthesize) and no_gate (a
+# file of registers that keep their hold multiplexers, one a line).
+foreach {key value} {gating off effort medium no_gate {}} {
+  if {![info exists option($key)]} {
+    set option($key) $value
+  }
+}
 
 # LIBRARIES
 foreach library $option(libs) {
@@ -13,6 +20,13 @@ foreach library $option(libs) {
 # Flops map to DFFHQN only, which has a scan twin. The other bars are the
 # platform's, which the layout flow keeps too.
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# The kit's integrated clock gate for the gates that synthesis infers; the
+# instantiated unit gates (ICGx2) stay as the RTL places them.
+set inferred_gate ICGx1_ASAP7_75t_L
+if {$option(gating) eq "on"} {
+  unset_dont_use $inferred_gate
+}
 
 # DESIGN
 set boxes {}
@@ -52,6 +66,33 @@ if {[llength $gates]} {
 }
 puts "clock gates kept as instantiated: [llength $gates]"
 
+# INFERRED CLOCK GATES
+# A bank of at least 4 registers with a common enable gets a gate in place of
+# its hold multiplexers, at most 64 registers a gate. Banks named in the
+# no_gate file keep their multiplexers: their enable reaches an input port or
+# passes more than one gate after its registers (scripts/netlist_census.py
+# finds them in an earlier pass). Each name is written with a slash after the
+# kept unit instance, as synthesis names registers inside kept modules.
+if {$option(gating) eq "on"} {
+  set_clock_gating -cells $inferred_gate -min_bits 4 -max_bits 64
+  set no_gate {}
+  if {$option(no_gate) ne "" && [file exists $option(no_gate)]} {
+    set handle [open $option(no_gate)]
+    foreach line [split [read $handle] "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      lappend no_gate [regsub {^(u_[a-z_]+)\.} $line {\1/}]
+    }
+    close $handle
+  }
+  if {[llength $no_gate]} {
+    set_clock_gating -except $no_gate
+  }
+  puts "clock gating: on, [llength $no_gate] registers keep their hold multiplexers"
+}
+
 # THRESHOLD VOLTAGES
 # An SLVT cell counts as 15% larger than its twin. That keeps SLVT to the
 # latest paths, at under a tenth of the cells, and leaves room below the
@@ -59,7 +100,8 @@ puts "clock gates kept as instantiated: [llength $gates]"
 set_layout_estimate -figures {leak_price 0.15}
 
 # SYNTHESIS
-synthesize -stages $out/stages
+synthesize -effort $option(effort) -stages $out/stages
+write_hints $out/hints
 
 # REPORTS
 report_results > $out/results.txt

@@ -31,27 +31,52 @@ SLOW_LIBS := $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 # blocks that stay instances.
 SYNTH_SCRIPT := tools/synth.tcl
 
+# The partition infers clock gates for its register banks and is built at the
+# highest effort; the top is built as in release 1.1.
+GATING_smon_antenna := on
+GATING_chios_smon := off
+EFFORT_smon_antenna := max
+EFFORT_chios_smon := medium
+
+# GATING_<level> (on or off) and EFFORT_<level> are set above. With
+# gating on, each pass is followed by the census of the netlist, whose gate
+# check adds the registers of every bank whose enable comes from a port or
+# passes more than one gate to no_gate.txt; the next pass keeps their hold
+# multiplexers. The netlist stands once the check passes, in at most 3 passes.
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) top $* out $(@D) threads $(THREADS) libs "$(SLOW_LIBS)" \
+  rtl "$(RTL_$*)" units "$(UNITS_$*)" boxes "$(BOXES_$*)" \
+  sdc "constraints/$*_func.sdc constraints/$*_drivers.sdc" \
+  gating $(GATING_$*) effort $(EFFORT_$*) no_gate $(@D)/no_gate.txt
+
 build/synth/%/synth.v: build/stamps/synth-%.md5
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) top $* out $(@D) threads $(THREADS) libs "$(SLOW_LIBS)" \
-	  rtl "$(RTL_$*)" units "$(UNITS_$*)" boxes "$(BOXES_$*)" \
-	  sdc "constraints/$*_func.sdc constraints/$*_drivers.sdc" > $(@D)/synth.log 2>&1 \
-	  || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -E "FLOW-04[026]|SDC-00|SLVT share" $(@D)/synth.log || true
+	for pass in 1 2 3 stop; do \
+	  if [ $$pass = stop ]; then echo "synthesis: gate check still fails after 3 passes"; exit 1; fi; \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }; \
+	  [ "$(GATING_$*)" = on ] || break; \
+	  python3 scripts/netlist_census.py --netlist $(@D)/synth.v $(SLOW_LIBS:%=--lib %) \
+	    --json $(@D)/census.json --gates $(@D)/gates.tsv --check-gates \
+	    --no-gate-out $(@D)/no_gate.txt > $(@D)/census-pass$$pass.txt; \
+	  status=$$?; grep -v "^FAIL gate" $(@D)/census-pass$$pass.txt; \
+	  [ $$status = 0 ] && break; \
+	  [ $$status = 3 ] || exit 1; \
+	  echo "synthesis pass $$pass: banks above keep their hold multiplexers in the next pass"; \
+	done
+	grep -E "FLOW-04[026]|SDC-00|SEQ-011|SLVT share|clock gating" $(@D)/synth.log || true
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL. The pass file is written only when
 # the checker exits with 0.
 build/equivalence/%/pass: build/stamps/equivalence-%.md5
-	python3 tools/equivalence.py --top $* --netlist build/synth/$*/synth.v --stages build/synth/$*/stages \
+	python3 tools/equivalence.py --top $* --netlist build/synth/$*/synth.v --stages build/synth/$*/hints \
 	  --job tools/jobs/$*.yaml --run build/equivalence/$* --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 
 # The placed partition against the RTL, with scan held off.
 build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
-	python3 tools/equivalence.py --top $* --netlist build/phys/$*/4_place.v --stages build/synth/$*/stages --tie-open-scan-inputs \
+	python3 tools/equivalence.py --top $* --netlist build/phys/$*/4_place.v --stages build/synth/$*/hints --tie-open-scan-inputs \
 	  --job tools/jobs/$*.yaml --run build/equivalence/$*-placed --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@

@@ -25,7 +25,7 @@ build/stamps/%.md5: FORCE $$(INPUTS_$$*)
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
-INPUTS_synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc $(RTL_smon_antenna)
+INPUTS_synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_census.py constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc $(RTL_smon_antenna)
 INPUTS_synth-chios_smon := $(SYNTH_SCRIPT) tools/tools.mk constraints/chios_smon_func.sdc constraints/chios_smon_drivers.sdc $(RTL_chios_smon)
 
 all: place
@@ -112,8 +112,16 @@ MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
 SCAN_NETLIST ?= build/smon_antenna/final.v
 SCAN_CHAINS ?= build/phys/smon_antenna/scan_chains.txt
 
-check-reset-x:
-	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(RTL_chios_smon)
+# The RTL of the whole design, and the partition's netlist with the clock
+# gates that synthesis inferred. Both runs go ahead when one fails.
+CELL_MODELS := $(sort $(wildcard model/cells/*.v))
+RESET_X_NETLIST ?= build/synth/smon_antenna/synth.v
+
+check-reset-x: $(RESET_X_NETLIST)
+	status=0; \
+	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(RTL_chios_smon) || status=1; \
+	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" --netlist $(RESET_X_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) || status=1; \
+	exit $$status
 
 check-slvt:
 	scripts/check_slvt.py build/smon_antenna/final.def build/chios_smon/final.def

@@ -52,7 +52,7 @@ Survivors left
    * - 110 (control)
      - a clock gate enable stuck at 1: only power changes
    * - 102 (control)
-     - PSLVERR dropped only in idle and setup cycles, where APB leaves it undefined; every transfer end was checked in a sweep of access times around ``rst_n``
+     - ``apb_pslverr`` held at 0 on a refused access (``rtl/top/smon_bridge_apb.sv`` line 70, ``if (refuse)``), so no bench run checks the APB error response of a refused access; sign-off's spread proof shows the output differ in frame 4. An earlier reading of this mutant as a change in idle and setup cycles alone was wrong. No better test yet
    * - 95 (control)
      - a window history read around a cut frame; it most likely changes only the three frames after a dropped frame, which the model does not compute exactly
    * - 104 (control)

@@ -47,17 +47,18 @@ rest on the macros' typical-only views and are estimates.
 
 ## Releases
 
-Release 1.1 is the commit tagged `v1.1`. Its partition abstract gives the
-supply straps in pieces between the top's via stacks, so that the top's
+Release 1.1 is commit 94ce41f on branch main. Its partition abstract gives
+the supply straps in pieces between the top's via stacks, so that the top's
 drop analysis draws each partition's current where the top feeds it
 (`runs/top_drop.rst`). The layout of both levels is that of release 1.0:
 the routed DEFs, netlists and the partition's GDS came out unchanged. The
 bench gained checks that catch three mutants which survived the release
-run (`runs/mutants.rst`). Under `signoff run --release` both levels give
-SIGNOFF PASS, in runs at commit d8e279f on the same layout, before those
-bench checks (`runs/closure_run.rst`).
+run (`runs/mutants.rst`). Its run of record is `make signoff` at commit
+2c60fc1, with both levels at SIGNOFF PASS. Under `signoff run --release`
+both levels give SIGNOFF PASS, in runs at commit d8e279f on the same
+layout, before those bench checks (`runs/closure_run.rst`).
 
-Release 1.0 is the commit tagged `v1.0`, with the databases of the
+Release 1.0 is commit e117d30 on branch main, with the databases of the
 `make signoff` run at commit 484f8fe (`runs/release.rst`). Under `--release`
 its partition gave SIGNOFF PASS and its top SIGNOFF FAIL on the static drop
 alone.
@@ -86,6 +87,14 @@ Known limitations:
 - Mutant 100 of the partition's draw is left as a survivor. It changes no
   output by the reasoning in `runs/mutants.rst`, but sign-off's proof did
   not finish.
+- The top's draw leaves three mutants with no better test
+  (`runs/mutants.rst`). Mutant 102 holds `apb_pslverr` at 0 on a refused
+  access, so no bench run checks the APB error response. Mutant 95 changes
+  a window history read around a cut frame, and most likely only the three
+  frames after a dropped frame, which the model does not compute exactly.
+  Mutant 104 changes the warm-up restart on an inactive frame, and no port
+  difference was found for it. Their tests come after release 1.2, since
+  the bench stays as in release 1.1 until then.
 
 ## Layout of the repository
 

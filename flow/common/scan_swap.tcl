@@ -42,6 +42,42 @@ foreach inst [$block getInsts] {
   dict incr swapped $scan_name
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of each clock gate that it infers low. Each
+# such gate takes scan_en here, as the RTL's gates do, so that its bank
+# shifts; a tie cell left without a load goes.
+set test_enables 0
+foreach inst [$block getInsts] {
+  if {![regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net eq "NULL"} {
+    error "scan: the test enable of clock gate [$inst getName] is open"
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "scan: the test enable of clock gate [$inst getName] is neither $scan_enable_port nor tied low"
+  }
+  $se disconnect
+  $se connect $enable_net
+  incr test_enables
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $test_enables inferred clock gates now take $scan_enable_port on their test enable"
+
 # SUMMARY
 set remaining 0
 foreach inst [$block getInsts] {

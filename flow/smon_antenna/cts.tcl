@@ -19,19 +19,20 @@ buffer_ports -inputs -outputs
 
 # CLOCK GATES
 # The unit gates stand side by side just inside the core above the clock pin,
-# so that each is the root of its unit's tree.
+# so that each is the root of its unit's tree. The gates that synthesis
+# inferred stay where placement put them, beside their banks.
 set clock_bterm [$block findBTerm $clock_port]
 set pin_box [lindex [[lindex [$clock_bterm getBPins] 0] getBoxes] 0]
 set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set gate_y [expr {[[$block getCoreArea] yMin] + int($clock_gate_rise * $dbu)}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+  if {[regexp $clock_gate_pattern [[$inst getMaster] getName]] && [regexp $unit_gate_pattern [$inst getName]]} {
     $inst setLocation $gate_x $gate_y
     lappend gates $inst
   }
 }
-puts "clock: [llength $gates] clock gates moved to the clock root"
+puts "clock: [llength $gates] unit clock gates moved to the clock root"
 detailed_placement
 
 # MACRO CLOCK PINS

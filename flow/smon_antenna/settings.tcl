@@ -39,10 +39,12 @@ foreach vt {L R SL} {
 # FLOORPLAN
 set floorplan_level partition
 set site asap7sc7p5t
-# The outline was frozen with the RTL. It came from 53% starting utilization
-# of the netlist at the freeze on a square core; a later netlist must start
-# between 50 and 56% in it.
-set die_size {144.72 144.72}
+# The outline comes from 53% starting utilization of the synthesized netlist
+# on a square core, in whole rows and sites: 10,501.8 um2 of cells and macros
+# (release 1.2's netlist) over 521 rows of 0.27 um and 2,605 sites of 0.054 um
+# give 53.1%. A later netlist must start between 50 and 56% in it. Release
+# 1.1's netlist (10,741.7 um2) had 144.72 um.
+set die_size {142.83 142.83}
 set utilization_range {0.50 0.56}        ;# cells and macros of the synthesized netlist over the core
 set aspect_range {0.667 1.5}             ;# width over height
 set utilization_limit 0.70               ;# placed cells and macros over the core
@@ -128,6 +130,7 @@ set unit_slack_margin 100                ;# ps, endpoints counted in the unit ta
 
 # SCAN STITCH
 set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$}
+set unit_gate_pattern {\.u_icg$}         ;# the RTL's unit gates, by instance name; synthesis infers the rest
 set scan_bucket 5.0                      ;# grid of the nearest-neighbour search that orders each domain
 set scan_chain_file $results_dir/scan_chains.txt
 

@@ -333,6 +333,20 @@ and every gate takes ``scan_en`` on its test enable. With valid low only the
 input stage, the control unit and the gate enables' own registers are
 clocked.
 
+Below the unit gates, synthesis gates register banks of 4 to 64 bits that
+load on a common enable, in place of each bit's hold multiplexer, with the
+kit's integrated clock gate. Such a gate sees its clock one gated-branch
+insertion (50 to 70 ps at SS) before its registers, a time that no port
+budget names. A bank therefore keeps its multiplexers when its enable cone
+reaches an input port of the partition or passes more than one gate after
+its registers; an inverter on a register's QN counts as part of the
+register, since the scan flops have QN only. Each inferred gate takes
+``scan_en`` on its test enable from the scan swap on, is placed beside its
+bank, and is timed by the clock gating checks at SS setup and FF hold. The
+census of the synthesized netlist (``scripts/netlist_census.py``) lists
+every inferred gate with its bank, bit count and the start points of its
+enable, and fails on a gate that breaks the rule.
+
 Top logic
 ---------
 

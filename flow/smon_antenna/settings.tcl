@@ -39,12 +39,14 @@ foreach vt {L R SL} {
 # FLOORPLAN
 set floorplan_level partition
 set site asap7sc7p5t
-# The outline comes from 53% starting utilization of the synthesized netlist
-# on a square core, in whole rows and sites: 10,501.8 um2 of cells and macros
-# (release 1.2's netlist) over 521 rows of 0.27 um and 2,605 sites of 0.054 um
-# give 53.1%. A later netlist must start between 50 and 56% in it. Release
-# 1.1's netlist (10,741.7 um2) had 144.72 um.
-set die_size {142.83 142.83}
+# The outline comes from 53% starting utilization of the synthesized netlist:
+# 10,501.8 um2 of cells and macros (release 1.2's netlist) over a core of
+# 2,608 sites of 0.054 um by 521 rows of 0.27 um give 53.0%. The width is a
+# multiple of 0.432 um, so that every copy at the top stands on the track
+# grid of its M5 pins and the sites (the top's channel is one too), and the
+# height a whole number of rows. A later netlist must start between 50 and
+# 56% in it. Release 1.1's netlist (10,741.7 um2) had 144.72 um square.
+set die_size {142.992 142.83}
 set utilization_range {0.50 0.56}        ;# cells and macros of the synthesized netlist over the core
 set aspect_range {0.667 1.5}             ;# width over height
 set utilization_limit 0.70               ;# placed cells and macros over the core

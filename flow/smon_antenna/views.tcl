@@ -19,11 +19,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
   # block's centre line. The joints lie in the gaps between the top's stacks in
   # all four columns, and the top's grid stage stops if a stack covers one.
   # Only the abstract changes: the database is not written again. The top's
-  # columns start 2.16, 3.726, 5.292 and 6.858 um past a multiple of its M9
+  # columns start 2.16, 3.888, 5.616 and 7.344 um past a multiple of its M9
   # pitch, where its 1.6 um straps are centred at 4.16 (VSS) and 6.76 um (VDD),
   # so each joint is centred in the gap that all four columns leave.
   set pin_piece_pitch 10.8                  ;# the top's M9 pitch
-  set pin_piece_joints {VDD 7.651 VSS 5.051} ;# um past the west edge, modulo the pitch
+  set pin_piece_joints {VDD 7.408 VSS 4.808} ;# um past the west edge, modulo the pitch
   foreach {net_name joint} $pin_piece_joints {
     foreach bterm [[$block findNet $net_name] getBTerms] {
       foreach bpin [$bterm getBPins] {

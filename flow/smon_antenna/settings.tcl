@@ -115,7 +115,11 @@ set ground_net VSS
 set power_pin_layer M6
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# Rows stop 2.16 um short of a macro, and a rail end beyond its last M5
+# strap is fed from one side only. At a 5.4 um pitch the rails that end 4.6 um
+# past their last strap, west of the 32-entry register file, dropped 1.23%;
+# at 2.7 um no rail end lies more than 2.7 um past a strap.
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_macro_m5 {width 0.216 spacing 0.096 pitch 2.16 offset 0.3}
 set macro_grid_halo 1.0

@@ -114,6 +114,35 @@ foreach instance $instances {
       puts $output [join $row \t]
     }
   }
+
+  # CLOCK GATING CHECKS
+  # The enable pins of the partition's clock gates, inferred and instantiated,
+  # from inside and from the top through the input pins. None is expected
+  # from the top, since no gate enable comes from a port.
+  set enables {}
+  foreach gate [get_cells -quiet $instance/* -filter "ref_name =~ ICG*"] {
+    lappend enables [get_pins [get_full_name $gate]/ENA]
+  }
+  if {$enables eq {}} {
+    puts "Error: no clock gate in $instance"
+    exit 1
+  }
+  set gating_contexts [list \
+    inside [list $inside {} $enables] \
+    top_to_partition [list [get_fanin -to $pins_in -startpoints_only -flat] $pins_in $enables]]
+  foreach {context points} $gating_contexts {
+    set worst [worst_paths $delay {*}$points]
+    foreach check $checks {
+      set row [list $corner gating_$check $instance $context]
+      if {[dict exists $worst $check]} {
+        lassign [dict get $worst $check] slack start end
+        lappend row [format %.1f $slack] $start $end
+      } else {
+        lappend row - - -
+      }
+      puts $output [join $row \t]
+    }
+  }
 }
 close $output
 file rename -force $result_file.part $result_file

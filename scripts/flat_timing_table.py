@@ -77,7 +77,10 @@ def main():
             for column in columns:
                 slack = results.get((instance, context, column), (None,))[0]
                 cells.append("none" if slack is None else f"{slack:.1f}")
-                if slack is None:
+                gating = column.split(" ", 1)[1].startswith("gating_")
+                if slack is None and gating and context == "inside":
+                    problems.append(f"{instance} {context}: no clock gating check at {column}")
+                elif slack is None and not gating:
                     problems.append(f"{instance} {context}: no path at {column}")
                 elif slack < 0:
                     problems.append(f"{instance} {context}: {slack:.1f} ps at {column}")

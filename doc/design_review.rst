@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. A second set of cases was later raised
-by reading the plan against the requirements. Every case below but C3
-held for the plan as it then stood, and the plan was changed as the fix
-column says. The last column names the test or run that covers the case, and
+by reading the plan against the requirements, and R15 to R18 by reading
+the plan of release 1.2 (area and power recovery). Every case below but C3
+and R15 held for the plan as it then stood, and the plan was changed as the
+fix column says. The last column names the test or run that covers the case, and
 "open" where none exists yet.
 
 .. list-table::
@@ -87,6 +88,26 @@ column says. The last column names the test or run that covers the case, and
      - minor
      - A trace packet of its own, whose header and trailer give the first and last frame read.
      - bench run ``test=trace``
+   * - R15
+     - Taking the planned 130 x 125 um partition and at least one inverter per cell, release 1.1 would start at 56 to 60%, and release 1.2 at 53% would need about 17,750 um2, above the locked outline.
+     - serious as raised; it did not hold
+     - The plan's outline was stale. The floorplan stage takes the Liberty areas of the synthesized netlist and stops outside 50 to 56%. Release 1.1 is 144.72 um square at 52.9%; release 1.2's netlist (10,501.8 um2 of cells and macros) gives 142.992 x 142.83 um at 53.0%, inside the locked maximum.
+     - the first floorplan of release 1.2 (``runs/recovery.rst``) and the floorplan check
+   * - R16
+     - An inferred clock gate whose enable comes from a port, or from deep logic, sees its clock one gated-branch insertion early, on a path that no port budget names.
+     - serious
+     - Banks whose enable cone reaches an input port or passes more than one gate after its registers keep their hold multiplexers. The census lists every inferred gate with its enable's start points and fails on such a gate; synthesis repeats with those banks excluded. Clock gating checks are timed at SS setup and FF hold.
+     - the gate report of synthesis (first pass failed 49 of 74 gates, one on ``stop_valid``; second passed 25), the clock gating checks in sign-off timing and in flat timing per context (``runs/recovery.rst``)
+   * - R17
+     - Once a hold multiplexer goes, the inversion that it absorbed has no gate left, so the two levers count the same inverters.
+     - minor
+     - Inverters of QN are counted by reader class in the 1.1 netlist and after the recovery. Registers keep their stored value, so none is complemented.
+     - the census table of inverters by reader class, before and after (``runs/recovery.rst``)
+   * - R18
+     - The SLVT share and the idle ratio have smaller denominators after the recovery, and idle power falls less than busy power.
+     - minor
+     - Both are checked at the first synthesis and placement of release 1.2 and in its release run.
+     - ``make check-slvt`` and ``make idle-power`` in the release run (``runs/recovery.rst``)
    * - C1
      - An APB access waits with its request up and ``rst_n`` pulses for 1 ns. A synchronizer of the main reset's state into ``pclk`` misses it, the APB side keeps waiting and the main side waits for the request to fall, so PREADY stays low for good.
      - serious

@@ -110,7 +110,8 @@ repair_timing -hold -hold_margin $hold_margin
 pad_hold -global_routing
 detailed_placement
 global_route -end_incremental
-puts "global route: [congested_edges $congestion_report] gcell edges over capacity after repair"
+lassign [congested_edges $congestion_report] overflow excess
+puts "global route: $overflow gcell edges over the adjusted capacity after repair, by at most $excess tracks"
 estimate_parasitics -global_routing
 report_stage 7_global_route_repaired
 

@@ -147,7 +147,11 @@ set clock_gate_rise 2.16                 ;# um between the clock pin and the row
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_max_skew 20                    ;# ps
+# The inferred gates add an insertion to their banks' branches, and at a
+# 20 ps limit the tree builder padded every other branch to match: 397 tree
+# buffers and 5.60 mW against 273 and 4.88 mW without the gates. At 40 ps it
+# builds 259 and draws 4.48 mW, with the same hold slack.
+set clock_max_skew 40                    ;# ps
 set setup_margin 10                      ;# ps
 set hold_margin 5                        ;# ps, what flat timing at the top was seen to lose inside a block
 set hold_pad_cell BUFx2_ASAP7_75t_SL

@@ -70,7 +70,9 @@ def main():
     lines += [f"{corner}: {note}" for corner, corner_notes in notes.items() for note in corner_notes
               if note.startswith("drivers")]
     lines += ["", "Worst slack (ps)", ""]
-    lines.append(f"{'instance':10}{'orient':8}{'context':20}" + "".join(f"{column:>11}" for column in columns))
+    widths = [max(11, len(column) + 2) for column in columns]
+    lines.append(f"{'instance':10}{'orient':8}{'context':20}"
+                 + "".join(f"{column:>{width}}" for column, width in zip(columns, widths)))
     for instance in instances:
         for context in CONTEXTS:
             cells = []
@@ -78,14 +80,14 @@ def main():
                 slack = results.get((instance, context, column), (None,))[0]
                 cells.append("none" if slack is None else f"{slack:.1f}")
                 gating = column.split(" ", 1)[1].startswith("gating_")
-                if slack is None and gating and context == "inside":
-                    problems.append(f"{instance} {context}: no clock gating check at {column}")
-                elif slack is None and not gating:
-                    problems.append(f"{instance} {context}: no path at {column}")
+                if slack is None:
+                    if context == "inside" or not gating:
+                        problems.append(f"{instance} {context}: no path at {column}")
                 elif slack < 0:
                     problems.append(f"{instance} {context}: {slack:.1f} ps at {column}")
             orientation = orientations.get(instance, "-")
-            lines.append(f"{instance:10}{orientation:8}{context:20}" + "".join(f"{cell:>11}" for cell in cells))
+            lines.append(f"{instance:10}{orientation:8}{context:20}"
+                         + "".join(f"{cell:>{width}}" for cell, width in zip(cells, widths)))
 
     lines += ["", "Worst boundary path of each instance and check", ""]
     for instance in instances:
@@ -103,7 +105,7 @@ def main():
                      and results[key][0] is not None]
             if found:
                 (slack, start, end), instance = min(found)
-                lines.append(f"{column:9} {context:18} {slack:>8.1f}  {start} -> {end}")
+                lines.append(f"{column:16} {context:18} {slack:>8.1f}  {start} -> {end}")
     lines.append("")
     if problems:
         lines += [f"  {problem}" for problem in problems]

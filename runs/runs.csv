@@ -15,3 +15,6 @@ release,chios_smon,make signoff from a clean checkout (SIGNOFF OPEN: ir 7.13% VD
 release,both,flat timing of eight contexts on the final databases,34.8,0,8.8 (FF),,,,flat_timing.rst
 closure_run,smon_antenna,make signoff from a clean checkout at 2c60fc1 (SIGNOFF PASS; drop 0.80% VDD 0.73% VSS),31.0,0,8.8 (FF),0,0,20944 (die),closure_run.rst
 closure_run,chios_smon,make signoff from a clean checkout at 2c60fc1 (SIGNOFF PASS; drop 1.01% VDD 1.59% VSS at 40 um bumps),46.5,0,9.4 (FF),0,0,192656 (die),closure_run.rst
+recovery,smon_antenna,make signoff from a clean checkout at 9cad361 (SIGNOFF OPEN: goals synth_cells 31981 and power_mw 76.29; drop 0.53% VDD 0.59% VSS),36.3,0,8.8 (FF),0,0,20424 (die),recovery.rst
+recovery,chios_smon,make signoff from a clean checkout at 9cad361 (SIGNOFF OPEN: levels; drop 1.05% VDD 1.38% VSS at 40 um bumps),73.2,0,6.2 (FF),0,0,188193 (die),recovery.rst
+recovery,both,flat timing of eight contexts on the final databases at 9cad361,36.3,0,8.8 (FF),,,,recovery.rst

@@ -9,43 +9,64 @@ reads out. It is built in ASAP7 at 1.125 GHz as eight placed copies of one
 hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 (`chios_smon`).
 
-![Routed top: eight partitions in two rows of four around the spine](runs/chios_smon_routed.png)
+![Routed top of release 1.2: eight partitions in two rows of four around the spine](runs/recovery_chios_smon_routed.png)
 
-**Status: signed off.** In one run of `make signoff` from a clean checkout
-at commit 2c60fc1, the partition `smon_antenna` and the top `chios_smon` both
-give SIGNOFF PASS, and every own check passes (`runs/closure_run.rst`).
-Flat timing is met at both corners in all eight contexts from the one
-partition database. The RTL is frozen at commit 2c9d219; later RTL commits
-change only assertions.
+**Status.** Main holds release 1.2 (area and power recovery of the
+partition, `runs/recovery.rst`), run of record `make signoff` at commit
+9cad361 from a clean checkout. Its partition `smon_antenna` gives SIGNOFF
+OPEN, open on two goals of the release alone: 31,981 cells after synthesis
+against 30,000 and 76.29 mW at the sustained workload against 74.9 mW
+(`signoff/pending`). The top `chios_smon` gives SIGNOFF OPEN on `levels`
+alone, because the partition is open. Every other check of both levels
+passes, and so does every own check. Release 1.1 (commit 94ce41f) remains
+the last release signed off at both levels with SIGNOFF PASS. The RTL is
+frozen at commit 2c9d219; later RTL commits change only assertions.
 
 ## Targets
 
-Measured figures come from the `make signoff` run at commit 2c60fc1
-(`runs/closure_run.rst`) unless the row names another run. Its databases
-and timing are those of the release run at commit 484f8fe
-(`runs/release.rst`), whose layout it rebuilt unchanged. Power and drop
-rest on the macros' typical-only views and are estimates.
+Measured figures of release 1.2 come from its run of record, `make signoff`
+at commit 9cad361 (`runs/recovery.rst`), unless the row names another run.
+Power and drop rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +31.0 ps, top +46.5 ps | `runs/closure_run.rst` |
-| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +9.4 ps | `runs/closure_run.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive; least setup +34.8 ps and least FF hold +8.8 ps inside a partition, least boundary FF hold +37.3 ps (`u_ant2` scan input) | `runs/flat_timing.rst`, `runs/closure_run.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +36.3 ps, top +73.2 ps | `runs/recovery.rst` |
+| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +6.2 ps | `runs/recovery.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive at both corners; least inside a partition: setup +36.3 ps, SS hold +28.6 ps, FF hold +8.8 ps, clock gating setup +239.1 ps and FF hold +76.3 ps; least boundary FF hold +23.3 ps (`u_ant7` `rx7_sof`), least boundary setup +83.7 ps (`u_ant6` scan output) | `runs/recovery.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Idle standard-cell power | at most 15% of the sustained workload's | 4.7% of the whole design (10.69 of 226.98 mW, typical); partitions 77% of the idle power, top 23% | `runs/closure_run.rst`, `runs/idle_power.rst` |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.80% VDD, 0.73% VSS; top 1.01% VDD, 1.59% VSS at 40 um bumps | `runs/closure_run.rst`, `runs/top_drop.rst` |
-| Power at the sustained workload | (input to the drop) | 77.7 mW per partition, 625.7 mW in all | `runs/closure_run.rst` |
-| SLVT share | at most 25% of cells | partition 6.9%, top 5.5% (own cells) | `make check-slvt` in `runs/closure_run.rst` |
-| Partition size | about 27,000 cells | 35,320 after synthesis | `runs/trial_synthesis.rst`, `runs/closure.rst` |
-| Top size (own logic) | about 11,000 cells | 7,473 after synthesis | `runs/closure_run.rst` |
-| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.72 x 144.72 um (20,944 um2), aspect 1.00, 52.9% at floorplan | `runs/closure_run.rst` |
-| Top outline | about 2:1, two rows of four, channels at most 10 um | 613.0 x 314.3 um (192,656 um2, 1.95), channels 9.94 um | `runs/closure_run.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/closure_run.rst` |
-| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels | `runs/closure_run.rst` |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS, top PASS | `runs/closure_run.rst` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 4.5% of the whole design (9.65 of 216.00 mW, typical); partitions 75% of the idle power, top 25% | `runs/recovery.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.53% VDD, 0.59% VSS; top 1.05% VDD, 1.38% VSS at 40 um bumps | `runs/recovery.rst` |
+| Power at the sustained workload | (input to the drop) | 76.3 mW per partition (26.2 mW of standard cells), 614.6 mW in all | `runs/recovery.rst` |
+| Partition standard-cell power, release 1.2 | at least 10% below release 1.1's 27.59 mW (goal `power_mw` at most 74.9 mW) | 26.23 mW, 4.9% below; open in `signoff/pending` | `runs/recovery.rst` |
+| SLVT share | at most 25% of cells | partition 6.3%, top 5.9% (own cells) | `make check-slvt` in `runs/recovery.rst` |
+| Partition size | about 27,000 cells; release 1.2 at most 30,000 after synthesis | 31,981 after synthesis (35,320 in release 1.1); open in `signoff/pending` | `runs/recovery.rst` |
+| Top size (own logic) | about 11,000 cells | 7,473 after synthesis | `runs/recovery.rst` |
+| Partition outline | rectangle, aspect at most 1.5, 53% start | 142.992 x 142.83 um (20,424 um2), aspect 1.00, 53.0% at floorplan | `runs/recovery.rst` |
+| Top outline | about 2:1, two rows of four, channels at most 10 um | 606.1 x 310.5 um (188,193 um2, 1.95), channels 9.94 um | `runs/recovery.rst` |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/recovery.rst` |
+| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels | `runs/recovery.rst` |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN on the two goals above, top OPEN on `levels` (the partition open); release 1.1 PASS at both | `runs/recovery.rst`, `runs/closure_run.rst` |
 
 ## Releases
+
+Release 1.2 is commit 9cad361 on branch main, with the databases of its
+`make signoff` run from a clean checkout; later commits add only its run
+record. It recovers area and power in the
+partition: synthesis infers 25 clock gates over 1,198 register bits in
+place of their hold multiplexers (banks whose enable comes from a port or
+deep logic keep them), at the highest effort, and the partition has 31,981
+cells after synthesis against 35,320. The partition's outline follows from
+that netlist at 53% (142.992 x 142.83 um against 144.72 um square), the
+top's from it, and the supply pin joints from the new width. The
+partition's tree is built to a 40 ps skew limit, its core M5 straps stand
+at a 2.7 um pitch, and the top's route stage leaves gcell edges one track
+over the adjusted capacity to detailed routing. Standard-cell power at the
+sustained workload fell by 4.9%, not by the 10% asked, and the cells stay
+above 30,000: both goals stand open (`runs/recovery.rst`). Under `signoff
+run --release` in the same checkout the partition gives SIGNOFF FAIL on
+those two goals alone and the top SIGNOFF FAIL on `levels` alone; `make
+handoff` wrote and read back the views of both levels.
 
 Release 1.1 is commit 94ce41f on branch main. Its partition abstract gives
 the supply straps in pieces between the top's via stacks, so that the top's
@@ -79,8 +100,25 @@ Known limitations:
 - The kit's SRAM and register-file macros have typical-only Liberty views
   and no layout, so macro timing, power and drop are estimates, and the
   macros stand as empty cells in the GDS.
-- The partition has 35,320 cells against the first estimate of 27,000
-  (`runs/trial_synthesis.rst`).
+- The partition has 31,981 cells after synthesis, against the first
+  estimate of 27,000 (`runs/trial_synthesis.rst`) and release 1.2's goal of
+  30,000, and its standard-cell power fell by 4.9% where 10% was asked
+  (`runs/recovery.rst`); both goals stand in `signoff/pending`.
+- The top's placement is not repeatable to the bit: two runs from the same
+  inputs gave different timing-driven buffering at placement (183.0 and
+  182.7 um2 added) and different routed DEFs, both routing with no
+  violation. Figures name the run that made them.
+- The handed-over top SDC gives the inputs an ideal edge: with it alone,
+  the top's hold at FF reads -3.75 ps at `apb_pwdata[17]`, and +4.92 ps with
+  sign-off's input drivers (`runs/recovery.rst`). The integrator applies
+  the real drivers and input delays before judging input hold.
+- Ten inferred clock gates of the partition take their enable from
+  read-return flags that have no reset. The four-state reset check of the
+  synthesized partition holds its reset for four clocks and passes; a
+  short `rst_n` pulse gives the partition a reset of two clocks, and with
+  two those enables stay unknown after reset until the first read (their
+  gated clocks stay low, since the unit gate above each is shut). This is
+  a weakness of release 1.2 that no run has cleared.
 - The DRC check runs the deck on a draw of windows, not the whole die (a
   fifth of each level's windows in each draw; three draws of the partition
   and two of the top passed, `runs/closure_run.rst`).
@@ -126,10 +164,11 @@ judges every level. `build/` holds all results.
 | `make early`, `make floorplan-check` | early sign-off of both levels, the floorplan and scan rules |
 | `make route` | both levels to their routed databases, GDS and the partition's views |
 | `make signoff` | rebuilds every level to GDS, runs sign-off of each (recording its figures) and every own check |
-| `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure |
+| `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure; `check-reset-x` runs on the RTL and on the partition's synthesized netlist with its inferred clock gates |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make bumps` | rewrites the top's feed points under the bump array from its power grid |
 
 A stage is redone when the content of its inputs changes. An item that a
-run leaves open stands in `signoff/pending`; at present there is none, and
-the file is absent.
+run leaves open stands in `signoff/pending`. Two items stand there: the
+partition's two goals of release 1.2, cells after synthesis and power at
+the sustained workload (`runs/recovery.rst`).

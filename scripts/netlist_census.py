@@ -1,25 +1,4 @@
 #!/usr/bin/env python3
-"""Census of a flat synthesized netlist of the partition.
-
-Counts, by unit (the partition's first level of instances):
-  * standard cells (macros apart), registers, clock gates (instantiated and inferred) and
-    standard-cell area from the Liberty areas;
-  * inverters whose input is a register's QN, by what reads them;
-  * hold multiplexers: the cell that drives a register's D and reads that
-    register's own output back (through QN or an inverter of QN);
-  * for every clock gate that synthesis inferred: its bank (the registers on
-    its gated clock), their count, the start points of its enable (register
-    outputs, macro outputs, input ports, constants) and the most cells on a
-    path from a start point to the enable.
-
-The gate-enable check (--check-gates) fails (exit status 3) when an inferred gate's enable
-reaches an input port of the partition, passes more than --max-depth cells
-after its start points, or gates fewer than --min-bits registers.
-
-Usage:
-  netlist_census.py --netlist synth.v --lib L1 --lib L2 ... [--json out.json]
-                    [--gates gates.tsv] [--check-gates] [--except-out F]
-"""
 import argparse
 import collections
 import gzip
@@ -143,14 +122,20 @@ def unit_of(name):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lib", action="append", default=[])
-    parser.add_argument("--json")
+    parser = argparse.ArgumentParser(
+        description="Count the cells, registers, clock gates, QN inverters and hold multiplexers of the "
+                    "partition's flat synthesized netlist by unit, and the bank, enable start points and "
+                    "enable depth of every inferred clock gate.",
+        epilog="With --check-gates the exit status is 3 when an inferred gate's enable reaches an input "
+               "port, passes more than --max-depth cells after its start points, or gates fewer than "
+               "--min-bits registers.")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist (Verilog)")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file, once for each library")
+    parser.add_argument("--json", help="write the counts (JSON)")
     parser.add_argument("--gates", help="write the report of inferred clock gates (TSV)")
-    parser.add_argument("--check-gates", action="store_true")
-    parser.add_argument("--max-depth", type=int, default=1)
-    parser.add_argument("--min-bits", type=int, default=4)
+    parser.add_argument("--check-gates", action="store_true", help="judge every inferred gate's enable")
+    parser.add_argument("--max-depth", type=int, default=1, help="most cells between a start point and an enable")
+    parser.add_argument("--min-bits", type=int, default=4, help="fewest registers behind an inferred gate")
     parser.add_argument("--no-gate-out",
                         help="add the registers of each failing bank to this file (one name a line), "
                              "for a synthesis pass in which they keep their hold multiplexers")

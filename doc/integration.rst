@@ -259,16 +259,24 @@ and writes ``build/handoff/readback.txt``. Nothing there is committed.
      - the level's own nets; ASAP7 has one RC rule set, so the three files
        hold the same extraction
    * - SDC
-     - ``smon_antenna_func_v1.sdc``, ``_func_v2.sdc`` (in use),
-       ``_shift.sdc``; ``chios_smon_func.sdc``, ``_shift.sdc``
+     - ``smon_antenna_func_v1_CORNER.sdc``, ``_func_v2_CORNER.sdc`` (in
+       use), ``_shift_CORNER.sdc``; ``chios_smon_func_CORNER.sdc``,
+       ``_shift_CORNER.sdc``, with CORNER ``ss``, ``tt`` or ``ff``
      - ``scripts/handoff_sdc.tcl``, written by the timer from the routed
-       design at SS
-     - self-contained, in ps and fF, with propagated clocks and the port
-       budgets on ``-reference_pin`` registers; the integrator adds the
-       driving cells
+       design, one corner in a session of its own
+     - self-contained, in ps and fF, with propagated clocks, the port
+       budgets on the ``-reference_pin`` register nearest the mean clock
+       arrival at that corner, and sign-off's input drivers and output loads
 
-The read-back loads the top's netlist, functional SDC and SPEF with the
-partition's Liberty and compares the worst setup (SS) and hold (FF) slack
-with the top's sign-off run on the same layout. The views of the timing
+The register nearest the mean arrival differs between corners, so a
+single file would move the port budgets by a few picoseconds at the
+corners that did not choose it. Setup is timed with the ``_ss`` file and
+hold with the ``_ff`` file. An integrator who drives the inputs with other
+cells replaces the ``set_driving_cell`` lines.
+
+The read-back loads the top's netlist, the functional SDC of the corner
+alone and the SPEF with the partition's Liberty, and compares the worst
+setup (SS) and hold (FF) slack with the top's sign-off run on the same
+layout. They must agree within 1 ps. The views of the timing
 models are read for their cells, pins and arcs, and their delays are not
 compared with the netlists' timing.

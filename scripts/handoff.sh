@@ -102,14 +102,17 @@ if [ $readback_only -eq 0 ]; then
   done
 
   # CONSTRAINTS
-  # Each mode is written out of a session that has the routed design, so that
-  # the port budgets name their reference register and source nothing.
+  # Each mode and corner is written out of a session that has the routed
+  # design, so that the port budgets name their reference register and source
+  # nothing.
   write_sdc() {
-    local level=$1 mode=$2 name=$3
+    local level=$1 mode=$2 name=$3 corner
     shift 3
-    build_step "$work/logs/sdc_$name.log" env LEVEL=$level MODE=$mode "$@" NETLIST="$work/$level/final.v" \
-      SPEF="$work/$level/$level.spef" PARTITION_VIEWS="$work/smon_antenna/views" SDC_FILE="$out/$level/$name.sdc" \
-      $timer scripts/handoff_sdc.tcl
+    for corner in "${corners[@]}"; do
+      build_step "$work/logs/sdc_${name}_$corner.log" env LEVEL=$level MODE=$mode CORNER=$corner "$@" \
+        NETLIST="$work/$level/final.v" SPEF="$work/$level/$level.spef" PARTITION_VIEWS="$work/smon_antenna/views" \
+        SDC_FILE="$out/$level/${name}_$corner.sdc" $timer scripts/handoff_sdc.tcl
+    done
   }
   write_sdc smon_antenna func smon_antenna_func_v1 BUDGET=1
   write_sdc smon_antenna func smon_antenna_func_v2 BUDGET=2
@@ -165,8 +168,8 @@ for level in "${levels[@]}"; do
     if [ $level = chios_smon ]; then
       files+=("$out/smon_antenna/smon_antenna_${view_of[$corner]}.lib")
       if [ $corner != tt ]; then
-        files+=("$out/chios_smon/chios_smon_func.sdc")
-        timing=(SDC="$out/chios_smon/chios_smon_func.sdc")
+        files+=("$out/chios_smon/chios_smon_func_$corner.sdc")
+        timing=(SDC="$out/chios_smon/chios_smon_func_$corner.sdc")
       fi
     fi
     present "${files[@]}" && read_step "$work/read/design_${level}_$corner.log" \
@@ -179,9 +182,12 @@ done
 for name in smon_antenna_func_v1 smon_antenna_func_v2 smon_antenna_shift chios_smon_func chios_smon_shift; do
   level=${name%%_func*}
   level=${level%%_shift}
-  present "$out/$level/$name.sdc" "$out/$level/$level.v" && read_step "$work/read/sdc_$name.log" \
-    env READ=sdc LEVEL=$level NETLIST="$out/$level/$level.v" SDC="$out/$level/$name.sdc" \
-    PARTITION_VIEWS="$out/smon_antenna" RESULT_FILE="$work/read/sdc_$name.tsv" $timer scripts/handoff_read.tcl
+  for corner in "${corners[@]}"; do
+    file=$out/$level/${name}_$corner.sdc
+    present "$file" "$out/$level/$level.v" && read_step "$work/read/sdc_${name}_$corner.log" \
+      env READ=sdc LEVEL=$level CORNER=$corner NETLIST="$out/$level/$level.v" SDC="$file" \
+      PARTITION_VIEWS="$out/smon_antenna" RESULT_FILE="$work/read/sdc_${name}_$corner.tsv" $timer scripts/handoff_read.tcl
+  done
 done
 
 # RECORD

@@ -146,14 +146,12 @@ switch $read {
     result unannotated_with_loads $loaded
 
     # TIMING
-    # The handed-over constraints first, then the sign-off's drivers on every
-    # input, which the hand-off leaves to the integrator.
+    # The handed-over constraints of the corner alone, which carry sign-off's
+    # input drivers and output loads.
     if {[info exists ::env(SDC)]} {
       set delay [dict get {ss max ff min} $corner]
       result sdc_warnings [llength [warning_lines [capture { read_sdc $::env(SDC) }]]]
       report_worst worst $delay
-      result drivers_warnings [llength [warning_lines [capture { read_sdc constraints/${level}_drivers.sdc }]]]
-      report_worst worst_with_drivers $delay
     }
   }
 
@@ -161,7 +159,7 @@ switch $read {
     # CONSTRAINTS
     set level $::env(LEVEL)
     source flow/$level/settings.tcl
-    read_libraries $level ss
+    read_libraries $level $::env(CORNER)
     read_netlist $level
     set warnings [warning_lines [capture { read_sdc $::env(SDC) }]]
     result warnings [llength $warnings]

@@ -9,7 +9,7 @@ LEVELS = ("smon_antenna", "chios_smon")
 CORNERS = (("ss", "slow"), ("tt", "typical"), ("ff", "fast"))
 PARTITIONS = [f"u_ant{index}" for index in range(8)]
 PARTITION_MACROS = 11
-SIGNOFF_AGREEMENT_PS = 2.0  # hand-off timing with the sign-off's drivers against sign-off, same layout
+SIGNOFF_AGREEMENT_PS = 1.0  # hand-off timing against sign-off, same layout
 SDC_FILES = (
     ("smon_antenna", "smon_antenna_func_v1", "func, budget version 1"),
     ("smon_antenna", "smon_antenna_func_v2", "func, budget version 2 (in use)"),
@@ -222,14 +222,17 @@ def check_spef(record, level, corner, results):
     record.add(path, reader, figure, problems)
 
 
-def check_sdc(record, level, name, description):
-    path = f"{level}/{name}.sdc"
-    reader = f"{TIMER} read_sdc on the netlist (SS libraries)"
-    results = record.results(f"sdc_{name}", path, reader)
+def check_sdc(record, level, name, corner, description):
+    path = f"{level}/{name}_{corner}.sdc"
+    reader = f"{TIMER} read_sdc on the netlist ({corner.upper()} libraries)"
+    results = record.results(f"sdc_{name}_{corner}", path, reader)
     if results is None:
         return
     warnings = integer(results, "warnings")
-    figure = f"{description}: clocks {results.get('clocks')}, {warnings} warnings"
+    drivers = count_lines(os.path.join(record.out, path), "set_driving_cell")
+    loads = count_lines(os.path.join(record.out, path), "set_load")
+    figure = (f"{description} at {corner.upper()}: clocks {results.get('clocks')}, {drivers} input drivers, "
+              f"{loads} output loads, {warnings} warnings")
     budget = sample_budget(os.path.join(record.out, path)) if "func" in name and level == "smon_antenna" else None
     if budget is not None:
         figure += f", rx_i[0] max input delay {budget:.1f} ps"
@@ -238,6 +241,8 @@ def check_sdc(record, level, name, description):
         problems.append(f"warning: {results.get('first_warning') or 'count not read'}")
     if not results.get("clocks"):
         problems.append("no clock")
+    if not drivers or not loads:
+        problems.append("no input driver or no output load")
     record.add(path, reader, figure, problems)
 
 
@@ -250,38 +255,35 @@ def sample_budget(path):
     return None
 
 
+def count_lines(path, command):
+    with open(path) as source:
+        return sum(1 for line in source if line.startswith(command + " "))
+
+
 def check_timing(record, design, signoff):
-    path = "chios_smon/chios_smon_func.sdc"
-    reader = f"{TIMER}: top netlist, func SDC, SPEF, partition Liberty (SS setup, FF hold)"
+    reader = f"{TIMER}: top netlist, the corner's func SDC, SPEF, partition Liberty (SS setup, FF hold)"
     figures = {}
     problems = []
     for corner, check in (("ss", "setup"), ("ff", "hold")):
         results = design.get(("chios_smon", corner)) or {}
-        alone = number(results, "worst.slack_ps")
-        driven = number(results, "worst_with_drivers.slack_ps")
-        if alone is None or driven is None:
+        slack = number(results, "worst.slack_ps")
+        if slack is None:
             log = os.path.join(record.work, "read", f"design_chios_smon_{corner}.log")
             problems.append(f"no {check} figure at {corner.upper()}: {first_error(log)}")
             continue
-        if integer(results, "sdc_warnings") or integer(results, "drivers_warnings"):
+        if integer(results, "sdc_warnings"):
             problems.append(f"warnings reading the constraints at {corner.upper()}")
-        figures[check] = (alone, driven, results.get("worst.startpoint"), results.get("worst.endpoint"),
-                          results.get("worst_with_drivers.startpoint"), results.get("worst_with_drivers.endpoint"))
-        if driven < 0:
-            problems.append(f"{check} violated at {corner.upper()} with the sign-off's drivers")
+        figures[check] = (slack, results.get("worst.startpoint"), results.get("worst.endpoint"))
+        if slack < 0:
+            problems.append(f"{check} violated at {corner.upper()}")
 
-    parts = []
-    for check, corner in (("setup", "SS"), ("hold", "FF")):
-        if check in figures:
-            alone, driven = figures[check][:2]
-            parts.append(f"{check} at {corner} {alone:+.2f} ps, {driven:+.2f} ps with the sign-off's drivers")
-    figure = "; ".join(parts)
-
+    figure = "; ".join(f"{check} at {corner} {figures[check][0]:+.2f} ps"
+                       for check, corner in (("setup", "SS"), ("hold", "FF")) if check in figures)
     if signoff is None:
         figure += "; sign-off not compared (no sign-off report)"
     else:
         signoff_ps = {"setup": signoff["setup_slack_ns"] * 1000, "hold": signoff["hold_slack_ns"] * 1000}
-        gaps = {check: figures[check][1] - signoff_ps[check] for check in figures}
+        gaps = {check: figures[check][0] - signoff_ps[check] for check in figures}
         compared = ", ".join(f"{check} {signoff_ps[check]:+.2f} ps" for check in ("setup", "hold"))
         if signoff["same_layout"]:
             off = ", ".join(f"{check} {gap:+.2f} ps" for check, gap in gaps.items())
@@ -295,14 +297,9 @@ def check_timing(record, design, signoff):
 
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         if check in figures:
-            alone, driven, start, end, driven_start, driven_end = figures[check]
-            record.notes.append(f"Top {check} at {corner}: {alone:+.2f} ps from {start} to {end} with the handed-over "
-                                f"constraints, {driven:+.2f} ps from {driven_start} to {driven_end} with the "
-                                f"sign-off's drivers (every input behind a BUFx4_ASAP7_75t_L).")
-    if "hold" in figures and figures["hold"][0] < 0:
-        record.notes.append("The handed-over constraints give the inputs an ideal edge, so the top's input hold at FF "
-                            "is negative without a driver. The integrator's own driving cells and input delays "
-                            "must be applied before hold at the top's inputs is judged.")
+            slack, start, end = figures[check]
+            record.notes.append(f"Top {check} at {corner}: {slack:+.2f} ps from {start} to {end} with the handed-over "
+                                f"constraints of that corner alone.")
 
 
 def read_signoff(path, layout_def):
@@ -340,24 +337,27 @@ Views of each level
   LEVEL.v                   final netlist with scan and the clock tree; the
                             top's keeps the partitions as instances
   LEVEL_ss.spef, _tt, _ff   parasitics of the level's own nets
-  LEVEL_func.sdc            functional constraints of the top
-  LEVEL_func_v1.sdc, _v2    functional constraints of the partition, by
-                            port budget version
-  LEVEL_shift.sdc           scan shift constraints
+  LEVEL_func_CORNER.sdc     functional constraints of the top, for the
+                            corner ss, tt or ff
+  LEVEL_func_v1_CORNER.sdc  functional constraints of the partition, by
+  LEVEL_func_v2_CORNER.sdc  port budget version and corner
+  LEVEL_shift_CORNER.sdc    scan shift constraints by corner
 
 Budget version 2 is in use. The partition's func constraints come in both
-budget versions: smon_antenna_func_v2.sdc is the one in use, and
-smon_antenna_func_v1.sdc gives the partition 20% of the period on every
+budget versions: smon_antenna_func_v2_*.sdc are the ones in use, and
+smon_antenna_func_v1_*.sdc give the partition 20% of the period on every
 port path.
 
 Constraints
 
 The constraints are written by the timer from the routed design, so they
 source nothing. The input and output delays count from the register whose
-clock arrival is nearest the mean at SS, named with -reference_pin, and the
-clocks are propagated. Times are in ps and loads in fF, as the first line
-states. The driving cells of the sign-off (every input behind a
-BUFx4_ASAP7_75t_L) are left out, because the integrator drives the inputs.
+clock arrival is nearest the mean at the file's corner, named with
+-reference_pin, so each corner has its own file: time setup with _ss and
+hold with _ff. The clocks are propagated. Every input is driven by a
+BUFx4_ASAP7_75t_L and every output loaded as at sign-off. Times are in ps
+and loads in fF, as the first line states. An integrator who drives the
+inputs otherwise replaces the set_driving_cell lines.
 
 Parasitics
 
@@ -405,7 +405,8 @@ def main():
             check_spef(record, level, corner, design.get((level, corner)))
         for sdc_level, name, description in SDC_FILES:
             if sdc_level == level:
-                check_sdc(record, level, name, description)
+                for corner, _ in CORNERS:
+                    check_sdc(record, level, name, corner, description)
 
     for cells, paths in record.empty_cells.items():
         record.notes.append(f"The kit's memories have no layout and stand as empty cells in {' and '.join(paths)} "

@@ -6,17 +6,19 @@ set sdc_file $::env(SDC_FILE)
 source flow/$level/settings.tcl
 
 # LIBRARIES
-# The port budgets count from the register whose clock arrival is nearest the
-# mean, which the slow corner chooses for every corner, as at sign-off's setup.
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+# Each corner's constraints are written in a session with that corner's
+# cells, so that the port budgets count from the register whose clock arrival
+# is nearest the mean at that corner, as sign-off chooses it there.
+set view [dict get {ss slow tt typical ff fast} $::env(CORNER)]
+set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+set libs [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $view]
 if {$level eq "smon_antenna"} {
-  foreach lib $macro_libs {
-    read_liberty $lib
-  }
+  lappend libs {*}$macro_libs
 } else {
-  read_liberty $::env(PARTITION_VIEWS)/smon_antenna_slow.lib
+  lappend libs $::env(PARTITION_VIEWS)/smon_antenna_$view.lib
+}
+foreach lib $libs {
+  read_liberty $lib
 }
 
 # DESIGN
@@ -30,6 +32,10 @@ if {[info exists ::env(BUDGET)]} {
   set budget_version $::env(BUDGET)
 }
 read_sdc constraints/${level}_$mode.sdc
+
+# Sign-off's input drivers go with the budgets, so that the handed-over
+# constraints time the inputs as sign-off does.
+read_sdc constraints/${level}_drivers.sdc
 foreach chosen [lsort [array names ::clock_arrival::chosen]] {
   puts "reference pin: $chosen"
 }

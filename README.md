@@ -108,10 +108,13 @@ Known limitations:
   inputs gave different timing-driven buffering at placement (183.0 and
   182.7 um2 added) and different routed DEFs, both routing with no
   violation. Figures name the run that made them.
-- The handed-over top SDC gives the inputs an ideal edge: with it alone,
-  the top's hold at FF reads -3.75 ps at `apb_pwdata[17]`, and +4.92 ps with
-  sign-off's input drivers (`runs/recovery.rst`). The integrator applies
-  the real drivers and input delays before judging input hold.
+- Release 1.2's hand-off wrote one SDC per mode, without input drivers and
+  with the port budgets on the register that SS chooses, so read back alone
+  it gave -3.75 ps of FF hold at `apb_pwdata[17]` against sign-off's
+  +6.18 ps. `make handoff` now writes each mode for each corner with
+  sign-off's drivers and loads; on release 1.2's databases the read-back
+  gives +73.16 ps setup and +6.18 ps hold, equal to sign-off
+  (`doc/integration.rst`).
 - Ten inferred clock gates of the partition take their enable from
   read-return flags that have no reset. The four-state reset check of the
   synthesized partition holds its reset for four clocks and passes; a

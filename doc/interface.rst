@@ -383,8 +383,8 @@ or a valid sample at count 0 without ``rxN_sof``, is misplaced and reported
 as a frame error.
 
 - A frame start at count n > 0 cuts the current frame short. That frame is
-  completed with zero samples in slots n to 255, processed and written, and
-  marked not clean. The frame that starts at the misplaced frame start gets
+  processed with zero window output in slots n to 255, written and marked
+  not clean. The frame that starts at the misplaced frame start gets
   its sequence number but is dropped: it is not processed, and its
   spectrogram slot is marked not written. A restart or release pending at
   that frame start is applied at the next one. The warm-up starts again

@@ -70,8 +70,11 @@ Window and fold
 
 For slot n (0 to 255) of the current frame, x3[n] is the current frame's
 sample, x2[n] the previous frame's, x1[n] the one before and x0[n] the
-oldest. Coefficient word n holds four signed 16-bit coefficients, lane k in
-bits [16k+15:16k], with c_k[n] = h[n + 256k]. For I and Q separately:
+oldest. The three past frames come from the window history, which after an
+early frame start holds the dropped frame and part of the cut one (see
+Early frame starts). Coefficient word n holds four signed 16-bit
+coefficients, lane k in bits [16k+15:16k], with c_k[n] = h[n + 256k]. For I
+and Q separately:
 
     y[n] = RNE_10( c0[n] x0[n] + c1[n] x1[n] + c2[n] x2[n] + c3[n] x3[n] )
 
@@ -319,14 +322,6 @@ The later units act on these markers when the frame's slot 0 reaches them,
 so a command applies to the same frame in every unit. A frame's clean flag
 is taken by the statistics unit and the writer when its slot 0 arrives.
 
-Every frame that leaves the window is whole, with slots 0 to 255 in order.
-After an early frame start the window fills the cut frame with zero slots
-in the cycles of the next frame, which it drops. The FFT therefore never
-sees a short frame, and frames already in flight are computed correctly.
-The writer marks the slot of a dropped frame not written when the frame
-after it arrives, and a stop frame that has passed unwritten stops the
-writer before the next frame's first word.
-
 Clock gates near the partition's clock root serve each unit. Every gate
 enable comes from a register in the partition, never straight from a port,
 and every gate takes ``scan_en`` on its test enable. With valid low only the
@@ -346,6 +341,67 @@ bank, and is timed by the clock gating checks at SS setup and FF hold. The
 census of the synthesized netlist (``scripts/netlist_census.py``) lists
 every inferred gate with its bank, bit count and the start points of its
 enable, and fails on a gate that breaks the rule.
+
+Early frame starts
+~~~~~~~~~~~~~~~~~~
+
+Every frame that leaves the window is whole, with slots 0 to 255 in order.
+After an early frame start the window fills the cut frame with zero slots
+in the cycles of the next frame, which it drops. The FFT therefore never
+sees a short frame, and frames already in flight are computed correctly.
+The writer marks the slot of a dropped frame not written when the frame
+after it arrives, and a stop frame that has passed unwritten stops the
+writer before the next frame's first word.
+
+The window history is not cleared around a cut. Every frame that the input
+stage sends to the window, cut and dropped frames included, takes the lane
+that held the oldest frame, and the lanes move on by one at its slot 0. The
+pair of slots 2m and 2m+1 is written when slot 2m+1 arrives, so a frame of
+n samples writes its first k = 2 floor(n/2) samples. The words past them
+keep the frame that the lane held before, and with an odd n the last
+sample is not written. A dropped frame is written like any other. Only the
+history read for its first pair is left out, because with an odd n that
+read would follow the cut frame's last read in the next valid cycle, and
+the frame is not sent on.
+
+For a frame C cut after n samples behind whole frames, a whole dropped
+frame D and the next three frames:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - x0
+     - x1
+     - x2
+   * - C, slots 0 to n-1 (slots n to 255 are zero)
+     - C-3
+     - C-2
+     - C-1
+   * - E, the frame after D
+     - C-1
+     - C below slot k, C-3 from slot k
+     - D
+   * - E+1
+     - C below slot k, C-3 from slot k
+     - D
+     - E
+   * - E+2
+     - D
+     - E
+     - E+1
+
+A dropped frame that is cut in turn leaves its lane by the same rule, and
+the frame begun inside it is dropped and written like D.
+
+We keep the stale words on purpose. Clearing the rest of the cut frame's
+lane would need writes into a second macro during the dropped frame, with
+their own data and a stored cut position, and they could not finish when
+the dropped frame is cut in turn. E to E+2 are the first three good frames
+of the new warm-up, so they are written not clean and change no trace.
+Their values are deterministic, and the reference model computes them bit
+for bit, but they carry no meaning. E+3, the first clean frame, folds E to
+E+2 only.
 
 Top logic
 ---------

@@ -821,6 +821,149 @@ module smon_model_check;
     report("misplaced_disabled", ok, "a disabled partition only counts the cut and the dropped frame");
   endtask
 
+  // HISTORY AFTER A CUT
+  // Every frame has its own random samples, so that a word from the wrong frame, lane or slot
+  // changes the log power. A frame cut after n samples leaves its whole pairs in its lane and
+  // the frame that the lane held before in the words past them.
+
+  function automatic void random_frame(output int i_s[256], output int q_s[256]);
+    for (int n = 0; n < 256; n++) begin
+      i_s[n] = int'(random_signed(12));
+      q_s[n] = int'(random_signed(12));
+    end
+  endfunction
+
+  function automatic void spliced_lane(input int cut[256], input int held[256], input int n_samples,
+                                       output int lane[256]);
+    for (int n = 0; n < 256; n++) begin
+      lane[n] = (n < 2 * (n_samples / 2)) ? cut[n] : held[n];
+    end
+  endfunction
+
+  // Log power of a frame of n_samples samples folded with the lanes x0 to x2, oldest first.
+  function automatic void folded_levels(input int x0[2][256], input int x1[2][256], input int x2[2][256],
+                                        input int x3[2][256], input int n_samples,
+                                        output byte unsigned levels[256]);
+    longint x[4][256];
+    longint y[2][256];
+    longint bin_i[256];
+    longint bin_q[256];
+
+    for (int part = 0; part < 2; part++) begin
+      for (int n = 0; n < 256; n++) begin
+        x[0][n] = longint'(x0[part][n]);
+        x[1][n] = longint'(x1[part][n]);
+        x[2][n] = longint'(x2[part][n]);
+        x[3][n] = n < n_samples ? longint'(x3[part][n]) : 0;
+      end
+      window_fold(x[0], x[1], x[2], x[3], default_window, y[part]);
+      for (int n = n_samples; n < 256; n++) begin
+        y[part][n] = 0;
+      end
+    end
+    fft256(y[0], y[1], bin_i, bin_q);
+    for (int p = 0; p < 256; p++) begin
+      levels[p] = byte'(log_power(bin_i[p], bin_q[p]));
+    end
+  endfunction
+
+  function automatic smon_antenna_model history_model(input int frames[12][2][256], input int count);
+    smon_antenna_model model;
+    int hit_slot;
+    int frame_seq;
+    bit frame_clean;
+
+    model = new();
+    model.enable = 1'b1;
+    model.coef = default_window;
+    for (int f = 0; f < count; f++) begin
+      model.push_frame(frames[f][0], frames[f][1], f == 0, 1'b0, hit_slot, frame_seq, frame_clean);
+    end
+    return model;
+  endfunction
+
+  task automatic check_cut_history();
+    localparam int CUT = 4;             // frames 0 to 3 before it
+    localparam int DROPPED = 5;
+    localparam int NEXT = 6;            // 6 to 9 after the dropped frame
+    localparam int SECOND = 10;         // begun inside the dropped frame
+    localparam int AFTER_SECOND = 11;
+    smon_antenna_model model;
+    int frames[12][2][256];
+    int cut_lane[2][256];
+    int dropped_lane[2][256];
+    byte unsigned expected[256];
+    int hit_slot;
+    int frame_seq;
+    bit frame_clean;
+    bit ok;
+    int first_wrong;
+
+    for (int f = 0; f < 12; f++) begin
+      random_frame(frames[f][0], frames[f][1]);
+    end
+
+    // cut after 101 samples, dropped frame whole, then the warm-up
+    model = history_model(frames, CUT);
+    folded_levels(frames[1], frames[2], frames[3], frames[CUT], 101, expected);
+    model.misplaced_frame(frames[CUT][0], frames[CUT][1], 101);
+    ok = model.last_exact && model.last_log == expected;
+    model.dropped_frame(frames[DROPPED][0], frames[DROPPED][1], 256);
+    for (int part = 0; part < 2; part++) begin
+      spliced_lane(frames[CUT][part], frames[1][part], 101, cut_lane[part]);
+    end
+    first_wrong = -1;
+    for (int k = 0; k < 4; k++) begin
+      case (k)
+        0:       folded_levels(frames[3], cut_lane, frames[DROPPED], frames[NEXT], 256, expected);
+        1:       folded_levels(cut_lane, frames[DROPPED], frames[NEXT], frames[NEXT + 1], 256, expected);
+        default: folded_levels(frames[DROPPED + k - 2], frames[DROPPED + k - 1], frames[DROPPED + k], frames[NEXT + k], 256, expected);
+      endcase
+      model.push_frame(frames[NEXT + k][0], frames[NEXT + k][1], 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      if (first_wrong < 0 && !(model.last_exact && model.last_log == expected && frame_seq == NEXT + k
+                                && frame_clean == (k == 3))) begin
+        first_wrong = NEXT + k;
+      end
+    end
+    ok = ok && first_wrong < 0;
+    report("cut_history", ok,
+           first_wrong < 0 ? "frames 6 to 9 after a cut after 101 samples and a dropped frame, 9 clean"
+                           : $sformatf("frame %0d after a cut after 101 samples and a dropped frame differs", first_wrong));
+
+    // cut after 38 samples, the dropped frame cut after 201, and a second dropped frame
+    model = history_model(frames, CUT);
+    model.misplaced_frame(frames[CUT][0], frames[CUT][1], 38);
+    model.dropped_frame(frames[DROPPED][0], frames[DROPPED][1], 201);
+    ok = model.seq == 6 && !model.written[5] && !model.written[6];
+    model.dropped_frame(frames[SECOND][0], frames[SECOND][1], 256);
+    for (int part = 0; part < 2; part++) begin
+      spliced_lane(frames[CUT][part], frames[1][part], 38, cut_lane[part]);
+      spliced_lane(frames[DROPPED][part], frames[2][part], 201, dropped_lane[part]);
+    end
+    folded_levels(cut_lane, dropped_lane, frames[SECOND], frames[AFTER_SECOND], 256, expected);
+    model.push_frame(frames[AFTER_SECOND][0], frames[AFTER_SECOND][1], 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+    ok = ok && frame_seq == 7 && model.last_exact && model.last_log == expected && !frame_clean;
+    report("cut_history_twice", ok, "frame 7 after a cut after 38 samples, a dropped frame cut after 201 and a second dropped frame");
+
+    // a cut before the history is known, and a dropped frame whose samples are not given
+    model = history_model(frames, 2);
+    model.misplaced_frame(frames[CUT][0], frames[CUT][1], 101);
+    model.dropped_frame(frames[DROPPED][0], frames[DROPPED][1], 256);
+    ok = !model.last_exact;
+    for (int k = 0; k < 3; k++) begin
+      model.push_frame(frames[NEXT + k][0], frames[NEXT + k][1], 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      ok = ok && model.last_exact == (k == 2);
+    end
+    model = history_model(frames, CUT);
+    model.misplaced_frame(frames[CUT][0], frames[CUT][1], 101);
+    for (int k = 0; k < 4; k++) begin
+      model.push_frame(frames[NEXT + k][0], frames[NEXT + k][1], 1'b0, 1'b0, hit_slot, frame_seq, frame_clean);
+      ok = ok && model.last_exact == (k == 3);
+    end
+    report("cut_history_unknown", ok,
+           "a cut of a partly known history, or a dropped frame without its samples, leaves the next frames inexact");
+  endtask
+
   // FAULTS
   // A run with +inject=twiddle conjugates W256^7, so the DFT checks must fail. A run with
   // +inject=width drives a 21-bit input into the FFT, so its width check must stop the run.
@@ -859,6 +1002,7 @@ module smon_model_check;
     check_log_power();
     check_partition();
     check_misplaced();
+    check_cut_history();
 
     $display("CHECK DONE %0d passed, %0d failed, %0d range errors", passed, failed, range_errors);
     if (failed > 0 || range_errors > 0) begin

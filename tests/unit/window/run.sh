@@ -5,8 +5,10 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build}/unit/window
 mkdir -p "$out"
 
-# The kit's clock gate model is a latch by design.
-printf '`verilator_config\nlint_off -rule LATCH -file "*/ICGx2_ASAP7_75t_L.v"\n' > "$out/lint.vlt"
+# The kit's clock gate model is a latch by design. The window's simulation
+# checks arm a flag that starts at 0 from its declaration, which newer lint
+# reports as PROCASSINIT; synthesis never reads that block.
+printf '`verilator_config\nlint_off -rule LATCH -file "*/ICGx2_ASAP7_75t_L.v"\nlint_off -rule PROCASSINIT -file "*/smon_window.sv"\n' > "$out/lint.vlt"
 verilator --lint-only -Wall --top-module smon_window "$out/lint.vlt" \
   "$root/model/cells/ICGx2_ASAP7_75t_L.v" \
   "$root/rtl/common/smon_clock_gate.sv" \

@@ -344,7 +344,10 @@ Normal operation:
    (``COMMAND`` bit 2).
 
 A trigger reaches the freeze register of all eight partitions at most 5
-cycles after the partition trigger register that caused it.
+cycles after the partition trigger register that caused it. A trigger while
+every antenna is disabled reaches no freeze register and leaves
+``FREEZE_LATENCY`` unchanged. A partition reports stopped as soon as the
+last word of its stop frame has been written.
 
 After the freeze the buffer of each antenna holds 32 frames, S + P - 31 to S
 + P, that is 32 - P frames up to and including the trigger frame and P after
@@ -419,8 +422,9 @@ Readout
 A write to ``READOUT`` starts a readout of the antennas in the mask, in
 ascending order. A spectrogram readout is refused while ``STATUS.frozen`` is
 low, and a readout is refused while one is running. A refused readout sets
-``IRQ_STATUS.command error`` and sends nothing. At the end,
-``IRQ_STATUS.readout done`` is set.
+``IRQ_STATUS.command error`` and sends nothing. ``STATUS.readout busy``
+stays set until the last beat has been taken, and only then is
+``IRQ_STATUS.readout done`` set.
 
 Spectrogram packet, one for each of the 32 frames of an antenna, oldest
 first:
@@ -462,6 +466,9 @@ Trace packet, one for each antenna:
      - 1
      - 1
      - Trailer, with the frame in which the last trace word was read
+
+A trace readout before the first frame after a main reset gives frame 0 in
+its header and trailer.
 
 Header and trailer beat fields:
 

@@ -318,6 +318,10 @@ partition that it addresses has reported the write done, so PREADY can stay
 low for as long as valid samples leave no gap (``COEF_WRITE``). A
 ``CONTROL`` write goes to all eight partitions.
 
+Outside the access phase, PREADY and PSLVERR keep the values with which the
+last transfer ended. Both are low from the APB reset until the first
+transfer.
+
 Several ``COMMAND`` bits in one write act in the order restart, release, arm,
 software trigger.
 

@@ -5,6 +5,7 @@ module chios_smon_reset_x_tb;
   // RUN SETTINGS
   localparam real CLK_HALF_NS = 0.4445;
   localparam real PCLK_HALF_NS = 2.5;
+  localparam int  MAIN_RESET_EDGES = 2;
   localparam int  RESET_PCLK_CYCLES = 4;
   localparam int  IDLE_PCLK_CYCLES = 40;
   localparam real WATCHDOG_NS = 5000.0;
@@ -12,9 +13,10 @@ module chios_smon_reset_x_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic presetn = 1'b0;
-  logic checking = 1'b0;
+  logic clk_checking = 1'b0;
+  logic pclk_checking = 1'b0;
 
   always #(CLK_HALF_NS) clk = !clk;
 
@@ -133,7 +135,7 @@ module chios_smon_reset_x_tb;
   endtask
 
   always @(posedge clk) begin
-    if (checking) begin
+    if (clk_checking) begin
       clk_samples++;
       if ($isunknown(axis_tvalid)) report_unknown("axis_tvalid");
       if ($isunknown(axis_tlast)) report_unknown("axis_tlast");
@@ -146,7 +148,7 @@ module chios_smon_reset_x_tb;
   end
 
   always @(posedge pclk) begin
-    if (checking) begin
+    if (pclk_checking) begin
       pclk_samples++;
       if ($isunknown(apb_pready)) report_unknown("apb_pready");
       if ($isunknown(apb_pslverr)) report_unknown("apb_pslverr");
@@ -155,6 +157,13 @@ module chios_smon_reset_x_tb;
         report_unknown($sformatf("apb_prdata (%h) of a completed read", apb_prdata));
       end
     end
+  end
+
+  // PARTITION RESET
+  int partition_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_ant0.rst_n === 1'b0) partition_reset_edges++;
   end
 
   // APB ACCESSES
@@ -179,18 +188,30 @@ module chios_smon_reset_x_tb;
     accesses++;
   endtask
 
-  // SEQUENCE
-  // The design's assertions are held off until both resets rise, because the
-  // partitions' registered reset is unknown at the first edges and does not
-  // disable them.
+  // MAIN RESET
+  // The shortest main reset: a rst_n pulse that falls and rises before the
+  // first clk edge. The synchronizer alone then holds the main domain in
+  // reset, for two clk edges. The design's assertions are held off until
+  // then, because the partitions' registered reset is unknown at the first
+  // edge and does not disable them.
   initial begin
     $assertoff(0, dut);
+    #(CLK_HALF_NS / 4.0);
+    rst_n = 1'b0;
+    #(CLK_HALF_NS / 2.0);
+    rst_n = 1'b1;
+    repeat (MAIN_RESET_EDGES) @(posedge clk);
+    @(negedge clk);
+    clk_checking = 1'b1;
+    $asserton(0, dut);
+  end
+
+  // SEQUENCE
+  initial begin
     repeat (RESET_PCLK_CYCLES) @(posedge pclk);
     @(negedge clk);
-    rst_n = 1'b1;
     presetn = 1'b1;
-    checking = 1'b1;
-    $asserton(0, dut);
+    pclk_checking = 1'b1;
 
     repeat (IDLE_PCLK_CYCLES) @(posedge pclk);
     apb_access(1'b0, 12'h000, '0);  // ID
@@ -203,13 +224,16 @@ module chios_smon_reset_x_tb;
     apb_access(1'b0, 12'h0fc, '0);  // unmapped
     repeat (IDLE_PCLK_CYCLES) @(posedge pclk);
 
-    if (problems > 0) begin
+    if (partition_reset_edges != MAIN_RESET_EDGES) begin
+      $error("RESET X FAIL: the partitions saw %0d clk edges of reset, not %0d", partition_reset_edges,
+             MAIN_RESET_EDGES);
+    end else if (problems > 0) begin
       $error("RESET X FAIL: %0d unknown output samples", problems);
     end else if (clk_samples == 0 || pclk_samples == 0 || accesses != 8) begin
       $error("RESET X FAIL: %0d clk and %0d pclk samples, %0d accesses", clk_samples, pclk_samples, accesses);
     end else begin
-      $display("RESET X PASS: %0d clk and %0d pclk samples, %0d accesses, no unknown output", clk_samples,
-               pclk_samples, accesses);
+      $display("RESET X PASS: %0d clk and %0d pclk samples, %0d accesses, no unknown output after a main reset of %0d clk edges",
+               clk_samples, pclk_samples, accesses, partition_reset_edges);
     end
     $finish;
   end

@@ -3,8 +3,11 @@
 module smon_antenna_reset_x_tb;
 
   // RUN SETTINGS
+  // The shortest main reset is a rst_n pulse of the top between two clk
+  // edges. The top's synchronizer then holds the partition's rst_n low for
+  // exactly two clk edges, so the bench does the same.
   localparam real CLK_HALF_NS = 0.4445;
-  localparam int  RESET_CYCLES = 4;
+  localparam int  RESET_CYCLES = 2;
   localparam int  IDLE_CYCLES = 40;
   localparam int  CHECK_CYCLES = 16;
   localparam real WATCHDOG_NS = 200.0;
@@ -114,6 +117,31 @@ module smon_antenna_reset_x_tb;
     `include "clock_gates.svh"
   endtask
 
+  // CONTROL OUTPUTS
+  int unknown_outputs[string];
+
+  task automatic check_output(string name, logic [7:0] value);
+    if ($isunknown(value)) begin
+      unknown_outputs[name]++;
+      if (unknown_outputs[name] == 1) begin
+        $display("%0.3f ns: output %s is unknown (%b)", $realtime, name, value);
+      end
+    end
+  endtask
+
+  task automatic check_outputs();
+    check_output("cfg_done", cfg_done);
+    check_output("frame_start", frame_start);
+    check_output("frame_error", frame_error);
+    check_output("trig", trig);
+    check_output("stop_armed", stop_armed);
+    check_output("stopped", stopped);
+    check_output("rd_valid", rd_valid);
+    check_output("rd_header", rd_header);
+    check_output("rd_last", rd_last);
+    check_output("scan_out", scan_out);
+  endtask
+
   // SEQUENCE
   // Each gate is sampled in the middle of both clock phases, so that a gate
   // whose latch holds an unknown enable shows it on GCLK while clk is high.
@@ -127,6 +155,7 @@ module smon_antenna_reset_x_tb;
       @(posedge clk);
       #(CLK_HALF_NS / 2.0);
       check_gates();
+      check_outputs();
       @(negedge clk);
       #(CLK_HALF_NS / 2.0);
       check_gates();
@@ -135,11 +164,13 @@ module smon_antenna_reset_x_tb;
     if (gates == 0) begin
       $error("RESET X FAIL: no clock gate checked");
     end else if (problems > 0) begin
-      $error("RESET X FAIL: %0d of %0d clock gates with an unknown ENA or GCLK after reset (%0d of %0d samples)",
-             unknown_gates.num(), gates, problems, samples);
+      $error("RESET X FAIL: %0d of %0d clock gates with an unknown ENA or GCLK after a reset of %0d clk edges (%0d of %0d samples)",
+             unknown_gates.num(), gates, RESET_CYCLES, problems, samples);
+    end else if (unknown_outputs.num() > 0) begin
+      $error("RESET X FAIL: %0d control outputs unknown after a reset of %0d clk edges", unknown_outputs.num(), RESET_CYCLES);
     end else begin
-      $display("RESET X PASS: %0d clock gates (%0d inferred, %0d instantiated), no unknown ENA or GCLK in %0d cycles after %0d idle cycles",
-               gates, inferred_gates, gates - inferred_gates, CHECK_CYCLES, IDLE_CYCLES);
+      $display("RESET X PASS: %0d clock gates (%0d inferred, %0d instantiated), no unknown ENA, GCLK or control output in %0d cycles after a reset of %0d clk edges and %0d idle cycles",
+               gates, inferred_gates, gates - inferred_gates, CHECK_CYCLES, RESET_CYCLES, IDLE_CYCLES);
     end
     $finish;
   end

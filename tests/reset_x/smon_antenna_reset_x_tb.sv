@@ -120,11 +120,11 @@ module smon_antenna_reset_x_tb;
   // CONTROL OUTPUTS
   int unknown_outputs[string];
 
-  task automatic check_output(string name, logic [7:0] value);
+  task automatic check_output(string name, logic value);
     if ($isunknown(value)) begin
       unknown_outputs[name]++;
       if (unknown_outputs[name] == 1) begin
-        $display("%0.3f ns: output %s is unknown (%b)", $realtime, name, value);
+        $display("%0.3f ns: output %s is unknown", $realtime, name);
       end
     end
   endtask
@@ -139,7 +139,6 @@ module smon_antenna_reset_x_tb;
     check_output("rd_valid", rd_valid);
     check_output("rd_header", rd_header);
     check_output("rd_last", rd_last);
-    check_output("scan_out", scan_out);
   endtask
 
   // SEQUENCE

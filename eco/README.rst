@@ -1,0 +1,312 @@
+Reset ECO of the partition
+==========================
+
+The ECO clears the read request register of eight macro wrappers in the
+partition while the main reset is low. Synthesis gates each wrapper's output
+register with a read flag that follows that request register, so ten inferred
+clock gates of release 1.2 take their enable from these flags. With the
+change, every gate enable and every control output of the partition is known
+after the shortest main reset that ``doc/interface.rst`` allows. It adds no
+register, and in the netlist it is one AND2 on the D pin of each of the eight
+registers.
+
+``rtl.patch`` is the RTL change, relative to the repository root
+(``patch -p1 < eco/rtl.patch``). The RTL under ``rtl/`` stays that of
+release 1.2. ``edit_netlist.py NETLIST OUTPUT`` makes the same change on a
+netlist of the partition (synthesized, placed or routed) and names the
+reset net that it took in each unit.
+
+Shortest main reset
+-------------------
+
+The top's synchronizer ``u_reset_main`` is two flops cleared at once by
+``rst_n``, and its second flop is the partitions' ``rst_n``. A pulse on
+``rst_n`` that falls and rises between two ``clk`` edges clears both flops.
+The first edge after the rise sets the first flop and the second edge the
+second one, so the partition's ``rst_n`` is low at exactly two rising edges
+of ``clk``. A pulse that covers an edge adds that edge. The partition
+registers ``rst_n`` once more (``reset_n``), so its units see the reset at
+the next two edges.
+
+The RTL run of the check counts the edges at ``u_ant0.rst_n``: two for a
+pulse between edges, and three when the pulse was widened over one edge::
+
+    FAIL reset-x: the partitions saw 3 clk edges of reset, not 2, simulator exit 1
+
+Cause
+-----
+
+A wrapper's read flag follows its request register (``chip_enable`` of
+the single-port memories, ``read_enable`` of the register files), which
+follows the unit's request. None of the three has a reset. The flag needs
+two gated edges after the request is known, and with two edges of reset it
+does not get them:
+
+- In the window, ``u_memory_gate`` opens on ``~rst_n`` and runs at both
+  edges of reset, then shuts. The request register takes the still unknown
+  request at the first and the flag takes the unknown request register at
+  the second.
+- In the spectrogram and the statistics, ``gate_enable`` resets to 1, so the
+  unit gate runs at the second edge of reset and one edge after it. At the
+  second edge the request register takes an unknown request, and at the
+  edge after reset the flag takes the unknown request register.
+
+The unit gate then stays shut, and the flag keeps its unknown value until
+the first read. A reset on the flag alone was tried first. It mended the
+window's four gates, but the edge after reset reloads the spectrogram's and
+the statistics' flags from their request registers::
+
+    FAIL reset-x netlist: 6 of 36 clock gates with an unknown ENA or GCLK after a reset of 2 clk edges (192 of 1152 samples)
+
+Clearing the request register instead needs no change to the unit gates,
+because all three are open during reset. The request register is cleared at
+the first gated edge of reset and the flag follows it at the next one. The
+patch ANDs each wrapper's request input with the unit's ``rst_n``, which
+leaves the wrappers and the FFT untouched.
+
+.. list-table:: Registers of the ECO
+   :header-rows: 1
+
+   * - Register (RTL and netlist)
+     - Read flag
+     - Inferred gates
+   * - ``u_window.g_history[0].u_history.chip_enable``
+     - ``u_window.g_history[0].u_history.read_returning``
+     - ``u_window.clockgate$_1``
+   * - ``u_window.g_history[1].u_history.chip_enable``
+     - ``u_window.g_history[1].u_history.read_returning``
+     - ``u_window.clockgate$_2``
+   * - ``u_window.g_history[2].u_history.chip_enable``
+     - ``u_window.g_history[2].u_history.read_returning``
+     - ``u_window.clockgate$_3``
+   * - ``u_window.u_coefficients.chip_enable``
+     - ``u_window.u_coefficients.read_returning``
+     - ``u_window.clockgate$_4``
+   * - ``u_spectrogram.u_buffer_low.chip_enable``
+     - ``u_spectrogram.u_buffer_low.read_returning``
+     - ``u_spectrogram.clockgate$_1``, ``$_2``
+   * - ``u_spectrogram.u_buffer_high.chip_enable``
+     - ``u_spectrogram.u_buffer_high.read_returning``
+     - ``u_spectrogram.clockgate$_3``, ``$_4``
+   * - ``u_statistics.u_trace.read_enable``
+     - ``u_statistics.u_trace.read_returning``
+     - ``u_statistics.clockgate$_5``
+   * - ``u_statistics.u_mask.read_enable``
+     - ``u_statistics.u_mask.read_returning``
+     - ``u_statistics.clockgate$_7``
+
+In the netlists the registers carry synthesis suffixes (``$_DFF_P_``,
+``$_SDFF_PP0_``, ``$_SDFF_PP1_``). In release 1.2 an ``SDFF`` suffix on
+these registers or their flags comes from other logic on D that synthesis
+reads as a synchronous clear or set (a write enable, ``log_valid``), not
+from a reset.
+
+Check
+-----
+
+``make check-reset-x`` now runs with the shortest main reset. The RTL run
+drops ``rst_n`` of the whole design for a quarter of a ``clk`` period before
+the first edge. It checks the ``clk`` outputs from the end of the main reset
+on, and the APB outputs from the end of the APB reset, which is held for
+four ``pclk`` cycles as before. The netlist run holds the partition's
+``rst_n`` for two edges and, besides ENA and GCLK of every clock gate,
+checks the partition's control outputs (``cfg_done``, ``frame_start``,
+``frame_error``, ``trig``, ``stop_armed``, ``stopped``, ``rd_valid``,
+``rd_header``, ``rd_last``).
+
+Results
+-------
+
+Release 1.2's synthesized netlist fails the check on the ten gates, and its
+routed netlist gives the same line::
+
+    FAIL reset-x netlist: 10 of 36 clock gates with an unknown ENA or GCLK after a reset of 2 clk edges (320 of 1152 samples), simulator exit 1 (log build/ownchecks/reset_x_netlist/run.log)
+
+The patched partition, synthesized afresh from a clean clone, passes::
+
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/synth/smon_antenna/synth.v, 0 s)
+
+The RTL run passes on release 1.2 and on the patched RTL alike, because an
+unknown condition of an RTL ``if`` holds the register, and no output shows
+the flags::
+
+    PASS reset-x: 749 clk and 129 pclk samples, 8 accesses, no unknown output after a main reset of 2 clk edges (seed 1, 1 s)
+
+.. list-table:: Netlists of the partition with the short reset
+   :header-rows: 1
+
+   * - Netlist
+     - Check
+     - Equivalence to the patched RTL
+     - Cells
+   * - release 1.2, synthesized
+     - FAIL, 10 of 36 gates
+     - not run
+     - 31,981
+   * - release 1.2, synthesized, with ``edit_netlist.py``
+     - PASS
+     - equivalent
+     - 31,989
+   * - patched RTL, synthesized afresh
+     - PASS
+     - equivalent
+     - 32,309
+   * - release 1.2, routed
+     - FAIL, 10 of 36 gates
+     - not run
+     - 37,922 instances
+   * - release 1.2, routed, with ``edit_netlist.py``
+     - PASS
+     - not run
+     - 37,930 instances
+
+The edited netlist is not equivalent to release 1.2's RTL (the first
+difference is the read enable of ``u_trace``'s macro), so the proof sees
+the change.
+
+Synthesis of the patched RTL gives 328 cells more than release 1.2, though
+the change itself is eight gates. Synthesis is repeatable (release 1.2's RTL
+gave its netlist again to the byte), but at the highest effort any change
+moves its optimization: the FFT, whose RTL is untouched, grew by 201 cells
+and the window by 118. The ECO on release 1.2's netlists adds eight cells.
+
+.. list-table:: Cells after synthesis, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Patched RTL
+     - Change
+   * - FFT
+     - 18,558
+     - 18,759
+     - +201
+   * - control
+     - 383
+     - 379
+     - -4
+   * - input stage
+     - 379
+     - 384
+     - +5
+   * - partition level
+     - 89
+     - 90
+     - +1
+   * - power and log
+     - 1,475
+     - 1,481
+     - +6
+   * - readout
+     - 707
+     - 700
+     - -7
+   * - spectrogram
+     - 2,175
+     - 2,177
+     - +2
+   * - statistics
+     - 1,261
+     - 1,267
+     - +6
+   * - window
+     - 6,954
+     - 7,072
+     - +118
+   * - **total**
+     - 31,981
+     - 32,309
+     - +328
+
+The bench (``scripts/bench.sh``) passes all 11 runs on the patched RTL, and
+so do the unit benches of the back end, the FFT, the input stage and the top.
+The window's unit bench stops at its lint step on release 1.2's RTL and on
+the patched RTL alike (an initial value on ``checks_armed`` that the
+installed lint version rejects). Built and run without that step, it passes
+on both. The patch adds no lint warning to the three units.
+
+ECO cells
+---------
+
+Each register takes an AND2 between its D pin and the net that drove it,
+with the partition's reset in true polarity on the other input. Only the D
+pin moves, because some of these nets have other loads. The registers are
+scan flops, so the scan path through SI is unchanged.
+
+.. list-table:: ECO on release 1.2's routed netlist
+   :header-rows: 1
+
+   * - Register
+     - Net on D now
+     - Its driver
+     - Added
+     - Reset net taken
+   * - ``u_window.g_history[0].u_history.chip_enable``
+     - ``u_window._07978_``
+     - AO32x1 (2 loads)
+     - AND2x2
+     - ``net1044``
+   * - ``u_window.g_history[1].u_history.chip_enable``
+     - ``u_window._07979_``
+     - AO32x1
+     - AND2x2
+     - ``net1044``
+   * - ``u_window.g_history[2].u_history.chip_enable``
+     - ``u_window._07980_``
+     - AO32x1
+     - AND2x2
+     - ``net1044``
+   * - ``u_window.u_coefficients.chip_enable``
+     - ``u_window._07966_``
+     - OR2x2 (2 loads)
+     - AND2x2
+     - ``net1044``
+   * - ``u_spectrogram.u_buffer_low.chip_enable``
+     - ``u_spectrogram._2097_``
+     - AO21x1
+     - AND2x2
+     - ``net1024``
+   * - ``u_spectrogram.u_buffer_high.chip_enable``
+     - ``u_spectrogram._2095_``
+     - AO21x1
+     - AND2x2
+     - ``net1024``
+   * - ``u_statistics.u_trace.read_enable``
+     - ``u_statistics._1269_``
+     - OR2x2
+     - AND2x2
+     - ``net1032``
+   * - ``u_statistics.u_mask.read_enable``
+     - ``net718``
+     - INVx1 (8 loads)
+     - AND2x2
+     - ``net1032``
+
+The reset nets are those with the most loads in each unit among the nets an
+odd number of inverters after the QN of ``reset_n$_DFF_P_``. Where a
+driver has no other load, it can be swapped for a cell that takes the reset
+as well (the trace request's OR2 for an OA21), which saves that AND2.
+
+Open points
+-----------
+
+- The timing of the eight AND2s was not analysed. The history requests
+  pass an AO32 already and the request registers sit behind gated clocks,
+  so setup at their D pins must be timed by sign-off after the ECO.
+- Equivalence was proved on release 1.2's synthesized netlist with the
+  edit. On the placed netlist with the edit it ended without an answer
+  (``no-proof``, no counterexample), also with ``rst_n`` named as the reset
+  in a copy of the job, while release 1.2's placed netlist proves equal to
+  its RTL in the same setup. The routed netlist was not compared, because
+  its stitched scan outputs differ from the RTL's.
+- The FFT's three delay-line flags (``u_fft.clockgate$_1`` to ``$_3``) have
+  no reset either. They are known after two edges because ``advance`` is
+  cleared by reset without a register, and the memory gate runs at the edge
+  after reset, which carries the cleared request into the flag. A shorter
+  run of that gate would expose them again.
+- ``u_statistics.read3_clean`` has no reset and feeds
+  ``u_statistics.clockgate$_2`` and ``$_3`` through an AND with
+  ``read3_valid``, which has one, so those enables are known.
+- In the routed netlist ``scan_out`` is unknown in functional mode after
+  reset, since the chains end on registers without reset. The netlist run
+  does not count it as a control output.

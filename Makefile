@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff clean FORCE
+.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff eco clean FORCE
 
 include tools/tools.mk
 
@@ -219,6 +219,41 @@ signoff: route
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: no step failed; each level's verdict line says whether it is signed off or open"
+
+# ECO OF RELEASE 1.2
+# The reset of the memory enables goes into release 1.2's routed partition as
+# a functional ECO. The partition's GDS and views are written again from it,
+# and the top's GDS is merged from its released DEF with the changed
+# partition. All of it lies under build/eco/, logs and reports included, so
+# that release 1.2's files stay as they were.
+define run_eco_stage
+mkdir -p build/eco/phys/logs
+env RESULTS_DIR=build/eco/phys/smon_antenna $(2) $(PNR_SCRIPT) -log build/eco/phys/logs/smon_antenna-$(1).log \
+  flow/smon_antenna/$(1).tcl > /dev/null 2>&1 || { tail -n 40 build/eco/phys/logs/smon_antenna-$(1).log; exit 1; }
+endef
+
+ECO_smon_antenna := build/eco/smon_antenna/final.odb build/eco/smon_antenna/final.def build/eco/smon_antenna/final.v
+INPUTS_smon_antenna-eco := flow/smon_antenna/settings.tcl flow/smon_antenna/eco.tcl $(wildcard flow/common/*.tcl) \
+  build/smon_antenna/final.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc
+$(ECO_smon_antenna) &: build/stamps/smon_antenna-eco.md5
+	$(call run_eco_stage,eco)
+
+build/eco/smon_antenna/final.gds: build/eco/smon_antenna/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@
+
+ECO_VIEWS_smon_antenna := build/eco/smon_antenna/views/smon_antenna.lef \
+  $(foreach corner,slow typical fast,build/eco/smon_antenna/views/smon_antenna_$(corner).lib)
+INPUTS_smon_antenna-eco-views := flow/smon_antenna/settings.tcl flow/smon_antenna/views.tcl build/eco/smon_antenna/final.odb \
+  constraints/smon_antenna_func.sdc
+$(ECO_VIEWS_smon_antenna) &: build/stamps/smon_antenna-eco-views.md5
+	$(call run_eco_stage,views,FINAL_DIR=build/eco/smon_antenna)
+
+build/eco/chios_smon/final.gds: build/chios_smon/final.def build/eco/smon_antenna/views/smon_antenna.lef \
+  build/eco/smon_antenna/final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< \
+	  --block smon_antenna build/eco/smon_antenna/views/smon_antenna.lef build/eco/smon_antenna/final.gds --out $@
+
+eco: $(ECO_smon_antenna) build/eco/smon_antenna/final.gds $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.gds
 
 clean:
 	rm -rf build/*

@@ -133,3 +133,196 @@ in ``test=gaps`` to reach the right frame number and 3,620 in
 on the shared machine varies more than that. The eleven runs took 41.0 s
 and 33.0 s in all before the change and 31.6 s and 36.2 s after it, against
 the limit of 40 s.
+
+Review of release 1.2's bench
+-----------------------------
+
+After release 1.2 we strengthened the bench where the release's draws had
+left survivors, and judged it on a second draw of each level
+(``signoff run signoff/LEVEL.toml --only mutants --seed 2``, own
+``--out``). The configured draw stays the one that CI runs. The RTL is
+that of release 1.2 throughout, and no new check fails on it, so
+``signoff/pending`` gains no row.
+
+Caught counts, before (release 1.2's bench) and after (the bench at the
+commit that adds this section), each from a run of its own on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - All modules, before
+     - All modules, after
+     - Control, before
+     - Control, after
+   * - top, configured draw
+     - 28 of 30
+     - 28 of 30
+     - 15 of 20
+     - 17 of 20
+   * - top, seed 2
+     - 22 of 30 (bar 26: fails)
+     - 28 of 30
+     - 18 of 20
+     - 19 of 20
+   * - partition, configured draw
+     - 30 of 30
+     - 30 of 30
+     - 19 of 20
+     - 19 of 20
+   * - partition, seed 2
+     - 29 of 30
+     - 30 of 30
+     - 17 of 20
+     - 17 of 20
+
+The "before" figures of the configured draws are those of the release
+run (``runs/recovery.rst``). The "after" runs took 1,094 s and 1,026 s
+(top) and 797 s and 972 s (partition) with all four sharing the machine.
+
+New checks and the mutants they were seen to fail on
+----------------------------------------------------
+
+Each line below is the first failure of the mutant's run in the "after"
+check (``mutants/runs/NUMBER.log``, repeated by ``NUMBER.log.cmd``). Every
+run passes with no mutant on, in Verilator and in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and mutant
+     - What it changed
+     - New check
+     - Failure
+   * - top 1, 102
+     - ``apb_pslverr`` cleared instead of held in a main reset with no access, so the flag that ended a refused transfer falls before the next one
+     - the APB monitor (every access of every run: PREADY, PSLVERR and PRDATA against the interface, and outside the access phase PREADY and PSLVERR keep the values that ended the last transfer)
+     - ``test=resets``: ``APB bus idle at 3332.259 ns with PREADY 1 and PSLVERR 0, expected 1 and 1 from the last transfer``
+   * - top 1, 95
+     - the window's history read around a cut frame
+     - the frames after a dropped frame are compared bin by bin (the specification now defines the history that the fold reads then, and the model computes it), and ``test=gaps`` leaves idle cycles around the dropped frames
+     - ``test=gaps``: ``antenna 1 frame 154 slot 0 (bin 0): log power 11, model 6``
+   * - top 2, 6
+     - ``cfg_done`` of spine port 2 always high
+     - ``test=coefficients``: a ``COEF_WRITE`` with one antenna enabled must wait for that antenna's valid gap
+     - ``COEF_WRITE with antenna 2 alone enabled ends at cycle 26076, gaps from 26173``
+   * - top 2, 8
+     - antenna 6 stops 16 slots late
+     - ``test=trigger``: the source pauses every four samples around the end of the stop frame, and all partitions must agree on stopped in each pause
+     - ``partitions disagree on stopped after the same samples (STATUS 0x0000bf02)``
+   * - top 2, 10
+     - the end of the output stream always marked
+     - ``test=trace``: a one-antenna trace readout behind a held, then slow, sink keeps readout busy until its last beat is taken
+     - ``readout ends with 9 beats still to send (STATUS 0x00000000, IRQ_STATUS 0x02)``
+   * - top 2, 14
+     - antenna 1 applies a command at the start of a dropped frame
+     - ``test=restart`` and ``test=release``: a restart and a release meet an early frame start on antenna 1 and must apply one frame later
+     - ``test=restart``: ``antenna 1 packet 28 (frame 0): written flag 0, expected 1``
+   * - top 2, 19
+     - the freeze latency updated by a trigger with every antenna disabled
+     - ``test=trigger``: such a trigger leaves ``FREEZE_LATENCY`` unchanged
+     - ``FREEZE_LATENCY after a trigger with every antenna disabled reads 0x00000001, expected 0x00000004``
+   * - top 2, 24
+     - configuration writes also reach antenna 5
+     - ``test=mask``: a limit written to every antenna but 5 must not make antenna 5 hit
+     - ``TRIGGER_SOURCE reads 0x021, expected antennas 0x01``
+   * - top 2, 99; partition 2, 14
+     - the trace's frame number loaded on the wrong condition
+     - ``test=warmup``: a trace readout of all eight antennas right after a main reset names frame 0 and returns the words kept from before it
+     - ``antenna 3 trace beat 0 after the main reset: ... seq 4294967048 ...`` (partition: antenna 0)
+
+``test=resets`` also checks each reset alone, each in traffic, an access
+in the first cycle after each reset, unmapped reads and writes, writes to
+read-only and reads of write-only registers, and a main reset pulse shorter
+than a ``clk`` period in full traffic. The monitor fails a run in which it
+saw none of its twelve reset and refusal cases.
+
+Survivors left
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and mutant
+     - Reason
+   * - top 1: 0, 24, 94, 110
+     - as in the first table of this record
+   * - top 1, 104 (control)
+     - ``~active`` taken out of the warm-up restart. ``active`` is low with
+       ``enable_steady`` high only in the frame after a cut start whose cut
+       frame was not processed. That start is misplaced, so it restarts the
+       warm-up itself, and the frame it begins is dropped, so ``good_frames``
+       cannot count in it and is still 0 at the next frame start. No input
+       sequence can therefore change ``good_frames``, the only reader. Re-enabling
+       an antenna and a frame start without sof behave the same with the
+       mutant. Sign-off's proof stays undecided, also with
+       ``patience = 10`` in a configuration of its own, because its proofs keep
+       a CPU limit of 20 s.
+   * - partition 1, 100 (control)
+     - equivalent by the reasoning in "Release run" above; sign-off's proof
+       stays undecided with ``patience = 10`` for the same reason
+   * - top 2, 3 (all)
+     - ``pipe_reset`` of antenna 4's FFT never high. A reset of 14 cycles or
+       more clears the framing registers by shifting, and after the shortest
+       reset a stale end-of-frame marker can only start one extra frame when
+       the antenna is next enabled. That frame carries the number of the
+       first frame after the enable and is written over by it in the same
+       slot, in warm-up, so no port shows it. The new short main reset of
+       ``test=resets`` passes with the mutant, and so did pulses at 31
+       offsets across a frame boundary of antenna 4 (0 to 120 cycles after
+       slot 200), tried on a scratch copy of the bench.
+   * - top 2, 23 (all)
+     - the mask register file read on every cycle. The read data is used
+       only with ``read3_valid``, the request, read and load of a valid read
+       fall on edges that are open in both designs, and a write never meets a
+       valid read of its word (the collision hold), so the data loaded is the
+       same read
+   * - top 2, 103 (control)
+     - trace headers and trailers also step ``header_seq`` and
+       ``frame_index``, which a trace packet does not use, and both are loaded
+       again before every antenna's packets
+   * - partition 2, 97 (control)
+     - the readout's gate always open. An extra edge comes only after a
+       cycle with ``wake`` and ``active`` low, where the registered start and
+       credit are 0, so every register keeps its value, and the outputs load
+       only on a valid delay stage
+   * - partition 2, 92 (control)
+     - the statistics gate opened by every mask write request. A mask write
+       or trace read that arrives while the unit is idle is done one cycle
+       sooner: ``cfg_done`` stays within the four cycles that the interface
+       allows, and a limit may apply one frame earlier, which it leaves open.
+       The change is timing that the specification does not fix, so no test
+       can reject it
+   * - partition 2, 102 (control)
+     - the mask write's collision hold removed. The read and write of the
+       same word then meet on one edge, and the register file's model returns
+       the old word, so the data are the same and only ``cfg_done`` comes a
+       cycle earlier, inside the four allowed. The RTL's own assertion
+       (``mask_collision``) catches it, but the mutated design carries no
+       assertions
+
+Bench time
+----------
+
+The new checks add about 1% of clock cycles. On this machine, back to back
+with other work running (load 3 to 5), the eleven runs took 44.9 s against
+45.7 s for release 1.2's bench, so both are now over the 40 s that sign-off
+asks for. Earlier records measured release 1.2's bench at 31.6 s to 36.2 s.
+The bench check passes with a note to that effect. This is a listed
+weakness, not a check that passes.
+
+Weaknesses found
+----------------
+
+- Whether a fault in the window history shows up depends on gap timing:
+  only the spaced frames of ``test=gaps`` reach it.
+- The register-file models return the old word when a read and a write of
+  one word meet, so no run can show a broken collision hold.
+- In normal traffic the trace check accepts a header one frame old; only
+  the readout right after a main reset pins the frame exactly.
+- STATUS reads take 60 to 70 cycles when other polls share the APB, so a
+  short difference in STATUS can pass between two reads.
+- The monitor does not predict the live bits of STATUS, IRQ_STATUS and
+  ERROR_DETAIL once a capture has started, ``FRAME_COUNT`` (checked by the
+  tests), the trigger registers after the first arm, the normal PREADY
+  latency, or PRDATA of a write.

@@ -11,16 +11,17 @@ hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 
 ![Routed top of release 1.2: eight partitions in two rows of four around the spine](runs/recovery_chios_smon_routed.png)
 
-**Status.** Main holds release 1.2 (area and power recovery of the
-partition, `runs/recovery.rst`), run of record `make signoff` at commit
-9cad361 from a clean checkout. Its partition `smon_antenna` gives SIGNOFF
-OPEN, open on two goals of the release alone: 31,981 cells after synthesis
-against 30,000 and 76.29 mW at the sustained workload against 74.9 mW
-(`signoff/pending`). The top `chios_smon` gives SIGNOFF OPEN on `levels`
-alone, because the partition is open. Every other check of both levels
-passes, and so does every own check. Release 1.1 (commit 94ce41f) remains
-the last release signed off at both levels with SIGNOFF PASS. The RTL is
-frozen at commit 2c9d219; later RTL commits change only assertions.
+**Status.** Main holds release 1.2 (commit 9cad361) with its run of
+record, `make signoff` from a clean checkout (`runs/recovery.rst`). The
+partition `smon_antenna` gives SIGNOFF OPEN on two goals of that release
+alone (31,981 cells after synthesis against 30,000, 76.29 mW against
+74.9 mW, `signoff/pending`), and the top `chios_smon` SIGNOFF OPEN on
+`levels` because of it. Every other check and every own check passes.
+Release 1.1 (commit 94ce41f) is the last release signed off with SIGNOFF
+PASS at both levels. The bench has since been strengthened on release 1.2's
+RTL (`runs/mutants.rst`), and a functional ECO of the partition is being
+prepared in `eco/` and `flow/smon_antenna/eco.tcl`; it has no run of record
+yet.
 
 ## Targets
 
@@ -50,92 +51,41 @@ Power and drop rest on the macros' typical-only views and are estimates.
 
 ## Releases
 
-Release 1.2 is commit 9cad361 on branch main, with the databases of its
-`make signoff` run from a clean checkout; later commits add only its run
-record. It recovers area and power in the
-partition: synthesis infers 25 clock gates over 1,198 register bits in
-place of their hold multiplexers (banks whose enable comes from a port or
-deep logic keep them), at the highest effort, and the partition has 31,981
-cells after synthesis against 35,320. The partition's outline follows from
-that netlist at 53% (142.992 x 142.83 um against 144.72 um square), the
-top's from it, and the supply pin joints from the new width. The
-partition's tree is built to a 40 ps skew limit, its core M5 straps stand
-at a 2.7 um pitch, and the top's route stage leaves gcell edges one track
-over the adjusted capacity to detailed routing. Standard-cell power at the
-sustained workload fell by 4.9%, not by the 10% asked, and the cells stay
-above 30,000: both goals stand open (`runs/recovery.rst`). Under `signoff
-run --release` in the same checkout the partition gives SIGNOFF FAIL on
-those two goals alone and the top SIGNOFF FAIL on `levels` alone; `make
-handoff` wrote and read back the views of both levels.
-
-Release 1.1 is commit 94ce41f on branch main. Its partition abstract gives
-the supply straps in pieces between the top's via stacks, so that the top's
-drop analysis draws each partition's current where the top feeds it
-(`runs/top_drop.rst`). The layout of both levels is that of release 1.0:
-the routed DEFs, netlists and the partition's GDS came out unchanged. The
-bench gained checks that catch three mutants which survived the release
-run (`runs/mutants.rst`). Its run of record is `make signoff` at commit
-2c60fc1, with both levels at SIGNOFF PASS. Under `signoff run --release`
-both levels give SIGNOFF PASS, in runs at commit d8e279f on the same
-layout, before those bench checks (`runs/closure_run.rst`).
-
-Release 1.0 is commit e117d30 on branch main, with the databases of the
-`make signoff` run at commit 484f8fe (`runs/release.rst`). Under `--release`
-its partition gave SIGNOFF PASS and its top SIGNOFF FAIL on the static drop
-alone.
+| Release | Commit | What changed | Run of record |
+|---|---|---|---|
+| 1.2 | 9cad361 | area and power recovery of the partition: 25 inferred clock gates, highest synthesis effort, outline from the new netlist; both recovery goals missed | `make signoff` at 9cad361, `runs/recovery.rst` |
+| 1.1 | 94ce41f | partition supply pins in pieces, so that the top's drop analysis draws each partition's current where the top feeds it; SIGNOFF PASS at both levels | `make signoff` at 2c60fc1, `runs/closure_run.rst`, `runs/top_drop.rst` |
+| 1.0 | e117d30 | first release; the top failed the static drop alone | `make signoff` at 484f8fe, `runs/release.rst` |
 
 `make handoff` writes the hand-off views of both levels into
-`build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and
-SDC by mode, with both budget versions of the partition and version 2 in
-use) and reads each back (`doc/integration.rst`).
+`build/handoff/` and reads each back (`doc/integration.rst`).
 
 Known limitations:
 
-- The drop along M6 inside one piece of the partition's supply pins is in
-  neither level's drop figure. It is estimated at 0.08% of the supply
-  (`runs/top_drop.rst`).
-- A top that moves the partitions or its M9 straps must keep the pieces'
-  joints clear of its stacks. The top's grid stage stops otherwise
-  (`doc/integration.rst`).
-- The kit's SRAM and register-file macros have typical-only Liberty views
-  and no layout, so macro timing, power and drop are estimates, and the
-  macros stand as empty cells in the GDS.
-- The partition has 31,981 cells after synthesis, against the first
-  estimate of 27,000 (`runs/trial_synthesis.rst`) and release 1.2's goal of
-  30,000, and its standard-cell power fell by 4.9% where 10% was asked
-  (`runs/recovery.rst`); both goals stand in `signoff/pending`.
-- The top's placement is not repeatable to the bit: two runs from the same
-  inputs gave different timing-driven buffering at placement (183.0 and
-  182.7 um2 added) and different routed DEFs, both routing with no
-  violation. Figures name the run that made them.
-- Release 1.2's hand-off wrote one SDC per mode, without input drivers and
-  with the port budgets on the register that SS chooses, so read back alone
-  it gave -3.75 ps of FF hold at `apb_pwdata[17]` against sign-off's
-  +6.18 ps. `make handoff` now writes each mode for each corner with
-  sign-off's drivers and loads; on release 1.2's databases the read-back
-  gives +73.16 ps setup and +6.18 ps hold, equal to sign-off
-  (`doc/integration.rst`).
-- Ten inferred clock gates of the partition take their enable from
-  read-return flags that have no reset. The four-state reset check of the
-  synthesized partition holds its reset for four clocks and passes; a
-  short `rst_n` pulse gives the partition a reset of two clocks, and with
-  two those enables stay unknown after reset until the first read (their
-  gated clocks stay low, since the unit gate above each is shut). This is
-  a weakness of release 1.2 that no run has cleared.
-- The DRC check runs the deck on a draw of windows, not the whole die (a
-  fifth of each level's windows in each draw; three draws of the partition
-  and two of the top passed, `runs/closure_run.rst`).
-- Mutant 100 of the partition's draw is left as a survivor. It changes no
-  output by the reasoning in `runs/mutants.rst`, but sign-off's proof did
-  not finish.
-- The top's draw leaves three mutants with no better test
-  (`runs/mutants.rst`). Mutant 102 holds `apb_pslverr` at 0 on a refused
-  access, so no bench run checks the APB error response. Mutant 95 changes
-  a window history read around a cut frame, and most likely only the three
-  frames after a dropped frame, which the model does not compute exactly.
-  Mutant 104 changes the warm-up restart on an inactive frame, and no port
-  difference was found for it. Their tests come after release 1.2, since
-  the bench stays as in release 1.1 until then.
+- Ten inferred clock gates of release 1.2 take their enable from flags
+  without reset, so after the shortest main reset (two `clk` edges in the
+  partition) those enables stay unknown until the first read. The
+  four-state reset check now uses that reset and fails on release 1.2's
+  netlist. The fix is the ECO in `eco/`, not yet released.
+- Release 1.2 missed its two recovery goals (`signoff/pending`,
+  `runs/recovery.rst`).
+- The kit's memories have typical-only Liberty views and no layout, so
+  macro timing, power and drop are estimates and the macros are empty cells
+  in the GDS. The drop along M6 inside one piece of the partition's supply
+  pins, about 0.08%, is in neither level's figure (`runs/top_drop.rst`).
+- A top that moves the partitions or its M9 straps must keep the supply pin
+  joints clear of its stacks; the grid stage stops otherwise.
+- The top's placement is not repeatable to the bit; figures name the run
+  that made them.
+- The DRC check runs the deck on a draw of windows, not the whole die
+  (`runs/closure_run.rst`).
+- The bench's eleven runs take about 45 s on this machine, over the 40 s
+  that sign-off asks for. Mutants 104 (top) and 100 (partition) are argued
+  equivalent but sign-off's proof does not finish, and the second draw
+  leaves survivors whose reasons are in `runs/mutants.rst`.
+- Release 1.2's hand-off SDC had no input drivers and one reference
+  register for every corner; `make handoff` now writes each mode per corner
+  with sign-off's drivers and loads (`doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -167,9 +117,10 @@ judges every level. `build/` holds all results.
 | `make early`, `make floorplan-check` | early sign-off of both levels, the floorplan and scan rules |
 | `make route` | both levels to their routed databases, GDS and the partition's views |
 | `make signoff` | rebuilds every level to GDS, runs sign-off of each (recording its figures) and every own check |
-| `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure; `check-reset-x` runs on the RTL and on the partition's synthesized netlist with its inferred clock gates |
+| `make flat-timing`, `make idle-power`, `make check-reset-x`, `make check-scan-shift` | the project's own checks of what sign-off does not measure; `check-reset-x` runs on the RTL and on the partition's synthesized netlist with its inferred clock gates, after the shortest main reset |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make bumps` | rewrites the top's feed points under the bump array from its power grid |
+| `make eco` | the ECO of release 1.2's routed partition (`eco/`), its GDS and views, and the top's GDS with it, under `build/eco/` |
 
 A stage is redone when the content of its inputs changes. An item that a
 run leaves open stands in `signoff/pending`. Two items stand there: the

@@ -9,7 +9,7 @@ from pathlib import Path
 
 def remove_output_ports(text, top, ports):
     """Turn outputs of the top module into plain wires, as gatesyn ref --remove-port does to the reference."""
-    header = re.search(rf"module {re.escape(top)}\((.*?)\);", text, re.S)
+    header = re.search(rf"module {re.escape(top)}\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in header.group(1).split(",")]
     kept = [name for name in names if name not in ports]
     text = text[:header.start(1)] + ", ".join(kept) + text[header.end(1):]

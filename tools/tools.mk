@@ -44,26 +44,37 @@ EFFORT_chios_smon := medium
 # passes more than one gate to no_gate.txt; the next pass keeps their hold
 # multiplexers. The netlist stands once the check passes, in at most 3 passes.
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) top $* out $(@D) threads $(THREADS) libs "$(SLOW_LIBS)" \
-  rtl "$(RTL_$*)" units "$(UNITS_$*)" boxes "$(BOXES_$*)" \
+  rtl "$(SYNTH_RTL)" units "$(UNITS_$*)" boxes "$(BOXES_$*)" \
   sdc "constraints/$*_func.sdc constraints/$*_drivers.sdc" \
   gating $(GATING_$*) effort $(EFFORT_$*) no_gate $(@D)/no_gate.txt
 
+define synthesize
+rm -rf $(@D)
+mkdir -p $(@D)
+for pass in 1 2 3 stop; do \
+  if [ $$pass = stop ]; then echo "synthesis: gate check still fails after 3 passes"; exit 1; fi; \
+  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }; \
+  [ "$(GATING_$*)" = on ] || break; \
+  python3 scripts/netlist_census.py --netlist $(@D)/synth.v $(SLOW_LIBS:%=--lib %) \
+    --json $(@D)/census.json --gates $(@D)/gates.tsv --check-gates \
+    --no-gate-out $(@D)/no_gate.txt > $(@D)/census-pass$$pass.txt; \
+  status=$$?; grep -v "^FAIL gate" $(@D)/census-pass$$pass.txt; \
+  [ $$status = 0 ] && break; \
+  [ $$status = 3 ] || exit 1; \
+  echo "synthesis pass $$pass: banks above keep their hold multiplexers in the next pass"; \
+done
+grep -E "FLOW-04[026]|SDC-00|SEQ-011|SLVT share|clock gating" $(@D)/synth.log || true
+endef
+
+# SYNTH_RTL is the level's RTL. The ECO's netlist is the patched copy's,
+# synthesized by the same rule.
+build/synth/%/synth.v: SYNTH_RTL = $(RTL_$*)
 build/synth/%/synth.v: build/stamps/synth-%.md5
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for pass in 1 2 3 stop; do \
-	  if [ $$pass = stop ]; then echo "synthesis: gate check still fails after 3 passes"; exit 1; fi; \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }; \
-	  [ "$(GATING_$*)" = on ] || break; \
-	  python3 scripts/netlist_census.py --netlist $(@D)/synth.v $(SLOW_LIBS:%=--lib %) \
-	    --json $(@D)/census.json --gates $(@D)/gates.tsv --check-gates \
-	    --no-gate-out $(@D)/no_gate.txt > $(@D)/census-pass$$pass.txt; \
-	  status=$$?; grep -v "^FAIL gate" $(@D)/census-pass$$pass.txt; \
-	  [ $$status = 0 ] && break; \
-	  [ $$status = 3 ] || exit 1; \
-	  echo "synthesis pass $$pass: banks above keep their hold multiplexers in the next pass"; \
-	done
-	grep -E "FLOW-04[026]|SDC-00|SEQ-011|SLVT share|clock gating" $(@D)/synth.log || true
+	$(synthesize)
+
+build/eco/synth/%/synth.v: SYNTH_RTL = $(RTL_ECO_$*)
+build/eco/synth/%/synth.v: build/stamps/eco-synth-%.md5
+	$(synthesize)
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL. The pass file is written only when
@@ -79,6 +90,14 @@ build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
 	python3 tools/equivalence.py --top $* --netlist build/phys/$*/4_place.v --stages build/synth/$*/hints --tie-open-scan-inputs \
 	  --job tools/jobs/$*.yaml --run build/equivalence/$*-placed --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
+	touch $@
+
+# The ECO's routed partition against the patched RTL, with scan held off and
+# the scan outputs left out of both.
+build/equivalence/%-eco/pass: build/stamps/equivalence-%-eco.md5
+	python3 tools/equivalence.py --top $* --netlist build/eco/$*/final.v --stages build/synth/$*/hints --remove-port scan_out \
+	  --job tools/jobs/$*.yaml --run build/equivalence/$*-eco --threads $(THREADS) \
+	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_ECO_$*)
 	touch $@
 
 # PLACE AND ROUTE

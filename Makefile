@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff eco clean FORCE
+.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff eco eco-source equivalence-eco clean FORCE
 
 include tools/tools.mk
 
@@ -112,19 +112,22 @@ MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
 SCAN_NETLIST ?= build/smon_antenna/final.v
 SCAN_CHAINS ?= build/phys/smon_antenna/scan_chains.txt
 
-# The RTL of the whole design, and the partition's netlist with the clock
-# gates that synthesis inferred. Both runs go ahead when one fails.
+# The RTL of the whole design, and each partition netlist with the clock
+# gates that synthesis inferred. Every run goes ahead when one fails.
 CELL_MODELS := $(sort $(wildcard model/cells/*.v))
-RESET_X_NETLIST ?= build/synth/smon_antenna/synth.v
+CHECK_RTL ?= $(RTL_chios_smon)
+RESET_X_NETLISTS ?= build/synth/smon_antenna/synth.v
 
-check-reset-x: $(RESET_X_NETLIST)
+check-reset-x: $(RESET_X_NETLISTS)
 	status=0; \
-	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(RTL_chios_smon) || status=1; \
-	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" --netlist $(RESET_X_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) || status=1; \
+	scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" $(CHECK_RTL) || status=1; \
+	for netlist in $(RESET_X_NETLISTS); do \
+	  scripts/check_reset_x.sh --simulator "$(SIM_CHECK)" --netlist $$netlist $(MACRO_MODELS) $(CELL_MODELS) || status=1; \
+	done; \
 	exit $$status
 
 check-slvt:
-	scripts/check_slvt.py build/smon_antenna/final.def build/chios_smon/final.def
+	scripts/check_slvt.py $(PARTITION_DEF) $(FLAT_TOP_DEF)
 
 check-scan-shift:
 	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) $(SCAN_NETLIST) $(SCAN_CHAINS)
@@ -132,7 +135,7 @@ check-scan-shift:
 # All 18 chains of the top, through the routed partitions.
 check-scan-shift-top:
 	scripts/check_scan_shift.py --simulator "$(SIM_CHECK)" $(MACRO_MODELS:%=--model %) \
-	  --netlist build/smon_antenna/final.v build/chios_smon/final.v build/phys/chios_smon/scan_chains.txt
+	  --netlist $(PARTITION_NETLIST) $(FLAT_TOP_NETLIST) build/phys/chios_smon/scan_chains.txt
 
 # OWN CHECKS ON THE ROUTED LEVELS
 # Each check copies the routed netlists and DEFs it reads and extracts their
@@ -167,7 +170,7 @@ idle-power:
 	  --work build/idle_power --top-netlist $(IDLE_POWER_TOP_NETLIST) --top-def $(IDLE_POWER_TOP_DEF) \
 	  --netlist $(PARTITION_NETLIST) --def $(PARTITION_DEF) \
 	  $(if $(IDLE_POWER_BUSY_NS),--busy-window $(IDLE_POWER_BUSY_NS)) $(if $(IDLE_POWER_IDLE_NS),--idle-window $(IDLE_POWER_IDLE_NS)) \
-	  --rtl "$(RTL_chios_smon)"
+	  --rtl "$(CHECK_RTL)"
 
 # HAND-OFF VIEWS
 # What chip integration receives of each level, built from the final
@@ -193,39 +196,64 @@ floorplan-check: build/phys/smon_antenna/4_place.def
 
 # The same rules on both routed levels, chains included.
 floorplan-check-routed:
-	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml --stitched build/smon_antenna/final.def
-	$(FLOORPLAN_CHECK) --settings flow/chios_smon/settings.tcl --limits signoff/chios_smon.limits.toml --stitched build/chios_smon/final.def
+	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml --stitched $(PARTITION_DEF)
+	$(FLOORPLAN_CHECK) --settings flow/chios_smon/settings.tcl --limits signoff/chios_smon.limits.toml --stitched $(FLAT_TOP_DEF)
 
-mutants:
-	signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
-	signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
+# Mutants of the RTL that the release delivers, with the ECO's patch.
+mutants: eco-source
+	signoff run signoff/chios_smon_eco.toml --only mutants --out build/signoff/chios_smon_eco.mutants
+	signoff run signoff/smon_antenna_eco.toml --only mutants --out build/signoff/smon_antenna_eco.mutants
 
 ci:
 	scripts/ci.sh
 
-# Every level from its sources to GDS, sign-off of each, and the project's
-# own checks of what sign-off does not measure.
+# Release 1.2 from its sources to GDS, the ECO on its routed partition,
+# sign-off of the ECO at each level, and the project's own checks of what
+# sign-off does not measure, on the ECO's databases (ECO_CHECKS below).
 # Every step runs even after one fails, and the target fails at the end.
 # Sign-off records its figures in runs/signoff.csv.
-OWN_CHECKS := check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power
+OWN_CHECKS := check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power \
+  equivalence-eco
 
-signoff: route
+signoff: route eco
 	@failed=""; \
-	for level in smon_antenna chios_smon; do \
+	for level in smon_antenna_eco chios_smon_eco; do \
 	  signoff run signoff/$$level.toml -j 8 --record || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: no step failed; each level's verdict line says whether it is signed off or open"
 
 # ECO OF RELEASE 1.2
 # The reset of the memory enables goes into release 1.2's routed partition as
-# a functional ECO. The partition's GDS and views are written again from it,
-# and the top's GDS is merged from its released DEF with the changed
-# partition. All of it lies under build/eco/, logs and reports included, so
-# that release 1.2's files stay as they were.
+# a functional ECO. Release 1.2's RTL stays in rtl/; the ECO's RTL is a copy
+# with eco/rtl.patch applied, and the ECO's design files name that copy. The
+# partition's GDS and views are written again from the changed database, and
+# the top keeps its released layout and takes them. All of it lies under
+# build/eco/, logs and reports included, so that release 1.2's files stay as
+# they were.
+ECO_SOURCE := build/eco/source
+RTL_ECO_smon_antenna := $(RTL_smon_antenna:%=$(ECO_SOURCE)/%)
+RTL_ECO_chios_smon := $(RTL_chios_smon:%=$(ECO_SOURCE)/%)
+ECO_DESIGNS := build/eco/designs/smon_antenna.json build/eco/designs/chios_smon.json
+
+INPUTS_eco-source := eco/rtl.patch scripts/eco_design.py designs/smon_antenna.json designs/chios_smon.json $(RTL_chios_smon)
+$(ECO_DESIGNS) $(RTL_ECO_chios_smon) &: build/stamps/eco-source.md5
+	rm -rf $(ECO_SOURCE) build/eco/designs
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < eco/rtl.patch
+	python3 scripts/eco_design.py --source $(ECO_SOURCE) --out build/eco/designs designs/smon_antenna.json designs/chios_smon.json
+
+eco-source: $(ECO_DESIGNS)
+
+# The patched RTL synthesized afresh, as sign-off's equivalence and the
+# four-state check take it.
+INPUTS_eco-synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_census.py constraints/smon_antenna_func.sdc \
+  constraints/smon_antenna_drivers.sdc $(RTL_ECO_smon_antenna)
+
 define run_eco_stage
 mkdir -p build/eco/phys/logs
 env RESULTS_DIR=build/eco/phys/smon_antenna $(2) $(PNR_SCRIPT) -log build/eco/phys/logs/smon_antenna-$(1).log \
@@ -248,12 +276,31 @@ INPUTS_smon_antenna-eco-views := flow/smon_antenna/settings.tcl flow/smon_antenn
 $(ECO_VIEWS_smon_antenna) &: build/stamps/smon_antenna-eco-views.md5
 	$(call run_eco_stage,views,FINAL_DIR=build/eco/smon_antenna)
 
-build/eco/chios_smon/final.gds: build/chios_smon/final.def build/eco/smon_antenna/views/smon_antenna.lef \
+# The top's released DEF and netlist, copied as the ECO's, and its GDS with
+# the changed partition.
+build/eco/chios_smon/final.def build/eco/chios_smon/final.v: build/eco/chios_smon/%: build/chios_smon/%
+	mkdir -p $(@D)
+	cp $< $@
+
+build/eco/chios_smon/final.gds: build/eco/chios_smon/final.def build/eco/smon_antenna/views/smon_antenna.lef \
   build/eco/smon_antenna/final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< \
 	  --block smon_antenna build/eco/smon_antenna/views/smon_antenna.lef build/eco/smon_antenna/final.gds --out $@
 
-eco: $(ECO_smon_antenna) build/eco/smon_antenna/final.gds $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.gds
+INPUTS_equivalence-smon_antenna-eco := build/eco/smon_antenna/final.v build/synth/smon_antenna/synth.v tools/equivalence.py \
+  tools/jobs/smon_antenna.yaml $(RTL_ECO_smon_antenna)
+
+equivalence-eco: build/equivalence/smon_antenna-eco/pass
+
+# The own checks read the ECO's netlists, DEFs and RTL.
+ECO_CHECKS := PARTITION_NETLIST=build/eco/smon_antenna/final.v PARTITION_DEF=build/eco/smon_antenna/final.def \
+  SCAN_NETLIST=build/eco/smon_antenna/final.v FLAT_TOP_NETLIST=build/eco/chios_smon/final.v \
+  FLAT_TOP_DEF=build/eco/chios_smon/final.def IDLE_POWER_TOP_NETLIST=build/eco/chios_smon/final.v \
+  IDLE_POWER_TOP_DEF=build/eco/chios_smon/final.def CHECK_RTL="$(RTL_ECO_chios_smon)" \
+  RESET_X_NETLISTS="build/eco/synth/smon_antenna/synth.v build/eco/smon_antenna/final.v"
+
+eco: $(ECO_DESIGNS) build/eco/synth/smon_antenna/synth.v $(ECO_smon_antenna) build/eco/smon_antenna/final.gds \
+  $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.v build/eco/chios_smon/final.gds
 
 clean:
 	rm -rf build/*

@@ -26,11 +26,14 @@ step() {
 }
 
 # FUNCTION
+# The design and bench checks judge the RTL that the release delivers: release
+# 1.2's with the ECO's patch applied.
 step model scripts/model_check.sh
-step bench_top signoff run signoff/chios_smon.toml --only lock,design,bench,coverage --out build/signoff/chios_smon.bench
-step bench_partition signoff run signoff/smon_antenna.toml --only lock,design,bench,coverage --out build/signoff/smon_antenna.bench
-step mutants_top signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
-step mutants_partition signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
+step eco_source make eco-source
+step bench_top signoff run signoff/chios_smon_eco.toml --only lock,design,bench,coverage --out build/signoff/chios_smon_eco.bench
+step bench_partition signoff run signoff/smon_antenna_eco.toml --only lock,design,bench,coverage --out build/signoff/smon_antenna_eco.bench
+step mutants_top signoff run signoff/chios_smon_eco.toml --only mutants --out build/signoff/chios_smon_eco.mutants
+step mutants_partition signoff run signoff/smon_antenna_eco.toml --only mutants --out build/signoff/smon_antenna_eco.mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth

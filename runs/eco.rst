@@ -1,6 +1,12 @@
 Reset ECO of the partition
 ==========================
 
+This is the record of the functional ECO that release 1.3 puts on release
+1.2 (commit 9cad361). Its release run, ``make signoff`` from a clean
+checkout, has not been made yet, so no figure below is a sign-off figure of
+the ECO. The figures come from the runs named with them, on release 1.2's
+databases of its own release run.
+
 The ECO clears the read request register of eight macro wrappers in the
 partition while the main reset is low. Synthesis gates each wrapper's output
 register with a read flag that follows that request register, so ten inferred
@@ -10,11 +16,13 @@ after the shortest main reset that ``doc/interface.rst`` allows. It adds no
 register, and in the netlist it is one AND2 on the D pin of each of the eight
 registers.
 
-``rtl.patch`` is the RTL change, relative to the repository root
-(``patch -p1 < eco/rtl.patch``). The RTL under ``rtl/`` stays that of
-release 1.2. ``edit_netlist.py NETLIST OUTPUT`` makes the same change on a
-netlist of the partition (synthesized, placed or routed) and names the
-reset net that it took in each unit.
+``eco/rtl.patch`` is the RTL change, relative to the repository root. The
+RTL under ``rtl/`` stays that of release 1.2, and ``make eco-source``
+writes the patched copy to ``build/eco/source/`` with design files that name
+it (``scripts/eco_design.py``). ``eco/edit_netlist.py NETLIST OUTPUT``
+makes the same change on a netlist of the partition (synthesized, placed or
+routed) and names the reset net that it took in each unit; the layout stage
+``flow/smon_antenna/eco.tcl`` makes it on the routed database.
 
 Shortest main reset
 -------------------
@@ -287,12 +295,52 @@ odd number of inverters after the QN of ``reset_n$_DFF_P_``. Where a
 driver has no other load, it can be swapped for a cell that takes the reset
 as well (the trace request's OR2 for an OA21), which saves that AND2.
 
+Layout ECO
+----------
+
+``make eco`` runs ``flow/smon_antenna/eco.tcl`` on release 1.2's routed
+partition database (``build/smon_antenna/final.odb``) and writes the ECO's
+database, DEF and netlist to ``build/eco/smon_antenna/``, then its GDS, its
+abstract and one timing view per corner, each corner in a session of its
+own. The top keeps release 1.2's DEF and netlist, copied to
+``build/eco/chios_smon/``, and its GDS is merged again with the changed
+partition.
+
+The stage adds each AND2 beside its register, with every other instance
+locked during legalization, and takes the reset from the nearest net of the
+true-polarity reset. Only the touched nets are routed again. It stops if a
+released cell moved, if any pin but the eight D pins changed its net, if a
+clock wire moved, or if pins or outline changed. On release 1.2's
+databases (development run of the stage, 19 s, detailed routing 2.3 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - cells added
+     - 8 AND2x2_ASAP7_75t_R (``eco_reset_0`` to ``_7``), 0.34 to 2.09 um from their registers
+   * - fill
+     - 9 fill cells removed where the new cells go, 13 added in the gaps that wider decaps left
+   * - nets routed again
+     - 8 new and 12 existing (the eight old D nets' drivers and four reset nets); no other wire moved
+   * - router violations, antennas, wiring, placement
+     - 0, 0, 0, clean
+   * - worst setup at SS, hold at SS, hold at FF
+     - +29.0, +29.3, +9.1 ps, as release 1.2's route stage reports
+   * - paths through the new cells
+     - setup +234.7 ps, hold +99.6 ps at SS and +41.4 ps at FF
+   * - abstract and views
+     - LEF equal to release 1.2's; Liberty views differ by 0.7 um2 of area and 0.01 ps in a few table entries
+   * - scan, SLVT, routed floorplan rules
+     - both chains shift (3,450 flops each), pass, pass
+
+The stage repeats the macro pin-access blockages of the routing stage. The
+routing stage stays as release 1.2 has it, so the lines are not shared.
+
 Open points
 -----------
 
-- The timing of the eight AND2s was not analysed. The history requests
-  pass an AO32 already and the request registers sit behind gated clocks,
-  so setup at their D pins must be timed by sign-off after the ECO.
 - Equivalence was proved on release 1.2's synthesized netlist with the
   edit. On the placed netlist with the edit it ended without an answer
   (``no-proof``, no counterexample), also with ``rst_n`` named as the reset

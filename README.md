@@ -20,8 +20,9 @@ alone (31,981 cells after synthesis against 30,000, 76.29 mW against
 Release 1.1 (commit 94ce41f) is the last release signed off with SIGNOFF
 PASS at both levels. The bench has since been strengthened on release 1.2's
 RTL (`runs/mutants.rst`), and a functional ECO of the partition is being
-prepared in `eco/` and `flow/smon_antenna/eco.tcl`; it has no run of record
-yet.
+prepared in `eco/` and `flow/smon_antenna/eco.tcl` (`runs/eco.rst`). It has
+no run of record yet: `make signoff` now builds release 1.2, applies the
+ECO and signs off the ECO's configurations (`signoff/*_eco.toml`).
 
 ## Targets
 
@@ -66,7 +67,7 @@ Known limitations:
   without reset, so after the shortest main reset (two `clk` edges in the
   partition) those enables stay unknown until the first read. The
   four-state reset check now uses that reset and fails on release 1.2's
-  netlist. The fix is the ECO in `eco/`, not yet released.
+  netlist. The fix is the ECO in `eco/` (`runs/eco.rst`), not yet released.
 - Release 1.2 missed its two recovery goals (`signoff/pending`,
   `runs/recovery.rst`).
 - The kit's memories have typical-only Liberty views and no layout, so

@@ -335,6 +335,16 @@ databases (development run of the stage, 19 s, detailed routing 2.3 s):
    * - scan, SLVT, routed floorplan rules
      - both chains shift (3,450 flops each), pass, pass
 
+``make check-reset-x`` with the ECO's netlists, run at commit 32c4aee on
+the ECO stage's output from release 1.2's databases, passes on the patched
+RTL, on the patched RTL synthesized afresh and on the ECO's routed netlist,
+and fails on release 1.2's synthesized netlist in the same run::
+
+    PASS reset-x: 749 clk and 129 pclk samples, 8 accesses, no unknown output after a main reset of 2 clk edges (seed 1, 1 s)
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/eco/synth/smon_antenna/synth.v, 0 s)
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, .../eco/smon_antenna/final.v, 0 s)
+    FAIL reset-x netlist: 10 of 36 clock gates with an unknown ENA or GCLK after a reset of 2 clk edges (320 of 1152 samples), simulator exit 1
+
 The stage repeats the macro pin-access blockages of the routing stage. The
 routing stage stays as release 1.2 has it, so the lines are not shared.
 

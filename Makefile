@@ -175,8 +175,10 @@ idle-power:
 # HAND-OFF VIEWS
 # What chip integration receives of each level, built from the final
 # databases into build/handoff/, and read back once.
-handoff: route
-	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" --out build/handoff
+# The views are the ECO's: its partition, and release 1.2's top with it.
+handoff: route eco
+	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" --out build/handoff \
+	  --partition build/eco/smon_antenna --top build/eco/chios_smon --signoff-report build/signoff/chios_smon_eco/report.json
 
 # BUMPS
 # The top's feed points under the bump array, written from its power grid and
@@ -276,9 +278,9 @@ INPUTS_smon_antenna-eco-views := flow/smon_antenna/settings.tcl flow/smon_antenn
 $(ECO_VIEWS_smon_antenna) &: build/stamps/smon_antenna-eco-views.md5
 	$(call run_eco_stage,views,FINAL_DIR=build/eco/smon_antenna)
 
-# The top's released DEF and netlist, copied as the ECO's, and its GDS with
-# the changed partition.
-build/eco/chios_smon/final.def build/eco/chios_smon/final.v: build/eco/chios_smon/%: build/chios_smon/%
+# The top's released database, DEF and netlist, copied as the ECO's, and its
+# GDS with the changed partition.
+build/eco/chios_smon/final.odb build/eco/chios_smon/final.def build/eco/chios_smon/final.v: build/eco/chios_smon/%: build/chios_smon/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -300,7 +302,7 @@ ECO_CHECKS := PARTITION_NETLIST=build/eco/smon_antenna/final.v PARTITION_DEF=bui
   RESET_X_NETLISTS="build/eco/synth/smon_antenna/synth.v build/eco/smon_antenna/final.v"
 
 eco: $(ECO_DESIGNS) build/eco/synth/smon_antenna/synth.v $(ECO_smon_antenna) build/eco/smon_antenna/final.gds \
-  $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.v build/eco/chios_smon/final.gds
+  $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.odb build/eco/chios_smon/final.v build/eco/chios_smon/final.gds
 
 clean:
 	rm -rf build/*

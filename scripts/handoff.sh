@@ -8,13 +8,15 @@ root=$(pwd)
 # a Tcl file given last. With --readback-only the views already in OUT are
 # read back again and nothing is built.
 usage="usage: scripts/handoff.sh --timer COMMAND --extractor COMMAND --layout COMMAND --out DIR
-       [--work DIR] [--signoff-report FILE] [--readback-only]"
+       [--work DIR] [--partition DIR] [--top DIR] [--signoff-report FILE] [--readback-only]"
 timer=""
 extractor=""
 layout=""
 out=""
 work=""
 signoff_report=build/signoff/chios_smon/report.json
+partition=build/smon_antenna
+top=build/chios_smon
 readback_only=0
 while [ $# -gt 0 ]; do
   case $1 in
@@ -24,6 +26,8 @@ while [ $# -gt 0 ]; do
     --out) out=${2:-}; shift 2 || shift ;;
     --work) work=${2:-}; shift 2 || shift ;;
     --signoff-report) signoff_report=${2:-}; shift 2 || shift ;;
+    --partition) partition=${2:-}; shift 2 || shift ;;
+    --top) top=${2:-}; shift 2 || shift ;;
     --readback-only) readback_only=1; shift ;;
     *) echo "$usage"; exit 2 ;;
   esac
@@ -56,17 +60,17 @@ if [ $readback_only -eq 0 ]; then
   # SNAPSHOT
   # The final databases can be rewritten while this runs, so they are copied
   # first and every later step reads the copies.
-  for file in build/smon_antenna/final.{def,v,gds} build/smon_antenna/views/smon_antenna.lef \
-      build/smon_antenna/views/smon_antenna_{slow,typical,fast}.lib build/chios_smon/final.{odb,def,v,gds}; do
+  for file in $partition/final.{def,v,gds} $partition/views/smon_antenna.lef \
+      $partition/views/smon_antenna_{slow,typical,fast}.lib $top/final.{odb,def,v,gds}; do
     [ -f "$file" ] || fail "missing file $file"
   done
   rm -rf "$work" "$out/smon_antenna" "$out/chios_smon" "$out/readback.txt" "$out/README.txt"
   mkdir -p "$work/logs" "$work/read" "$work/smon_antenna/views" "$work/chios_smon/views" \
     "$out/smon_antenna" "$out/chios_smon"
-  cp build/smon_antenna/final.{def,v,gds} "$work/smon_antenna/"
-  cp build/smon_antenna/views/smon_antenna.lef build/smon_antenna/views/smon_antenna_{slow,typical,fast}.lib \
+  cp $partition/final.{def,v,gds} "$work/smon_antenna/"
+  cp $partition/views/smon_antenna.lef $partition/views/smon_antenna_{slow,typical,fast}.lib \
     "$work/smon_antenna/views/"
-  cp build/chios_smon/final.{odb,def,v,gds} "$work/chios_smon/"
+  cp $top/final.{odb,def,v,gds} "$work/chios_smon/"
 
   # COPIED VIEWS
   for level in "${levels[@]}"; do
@@ -191,5 +195,5 @@ for name in smon_antenna_func_v1 smon_antenna_func_v2 smon_antenna_shift chios_s
 done
 
 # RECORD
-"$python" scripts/handoff_record.py --out "$out" --work "$work" --signoff-report "$signoff_report" \
+"$python" scripts/handoff_record.py --out "$out" --work "$work" --signoff-report "$signoff_report" --signed-def "$top/final.def" \
   --seconds $((SECONDS - started)) $([ $readback_only -eq 1 ] && echo --readback-only)

@@ -302,7 +302,7 @@ def check_timing(record, design, signoff):
                                 f"constraints of that corner alone.")
 
 
-def read_signoff(path, layout_def):
+def read_signoff(path, signed_def, layout_def):
     if not os.path.isfile(path):
         return None
     with open(path) as source:
@@ -310,7 +310,7 @@ def read_signoff(path, layout_def):
     figures = report.get("figures", {})
     if "setup_slack_ns" not in figures or "hold_slack_ns" not in figures:
         return None
-    signed = report.get("inputs", {}).get("build/chios_smon/final.def")
+    signed = report.get("inputs", {}).get(signed_def)
     same = os.path.isfile(layout_def) and signed == sha256(layout_def)
     return {"setup_slack_ns": figures["setup_slack_ns"], "hold_slack_ns": figures["hold_slack_ns"],
             "same_layout": same, "verdict": report.get("verdict")}
@@ -385,6 +385,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--signed-def", default="build/chios_smon/final.def",
+                        help="the top's DEF as the sign-off report names it among its inputs")
     parser.add_argument("--seconds", type=int, required=True)
     parser.add_argument("--readback-only", action="store_true")
     arguments = parser.parse_args()
@@ -412,7 +414,8 @@ def main():
         record.notes.append(f"The kit's memories have no layout and stand as empty cells in {' and '.join(paths)} "
                             f"({cells.replace(' ', ', ')}).")
 
-    signoff = read_signoff(arguments.signoff_report, os.path.join(arguments.work, "chios_smon", "final.def"))
+    signoff = read_signoff(arguments.signoff_report, arguments.signed_def,
+                           os.path.join(arguments.work, "chios_smon", "final.def"))
     check_timing(record, design, signoff)
 
     # RECORD

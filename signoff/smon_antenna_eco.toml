@@ -11,8 +11,6 @@ gds = "build/eco/smon_antenna/final.gds"
 [frozen]
 start = "build/smon_antenna/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells make room for the ECO's cells beside their registers, and new fill closes the gaps that wider decaps leave"
 
 # The ECO adds at most 40 cells to release 1.2's routed partition.
 [[goal]]

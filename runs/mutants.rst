@@ -144,162 +144,132 @@ left survivors, and judged it on a second draw of each level
 that of release 1.2 throughout, and no new check fails on it, so
 ``signoff/pending`` gains no row.
 
-Caught counts, before (release 1.2's bench) and after (the bench at the
-commit that adds this section), each from a run of its own on this machine:
+"Before" is release 1.2's bench: the configured draws from the release run
+(``runs/recovery.rst``), the second draws from runs of their own. "After" is
+the bench at the commit that adds this section, one run for each draw and
+level (1,094 s and 1,026 s for the top, 797 s and 972 s for the partition,
+all four sharing the machine). Each failure quoted is the first of the
+mutant's run in the "after" check (``mutants/runs/NUMBER.log``, repeated by
+``NUMBER.log.cmd``). Every run passes with no mutant on, in Verilator and in
+the simulator.
+
+Configured draw
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and draw
+   * - Level
      - All modules, before
      - All modules, after
      - Control, before
      - Control, after
-   * - top, configured draw
+   * - top
      - 28 of 30
      - 28 of 30
      - 15 of 20
      - 17 of 20
-   * - top, seed 2
+   * - partition
+     - 30 of 30
+     - 30 of 30
+     - 19 of 20
+     - 19 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor before
+     - What it changed
+     - Test that now catches it, or the reason
+   * - top 102 (control)
+     - ``apb_pslverr`` cleared instead of held in a main reset with no access, so the flag that ended a refused transfer falls before the next one
+     - the APB monitor, which judges every access of every run (PREADY, PSLVERR and PRDATA against the interface) and checks that outside the access phase PREADY and PSLVERR keep the values that ended the last transfer. ``test=resets``: ``APB bus idle at 3332.259 ns with PREADY 1 and PSLVERR 0, expected 1 and 1 from the last transfer``
+   * - top 95 (control)
+     - the window's history read around a cut frame
+     - the frames after a dropped frame are compared bin by bin (the specification now defines the history that the fold reads then, and the model computes it), and ``test=gaps`` leaves idle cycles around the dropped frames. ``test=gaps``: ``antenna 1 frame 154 slot 0 (bin 0): log power 11, model 6``
+   * - top 104 (control)
+     - ``~active`` taken out of the warm-up restart
+     - survivor, no output can change. ``active`` is low with ``enable_steady`` high only in the frame after a cut start whose cut frame was not processed. That start is misplaced, so it restarts the warm-up itself, and the frame it begins is dropped, so ``good_frames``, the only reader, cannot count in it and is still 0 at the next frame start. Re-enabling an antenna and a frame start without sof behave the same with the mutant. Sign-off's proof stays undecided, also with ``patience = 10`` in a configuration of its own, because its proofs keep a CPU limit of 20 s
+   * - top 0, 24, 94, 110
+     - as in the first table of this record
+     - survivors, for the reasons given there
+   * - partition 100 (control)
+     - the trace write-back address loaded in every cycle
+     - survivor, equivalent by the reasoning in "Release run" above; sign-off's proof stays undecided with ``patience = 10`` for the same reason as 104
+
+Second draw (seed 2)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - All modules, after
+     - Control, before
+     - Control, after
+   * - top
      - 22 of 30 (bar 26: fails)
      - 28 of 30
      - 18 of 20
      - 19 of 20
-   * - partition, configured draw
-     - 30 of 30
-     - 30 of 30
-     - 19 of 20
-     - 19 of 20
-   * - partition, seed 2
+   * - partition
      - 29 of 30
      - 30 of 30
      - 17 of 20
      - 17 of 20
 
-The "before" figures of the configured draws are those of the release
-run (``runs/recovery.rst``). The "after" runs took 1,094 s and 1,026 s
-(top) and 797 s and 972 s (partition) with all four sharing the machine.
-
-New checks and the mutants they were seen to fail on
-----------------------------------------------------
-
-Each line below is the first failure of the mutant's run in the "after"
-check (``mutants/runs/NUMBER.log``, repeated by ``NUMBER.log.cmd``). Every
-run passes with no mutant on, in Verilator and in the simulator.
-
 .. list-table::
    :header-rows: 1
 
-   * - Draw and mutant
+   * - Survivor before
      - What it changed
-     - New check
-     - Failure
-   * - top 1, 102
-     - ``apb_pslverr`` cleared instead of held in a main reset with no access, so the flag that ended a refused transfer falls before the next one
-     - the APB monitor (every access of every run: PREADY, PSLVERR and PRDATA against the interface, and outside the access phase PREADY and PSLVERR keep the values that ended the last transfer)
-     - ``test=resets``: ``APB bus idle at 3332.259 ns with PREADY 1 and PSLVERR 0, expected 1 and 1 from the last transfer``
-   * - top 1, 95
-     - the window's history read around a cut frame
-     - the frames after a dropped frame are compared bin by bin (the specification now defines the history that the fold reads then, and the model computes it), and ``test=gaps`` leaves idle cycles around the dropped frames
-     - ``test=gaps``: ``antenna 1 frame 154 slot 0 (bin 0): log power 11, model 6``
-   * - top 2, 6
+     - Test that now catches it, or the reason
+   * - top 6
      - ``cfg_done`` of spine port 2 always high
-     - ``test=coefficients``: a ``COEF_WRITE`` with one antenna enabled must wait for that antenna's valid gap
-     - ``COEF_WRITE with antenna 2 alone enabled ends at cycle 26076, gaps from 26173``
-   * - top 2, 8
+     - ``test=coefficients``: a ``COEF_WRITE`` with one antenna enabled must wait for that antenna's valid gap. ``COEF_WRITE with antenna 2 alone enabled ends at cycle 26076, gaps from 26173``
+   * - top 8
      - antenna 6 stops 16 slots late
-     - ``test=trigger``: the source pauses every four samples around the end of the stop frame, and all partitions must agree on stopped in each pause
-     - ``partitions disagree on stopped after the same samples (STATUS 0x0000bf02)``
-   * - top 2, 10
+     - ``test=trigger``: the source pauses every four samples around the end of the stop frame, and all partitions must agree on stopped in each pause. ``partitions disagree on stopped after the same samples (STATUS 0x0000bf02)``
+   * - top 10
      - the end of the output stream always marked
-     - ``test=trace``: a one-antenna trace readout behind a held, then slow, sink keeps readout busy until its last beat is taken
-     - ``readout ends with 9 beats still to send (STATUS 0x00000000, IRQ_STATUS 0x02)``
-   * - top 2, 14
+     - ``test=trace``: a one-antenna trace readout behind a held, then slow, sink keeps readout busy until its last beat is taken. ``readout ends with 9 beats still to send (STATUS 0x00000000, IRQ_STATUS 0x02)``
+   * - top 14
      - antenna 1 applies a command at the start of a dropped frame
-     - ``test=restart`` and ``test=release``: a restart and a release meet an early frame start on antenna 1 and must apply one frame later
-     - ``test=restart``: ``antenna 1 packet 28 (frame 0): written flag 0, expected 1``
-   * - top 2, 19
+     - ``test=restart`` and ``test=release``: a restart and a release meet an early frame start on antenna 1 and must apply one frame later. ``test=restart``: ``antenna 1 packet 28 (frame 0): written flag 0, expected 1``
+   * - top 19
      - the freeze latency updated by a trigger with every antenna disabled
-     - ``test=trigger``: such a trigger leaves ``FREEZE_LATENCY`` unchanged
-     - ``FREEZE_LATENCY after a trigger with every antenna disabled reads 0x00000001, expected 0x00000004``
-   * - top 2, 24
+     - ``test=trigger``: such a trigger leaves ``FREEZE_LATENCY`` unchanged. ``FREEZE_LATENCY after a trigger with every antenna disabled reads 0x00000001, expected 0x00000004``
+   * - top 24
      - configuration writes also reach antenna 5
-     - ``test=mask``: a limit written to every antenna but 5 must not make antenna 5 hit
-     - ``TRIGGER_SOURCE reads 0x021, expected antennas 0x01``
-   * - top 2, 99; partition 2, 14
+     - ``test=mask``: a limit written to every antenna but 5 must not make antenna 5 hit. ``TRIGGER_SOURCE reads 0x021, expected antennas 0x01``
+   * - top 99 (control), partition 14
      - the trace's frame number loaded on the wrong condition
-     - ``test=warmup``: a trace readout of all eight antennas right after a main reset names frame 0 and returns the words kept from before it
-     - ``antenna 3 trace beat 0 after the main reset: ... seq 4294967048 ...`` (partition: antenna 0)
+     - ``test=warmup``: a trace readout of all eight antennas right after a main reset names frame 0 and returns the words kept from before it. ``antenna 3 trace beat 0 after the main reset: ... seq 4294967048 ...`` (partition: antenna 0)
+   * - top 3
+     - ``pipe_reset`` of antenna 4's FFT never high
+     - survivor, no port shows it. A reset of 14 cycles or more clears the framing registers by shifting, and after the shortest reset a stale end-of-frame marker can only start one extra frame when the antenna is next enabled. That frame carries the number of the first frame after the enable and is written over by it in the same slot, in warm-up. The new short main reset of ``test=resets`` passes with the mutant, and so did pulses at 31 offsets across a frame boundary of antenna 4 (0 to 120 cycles after slot 200), tried on a scratch copy of the bench
+   * - top 23
+     - the mask register file read on every cycle
+     - survivor, no output can change. The read data is used only with ``read3_valid``, the request, read and load of a valid read fall on edges that are open in both designs, and a write never meets a valid read of its word (the collision hold), so the data loaded is the same read
+   * - top 103 (control)
+     - trace headers and trailers also step ``header_seq`` and ``frame_index``
+     - survivor, no output can change: a trace packet uses neither, and both are loaded again before every antenna's packets
+   * - partition 97 (control)
+     - the readout's gate always open
+     - survivor, no output can change. An extra edge comes only after a cycle with ``wake`` and ``active`` low, where the registered start and credit are 0, so every register keeps its value, and the outputs load only on a valid delay stage
+   * - partition 92 (control)
+     - the statistics gate opened by every mask write request
+     - survivor. A mask write or trace read that arrives while the unit is idle is done one cycle sooner: ``cfg_done`` stays within the four cycles that the interface allows, and a limit may apply one frame earlier, which it leaves open. The change is timing that the specification does not fix, so no test can reject it
+   * - partition 102 (control)
+     - the mask write's collision hold removed
+     - survivor. The read and write of the same word meet on one edge, and the register file's model returns the old word, so the data are the same and only ``cfg_done`` comes a cycle earlier, inside the four allowed. The RTL's own assertion (``mask_collision``) catches it, but the mutated design carries no assertions
 
 ``test=resets`` also checks each reset alone, each in traffic, an access
 in the first cycle after each reset, unmapped reads and writes, writes to
 read-only and reads of write-only registers, and a main reset pulse shorter
 than a ``clk`` period in full traffic. The monitor fails a run in which it
 saw none of its twelve reset and refusal cases.
-
-Survivors left
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw and mutant
-     - Reason
-   * - top 1: 0, 24, 94, 110
-     - as in the first table of this record
-   * - top 1, 104 (control)
-     - ``~active`` taken out of the warm-up restart. ``active`` is low with
-       ``enable_steady`` high only in the frame after a cut start whose cut
-       frame was not processed. That start is misplaced, so it restarts the
-       warm-up itself, and the frame it begins is dropped, so ``good_frames``
-       cannot count in it and is still 0 at the next frame start. No input
-       sequence can therefore change ``good_frames``, the only reader. Re-enabling
-       an antenna and a frame start without sof behave the same with the
-       mutant. Sign-off's proof stays undecided, also with
-       ``patience = 10`` in a configuration of its own, because its proofs keep
-       a CPU limit of 20 s.
-   * - partition 1, 100 (control)
-     - equivalent by the reasoning in "Release run" above; sign-off's proof
-       stays undecided with ``patience = 10`` for the same reason
-   * - top 2, 3 (all)
-     - ``pipe_reset`` of antenna 4's FFT never high. A reset of 14 cycles or
-       more clears the framing registers by shifting, and after the shortest
-       reset a stale end-of-frame marker can only start one extra frame when
-       the antenna is next enabled. That frame carries the number of the
-       first frame after the enable and is written over by it in the same
-       slot, in warm-up, so no port shows it. The new short main reset of
-       ``test=resets`` passes with the mutant, and so did pulses at 31
-       offsets across a frame boundary of antenna 4 (0 to 120 cycles after
-       slot 200), tried on a scratch copy of the bench.
-   * - top 2, 23 (all)
-     - the mask register file read on every cycle. The read data is used
-       only with ``read3_valid``, the request, read and load of a valid read
-       fall on edges that are open in both designs, and a write never meets a
-       valid read of its word (the collision hold), so the data loaded is the
-       same read
-   * - top 2, 103 (control)
-     - trace headers and trailers also step ``header_seq`` and
-       ``frame_index``, which a trace packet does not use, and both are loaded
-       again before every antenna's packets
-   * - partition 2, 97 (control)
-     - the readout's gate always open. An extra edge comes only after a
-       cycle with ``wake`` and ``active`` low, where the registered start and
-       credit are 0, so every register keeps its value, and the outputs load
-       only on a valid delay stage
-   * - partition 2, 92 (control)
-     - the statistics gate opened by every mask write request. A mask write
-       or trace read that arrives while the unit is idle is done one cycle
-       sooner: ``cfg_done`` stays within the four cycles that the interface
-       allows, and a limit may apply one frame earlier, which it leaves open.
-       The change is timing that the specification does not fix, so no test
-       can reject it
-   * - partition 2, 102 (control)
-     - the mask write's collision hold removed. The read and write of the
-       same word then meet on one edge, and the register file's model returns
-       the old word, so the data are the same and only ``cfg_done`` comes a
-       cycle earlier, inside the four allowed. The RTL's own assertion
-       (``mask_collision``) catches it, but the mutated design carries no
-       assertions
 
 Bench time
 ----------

@@ -33,7 +33,7 @@ def tie_open_scan_inputs(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--stages", required=True)
+parser.add_argument("--stages", help="synthesis stages for a job that names hints")
 parser.add_argument("--job", required=True, help="job template")
 parser.add_argument("--run", required=True, help="folder of the run")
 parser.add_argument("--lib", action="append", default=[])
@@ -74,7 +74,8 @@ if options.remove_port:
 if options.tie_open_scan_inputs:
     netlist = tie_open_scan_inputs(netlist)
 (inputs / "net.v").write_text(netlist)
-shutil.copytree(options.stages, inputs / "stages")
+if options.stages:
+    shutil.copytree(options.stages, inputs / "stages")
 
 # JOB
 job = Path(options.job).read_text()

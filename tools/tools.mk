@@ -93,10 +93,12 @@ build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
 	touch $@
 
 # The ECO's routed partition against the patched RTL, with scan held off and
-# the scan outputs left out of both.
+# the scan outputs left out of both. Release 1.2's synthesis hints describe
+# its own RTL: with them the checker found no relation between the
+# registers, and without them it proves the ECO (runs/eco.rst).
 build/equivalence/%-eco/pass: build/stamps/equivalence-%-eco.md5
-	python3 tools/equivalence.py --top $* --netlist build/eco/$*/final.v --stages build/synth/$*/hints --remove-port scan_out \
-	  --job tools/jobs/$*.yaml --run build/equivalence/$*-eco --threads $(THREADS) \
+	python3 tools/equivalence.py --top $* --netlist build/eco/$*/final.v --remove-port scan_out \
+	  --job tools/jobs/$*_eco.yaml --run build/equivalence/$*-eco --threads $(THREADS) \
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_ECO_$*)
 	touch $@
 

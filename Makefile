@@ -289,8 +289,8 @@ build/eco/chios_smon/final.gds: build/eco/chios_smon/final.def build/eco/smon_an
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< \
 	  --block smon_antenna build/eco/smon_antenna/views/smon_antenna.lef build/eco/smon_antenna/final.gds --out $@
 
-INPUTS_equivalence-smon_antenna-eco := build/eco/smon_antenna/final.v build/synth/smon_antenna/synth.v tools/equivalence.py \
-  tools/jobs/smon_antenna.yaml $(RTL_ECO_smon_antenna)
+INPUTS_equivalence-smon_antenna-eco := build/eco/smon_antenna/final.v tools/equivalence.py tools/jobs/smon_antenna_eco.yaml \
+  $(RTL_ECO_smon_antenna)
 
 equivalence-eco: build/equivalence/smon_antenna-eco/pass
 

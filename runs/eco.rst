@@ -348,15 +348,70 @@ and fails on release 1.2's synthesized netlist in the same run::
 The stage repeats the macro pin-access blockages of the routing stage. The
 routing stage stays as release 1.2 has it, so the lines are not shared.
 
+Trial on release 1.2's databases
+--------------------------------
+
+Before the release run we ran the ECO's checks on the databases of release
+1.2's own release run (commit 9cad361, ``runs/recovery.rst``), in a clone
+of commit 3cede58 whose ``build/`` took those databases and the layout
+stage's output. These are trial figures, not the run of record.
+
+Equivalence of the ECO's routed partition against the patched RTL, by the
+equivalence checker with scan held off and the scan outputs left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against RTL
+     - Job
+     - Result
+   * - release 1.2 routed, release 1.2 RTL
+     - release 1.2's synthesis hints
+     - equivalent, 2.5 minutes
+   * - ECO routed, patched RTL
+     - release 1.2's synthesis hints
+     - no answer after 17 minutes ("no relation between the registers was found")
+   * - ECO routed, patched RTL
+     - hints of the patched RTL's fresh synthesis
+     - no answer after 17 minutes, as above
+   * - ECO routed, patched RTL
+     - no hints
+     - equivalent, 15 minutes
+
+The ECO's job (``tools/jobs/smon_antenna_eco.yaml``) therefore names no
+hints, and ``make equivalence-eco`` runs it.
+
+Own checks on the ECO's databases (the make targets with the ECO's netlists
+and DEFs, as ``make signoff`` runs them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2 (``runs/recovery.rst``)
+     - ECO, trial
+   * - SLVT share, partition and top
+     - 6.3%, 5.9%
+     - 6.3% of 37,919 cells, 5.9% of 14,206 cells
+   * - floorplan rules, routed partition and top, chains included
+     - pass
+     - pass (partition 58.7% utilization, 2 chains of 3,450 flops; top 89.9%, 18 chains)
+   * - scan shift, partition and all 18 chains of the top
+     - 2 of 2, 18 of 18
+     - 2 of 2, 18 of 18
+   * - flat timing, least inside a partition: SS setup, SS hold, SS gating setup, SS gating hold, FF hold, FF gating hold
+     - +36.3, +28.6, +239.1, +148.8, +8.8, +76.3 ps
+     - +36.2, +28.6, +240.2, +148.8, +8.8, +76.3 ps
+   * - flat timing, least on the boundaries: SS setup, FF hold
+     - +83.7, +23.3 ps
+     - +83.7, +23.3 ps (``u_ant6`` scan output, ``u_ant7`` ``rx7_sof``)
+
 Open points
 -----------
 
-- Equivalence was proved on release 1.2's synthesized netlist with the
-  edit. On the placed netlist with the edit it ended without an answer
-  (``no-proof``, no counterexample), also with ``rst_n`` named as the reset
-  in a copy of the job, while release 1.2's placed netlist proves equal to
-  its RTL in the same setup. The routed netlist was not compared, because
-  its stitched scan outputs differ from the RTL's.
+- With synthesis hints, the equivalence checker gave no answer on the
+  edited placed and routed netlists (see the trial above). Without hints it
+  proves the routed netlist; the placed one was not tried again.
 - The FFT's three delay-line flags (``u_fft.clockgate$_1`` to ``$_3``) have
   no reset either. They are known after two edges because ``advance`` is
   cleared by reset without a register, and the memory gate runs at the edge

@@ -381,6 +381,42 @@ equivalence checker with scan held off and the scan outputs left out:
 The ECO's job (``tools/jobs/smon_antenna_eco.yaml``) therefore names no
 hints, and ``make equivalence-eco`` runs it.
 
+Sign-off of the partition's ECO configuration, without ``--record``
+(``signoff run signoff/smon_antenna_eco.toml -j 8``, 35 minutes)::
+
+    PASS  frozen       6 of 6 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 265 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL smon_antenna_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``record`` fails only because ``runs/signoff.csv`` has no row for the ECO
+yet, which the release run's ``--record`` writes. A first trial had failed
+``frozen`` as well, on an exception for fill cells that matched no change
+(removed and added fill is no change to ``frozen``), and the exception was
+taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``runs/recovery.rst``)
+     - ECO, trial
+   * - cells added, removed, resized, moved; nets routed again
+     -
+     - 8, 0, 0, 0; 20
+   * - worst setup at SS, hold at FF
+     - +36.3 ps, +8.8 ps
+     - +36.2 ps, +8.8 ps
+   * - power at the sustained workload
+     - 76.29 mW
+     - 76.29 mW
+   * - static drop VDD, VSS
+     - 0.53%, 0.59%
+     - 0.53%, 0.59%
+   * - cells after synthesis (``synth_cells``, the patched RTL synthesized afresh)
+     - 31,981
+     - 32,309
+
 Own checks on the ECO's databases (the make targets with the ECO's netlists
 and DEFs, as ``make signoff`` runs them):
 

@@ -342,6 +342,13 @@ census of the synthesized netlist (``scripts/netlist_census.py``) lists
 every inferred gate with its bank, bit count and the start points of its
 enable, and fails on a gate that breaks the rule.
 
+Every gate enable must be known after the shortest main reset, in which the
+partition sees two ``clk`` edges of reset. A memory wrapper's read flag
+follows its request register and enables the gate of its output register,
+so the request of every wrapper whose flag enables a gate is cleared in
+reset. Release 1.2 lacks this for eight wrappers and ten gates; the
+release 1.3 ECO adds it (``runs/eco.rst``).
+
 Early frame starts
 ~~~~~~~~~~~~~~~~~~
 

@@ -19,10 +19,14 @@ alone (31,981 cells after synthesis against 30,000, 76.29 mW against
 `levels` because of it. Every other check and every own check passes.
 Release 1.1 (commit 94ce41f) is the last release signed off with SIGNOFF
 PASS at both levels. The bench has since been strengthened on release 1.2's
-RTL (`runs/mutants.rst`), and a functional ECO of the partition is being
-prepared in `eco/` and `flow/smon_antenna/eco.tcl` (`runs/eco.rst`). It has
-no run of record yet: `make signoff` now builds release 1.2, applies the
-ECO and signs off the ECO's configurations (`signoff/*_eco.toml`).
+RTL (`runs/mutants.rst`), and a functional ECO of the partition, release
+1.3 in the making, is in `eco/` and `flow/smon_antenna/eco.tcl`
+(`runs/eco.rst`). `make signoff` now builds release 1.2, applies the ECO
+(eight AND2 cells) and signs off the ECO's configurations
+(`signoff/*_eco.toml`) with the own checks on the ECO's databases. The ECO
+has no run of record yet. A trial on release 1.2's databases passed every
+check of the partition's ECO configuration but `record`, which only a run
+with `--record` can satisfy.
 
 ## Targets
 

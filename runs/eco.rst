@@ -441,6 +441,12 @@ and DEFs, as ``make signoff`` runs them):
    * - flat timing, least on the boundaries: SS setup, FF hold
      - +83.7, +23.3 ps
      - +83.7, +23.3 ps (``u_ant6`` scan output, ``u_ant7`` ``rx7_sof``)
+   * - idle over sustained standard-cell power of the whole design
+     - 4.5% (9.65 of 216.00 mW)
+     - 4.5% (9.66 of 216.10 mW), on the patched RTL's run
+   * - hand-off views of the ECO (``scripts/handoff.sh`` with the ECO's partition and top)
+     - read back, top setup +73.16 ps and hold +6.18 ps
+     - read back (35 views), top setup +73.16 ps and hold +6.18 ps; not compared with the ECO's top sign-off, which had no report yet
 
 Open points
 -----------

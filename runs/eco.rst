@@ -446,7 +446,7 @@ and DEFs, as ``make signoff`` runs them):
      - 4.5% (9.66 of 216.10 mW), on the patched RTL's run
    * - hand-off views of the ECO (``scripts/handoff.sh`` with the ECO's partition and top)
      - read back, top setup +73.16 ps and hold +6.18 ps
-     - read back (35 views), top setup +73.16 ps and hold +6.18 ps; not compared with the ECO's top sign-off, which had no report yet
+     - every view read back (Result: PASS), top setup +73.16 ps and hold +6.18 ps; not compared with the ECO's top sign-off, which had no report yet
 
 Open points
 -----------

@@ -390,7 +390,10 @@ Sign-off of the partition's ECO configuration, without ``--record``
     SIGNOFF FAIL smon_antenna_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
 
 ``record`` fails only because ``runs/signoff.csv`` has no row for the ECO
-yet, which the release run's ``--record`` writes. A first trial had failed
+yet, which the release run's ``--record`` writes. The mutants on the
+patched RTL, in this run and in the top's, leave the survivors of the
+configured draws of ``runs/mutants.rst`` (top 0, 24, 94, 104, 110; in the
+partition the write-back address mutant, numbered 101 here). A first trial had failed
 ``frozen`` as well, on an exception for fill cells that matched no change
 (removed and added fill is no change to ``frozen``), and the exception was
 taken out.

@@ -420,6 +420,27 @@ taken out.
      - 31,981
      - 32,309
 
+Sign-off of the top's ECO configuration, without ``--record`` and before
+its ``[frozen]`` start was changed (``signoff run
+signoff/chios_smon_eco.toml -j 8``, 62 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3699 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    ERROR goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL chios_smon_eco (not signed off): 26 passed; failed: frozen, levels, goals, record; not applicable: lock, antenna, rebuilt, faults
+
+- ``frozen`` stopped with "frozen.start is the final layout itself",
+  because the ECO's top DEF is release 1.2's byte for byte. The
+  configuration now starts from release 1.2's routed top netlist, and
+  ``--only frozen`` on the same databases passes: ports, netlist, clock
+  tree and logic with 0 changes, ``cells_added`` 0.
+- ``goals`` had no ``cells_added`` without ``frozen``, ``levels`` failed
+  because the partition's trial report says FAIL (on ``record`` alone), and
+  ``record`` has no row yet. The release run's ``--record`` answers the last
+  two.
+- Every other check passed: worst setup +73.2 ps at SS and hold +6.2 ps at
+  FF, power 614.6 mW, drop 1.05% VDD and 1.38% VSS, as release 1.2.
+
 Own checks on the ECO's databases (the make targets with the ECO's netlists
 and DEFs, as ``make signoff`` runs them):
 

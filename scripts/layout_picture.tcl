@@ -18,11 +18,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer [expr {[lsearch $::env(PICTURE_LAYERS) $layer] >= 0}]]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-# Without an area the image is empty offscreen, and nothing is written.
+# Without an area the image is empty offscreen, and nothing is written. The
+# area is the die with a margin of 3% for the pins.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
-lappend options -area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set margin [expr {0.03 * max([$die dx], [$die dy])}]
+lappend options -area [list [expr {([$die xMin] - $margin) / $dbu}] [expr {([$die yMin] - $margin) / $dbu}] \
+  [expr {([$die xMax] + $margin) / $dbu}] [expr {([$die yMax] + $margin) / $dbu}]]
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
 exit

@@ -401,7 +401,7 @@ frame D and the next three frames:
 A dropped frame that is cut in turn leaves its lane by the same rule, and
 the frame begun inside it is dropped and written like D.
 
-We keep the stale words on purpose. Clearing the rest of the cut frame's
+The stale words are kept on purpose. Clearing the rest of the cut frame's
 lane would need writes into a second macro during the dropped frame, with
 their own data and a stored cut position, and they could not finish when
 the dropped frame is cut in turn. E to E+2 are the first three good frames

@@ -96,8 +96,8 @@ show the register either, because the chains are stitched after
 placement. The sign-off command's own proofs of this mutant stop at their
 conflict and time limits.
 
-We applied each mutant by hand to a copy of the RTL, in all eight
-partitions as the draw does, and ran the affected run on the simulator
+Each mutant was applied by hand to a copy of the RTL, in all eight
+partitions as the draw does, and the affected run was run on the simulator
 as the bench script does:
 
 .. list-table::
@@ -137,8 +137,8 @@ the limit of 40 s.
 Review of release 1.2's bench
 -----------------------------
 
-After release 1.2 we strengthened the bench where the release's draws had
-left survivors, and judged it on a second draw of each level
+After release 1.2 the bench was strengthened where the release's draws had
+left survivors, and judged on a second draw of each level
 (``signoff run signoff/LEVEL.toml --only mutants --seed 2``, own
 ``--out``). The configured draw stays the one that CI runs. The RTL is
 that of release 1.2 throughout, and no new check fails on it, so

@@ -52,8 +52,8 @@ window's multipliers (19.5 ps)::
 
 An earlier placement, of the netlist before the last changes to the input
 stage, statistics unit and writer, missed by 3.7 ps on 2 endpoints (FFT stage
-8 to the output requantization). The paths were not changed on purpose, so we
-read the difference as placement noise of about 20 ps at this stage.
+8 to the output requantization). The paths were not changed on purpose, so the
+difference reads as placement noise of about 20 ps at this stage.
 
 Checks seen to fail
 -------------------

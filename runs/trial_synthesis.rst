@@ -60,7 +60,7 @@ The partition is 31% over its plan and the FFT accounts for all of it:
 Tap count
 ---------
 
-We keep TAPS = 4. A tap is about 1,200 cells of the window, so three taps
+TAPS stays 4. A tap is about 1,200 cells of the window, so three taps
 would bring the partition to about 34,300 cells, still 27% over the plan,
 and would leave one of the three window history macros unused, against the
 eleven-macro plan. The lever on size is the FFT (constant-coefficient

@@ -225,6 +225,11 @@ Hand-off views
 ``make handoff`` builds each level's views from its final database into
 ``build/handoff/``, reads each one back with the tool that would use it,
 and writes ``build/handoff/readback.txt``. Nothing there is committed.
+It hands over release 1.3: the partition's database, GDS, netlist, LEF and
+Liberty come from the ECO stage (``make eco``, under ``build/eco/``), and
+the top keeps release 1.2's database, netlist and DEF, with its GDS merged
+again with the ECO's partition. The read-back compares with the sign-off
+runs of the ECO's configurations.
 
 .. list-table::
    :header-rows: 1

@@ -2,10 +2,10 @@ Reset ECO of the partition
 ==========================
 
 This is the record of the functional ECO that release 1.3 puts on release
-1.2 (commit 9cad361). Its release run, ``make signoff`` from a clean
-checkout, has not been made yet, so no figure below is a sign-off figure of
-the ECO. The figures come from the runs named with them, on release 1.2's
-databases of its own release run.
+1.2 (commit 9cad361), and of release 1.3's release run, ``make signoff``
+from a clean checkout of commit 86b7baf (`Release run`_). Figures before
+that section come from the runs named with them, on release 1.2's databases
+of its own release run.
 
 The ECO clears the read request register of eight macro wrappers in the
 partition while the main reset is low. Synthesis gates each wrapper's output
@@ -348,16 +348,224 @@ and fails on release 1.2's synthesized netlist in the same run::
 The stage repeats the macro pin-access blockages of the routing stage. The
 routing stage stays as release 1.2 has it, so the lines are not shared.
 
-Trial on release 1.2's databases
---------------------------------
+Release run
+-----------
 
-Before the release run we ran the ECO's checks on the databases of release
-1.2's own release run (commit 9cad361, ``runs/recovery.rst``), in a clone
-of commit 3cede58 whose ``build/`` took those databases and the layout
-stage's output. These are trial figures, not the run of record.
+``make signoff`` ran once from a clean clone of commit 86b7baf with an
+empty ``build/`` folder and an empty ``HOME``, at 8 threads (``make signoff
+THREADS=8``). It rebuilt release 1.2 from its sources to GDS, applied the
+ECO, signed off both ECO configurations with ``--record`` and ran every own
+check on the ECO's databases. It took 146 minutes, while the
+partition's ``--release`` run (4 threads) and then the top's (6 threads)
+shared the machine, and ended with ``make signoff: no step failed``.
 
-Equivalence of the ECO's routed partition against the patched RTL, by the
-equivalence checker with scan held off and the scan outputs left out:
+Release 1.2's routed DEFs, netlists and GDS of both levels came out byte
+for byte those of its own release run at commit 9cad361
+(``runs/recovery.rst``), and the ECO's partition DEF and netlist those of
+the stage's development run above.
+
+Verdict lines::
+
+    SIGNOFF PASS smon_antenna_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS chios_smon_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``--record`` wrote 19 figures of the partition and 20 of the top to
+``runs/signoff.csv`` (rows ``smon_antenna_eco`` and ``chios_smon_eco``).
+``lock`` had no locked copy to compare in the clean clone, as in every
+release run. The ``[frozen]`` and goal lines::
+
+    smon_antenna_eco frozen: ports, clock_tree, placement, pins, pin_order, outline: 0 changes each
+    smon_antenna_eco figures: cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 20
+    smon_antenna_eco goals: die_area_um2 20424 (at most 20950), cells_added 8 (at most 40)
+    chios_smon_eco frozen: ports, netlist, clock_tree, logic: 0 changes each
+    chios_smon_eco figures: cells_added 0, cells_removed 0, cells_resized 0
+    chios_smon_eco goals: bench_bins_per_valid_cycle 1 (at least 1), bench_max_trigger_freeze_cycles 4 (at most 5), die_area_um2 1.8819e+05 (at most 1.927e+05), cells_added 0 (at most 0)
+    chios_smon_eco levels: build/signoff/smon_antenna_eco/report.json says PASS
+
+The top's ``[frozen]`` starts from release 1.2's routed top netlist, not
+its routed DEF: the ECO leaves the top's DEF as release 1.2 has it, byte for
+byte, and sign-off refuses a start that is the final layout itself. It
+therefore holds ports, netlist, clock tree and logic, and not placement,
+pins, pin order or outline, which the top's unchanged DEF keeps by
+construction.
+
+Own checks, as the run printed them::
+
+    PASS reset-x: 749 clk and 129 pclk samples, 8 accesses, no unknown output after a main reset of 2 clk edges (seed 1, 0 s)
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/eco/synth/smon_antenna/synth.v, 1 s)
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/eco/smon_antenna/final.v, 1 s)
+    PASS slvt build/eco/smon_antenna/final.def: 6.3% of 37919 cells, limit 25%
+    PASS slvt build/eco/chios_smon/final.def: 5.9% of 14206 cells, limit 25%
+    PASS scan-shift build/eco/smon_antenna/final.v: 2 of 2 chains shift, 3482 cycles at 100 MHz
+    PASS scan-shift build/eco/chios_smon/final.v: 18 of 18 chains shift, 3482 cycles at 100 MHz
+    PASS utilization: cells, taps and macros 11633 um2 over core 19811 um2 = 58.7%, limit 70%
+    PASS scan chains: 2 chains of 3450 to 3450 flops, 0 flops off chain
+    PASS utilization: cells, taps and macros 165706 um2 over core 184252 um2 = 89.9%, limit 95%
+    PASS channels: 9.94 to 9.94 um between partitions, limit 10.0 um
+    PASS flat-timing: 8 instances, every context meets SS setup, SS hold, SS gating_setup, SS gating_hold, FF hold, FF gating_hold
+    PASS idle-power: ratio 4.5% (limit 15%)
+    Verdict: EQUIVALENT (exit 0): ... (build/eco/smon_antenna/final.v against the patched RTL, 5 minutes)
+
+The floorplan check passed every rule on both routed levels (a few of its
+lines shown). The idle check gave 216.10 mW of standard cells at the
+sustained workload and 9.66 mW in idle (top's own cells 4.33 and 2.37 mW,
+the eight partitions' 211.77 and 7.29 mW). The flat-timing table is in the
+before-and-after table below.
+
+After the run, in the same checkout, ``make check-reset-x
+RESET_X_NETLISTS="build/synth/smon_antenna/synth.v build/smon_antenna/final.v"``
+ran the check on release 1.2's RTL and on its synthesized and routed
+partition netlists::
+
+    PASS reset-x: 749 clk and 129 pclk samples, 8 accesses, no unknown output after a main reset of 2 clk edges (seed 1, 0 s)
+    netlist smon_antenna: 31992 instances, 109 LVT and SLVT cell kinds on RVT models, 36 clock gates (25 inferred)
+    FAIL reset-x netlist: 10 of 36 clock gates with an unknown ENA or GCLK after a reset of 2 clk edges (320 of 1152 samples), simulator exit 1
+    netlist smon_antenna: 37922 instances, 115 LVT and SLVT cell kinds on RVT models, 36 clock gates (25 inferred)
+    FAIL reset-x netlist: 10 of 36 clock gates with an unknown ENA or GCLK after a reset of 2 clk edges (320 of 1152 samples), simulator exit 1
+
+The first netlist is release 1.2's synthesized partition
+(``build/synth/smon_antenna/synth.v``), the second its routed partition
+(``build/smon_antenna/final.v``). The RTL run passes on release 1.2's RTL
+as on the patched RTL, since an unknown condition of an RTL ``if`` holds
+the register.
+
+Release bars
+------------
+
+``signoff run --release`` ran on each ECO configuration in the same
+checkout, each with an output folder of its own (the partition at 4 threads
+while the top's sign-off ran, the top at 6 threads while the own checks
+ran)::
+
+    SIGNOFF PASS smon_antenna_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chios_smon_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``record`` compared 21 figures of the partition and 22 of the top with the
+rows that the release run had just written, and passed at both levels;
+``levels`` of the top read the partition's report of the release run
+(PASS). The partition's run took 60 minutes, the top's 69. The partition's mutants
+left survivor 101 (the write-back address mutant of ``runs/mutants.rst``,
+numbered 100 there), and the top's 0, 24, 94, 104 and 110, the survivors
+of the configured draw in ``runs/mutants.rst``; both passed the bar.
+
+``make handoff THREADS=4`` in the same checkout (16 minutes) built the
+hand-off views of the ECO's partition and of the top into
+``build/handoff/``, read each back and ended with ``Result: PASS``. The
+top's timing, read back from its netlist, SPEF and the handed-over
+functional SDC of each corner alone with the ECO's partition Liberty::
+
+    PASS  chios_smon (timing)  setup at SS +73.16 ps; hold at FF +6.18 ps; sign-off setup +73.16 ps, hold +6.18 ps on the same layout
+    Top hold at FF: +6.18 ps from apb_pwdata[17] to u_bridge_apb.request_wdata[17]$_DFF_P_/D with the handed-over constraints of that corner alone.
+
+Release 1.2's handed-over SDC, without drivers, had read -3.75 ps of FF
+hold at the same input; the SDC of each corner now carries sign-off's 285
+input drivers and 121 output loads.
+
+Before and after
+----------------
+
+Release 1.2's figures come from its release run (``runs/recovery.rst``),
+release 1.3's from the release run above. Slack in ps at the corner named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (ECO)
+   * - verdict, partition and top
+     - OPEN (goals of release 1.2), OPEN (levels)
+     - PASS, PASS
+   * - partition cells added, removed, resized, moved; nets routed again
+     - (release)
+     - 8, 0, 0, 0; 20
+   * - top cells added, removed, resized
+     - (release)
+     - 0, 0, 0 (DEF unchanged)
+   * - partition placed cells, cell area
+     - 37,911, 5,771.27 um2
+     - 37,919, 5,771.97 um2
+   * - partition wire length, vias
+     - 187,514 um, 340,432
+     - 187,569 um, 340,511
+   * - worst setup at SS: partition, top
+     - +36.3, +73.2
+     - +36.2, +73.2
+   * - worst hold at FF: partition, top
+     - +8.8, +6.2
+     - +8.8, +6.2
+   * - worst hold at SS: partition, top
+     - +28.6, +19.4
+     - +28.6, +19.4
+   * - flat, inside a partition: SS setup, SS hold, FF hold, SS gating setup, SS gating hold, FF gating hold
+     - +36.3, +28.6, +8.8, +239.1, +148.8, +76.3
+     - +36.2, +28.6, +8.8, +240.2, +148.8, +76.3
+   * - flat, top to partition: SS setup, SS hold, FF hold
+     - +141.6 (``u_ant5``), +64.9 (``u_ant7``), +23.3 (``u_ant7``)
+     - +141.6 (``u_ant5``), +64.9 (``u_ant7``), +23.3 (``u_ant7``, ``rx7_sof``)
+   * - flat, partition to top: SS setup, SS hold, FF hold
+     - +83.7 (``u_ant6``), +96.8 (``u_ant0``), +52.9 (``u_ant0``)
+     - +83.7 (``u_ant6``, ``scan_out[13]``), +96.8 (``u_ant0``), +52.9 (``u_ant0``)
+   * - flat, gating checks across the boundary
+     - no path
+     - no path
+   * - static drop, partition VDD, VSS (limit 1%)
+     - 0.53%, 0.59%
+     - 0.53%, 0.59%
+   * - static drop, top VDD, VSS at 40 um bumps (limit 2%)
+     - 1.05%, 1.38%
+     - 1.05%, 1.38%
+   * - power at the sustained workload, partition, top
+     - 76.29 mW, 614.60 mW
+     - 76.29 mW, 614.62 mW
+   * - standard cells of the whole design at the sustained workload, in idle; idle ratio (limit 15%)
+     - 216.00 mW, 9.65 mW; 4.5%
+     - 216.10 mW, 9.66 mW; 4.5%
+   * - four-state reset check after the shortest main reset
+     - FAIL on the synthesized and routed partition netlists, 10 of 36 gates
+     - PASS on the synthesized and routed partition netlists
+   * - SLVT share, partition and top
+     - 6.3%, 5.9%
+     - 6.3% of 37,919 cells, 5.9% of 14,206 cells
+   * - scan shift
+     - 2 of 2, 18 of 18 chains
+     - 2 of 2, 18 of 18 chains
+   * - top's hand-off SDC read back alone: setup at SS, hold at FF
+     - hold -3.75 ps at ``apb_pwdata[17]`` without drivers (``runs/recovery.rst``)
+     - +73.16, +6.18 ps, equal to sign-off
+   * - cells after synthesis (the patched RTL synthesized afresh, for ``equiv``)
+     - 31,981
+     - 32,309
+
+What failed or went unchecked
+-----------------------------
+
+- Nothing failed in the release run or in either ``--release`` run.
+- ``lock`` is not applicable in a clean clone, which holds no locked copy.
+- ``drc`` ran the deck on a draw of windows: 45 of the partition's 225 and
+  391 of the top's 1,952 (one seed each), not on the whole die.
+- ``rtl`` of the partition rests 767 of 22,056 compare points on 20,000
+  random cycles, not on a proof (770 in release 1.2).
+- Macro timing, power and drop rest on the memories' typical-only views.
+- The equivalence checker proves the ECO's routed netlist against the
+  patched RTL only without synthesis hints; with them it gave no answer
+  (see below). The placed netlist was not tried again.
+- Sign-off's ``equiv`` compares the ECO's routed partition with the patched
+  RTL synthesized afresh (32,309 cells), which differs in 328 cells from
+  the netlist that the ECO edits.
+- The top's ``[frozen]`` holds its netlist, not its DEF (see above).
+- Release 1.2's two recovery goals (cells after synthesis and power) stay
+  missed and stand in ``signoff/pending`` under release 1.2's
+  configuration; they are not this ECO's goals.
+
+Equivalence without hints
+-------------------------
+
+Before the release run the ECO's checks ran on the databases of release
+1.2's own release run (commit 9cad361), in a clone of commit 3cede58 whose
+``build/`` took those databases and the layout stage's output. Equivalence
+of the ECO's routed partition against the patched RTL, by the equivalence
+checker with scan held off and the scan outputs left out:
 
 .. list-table::
    :header-rows: 1
@@ -379,105 +587,26 @@ equivalence checker with scan held off and the scan outputs left out:
      - equivalent, 15 minutes
 
 The ECO's job (``tools/jobs/smon_antenna_eco.yaml``) therefore names no
-hints, and ``make equivalence-eco`` runs it.
+hints, and ``make equivalence-eco`` runs it. The same trial found that the
+top's ``[frozen]`` could not start from release 1.2's top DEF, which the
+release run's configuration mends, and that the partition's ``[frozen]``
+failed on an exception for fill cells that matched no change (removed and
+added fill is no change to ``frozen``); the exception was taken out.
 
-Sign-off of the partition's ECO configuration, without ``--record``
-(``signoff run signoff/smon_antenna_eco.toml -j 8``, 35 minutes)::
+Pictures of the routed levels of the release run (M2 to M6, and M7 at the
+top; ``scripts/layout_picture.tcl``). The eight AND2 cells are too small to
+show at this scale; the top is release 1.2's layout with the ECO's
+partition:
 
-    PASS  frozen       6 of 6 items passed, 213 s
-    PASS  equiv        6 of 6 items passed, 265 s
-    PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF FAIL smon_antenna_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+.. image:: eco_smon_antenna_routed.png
+   :alt: Routed partition of release 1.3
 
-``record`` fails only because ``runs/signoff.csv`` has no row for the ECO
-yet, which the release run's ``--record`` writes. The mutants on the
-patched RTL, in this run and in the top's, leave the survivors of the
-configured draws of ``runs/mutants.rst`` (top 0, 24, 94, 104, 110; in the
-partition the write-back address mutant, numbered 101 here). A first trial had failed
-``frozen`` as well, on an exception for fill cells that matched no change
-(removed and added fill is no change to ``frozen``), and the exception was
-taken out.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.2 (``runs/recovery.rst``)
-     - ECO, trial
-   * - cells added, removed, resized, moved; nets routed again
-     -
-     - 8, 0, 0, 0; 20
-   * - worst setup at SS, hold at FF
-     - +36.3 ps, +8.8 ps
-     - +36.2 ps, +8.8 ps
-   * - power at the sustained workload
-     - 76.29 mW
-     - 76.29 mW
-   * - static drop VDD, VSS
-     - 0.53%, 0.59%
-     - 0.53%, 0.59%
-   * - cells after synthesis (``synth_cells``, the patched RTL synthesized afresh)
-     - 31,981
-     - 32,309
-
-Sign-off of the top's ECO configuration, without ``--record`` and before
-its ``[frozen]`` start was changed (``signoff run
-signoff/chios_smon_eco.toml -j 8``, 62 minutes)::
-
-    PASS  drc          3 of 3 items passed, 3699 s
-    FAIL  levels       0 of 1 items passed, 0 s
-    ERROR goals        3 of 4 items passed, 0 s
-    SIGNOFF FAIL chios_smon_eco (not signed off): 26 passed; failed: frozen, levels, goals, record; not applicable: lock, antenna, rebuilt, faults
-
-- ``frozen`` stopped with "frozen.start is the final layout itself",
-  because the ECO's top DEF is release 1.2's byte for byte. The
-  configuration now starts from release 1.2's routed top netlist, and
-  ``--only frozen`` on the same databases passes: ports, netlist, clock
-  tree and logic with 0 changes, ``cells_added`` 0.
-- ``goals`` had no ``cells_added`` without ``frozen``, ``levels`` failed
-  because the partition's trial report says FAIL (on ``record`` alone), and
-  ``record`` has no row yet. The release run's ``--record`` answers the last
-  two.
-- Every other check passed: worst setup +73.2 ps at SS and hold +6.2 ps at
-  FF, power 614.6 mW, drop 1.05% VDD and 1.38% VSS, as release 1.2.
-
-Own checks on the ECO's databases (the make targets with the ECO's netlists
-and DEFs, as ``make signoff`` runs them):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Release 1.2 (``runs/recovery.rst``)
-     - ECO, trial
-   * - SLVT share, partition and top
-     - 6.3%, 5.9%
-     - 6.3% of 37,919 cells, 5.9% of 14,206 cells
-   * - floorplan rules, routed partition and top, chains included
-     - pass
-     - pass (partition 58.7% utilization, 2 chains of 3,450 flops; top 89.9%, 18 chains)
-   * - scan shift, partition and all 18 chains of the top
-     - 2 of 2, 18 of 18
-     - 2 of 2, 18 of 18
-   * - flat timing, least inside a partition: SS setup, SS hold, SS gating setup, SS gating hold, FF hold, FF gating hold
-     - +36.3, +28.6, +239.1, +148.8, +8.8, +76.3 ps
-     - +36.2, +28.6, +240.2, +148.8, +8.8, +76.3 ps
-   * - flat timing, least on the boundaries: SS setup, FF hold
-     - +83.7, +23.3 ps
-     - +83.7, +23.3 ps (``u_ant6`` scan output, ``u_ant7`` ``rx7_sof``)
-   * - idle over sustained standard-cell power of the whole design
-     - 4.5% (9.65 of 216.00 mW)
-     - 4.5% (9.66 of 216.10 mW), on the patched RTL's run
-   * - hand-off views of the ECO (``scripts/handoff.sh`` with the ECO's partition and top)
-     - read back, top setup +73.16 ps and hold +6.18 ps
-     - every view read back (Result: PASS), top setup +73.16 ps and hold +6.18 ps; not compared with the ECO's top sign-off, which had no report yet
+.. image:: eco_chios_smon_routed.png
+   :alt: Routed top of release 1.3
 
 Open points
 -----------
 
-- With synthesis hints, the equivalence checker gave no answer on the
-  edited placed and routed netlists (see the trial above). Without hints it
-  proves the routed netlist; the placed one was not tried again.
 - The FFT's three delay-line flags (``u_fft.clockgate$_1`` to ``$_3``) have
   no reset either. They are known after two edges because ``advance`` is
   cleared by reset without a register, and the memory gate runs at the edge

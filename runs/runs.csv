@@ -18,3 +18,6 @@ closure_run,chios_smon,make signoff from a clean checkout at 2c60fc1 (SIGNOFF PA
 recovery,smon_antenna,make signoff from a clean checkout at 9cad361 (SIGNOFF OPEN: goals synth_cells 31981 and power_mw 76.29; drop 0.53% VDD 0.59% VSS),36.3,0,8.8 (FF),0,0,20424 (die),recovery.rst
 recovery,chios_smon,make signoff from a clean checkout at 9cad361 (SIGNOFF OPEN: levels; drop 1.05% VDD 1.38% VSS at 40 um bumps),73.2,0,6.2 (FF),0,0,188193 (die),recovery.rst
 recovery,both,flat timing of eight contexts on the final databases at 9cad361,36.3,0,8.8 (FF),,,,recovery.rst
+eco_release,smon_antenna,make signoff from a clean checkout at 86b7baf (ECO configuration SIGNOFF PASS; cells_added 8 and nets_rerouted 20; drop 0.53% VDD 0.59% VSS),36.2,0,8.8 (FF),0,0,20424 (die),eco.rst
+eco_release,chios_smon,make signoff from a clean checkout at 86b7baf (ECO configuration SIGNOFF PASS; cells_added 0; drop 1.05% VDD 1.38% VSS at 40 um bumps),73.2,0,6.2 (FF),0,0,188193 (die),eco.rst
+eco_release,both,flat timing of eight contexts on the ECO's databases at 86b7baf,36.2,0,8.8 (FF),,,,eco.rst

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it,
 working concrete cases through it. A second set of cases was later raised
 by reading the plan against the requirements, and R15 to R18 by reading
-the plan of release 1.2 (area and power recovery). Every case below but C3
+the plan of release 1.2 (area and power recovery). R19 and R20 were found
+in release 1.2's results after its release and are fixed in release 1.3.
+Every case below but C3
 and R15 held for the plan as it then stood, and the plan was changed as the
 fix column says. The last column names the test or run that covers the case, and
 "open" where none exists yet.
@@ -108,6 +110,16 @@ fix column says. The last column names the test or run that covers the case, and
      - minor
      - Both are checked at the first synthesis and placement of release 1.2 and in its release run.
      - ``make check-slvt`` and ``make idle-power`` in the release run (``runs/recovery.rst``)
+   * - R19
+     - A main reset pulse shorter than a ``pclk`` period gives the partition two reset clocks. Ten inferred clock gates take their enables from memory read flags without reset, which stay unknown until the first read.
+     - serious
+     - Release 1.3, a functional ECO of release 1.2: the request registers of the eight memory wrappers whose flags drive those enables are cleared in reset, one AND2 each in the routed partition.
+     - ``make check-reset-x`` after a reset of 2 ``clk`` edges: fails on release 1.2's synthesized and routed partition, passes on the ECO's (``runs/eco.rst``)
+   * - R20
+     - The handed-over top SDC has no input drivers. Read back alone it gives -3.75 ps of FF hold at ``apb_pwdata[17]``, where sign-off gives +6.18 ps.
+     - serious
+     - ``make handoff`` writes each mode per corner with sign-off's input drivers and output loads, and its read-back must agree with sign-off within 1 ps.
+     - the read-back of ``make handoff`` in release 1.3's run: setup +73.16 ps, hold +6.18 ps, equal to sign-off (``runs/eco.rst``)
    * - C1
      - An APB access waits with its request up and ``rst_n`` pulses for 1 ns. A synchronizer of the main reset's state into ``pclk`` misses it, the APB side keeps waiting and the main side waits for the request to fall, so PREADY stays low for good.
      - serious

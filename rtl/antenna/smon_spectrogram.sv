@@ -229,9 +229,12 @@ module smon_spectrogram (
   assign read_low      = read_en & ~read_slot[4];
   assign read_high     = read_en & read_slot[4];
 
+  // The chip enables are cleared in reset, because synthesis gates each
+  // wrapper's output register with a read flag that follows its chip enable.
+  // After a main reset of two cycles the flags would stay unknown otherwise.
   smon_ram_256x128 u_buffer_low (
     .clk   (gated_clk),
-    .en    (write_low | read_low),
+    .en    ((write_low | read_low) & rst_n),
     .we    (write_low),
     .addr  (write_low ? write_address : read_address),
     .wdata ({log_power, packed_bytes}),
@@ -240,7 +243,7 @@ module smon_spectrogram (
 
   smon_ram_256x128 u_buffer_high (
     .clk   (gated_clk),
-    .en    (write_high | read_high),
+    .en    ((write_high | read_high) & rst_n),
     .we    (write_high),
     .addr  (write_high ? write_address : read_address),
     .wdata ({log_power, packed_bytes}),

@@ -122,9 +122,12 @@ module smon_statistics (
     end
   end
 
+  // The read enables are cleared in reset, because synthesis gates each
+  // wrapper's output register with a read flag that follows its read enable.
+  // After a main reset of two cycles the flags would stay unknown otherwise.
   smon_regfile_128x64 u_trace (
     .clk     (gated_clk),
-    .rd_en   (trace_read_enable),
+    .rd_en   (trace_read_enable & rst_n),
     .rd_addr (trace_read_address),
     .rd_data (trace_word),
     .wr_en   (trace_write_enable),
@@ -136,7 +139,7 @@ module smon_statistics (
   // that no input register of the wrapper is tied to a constant.
   smon_regfile_128x64 u_mask (
     .clk     (gated_clk),
-    .rd_en   (log_valid),
+    .rd_en   (log_valid & rst_n),
     .rd_addr (log_slot[6:0]),
     .rd_data (mask_word),
     .wr_en   (mask_write_enable),

@@ -133,10 +133,13 @@ module smon_window (
   // The even sample of a pair is the one in the first delay stage.
   assign history_write_data = {16'd0, in_q, in_i, delay_sample[0]};
 
+  // The chip enables are cleared in reset, because synthesis gates each
+  // wrapper's output register with a read flag that follows its chip enable.
+  // After a main reset of two cycles the flags would stay unknown otherwise.
   for (genvar m = 0; m < 3; m++) begin : g_history
     smon_ram_128x64 u_history (
       .clk   (memory_clock),
-      .en    (history_read | (history_write & (write_pointer == m))),
+      .en    ((history_read | (history_write & (write_pointer == m))) & rst_n),
       .we    (history_write),
       .addr  (in_slot[7:1]),
       .wdata (history_write_data),
@@ -151,7 +154,7 @@ module smon_window (
 
   smon_ram_256x64 u_coefficients (
     .clk   (memory_clock),
-    .en    (in_valid | write_issue),
+    .en    ((in_valid | write_issue) & rst_n),
     .we    (~in_valid),
     .addr  (in_valid ? in_slot : coef_write_addr),
     .wdata (coef_write_data),

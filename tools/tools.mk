@@ -66,14 +66,8 @@ done
 grep -E "FLOW-04[026]|SDC-00|SEQ-011|SLVT share|clock gating" $(@D)/synth.log || true
 endef
 
-# SYNTH_RTL is the level's RTL. The ECO's netlist is the patched copy's,
-# synthesized by the same rule.
 build/synth/%/synth.v: SYNTH_RTL = $(RTL_$*)
 build/synth/%/synth.v: build/stamps/synth-%.md5
-	$(synthesize)
-
-build/eco/synth/%/synth.v: SYNTH_RTL = $(RTL_ECO_$*)
-build/eco/synth/%/synth.v: build/stamps/eco-synth-%.md5
 	$(synthesize)
 
 # EQUIVALENCE
@@ -92,14 +86,14 @@ build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
 	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 
-# The ECO's routed partition against the patched RTL, with scan held off and
-# the scan outputs left out of both. Release 1.2's synthesis hints describe
-# its own RTL: with them the checker found no relation between the
-# registers, and without them it proves the ECO (runs/eco.rst).
-build/equivalence/%-eco/pass: build/stamps/equivalence-%-eco.md5
-	python3 tools/equivalence.py --top $* --netlist build/eco/$*/final.v --remove-port scan_out \
-	  --job tools/jobs/$*_eco.yaml --run build/equivalence/$*-eco --threads $(THREADS) \
-	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_ECO_$*)
+# The routed partition against the RTL, with scan held off and the scan
+# outputs left out of both. It runs without the synthesis hints, with which
+# the checker found no relation between the registers of a routed partition
+# in release 1.3 (runs/eco.rst).
+build/equivalence/%-routed/pass: build/stamps/equivalence-%-routed.md5
+	python3 tools/equivalence.py --top $* --netlist build/$*/final.v --remove-port scan_out \
+	  --job tools/jobs/$*_routed.yaml --run build/equivalence/$*-routed --threads $(THREADS) \
+	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
 	touch $@
 
 # PLACE AND ROUTE

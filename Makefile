@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff eco eco-source equivalence-eco clean FORCE
+.PHONY: handoff bumps tools-present all synth place route equivalence bench unit model-check early floorplan-check check-reset-x check-slvt check-scan-shift mutants ci signoff equivalence-routed clean FORCE
 
 include tools/tools.mk
 
@@ -93,6 +93,12 @@ INPUTS_equivalence-smon_antenna-placed := build/phys/smon_antenna/4_place.odb to
 
 equivalence: build/equivalence/smon_antenna/pass build/equivalence/chios_smon/pass
 
+# The routed partition against the RTL, with scan held off.
+INPUTS_equivalence-smon_antenna-routed := build/smon_antenna/final.v tools/equivalence.py tools/jobs/smon_antenna_routed.yaml \
+  $(RTL_smon_antenna)
+
+equivalence-routed: build/equivalence/smon_antenna-routed/pass
+
 # SIMULATION
 bench:
 	scripts/bench.sh
@@ -116,7 +122,7 @@ SCAN_CHAINS ?= build/phys/smon_antenna/scan_chains.txt
 # gates that synthesis inferred. Every run goes ahead when one fails.
 CELL_MODELS := $(sort $(wildcard model/cells/*.v))
 CHECK_RTL ?= $(RTL_chios_smon)
-RESET_X_NETLISTS ?= build/synth/smon_antenna/synth.v
+RESET_X_NETLISTS ?= build/synth/smon_antenna/synth.v build/smon_antenna/final.v
 
 check-reset-x: $(RESET_X_NETLISTS)
 	status=0; \
@@ -175,10 +181,9 @@ idle-power:
 # HAND-OFF VIEWS
 # What chip integration receives of each level, built from the final
 # databases into build/handoff/, and read back once.
-# The views are the ECO's: its partition, and release 1.2's top with it.
-handoff: route eco
+handoff: route
 	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" --out build/handoff \
-	  --partition build/eco/smon_antenna --top build/eco/chios_smon --signoff-report build/signoff/chios_smon_eco/report.json
+	  --partition build/smon_antenna --top build/chios_smon --signoff-report build/signoff/chios_smon/report.json
 
 # BUMPS
 # The top's feed points under the bump array, written from its power grid and
@@ -201,108 +206,30 @@ floorplan-check-routed:
 	$(FLOORPLAN_CHECK) --settings flow/smon_antenna/settings.tcl --limits signoff/smon_antenna.limits.toml --stitched $(PARTITION_DEF)
 	$(FLOORPLAN_CHECK) --settings flow/chios_smon/settings.tcl --limits signoff/chios_smon.limits.toml --stitched $(FLAT_TOP_DEF)
 
-# Mutants of the RTL that the release delivers, with the ECO's patch.
-mutants: eco-source
-	signoff run signoff/chios_smon_eco.toml --only mutants --out build/signoff/chios_smon_eco.mutants
-	signoff run signoff/smon_antenna_eco.toml --only mutants --out build/signoff/smon_antenna_eco.mutants
+mutants:
+	signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
+	signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
 
 ci:
 	scripts/ci.sh
 
-# Release 1.2 from its sources to GDS, the ECO on its routed partition,
-# sign-off of the ECO at each level, and the project's own checks of what
-# sign-off does not measure, on the ECO's databases (ECO_CHECKS below).
+# Every level from its sources to GDS, sign-off of each, and the project's
+# own checks of what sign-off does not measure.
 # Every step runs even after one fails, and the target fails at the end.
 # Sign-off records its figures in runs/signoff.csv.
 OWN_CHECKS := check-reset-x check-slvt check-scan-shift check-scan-shift-top floorplan-check-routed flat-timing idle-power \
-  equivalence-eco
+  equivalence-routed
 
-signoff: route eco
+signoff: route
 	@failed=""; \
-	for level in smon_antenna_eco chios_smon_eco; do \
+	for level in smon_antenna chios_smon; do \
 	  signoff run signoff/$$level.toml -j 8 --record || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: no step failed; each level's verdict line says whether it is signed off or open"
-
-# ECO OF RELEASE 1.2
-# The reset of the memory enables goes into release 1.2's routed partition as
-# a functional ECO. Release 1.2's RTL stays in rtl/; the ECO's RTL is a copy
-# with eco/rtl.patch applied, and the ECO's design files name that copy. The
-# partition's GDS and views are written again from the changed database, and
-# the top keeps its released layout and takes them. All of it lies under
-# build/eco/, logs and reports included, so that release 1.2's files stay as
-# they were.
-ECO_SOURCE := build/eco/source
-RTL_ECO_smon_antenna := $(RTL_smon_antenna:%=$(ECO_SOURCE)/%)
-RTL_ECO_chios_smon := $(RTL_chios_smon:%=$(ECO_SOURCE)/%)
-ECO_DESIGNS := build/eco/designs/smon_antenna.json build/eco/designs/chios_smon.json
-
-INPUTS_eco-source := eco/rtl.patch scripts/eco_design.py designs/smon_antenna.json designs/chios_smon.json $(RTL_chios_smon)
-$(ECO_DESIGNS) $(RTL_ECO_chios_smon) &: build/stamps/eco-source.md5
-	rm -rf $(ECO_SOURCE) build/eco/designs
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/
-	patch -p1 -s -d $(ECO_SOURCE) < eco/rtl.patch
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) --out build/eco/designs designs/smon_antenna.json designs/chios_smon.json
-
-eco-source: $(ECO_DESIGNS)
-
-# The patched RTL synthesized afresh, as sign-off's equivalence and the
-# four-state check take it.
-INPUTS_eco-synth-smon_antenna := $(SYNTH_SCRIPT) tools/tools.mk scripts/netlist_census.py constraints/smon_antenna_func.sdc \
-  constraints/smon_antenna_drivers.sdc $(RTL_ECO_smon_antenna)
-
-define run_eco_stage
-mkdir -p build/eco/phys/logs
-env RESULTS_DIR=build/eco/phys/smon_antenna $(2) $(PNR_SCRIPT) -log build/eco/phys/logs/smon_antenna-$(1).log \
-  flow/smon_antenna/$(1).tcl > /dev/null 2>&1 || { tail -n 40 build/eco/phys/logs/smon_antenna-$(1).log; exit 1; }
-endef
-
-ECO_smon_antenna := build/eco/smon_antenna/final.odb build/eco/smon_antenna/final.def build/eco/smon_antenna/final.v
-INPUTS_smon_antenna-eco := flow/smon_antenna/settings.tcl flow/smon_antenna/eco.tcl $(wildcard flow/common/*.tcl) \
-  build/smon_antenna/final.odb constraints/smon_antenna_func.sdc constraints/smon_antenna_drivers.sdc
-$(ECO_smon_antenna) &: build/stamps/smon_antenna-eco.md5
-	$(call run_eco_stage,eco)
-
-build/eco/smon_antenna/final.gds: build/eco/smon_antenna/final.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@
-
-ECO_VIEWS_smon_antenna := build/eco/smon_antenna/views/smon_antenna.lef \
-  $(foreach corner,slow typical fast,build/eco/smon_antenna/views/smon_antenna_$(corner).lib)
-INPUTS_smon_antenna-eco-views := flow/smon_antenna/settings.tcl flow/smon_antenna/views.tcl build/eco/smon_antenna/final.odb \
-  constraints/smon_antenna_func.sdc
-$(ECO_VIEWS_smon_antenna) &: build/stamps/smon_antenna-eco-views.md5
-	$(call run_eco_stage,views,FINAL_DIR=build/eco/smon_antenna)
-
-# The top's released database, DEF and netlist, copied as the ECO's, and its
-# GDS with the changed partition.
-build/eco/chios_smon/final.odb build/eco/chios_smon/final.def build/eco/chios_smon/final.v: build/eco/chios_smon/%: build/chios_smon/%
-	mkdir -p $(@D)
-	cp $< $@
-
-build/eco/chios_smon/final.gds: build/eco/chios_smon/final.def build/eco/smon_antenna/views/smon_antenna.lef \
-  build/eco/smon_antenna/final.gds scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< \
-	  --block smon_antenna build/eco/smon_antenna/views/smon_antenna.lef build/eco/smon_antenna/final.gds --out $@
-
-INPUTS_equivalence-smon_antenna-eco := build/eco/smon_antenna/final.v tools/equivalence.py tools/jobs/smon_antenna_eco.yaml \
-  $(RTL_ECO_smon_antenna)
-
-equivalence-eco: build/equivalence/smon_antenna-eco/pass
-
-# The own checks read the ECO's netlists, DEFs and RTL.
-ECO_CHECKS := PARTITION_NETLIST=build/eco/smon_antenna/final.v PARTITION_DEF=build/eco/smon_antenna/final.def \
-  SCAN_NETLIST=build/eco/smon_antenna/final.v FLAT_TOP_NETLIST=build/eco/chios_smon/final.v \
-  FLAT_TOP_DEF=build/eco/chios_smon/final.def IDLE_POWER_TOP_NETLIST=build/eco/chios_smon/final.v \
-  IDLE_POWER_TOP_DEF=build/eco/chios_smon/final.def CHECK_RTL="$(RTL_ECO_chios_smon)" \
-  RESET_X_NETLISTS="build/eco/synth/smon_antenna/synth.v build/eco/smon_antenna/final.v"
-
-eco: $(ECO_DESIGNS) build/eco/synth/smon_antenna/synth.v $(ECO_smon_antenna) build/eco/smon_antenna/final.gds \
-  $(ECO_VIEWS_smon_antenna) build/eco/chios_smon/final.odb build/eco/chios_smon/final.v build/eco/chios_smon/final.gds
 
 clean:
 	rm -rf build/*

@@ -26,14 +26,11 @@ step() {
 }
 
 # FUNCTION
-# The design and bench checks judge the RTL that the release delivers: release
-# 1.2's with the ECO's patch applied.
 step model scripts/model_check.sh
-step eco_source make eco-source
-step bench_top signoff run signoff/chios_smon_eco.toml --only lock,design,bench,coverage --out build/signoff/chios_smon_eco.bench
-step bench_partition signoff run signoff/smon_antenna_eco.toml --only lock,design,bench,coverage --out build/signoff/smon_antenna_eco.bench
-step mutants_top signoff run signoff/chios_smon_eco.toml --only mutants --out build/signoff/chios_smon_eco.mutants
-step mutants_partition signoff run signoff/smon_antenna_eco.toml --only mutants --out build/signoff/smon_antenna_eco.mutants
+step bench_top signoff run signoff/chios_smon.toml --only lock,design,bench,coverage --out build/signoff/chios_smon.bench
+step bench_partition signoff run signoff/smon_antenna.toml --only lock,design,bench,coverage --out build/signoff/smon_antenna.bench
+step mutants_top signoff run signoff/chios_smon.toml --only mutants --out build/signoff/chios_smon.mutants
+step mutants_partition signoff run signoff/smon_antenna.toml --only mutants --out build/signoff/smon_antenna.mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step synthesis make synth

@@ -129,6 +129,32 @@ set report_path_count 20
 set unit_path_count 20000
 set unit_slack_margin 100                ;# ps, endpoints counted in the unit table
 
+# SPARE CELLS
+# Seven groups along the spine on clk, and one beside the APB half of the
+# register bridge and the interrupt register on pclk, the only registers of
+# that domain. Each group holds the kinds below and its own tie cells.
+set spare_kinds {
+  inv        INVx2_ASAP7_75t_L    2
+  buf        BUFx2_ASAP7_75t_L    1
+  buf_strong BUFx8_ASAP7_75t_L    1
+  nand2      NAND2x1_ASAP7_75t_L  1
+  nor2       NOR2x1_ASAP7_75t_L   1
+  and2       AND2x2_ASAP7_75t_L   1
+  or2        OR2x2_ASAP7_75t_L    1
+  aoi21      AOI21x1_ASAP7_75t_L  1
+  oai21      OAI21x1_ASAP7_75t_L  1
+  aoi22      AOI22x1_ASAP7_75t_L  1
+  xor2       XOR2x1_ASAP7_75t_L   1
+  flop       SDFHx1_ASAP7_75t_L   2
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tied_high {nand2 and2 aoi21 oai21 aoi22}   ;# kinds whose inputs sit on the tie-high cell
+set spare_spine_groups 7
+set spare_clock clk
+set spare_register_group_clock pclk
+set spare_register_group_cells {u_bridge_apb.* u_registers.irq*}   ;# the group stands at their centre
+
 # SCAN STITCH
 set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$}
 set scan_chain_clocks {16 clk 17 pclk}   ;# the top's own chains, by clock port

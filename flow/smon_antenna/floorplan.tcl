@@ -28,16 +28,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set die_width [lindex $die_size 0]
-set die_height [lindex $die_size 1]
+set core_side [expr {sqrt(($cell_area + $macro_area) / $start_utilization)}]
+set die_width [expr {round(($core_side + 2 * $core_margin) / $width_step) * $width_step}]
 set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {$die_height - 2 * $core_margin}]
+set core_height [expr {round(($cell_area + $macro_area) / $start_utilization / $core_width / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%, aspect %.2f" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] $aspect]
 if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
-  error "outline: starting utilization $utilization outside $utilization_range in the frozen outline"
+  error "outline: starting utilization $utilization outside $utilization_range"
 }
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
   error "outline: aspect ratio $aspect outside $aspect_range"

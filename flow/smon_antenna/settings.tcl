@@ -39,14 +39,14 @@ foreach vt {L R SL} {
 # FLOORPLAN
 set floorplan_level partition
 set site asap7sc7p5t
-# The outline comes from 53% starting utilization of the synthesized netlist:
-# 10,501.8 um2 of cells and macros (release 1.2's netlist) over a core of
-# 2,608 sites of 0.054 um by 521 rows of 0.27 um give 53.0%. The width is a
-# multiple of 0.432 um, so that every copy at the top stands on the track
-# grid of its M5 pins and the sites (the top's channel is one too), and the
-# height a whole number of rows. A later netlist must start between 50 and
-# 56% in it. Release 1.1's netlist (10,741.7 um2) had 144.72 um square.
-set die_size {142.992 142.83}
+# The outline is derived from the synthesized netlist at 53% starting
+# utilization of cells and macros over the core. The die width is a multiple
+# of 0.432 um, so that every copy at the top stands on the track grid of its
+# M5 pins and the sites (the top's channel is one too), and the core height a
+# whole number of rows.
+set start_utilization 0.53
+set width_step 0.432
+set row_height 0.27
 set utilization_range {0.50 0.56}        ;# cells and macros of the synthesized netlist over the core
 set aspect_range {0.667 1.5}             ;# width over height
 set utilization_limit 0.70               ;# placed cells and macros over the core
@@ -133,6 +133,33 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ*
 set report_path_count 20
 set unit_path_count 20000
 set unit_slack_margin 100                ;# ps, endpoints counted in the unit table
+
+# SPARE CELLS
+# Each group holds the kinds below and its own tie cells, named spare_gNN_*.
+# Groups stand on a square grid over the core at no more than the pitch limit,
+# with as many points as it takes to bring every row site within the reach of
+# a group's centre. A point inside a macro or its halo moves to the nearest row.
+set spare_kinds {
+  inv        INVx2_ASAP7_75t_L    2
+  buf        BUFx2_ASAP7_75t_L    1
+  buf_strong BUFx8_ASAP7_75t_L    1
+  nand2      NAND2x1_ASAP7_75t_L  1
+  nor2       NOR2x1_ASAP7_75t_L   1
+  and2       AND2x2_ASAP7_75t_L   1
+  or2        OR2x2_ASAP7_75t_L    1
+  aoi21      AOI21x1_ASAP7_75t_L  1
+  oai21      OAI21x1_ASAP7_75t_L  1
+  aoi22      AOI22x1_ASAP7_75t_L  1
+  xor2       XOR2x1_ASAP7_75t_L   1
+  flop       SDFHx1_ASAP7_75t_L   2
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tied_high {nand2 and2 aoi21 oai21 aoi22}   ;# kinds whose inputs sit on the tie-high cell
+set spare_pitch_limit 28.0                ;# um
+set spare_reach 20.0                      ;# um, from any row site to the nearest group centre
+set spare_reach_margin 1.0                ;# um kept for legalization when the grid is chosen
+set spare_clock clk
 
 # SCAN STITCH
 set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$}

@@ -153,7 +153,10 @@ set spare_tied_high {nand2 and2 aoi21 oai21 aoi22}   ;# kinds whose inputs sit o
 set spare_spine_groups 7
 set spare_clock clk
 set spare_register_group_clock pclk
-set spare_register_group_cells {u_bridge_apb.* u_registers.irq*}   ;# the group stands at their centre
+set spare_register_group_cells {u_bridge_apb.*}   ;# the group stands at their centre, irq included
+# The spine's middle is the top's most crowded routing, and a group dropped
+# there put 12 gcell edges over capacity at global route.
+set spare_search_radius 10.0             ;# um around each place, for the least crowded point
 
 # SCAN STITCH
 set clock_gate_pattern {^ICGx[0-9]+_ASAP7_75t_(L|R|SL)$}

@@ -141,6 +141,7 @@ if {$macro_faults ne {}} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement

@@ -154,14 +154,37 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# An unused spare has every data input on a tie cell and every output open.
+proc unused_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # SCAN FLOPS BY CLOCK DOMAIN
 # A domain is the clock gate or port right behind a flop; its root is the
-# clock port behind that.
+# clock port behind that. Unused spare flops stay off the chains.
 set flops [dict create]
 set domains [dict create]
 set roots [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[unused_spare $inst]} {
+    incr spare_flops
     continue
   }
   set name [$inst getName]
@@ -179,6 +202,8 @@ foreach inst [$block getInsts] {
   dict set flops $name [list $inst [centre [$inst getBBox]] $domain]
   dict lappend domains $domain $name
 }
+
+puts "scan: $spare_flops unused spare flops left off the chains"
 
 # A flop fed straight from an input port, or with a flop of another clock in
 # the logic in front of it, may be a synchronizer's first stage, whose output

@@ -39,7 +39,7 @@ def read_netlist(path, modules):
         words = statement.split()
         if words[0] == "module":
             name = re.match(r"module\s+(\\\S+|[\w$]+)", statement).group(1)
-            module = {"ports": {}, "order": [], "instances": {}}
+            module = {"ports": {}, "order": [], "instances": {}, "pins": {}, "assigned": set()}
             modules[name] = module
             names.append(name)
         elif module is None:
@@ -52,26 +52,49 @@ def read_netlist(path, modules):
             for port in rest.replace(",", " ").split():
                 module["ports"][port] = (direction, width, int(lsb) if lsb is not None else 0)
                 module["order"].append(port)
-        elif words[0] in ("wire", "reg", "assign", "supply0", "supply1", "tri"):
+        elif words[0] == "assign":
+            module["assigned"].update(net_names(statement[len("assign"):]))
+        elif words[0] in ("wire", "reg", "supply0", "supply1", "tri"):
             continue
         else:
             match = instance_pattern.match(statement)
             if match:
-                module["instances"][unescape(match.group(2))] = match.group(1)
+                instance = unescape(match.group(2))
+                module["instances"][instance] = match.group(1)
+                module["pins"][instance] = {pin: net_names(expression) for pin, expression in
+                                            connection_pattern.findall(statement[match.end():])}
     return names
+
+
+connection_pattern = re.compile(r"\.([\w$]+)\s*\(((?:\\\S+\s|[^()])*)\)")
+
+
+def net_names(expression):
+    parts = re.findall(r"\\\S+\s*(?:\[\d+\])?|[A-Za-z_][\w$]*\s*(?:\[\d+\])?|\d*'[bBdDhH]\w+", expression)
+    return [re.sub(r"\s+", "", unescape(part.strip())) for part in parts]
 
 
 def unescape(name):
     return name[1:] if name.startswith("\\") else name
 
 
+# Each cell maps its pins to their directions. A pin that starts a path
+# delay on an edge is the clock and maps to "clock".
 def read_cell_ports(paths):
     cells = {}
-    header = re.compile(r"^\s*module\s+([\w$]+)\s*\(([^)]*)\)", re.M)
+    header = re.compile(r"^\s*module\s+([\w$]+)\s*\(([^)]*)\)(.*?)\bendmodule\b", re.M | re.S)
     for path in paths:
         with open(path) as source:
-            for name, ports in header.findall(source.read()):
-                cells[name] = [port.strip() for port in ports.split(",") if port.strip()]
+            for name, ports, body in header.findall(source.read()):
+                pins = {port.strip(): "" for port in ports.split(",") if port.strip()}
+                for direction, names in re.findall(r"^\s*(input|output|inout)\s+([^;]*);", body, re.M):
+                    for pin in names.replace(",", " ").split():
+                        if pin in pins:
+                            pins[pin] = direction
+                for pin in re.findall(r"\(\s*(?:posedge|negedge)\s+(\w+)\s*=>", body):
+                    if pins.get(pin) == "input":
+                        pins[pin] = "clock"
+                cells[name] = pins
     return cells
 
 
@@ -156,6 +179,45 @@ def scan_flops(top, modules, cells, prefix=""):
             found += scan_flops(master, modules, cells, f"{prefix}{name}/")
         elif "SI" in cells.get(master, []) and "SE" in cells.get(master, []):
             found.append(prefix + name)
+    return found
+
+
+# UNUSED SPARES
+# A spare is told by its connections and never by its name: every input but
+# the clock on a net that a tie cell drives, every output open or on a net
+# without loads.
+def unused_spares(top, modules, cells, prefix=""):
+    module = modules[top]
+    drivers = {}
+    loads = collections.Counter(module["assigned"])
+    for name, master in module["instances"].items():
+        for pin, nets in module["pins"][name].items():
+            direction = cells.get(master, {}).get(pin, "") if master not in modules else ""
+            for net in nets:
+                if direction == "output":
+                    drivers[net] = master
+                else:
+                    loads[net] += 1
+    for port, (direction, width, lsb) in module["ports"].items():
+        if direction != "input":
+            loads[port] += 1
+            for index in range(width):
+                loads[f"{port}[{lsb + index}]"] += 1
+
+    found = set()
+    for name, master in module["instances"].items():
+        if master in modules:
+            found |= unused_spares(master, modules, cells, f"{prefix}{name}/")
+            continue
+        pins = cells.get(master, {})
+        connections = module["pins"][name]
+        inputs = [pin for pin, direction in pins.items() if direction == "input"]
+        outputs = [pin for pin, direction in pins.items() if direction == "output"]
+        tied = inputs and all(len(connections.get(pin, [])) == 1
+                              and drivers.get(connections[pin][0], "").startswith(("TIEHI", "TIELO"))
+                              for pin in inputs)
+        if tied and not any(loads[net] for pin in outputs for net in connections.get(pin, [])):
+            found.add(prefix + name)
     return found
 
 
@@ -333,9 +395,14 @@ def run(arguments):
     repeated = sorted(flop for flop, count in collections.Counter(listed).items() if count > 1)
     if repeated:
         raise CheckError(f"{len(repeated)} flops stand twice in the chains, first {repeated[0]}")
+    spares = unused_spares(top, modules, cells)
     off_chain = sorted(set(scan_flops(top, modules, cells)) - set(listed))
+    exempt = [flop for flop in off_chain if flop in spares]
+    off_chain = [flop for flop in off_chain if flop not in spares]
     if off_chain:
-        raise CheckError(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]}")
+        raise CheckError(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]} "
+                         f"({len(exempt)} unused spare flops exempt)")
+    print(f"INFO scan-shift: {len(exempt)} unused spare flops on no chain, exempt")
 
     # PATTERN
     cycles = max(len(names) for names in chains.values()) + arguments.extra
@@ -382,7 +449,7 @@ def run(arguments):
             print(f"chain {chain}: {len(names)} flops, the pattern came out after exactly {len(names)} shifts")
     verdict = "FAIL" if failed else "PASS"
     print(f"{verdict} scan-shift {arguments.netlist}: {len(chains) - failed} of {len(chains)} chains shift, "
-          f"{cycles} cycles at 100 MHz")
+          f"{cycles} cycles at 100 MHz, {len(exempt)} unused spare flops exempt")
     return 1 if failed else 0
 
 

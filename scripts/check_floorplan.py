@@ -1,8 +1,10 @@
 import argparse
+import collections
 import re
 import sys
 import tomllib
 
+import numpy
 import odb
 import openroad
 
@@ -231,6 +233,42 @@ scan_flops = [inst for inst in cells if scan_pattern.match(inst.getMaster().getN
 report(not plain_flops and scan_flops, "scan flops",
        f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops left")
 
+# UNUSED SPARES
+# A spare is told by its connections and never by its name, so that one taken
+# into use meets the rules of a functional cell.
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def tie_of(net):
+    driver = driver_of(net) if net is not None else None
+    if driver is not None and driver.getInst().getMaster().getName().startswith(("TIEHI", "TIELO")):
+        return driver.getInst()
+    return None
+
+
+def has_loads(net):
+    return any(iterm.isInputSignal() for iterm in net.getITerms()) \
+        or any(bterm.getIoType() != "INPUT" for bterm in net.getBTerms())
+
+
+def clock_pins(inst):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.isInputSignal() and iterm.getMTerm().getSigType() == "CLOCK"]
+
+
+def unused_spare(inst):
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getMTerm().getSigType() != "CLOCK"]
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    return bool(inputs) and all(tie_of(iterm.getNet()) is not None for iterm in inputs) \
+        and not any(iterm.getNet() is not None and has_loads(iterm.getNet()) for iterm in outputs)
+
+
+spares = {inst.getName() for inst in cells if unused_spare(inst)}
+functional_flops = [inst for inst in scan_flops if inst.getName() not in spares]
+spare_note = f", {len(scan_flops) - len(functional_flops)} unused spare flops exempt"
+
 # SCAN ENABLE
 enable_port = setting("scan_enable_port")
 
@@ -249,21 +287,22 @@ def driving_port(net, depth=0):
     return None
 
 
-open_enables = [inst.getName() for inst in scan_flops if driving_port(inst.findITerm("SE").getNet()) != enable_port]
-report(scan_flops and not open_enables, "scan enable",
-       f"every SE reaches {enable_port}" if not open_enables
-       else f"{len(open_enables)} SE pins do not, such as {open_enables[:3]}")
+open_enables = [inst.getName() for inst in functional_flops
+                if driving_port(inst.findITerm("SE").getNet()) != enable_port]
+report(functional_flops and not open_enables, "scan enable",
+       (f"every SE reaches {enable_port}" if not open_enables
+        else f"{len(open_enables)} SE pins do not, such as {open_enables[:3]}") + spare_note)
 
 # SCAN CHAINS
 chain_count = int(setting("scan_chain_count"))
 scan_in = setting("scan_in_port")
 scan_out = setting("scan_out_port")
-connected_inputs = [inst for inst in scan_flops if inst.findITerm("SI").getNet() is not None]
+connected_inputs = [inst for inst in functional_flops if inst.findITerm("SI").getNet() is not None]
 if setting("scan_chains_stitched") != "1" and not args.stitched:
     if connected_inputs:
         report(False, "scan chains", f"settings say unstitched, but {len(connected_inputs)} SI pins are wired")
     else:
-        skip("scan chains", f"not stitched yet, all {len(scan_flops)} SI pins open")
+        skip("scan chains", f"not stitched yet, all {len(functional_flops)} SI pins open" + spare_note)
 else:
     def next_scan_input(net):
         pending = [(net, 0)]
@@ -314,10 +353,181 @@ else:
         if step is None or step[0] != "port":
             broken.append(f"chain {index}")
         chain_lengths.append(length)
-    missing = len(scan_flops) - len(on_chain)
-    report(not broken and missing == 0, "scan chains",
-           f"{chain_count} chains of {min(chain_lengths)} to {max(chain_lengths)} flops, {missing} flops off chain"
+    off_chain = [inst.getName() for inst in functional_flops if inst.getName() not in on_chain]
+    report(not broken and not off_chain, "scan chains",
+           f"{chain_count} chains of {min(chain_lengths)} to {max(chain_lengths)} flops, "
+           f"{len(off_chain)} flops off chain" + (f" such as {off_chain[:3]}" if off_chain else "") + spare_note
            + (f", broken: {broken}" if broken else ""))
+
+# SPARE CELLS
+if design.evalTclString("info exists spare_kinds") == "1":
+    kind_words = setting_list("spare_kinds")
+    kinds = [(kind_words[index], kind_words[index + 1], int(kind_words[index + 2]))
+             for index in range(0, len(kind_words), 3)]
+    kind_of = {master: kind for kind, master, _ in kinds}
+    tie_high = setting("spare_tie_high")
+    tie_low = setting("spare_tie_low")
+    tied_high = set(setting_list("spare_tied_high"))
+    gate_pattern = re.compile(setting("clock_gate_pattern"))
+    group_pattern = re.compile(r"spare_g(\d+)_")
+
+    groups = {}
+    for inst in cells:
+        match = group_pattern.match(inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    numbers = sorted(groups)
+    label = {number: f"spare_g{number:02d}" for number in numbers}
+    strays = sorted(name for name in spares if not group_pattern.match(name))
+
+    # contents
+    used = []
+    group_faults = []
+    for number in numbers:
+        counts = collections.Counter()
+        ties = {tie_high: [], tie_low: []}
+        faults = []
+        for inst in groups[number]:
+            master = inst.getMaster().getName()
+            if master in ties:
+                ties[master].append(inst)
+            elif inst.getName() in spares:
+                counts[master] += 1
+            else:
+                used.append(inst.getName())
+        for kind, master, count in kinds:
+            if counts[master] != count:
+                faults.append(f"{kind} {counts[master]} of {count}")
+        faults += [f"{count} {master}, not a spare kind" for master, count in counts.items() if master not in kind_of]
+        faults += [f"{len(found)} {master}" for master, found in ties.items() if len(found) != 1]
+        for inst in groups[number]:
+            if inst.getName() not in spares:
+                continue
+            wanted = tie_high if kind_of.get(inst.getMaster().getName()) in tied_high else tie_low
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal() and iterm.getMTerm().getSigType() != "CLOCK":
+                    tie = tie_of(iterm.getNet())
+                    if tie not in ties[wanted]:
+                        faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} on {tie.getName()}, "
+                                      f"not the group's {wanted}")
+        if faults:
+            group_faults.append(f"{label[number]}: {', '.join(faults[:4])}")
+    spare_count = sum(count for _, _, count in kinds)
+    report(numbers and not group_faults, "spare groups",
+           f"{len(numbers)} groups, each with {spare_count} unused spares of {len(kinds)} kinds on its own "
+           f"{tie_high} and {tie_low}" if numbers and not group_faults
+           else f"{len(group_faults)} of {len(numbers)} groups wrong, such as {'; '.join(group_faults[:3])}")
+    print(f"INFO used spares: {len(used)}" + (f", {used[:8]}" if used else ""))
+    if strays:
+        print(f"INFO unused spares outside the groups: {len(strays)}, such as {strays[:3]}")
+
+    # numbering
+    if level == "top":
+        wanted_numbers = list(range(int(setting("spare_spine_groups")) + 1))
+    else:
+        wanted_numbers = list(range(max(numbers, default=0) + 1))
+    missing_numbers = [f"{number:02d}" for number in wanted_numbers if number not in groups]
+    extra_numbers = [f"{number:02d}" for number in numbers if number not in wanted_numbers]
+    report(not missing_numbers and not extra_numbers, "spare group count",
+           f"{len(numbers)} groups, spare_g00 to spare_g{wanted_numbers[-1]:02d}"
+           + (f", missing {missing_numbers}" if missing_numbers else "")
+           + (f", beyond the plan {extra_numbers}" if extra_numbers else ""))
+
+    # reach
+    centres = numpy.array([
+        [sum(inst.getBBox().xMin() + inst.getBBox().xMax() for inst in groups[number]) / 2 / len(groups[number]),
+         sum(inst.getBBox().yMin() + inst.getBBox().yMax() for inst in groups[number]) / 2 / len(groups[number])]
+        for number in numbers]) / dbu
+    worst = None
+    if level != "top":
+        reach = float(setting("spare_reach"))
+        row_count = 0
+        for row in block.getRows() if numbers else []:
+            box = row.getBBox()
+            site = row.getSite()
+            steps = numpy.arange(row.getSiteCount())
+            if row.getDirection() == "HORIZONTAL":
+                xs = (box.xMin() + steps * row.getSpacing() + site.getWidth() / 2) / dbu
+                ys = numpy.full(xs.shape, (box.yMin() + box.yMax()) / 2 / dbu)
+            else:
+                ys = (box.yMin() + steps * row.getSpacing() + site.getHeight() / 2) / dbu
+                xs = numpy.full(ys.shape, (box.xMin() + box.xMax()) / 2 / dbu)
+            squares = (xs[:, None] - centres[None, :, 0]) ** 2 + (ys[:, None] - centres[None, :, 1]) ** 2
+            nearest = squares.argmin(axis=1)
+            distances = numpy.sqrt(squares[steps, nearest])
+            far = int(distances.argmax())
+            if worst is None or distances[far] > worst[0]:
+                worst = (float(distances[far]), float(xs[far]), float(ys[far]), numbers[nearest[far]])
+            row_count += 1
+        if worst is None:
+            report(False, "spare reach", f"nothing to measure, {len(numbers)} groups and {row_count} rows")
+        else:
+            report(worst[0] <= reach, "spare reach",
+                   f"every site of {row_count} rows within {worst[0]:.2f} um of a group centre, limit {reach} um; "
+                   f"the farthest at ({worst[1]:.3f}, {worst[2]:.3f}) um, nearest {label[worst[3]]}")
+
+    # clocks
+    # The trace goes on through a clock gate to its clock input, so that a
+    # gate on the way is named rather than taken for the source.
+    def clock_source(net):
+        gates = []
+        for _ in range(64):
+            if net is None:
+                return "an open pin", gates
+            port = next((bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"), None)
+            if port is not None:
+                return port, gates
+            driver = driver_of(net)
+            if driver is None:
+                return f"undriven net {net.getName()}", gates
+            inst = driver.getInst()
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+            if gate_pattern.match(inst.getMaster().getName()) and len(clock_pins(inst)) == 1:
+                gates.append(inst.getName())
+                net = clock_pins(inst)[0].getNet()
+            elif len(inputs) == 1:
+                net = inputs[0].getNet()
+            else:
+                return f"{inst.getName()} ({inst.getMaster().getName()})", gates
+        return "a loop", gates
+
+    spare_clock = setting("spare_clock")
+    spine_groups = int(setting("spare_spine_groups")) if level == "top" else None
+    clock_faults = []
+    group_clocks = collections.Counter()
+    for number in numbers:
+        wanted = spare_clock if spine_groups is None or number < spine_groups \
+            else setting("spare_register_group_clock")
+        flops = [inst for inst in groups[number] if inst.getName() in spares and clock_pins(inst)]
+        sources = set()
+        for inst in flops:
+            source, gates = clock_source(clock_pins(inst)[0].getNet())
+            sources.add(source)
+            if source != wanted or gates:
+                clock_faults.append(f"{inst.getName()} on {source}" + (f" through {gates[0]}" if gates else "")
+                                    + f", wanted {wanted} without a clock gate")
+        if not flops:
+            clock_faults.append(f"{label[number]} has no unused spare flop")
+        group_clocks.update(sources)
+    clock_summary = ", ".join(f"{port} {count}" for port, count in sorted(group_clocks.items()))
+    report(numbers and not clock_faults, "spare clocks",
+           f"groups by clock port: {clock_summary}, no clock gate on the way" if not clock_faults
+           else f"{len(clock_faults)} faults, such as {clock_faults[:3]}")
+
+    # summary
+    members = [inst for number in numbers for inst in groups[number]]
+    print(f"INFO spares at the {level}: {len(numbers)} groups, {len(members)} cells, "
+          f"{sum(inst.getName() in spares for inst in members)} of them unused spares, "
+          + (f"worst distance {worst[0]:.2f} um, " if worst else "") + f"groups by clock port: {clock_summary or 'none'}")
+    if level != "top":
+        def area(insts):
+            return sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in insts)
+
+        logic = [inst for inst in block.getInsts()
+                 if inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+        print(f"INFO utilization with spares: cells and macros {100 * area(logic) / core_area:.1f}% of the core, "
+              f"{100 * area(members) / core_area:.2f}% in spares; the outline was drawn for "
+              f"{100 * float(setting('start_utilization')):.0f}% of the synthesized netlist")
 
 # PARTITION ROWS AND CHANNELS
 if level == "top":

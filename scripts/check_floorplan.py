@@ -525,8 +525,8 @@ if design.evalTclString("info exists spare_kinds") == "1":
 
         logic = [inst for inst in block.getInsts()
                  if inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
-        print(f"INFO utilization with spares: cells and macros {100 * area(logic) / core_area:.1f}% of the core, "
-              f"{100 * area(members) / core_area:.2f}% in spares; the outline was drawn for "
+        print(f"INFO utilization: cells and macros cover {100 * area(logic) / core_area:.1f}% of the core with "
+              f"spares, {100 * (area(logic) - area(members)) / core_area:.1f}% without; the outline was drawn for "
               f"{100 * float(setting('start_utilization')):.0f}% of the synthesized netlist")
 
 # PARTITION ROWS AND CHANNELS

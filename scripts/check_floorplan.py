@@ -463,8 +463,8 @@ if design.evalTclString("info exists spare_kinds") == "1":
             report(False, "spare reach", f"nothing to measure, {len(numbers)} groups and {row_count} rows")
         else:
             report(worst[0] <= reach, "spare reach",
-                   f"every site of {row_count} rows within {worst[0]:.2f} um of a group centre, limit {reach} um; "
-                   f"the farthest at ({worst[1]:.3f}, {worst[2]:.3f}) um, nearest {label[worst[3]]}")
+                   f"farthest site of {row_count} rows {worst[0]:.2f} um from a group centre, limit {reach} um, "
+                   f"at ({worst[1]:.3f}, {worst[2]:.3f}) um next to {label[worst[3]]}")
 
     # clocks
     # The trace goes on through a clock gate to its clock input, so that a

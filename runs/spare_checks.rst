@@ -20,9 +20,9 @@ net without loads. A spare that a fix takes into use no longer matches, so
 it is held to the rules of a functional cell: a flop must reach ``scan_en``
 and stand on a chain. Both checks print how many flops they exempted.
 
-The group of a cell is its ``spare_gNN`` prefix. A used spare is listed as
-INFO and leaves its group's count, so the group rule fails and names the
-missing kind until the plan is changed.
+The group of a cell is its ``spare_gNN`` prefix. A used spare still counts
+in its group's kinds and is listed as INFO, so a metal-only fix passes the
+group rule while a missing or changed cell fails it.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ missing kind until the plan is changed.
        on a chain
    * - spare groups
      - both
-     - each group holds exactly the kinds and counts of ``spare_kinds`` as
-       unused spares, one ``spare_tie_high`` and one ``spare_tie_low`` cell,
+     - each group holds exactly the kinds and counts of ``spare_kinds``,
+       used or not, one ``spare_tie_high`` and one ``spare_tie_low`` cell,
        and every spare input is on its own group's tie cell of the polarity
        that ``spare_tied_high`` gives
    * - spare group count
@@ -58,8 +58,8 @@ missing kind until the plan is changed.
      - a scan flop on no chain fails unless it is an unused spare
 
 The reach is computed for every site of the 1227 rows of the partition, so
-no sampling is involved. We checked it against a separate calculation from
-the DEF text, which gave the same farthest site.
+no sampling is involved. A separate calculation from the DEF text gave the
+same farthest site.
 
 Results
 -------
@@ -180,7 +180,7 @@ with ``make check-scan-shift SCAN_NETLIST=build/spare_checks/untie_g20.v``.
    * -
      - spare groups
      - pass
-     - fail, ``spare_g20: flop 1 of 2``
+     - pass, the flop counts as a used spare
    * - partition netlist, the same change
      - scan shift
      - pass
@@ -194,7 +194,6 @@ The failing lines::
     FAIL spare group count: 7 groups, spare_g00 to spare_g07, missing ['03']
     FAIL scan enable: 1 SE pins do not, such as ['spare_g20_flop_1'], 71 unused spare flops exempt
     FAIL scan chains: 2 chains of 3450 to 3450 flops, 1 flops off chain such as ['spare_g20_flop_1'], 71 unused spare flops exempt
-    FAIL spare groups: 1 of 36 groups wrong, such as spare_g20: flop 1 of 2
     INFO used spares: 1, ['spare_g20_flop_1']
     FAIL scan-shift: 1 scan flops are on no chain, first spare_g20_flop_1 (71 unused spare flops exempt)
 
@@ -207,5 +206,5 @@ group's tie-low net and an ``ICGx1`` cell put between ``clk`` and
     FAIL spare clocks: 1 faults, such as ['spare_g09_flop_0 on clk through spare_test_icg, wanted clk without a clock gate']
 
 No fix has used a spare yet, so a used spare has only been seen on these
-edits. A used spare logic cell is only listed and taken out of its group's
-count, and its timing and connections are left to sign-off.
+edits. A used spare logic cell is listed and still counted in its group, and its
+timing and connections are left to sign-off.

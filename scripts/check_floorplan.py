@@ -381,6 +381,8 @@ if design.evalTclString("info exists spare_kinds") == "1":
     strays = sorted(name for name in spares if not group_pattern.match(name))
 
     # contents
+    # A spare that a fix has taken still counts in its group, and is judged
+    # as a functional cell by the other rules.
     used = []
     group_faults = []
     for number in numbers:
@@ -391,9 +393,9 @@ if design.evalTclString("info exists spare_kinds") == "1":
             master = inst.getMaster().getName()
             if master in ties:
                 ties[master].append(inst)
-            elif inst.getName() in spares:
-                counts[master] += 1
-            else:
+                continue
+            counts[master] += 1
+            if inst.getName() not in spares:
                 used.append(inst.getName())
         for kind, master, count in kinds:
             if counts[master] != count:
@@ -414,7 +416,7 @@ if design.evalTclString("info exists spare_kinds") == "1":
             group_faults.append(f"{label[number]}: {', '.join(faults[:4])}")
     spare_count = sum(count for _, _, count in kinds)
     report(numbers and not group_faults, "spare groups",
-           f"{len(numbers)} groups, each with {spare_count} unused spares of {len(kinds)} kinds on its own "
+           f"{len(numbers)} groups, each with {spare_count} spares of {len(kinds)} kinds ({len(used)} used) on its own "
            f"{tie_high} and {tie_low}" if numbers and not group_faults
            else f"{len(group_faults)} of {len(numbers)} groups wrong, such as {'; '.join(group_faults[:3])}")
     print(f"INFO used spares: {len(used)}" + (f", {used[:8]}" if used else ""))

@@ -182,7 +182,8 @@ idle-power:
 # What chip integration receives of each level, built from the final
 # databases into build/handoff/, and read back once.
 handoff: route
-	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" --out build/handoff \
+	scripts/handoff.sh --timer "$(STA_RUN)" --extractor "$(EXTRACT_RUN)" --layout "$(PNR_SCRIPT)" \
+	  --spares "$(FLOORPLAN_CHECK)" --out build/handoff \
 	  --partition build/smon_antenna --top build/chios_smon --signoff-report build/signoff/chios_smon/report.json
 
 # BUMPS

@@ -6,6 +6,8 @@ working concrete cases through it. A second set of cases was later raised
 by reading the plan against the requirements, and R15 to R18 by reading
 the plan of release 1.2 (area and power recovery). R19 and R20 were found
 in release 1.2's results after its release and are fixed in release 1.3.
+R21 to R25 come from reading the plan of release 1.4 (the fix in the RTL,
+and spare cells).
 Every case below but C3
 and R15 held for the plan as it then stood, and the plan was changed as the
 fix column says. The last column names the test or run that covers the case, and
@@ -120,6 +122,31 @@ fix column says. The last column names the test or run that covers the case, and
      - serious
      - ``make handoff`` writes each mode per corner with sign-off's input drivers and output loads, and its read-back must agree with sign-off within 1 ps.
      - the read-back of ``make handoff`` in release 1.3's run: setup +73.16 ps, hold +6.18 ps, equal to sign-off (``runs/eco.rst``)
+   * - R21
+     - Folding the ECO's patch into ``rtl/`` would fail ``signoff lock``, since the RTL is frozen.
+     - none (the case does not hold)
+     - None needed. The lock holds the two limits files alone, and the RTL freeze is the project's own rule. The fold is release 1.4's one RTL change, and the RTL is frozen again from it.
+     - CI's lock check on the commit that folds the patch (``LOCK PASS``), and every sign-off run of release 1.4 (``runs/spares.rst``)
+   * - R22
+     - 1% of 32,309 cells in groups of 20 is 16 groups, a 4 x 4 grid at 35.2 um over a 141 um core, which leaves the centre of each grid square 24.9 um from every group, against the 20 um reach.
+     - serious
+     - The place stage takes the coarsest square grid within 28 um that brings every row site within reach. On the 140.8 x 140.9 um core that is 6 x 6 at 23.5 um (5 x 5 would need 28.2 um), 36 groups of 16 cells.
+     - the floorplan check's spare reach rule on the placed and routed partition, and its failure on a layout with one group removed (``runs/spare_checks.rst``)
+   * - R23
+     - 75 top cells over seven spine groups and a ``pclk`` group give 9 to 11 cells a group, fewer than its 15 kinds, and a ``pclk`` group away from the APB registers invites an unsynchronized crossing.
+     - minor
+     - 16 cells a group, 128 at the top, and the ``pclk`` group stands at the centre of the bridge's APB half, ``irq`` included.
+     - the spare list of ``make handoff`` with each group's clock, the floorplan check's spare clock rule, and sign-off's crossings check (``runs/spares.rst``)
+   * - R24
+     - A fix that takes a spare flop as a register leaves it exempt from the scan check if spares are told by name, so full scan is lost without a failing check, and dont_touch on a used spare blocks its rewiring.
+     - minor
+     - Spare flops are scan flops with D, SI and SE tied low. The scan checks tell an unused spare by its connections, so a used one must be on a chain. A fix clears dont_touch on the spares that it takes.
+     - the floorplan and scan shift checks, seen to fail on a copy with one spare flop's D untied and the flop off every chain (``runs/spare_checks.rst``)
+   * - R25
+     - 328 more cells add about 48 um2 of cells and 90 um2 of core at 53%, about 0.3 um a side and not 0.5%; a die grown by 0.5% would start at 52.7%.
+     - minor
+     - The floorplan script derives the outline from the synthesized netlist at 53%.
+     - the floorplan stage's outline line, 53.0% on a 140.8 x 140.9 um core (``runs/spares.rst``)
    * - C1
      - An APB access waits with its request up and ``rst_n`` pulses for 1 ns. A synchronizer of the main reset's state into ``pclk`` misses it, the APB side keeps waiting and the main side waits for the request to fall, so PREADY stays low for good.
      - serious

@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("--settings", required=True, help="the level's flow settings (settings.tcl)")
 parser.add_argument("--limits", required=True, help="the level's limits file (*.limits.toml)")
 parser.add_argument("--stitched", action="store_true", help="the design's scan chains are stitched, whatever the settings say")
+parser.add_argument("--spare-list", help="write the unused spares here: instance, cell, group, clock, x and y in um")
 parser.add_argument("def_file", help="placed or routed design")
 args = parser.parse_args()
 
@@ -497,6 +498,7 @@ if design.evalTclString("info exists spare_kinds") == "1":
     spine_groups = int(setting("spare_spine_groups")) if level == "top" else None
     clock_faults = []
     group_clocks = collections.Counter()
+    clock_of_group = {}
     for number in numbers:
         wanted = spare_clock if spine_groups is None or number < spine_groups \
             else setting("spare_register_group_clock")
@@ -511,6 +513,7 @@ if design.evalTclString("info exists spare_kinds") == "1":
         if not flops:
             clock_faults.append(f"{label[number]} has no unused spare flop")
         group_clocks.update(sources)
+        clock_of_group[number] = "/".join(sorted(sources)) or "none"
     clock_summary = ", ".join(f"{port} {count}" for port, count in sorted(group_clocks.items()))
     report(numbers and not clock_faults, "spare clocks",
            f"groups by clock port: {clock_summary}, no clock gate on the way" if not clock_faults
@@ -518,6 +521,17 @@ if design.evalTclString("info exists spare_kinds") == "1":
 
     # summary
     members = [inst for number in numbers for inst in groups[number]]
+    if args.spare_list:
+        with open(args.spare_list, "w") as listing:
+            listing.write("instance\tcell\tgroup\tclock\tx_um\ty_um\n")
+            for number in numbers:
+                for inst in sorted(groups[number], key=lambda item: item.getName()):
+                    if inst.getName() not in spares:
+                        continue
+                    box = inst.getBBox()
+                    listing.write(f"{inst.getName()}\t{inst.getMaster().getName()}\t{label[number]}\t"
+                                  f"{clock_of_group[number]}\t{microns(box.xMin()):.3f}\t{microns(box.yMin()):.3f}\n")
+        print(f"INFO spare list: {args.spare_list}")
     print(f"INFO spares at the {level}: {len(numbers)} groups, {len(members)} cells, "
           f"{sum(inst.getName() in spares for inst in members)} of them unused spares, "
           + (f"worst distance {worst[0]:.2f} um, " if worst else "") + f"groups by clock port: {clock_summary or 'none'}")

@@ -7,11 +7,12 @@ root=$(pwd)
 # The timer, extractor and router commands come from the make include and run
 # a Tcl file given last. With --readback-only the views already in OUT are
 # read back again and nothing is built.
-usage="usage: scripts/handoff.sh --timer COMMAND --extractor COMMAND --layout COMMAND --out DIR
+usage="usage: scripts/handoff.sh --timer COMMAND --extractor COMMAND --layout COMMAND --spares COMMAND --out DIR
        [--work DIR] [--partition DIR] [--top DIR] [--signoff-report FILE] [--readback-only]"
 timer=""
 extractor=""
 layout=""
+spares=""
 out=""
 work=""
 signoff_report=build/signoff/chios_smon/report.json
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --timer) timer=${2:-}; shift 2 || shift ;;
     --extractor) extractor=${2:-}; shift 2 || shift ;;
     --layout) layout=${2:-}; shift 2 || shift ;;
+    --spares) spares=${2:-}; shift 2 || shift ;;
     --out) out=${2:-}; shift 2 || shift ;;
     --work) work=${2:-}; shift 2 || shift ;;
     --signoff-report) signoff_report=${2:-}; shift 2 || shift ;;
@@ -38,7 +40,8 @@ fail() {
   exit 1
 }
 
-[ -n "$timer" ] && [ -n "$extractor" ] && [ -n "$layout" ] || fail "no timer, extractor or router command given ($usage)"
+[ -n "$timer" ] && [ -n "$extractor" ] && [ -n "$layout" ] && [ -n "$spares" ] \
+  || fail "no timer, extractor, router or spare list command given ($usage)"
 [ -n "$out" ] || fail "$usage"
 work=${work:-${out}_work}
 python=${PYTHON_EXE:-python3}
@@ -103,6 +106,15 @@ if [ $readback_only -eq 0 ]; then
   for file in chios_smon.lef chios_smon_{slow,typical,fast}.lib; do
     [ -f "$work/chios_smon/views/$file" ] || fail "the router wrote no $file, see $work/logs"
     cp "$work/chios_smon/views/$file" "$out/chios_smon/"
+  done
+
+  # SPARE LISTS
+  # The floorplan check finds the unused spares by their connections and lists
+  # them with their group, clock and place.
+  for level in "${levels[@]}"; do
+    build_step "$work/logs/${level}_spares.log" $spares --settings flow/$level/settings.tcl \
+      --limits signoff/$level.limits.toml --stitched --spare-list "$out/$level/${level}_spares.tsv" \
+      "$work/$level/final.def"
   done
 
   # CONSTRAINTS

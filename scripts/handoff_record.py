@@ -342,6 +342,8 @@ Views of each level
   LEVEL_func_v1_CORNER.sdc  functional constraints of the partition, by
   LEVEL_func_v2_CORNER.sdc  port budget version and corner
   LEVEL_shift_CORNER.sdc    scan shift constraints by corner
+  LEVEL_spares.tsv          unused spare cells: instance, cell, group,
+                            clock, and place in um
 
 Budget version 2 is in use. The partition's func constraints come in both
 budget versions: smon_antenna_func_v2_*.sdc are the ones in use, and
@@ -373,6 +375,17 @@ corner inside the top. Exceptions that end on internal registers (the APB
 bridge crossings of the top) are left out of the models, which do not cover
 those paths. The memories have a typical view alone, which stands in every
 corner of the partition's models.
+
+Spare cells
+
+Each level carries groups of spare cells for a fix in the metal layers
+alone: 36 groups in the partition, a 6 x 6 grid that brings every row site
+within 20 um of a group, and 8 at the top, seven along the spine on clk and
+one beside the APB bridge on pclk. A group holds two INVx2, BUFx2, BUFx8,
+NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, XOR2x1 and two
+SDFHx1 flops, with its own tie-high and tie-low cells. The logic cells are
+dont_touch, and a fix clears it on the cells it takes. LEVEL_spares.tsv
+lists the spares that no fix has taken.
 
 readback.txt gives what read each view and the figures it read.
 """

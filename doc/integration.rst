@@ -225,11 +225,9 @@ Hand-off views
 ``make handoff`` builds each level's views from its final database into
 ``build/handoff/``, reads each one back with the tool that would use it,
 and writes ``build/handoff/readback.txt``. Nothing there is committed.
-It hands over release 1.3: the partition's database, GDS, netlist, LEF and
-Liberty come from the ECO stage (``make eco``, under ``build/eco/``), and
-the top keeps release 1.2's database, netlist and DEF, with its GDS merged
-again with the ECO's partition. The read-back compares with the sign-off
-runs of the ECO's configurations.
+The views come from the final databases of ``make route``, and the
+read-back compares with the sign-off runs of ``signoff/smon_antenna.toml``
+and ``signoff/chios_smon.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +271,11 @@ runs of the ECO's configurations.
        budgets on the ``-reference_pin`` register nearest the mean clock
        arrival at that corner, and sign-off's input drivers and output loads
 
+   * - spare list
+     - ``smon_antenna_spares.tsv``, ``chios_smon_spares.tsv``
+     - ``scripts/check_floorplan.py --spare-list`` on the final DEF
+     - the unused spare cells: instance, cell, group, clock and place in um
+
 The register nearest the mean arrival differs between corners, so a
 single file would move the port budgets by a few picoseconds at the
 corners that did not choose it. Setup is timed with the ``_ss`` file and
@@ -285,3 +288,35 @@ setup (SS) and hold (FF) slack with the top's sign-off run on the same
 layout. They must agree within 1 ps. The views of the timing
 models are read for their cells, pins and arcs, and their delays are not
 compared with the netlists' timing.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry groups of spare cells, so that a later fix can be made
+in the metal layers alone. A group holds two INVx2, BUFx2, BUFx8, NAND2x1,
+NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, XOR2x1 and two SDFHx1
+flops, with its own TIEHIx1 and TIELOx1 cells that drive every input of
+the group. The partition has 36 groups on a 6 x 6 grid at 23.5 um, so that
+every row site lies within 20 um of a group's centre, and the top has 8,
+seven along the spine on ``clk`` and one beside the APB half of the
+register bridge on ``pclk``. The spare flops are the levels' scan flop
+with D, SI and SE tied low and QN open, clocked from the level's clock
+ahead of any clock gate, and on no chain. The logic cells are dont_touch,
+and the flops are not, because the tree builder stops on a dont_touch
+flop.
+
+A metal-only fix proceeds as follows:
+
+- Its ECO configuration keeps ``base_layers`` under ``[frozen]`` against
+  this release's routed DEF, with ``cells_added`` at most 0.
+- It takes spares from the level's spare list near the logic that it
+  changes, and a flop from a group on the register's own clock.
+- It clears dont_touch on the spare cells that it takes, and rewires their
+  inputs off the tie nets and their outputs onto the fixed logic.
+- A spare flop that it takes becomes a functional register, so it must be
+  stitched into a chain by metal. The floorplan and scan shift checks tell
+  an unused spare by its connections (every input on a tie cell, every
+  output open), so a taken flop that is left off the chains fails them.
+
+A taken spare still counts in its group for the floorplan check, and the
+hand-off's spare list leaves it out.

@@ -473,22 +473,74 @@ pairs across shared pin channels that hold the logic they serve:
   readout logic in the east.
 
 The south edge stays free for the signal pins and the input and readout
-logic. The outline is derived from the first synthesis area at 53%
-starting utilization:
+logic. The floorplan script derives the outline from the synthesized
+netlist at 53% starting utilization of cells and macros over the core,
+taken square, with the die width a multiple of 0.432 um (the top's M5 pin
+and site grid) and the core a whole number of rows. The netlist of release
+1.4 gives
 
-    (4,977 um2 of cells + 5,774 um2 of macros) / 0.53 = 20,285 um2
+    (4,753.8 um2 of cells + 5,773.6 um2 of macros) / 0.53 = 19,863 um2
 
-taken square and rounded up to the site width and two rows, a core of
-142.56 x 142.56 um and a die of 144.72 x 144.72 um (``runs/trial_synthesis.rst``).
-The plan's 130 x 125 um assumed about 2,900 um2 of cells. This outline was
-frozen with the RTL. The floorplan places it by its dimensions and stops
-when a later netlist starts outside 50 to 56% utilization in it (the final
-netlist starts at 52.9%).
+a core of 140.832 x 140.94 um and a die of 142.992 x 143.10 um. The first
+synthesis gave 144.72 um square (``runs/trial_synthesis.rst``), and the
+plan's 130 x 125 um assumed about 2,900 um2 of cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made
+in the metal layers alone. A group holds the functions that a fix in this
+design most often needs, with its own tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - INVx2
+     - 2
+   * - buffer
+     - BUFx2, BUFx8
+     - 1 each
+   * - NAND2, NOR2, AND2, OR2
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 1 each
+   * - AOI21, OAI21, AOI22, XOR2
+     - AOI21x1, OAI21x1, AOI22x1, XOR2x1
+     - 1 each
+   * - flop
+     - SDFHx1 (the levels' scan flop)
+     - 2
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+Every row site of the partition must lie within 20 um of a group's centre.
+The place stage takes the coarsest square grid over the core whose pitch
+is at most 28 um and that meets this reach, with a point inside a macro or
+its halo moved to the nearest row. Over the 140.9 um core, 5 x 5 would
+need a pitch of 28.2 um, so the grid is 6 x 6 at 23.5 um: 36 groups and
+576 cells, 1.8% of the synthesized cells. The top has seven groups along
+the spine at 86 um on ``clk`` and one at the centre of the register
+bridge's APB half on ``pclk``, the only registers of that domain (128
+cells). Each top group stands at the least crowded point within 10 um of
+its place, because the spine's middle is the top's most crowded routing.
+
+Spare flops have D, SI and SE tied low and QN open, and their clock joins
+the level's clock ahead of any clock gate before the tree is built, so the
+tree balances them. They are not dont_touch, because the tree builder
+stops on a dont_touch flop, and they are on no chain. Spare logic cells
+are dont_touch. Checks tell an unused spare by its connections (every
+input on a tie cell, every output open), never by its ``spare_gNN`` name,
+so a spare that a fix takes is held to the rules of a functional cell.
+The spares' leakage and the flops' clock load count in the power figures.
 
 The top is about twice as wide as tall, with the partitions in two rows of
 four and plain channels of at most 10 um between them. Four partitions,
-three channels of 9.94 um and margins of 2.16 um give 613.0 um, and two rows
-with a 20.5 um spine give 314.3 um (aspect 1.95). The upper row is
+three channels of 9.94 um and margins of 2.16 um give 606.1 um, and two rows
+with a 20.5 um spine give 311.0 um (aspect 1.95). The upper row is
 placed R0 and the lower row MX, so every partition faces the central
 horizontal spine with the same edge and the same pin order. The top logic
 sits in the spine. Samples cross the lower row on M7 to reach the spine,

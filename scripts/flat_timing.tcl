@@ -51,11 +51,13 @@ if {$top_spef ne ""} {
 foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+source [file join [file dirname [info script]] unannotated_drivers.tcl]
+set counts [unannotated_drivers]
+if {$counts eq {}} {
   puts "Error: no parasitic annotation report"
   exit 1
 }
+lassign $counts unannotated open_outputs
 
 # CONTEXTS
 # Every partition port is registered inside the partition, so a path into or
@@ -85,7 +87,7 @@ set checks [dict get {SS {setup hold} FF {hold}} $corner]
 set output [open $result_file.part w]
 puts $output "# top [file tail $top_netlist], parasitics [expr {$top_spef eq "" ? "none" : $top_spef}]"
 puts $output "# partition [file tail $partition_netlist], parasitics $partition_spef"
-puts $output "# drivers without parasitics: $unannotated of [llength [get_nets -hierarchical *]] nets"
+puts $output "# drivers without parasitics: $unannotated of [llength [get_nets -hierarchical *]] nets, besides $open_outputs outputs on no net"
 puts $output [join {corner check instance context slack_ps startpoint endpoint} \t]
 
 foreach instance $instances {

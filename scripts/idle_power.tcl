@@ -32,9 +32,9 @@ read_spef $top_spef
 foreach partition $partitions {
   read_spef -path $partition $partition_spef
 }
-with_output_to_variable parasitics { report_parasitic_annotation }
-set unannotated_drivers -1
-regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated_drivers
+source [file join [file dirname [info script]] unannotated_drivers.tcl]
+set counts [unannotated_drivers]
+set unannotated_drivers [expr {$counts eq {} ? -1 : [lindex $counts 0]}]
 
 # GROUPS
 # Each cell is put in the group that report_power gives it, so that the sums

@@ -135,27 +135,12 @@ set unit_path_count 20000
 set unit_slack_margin 100                ;# ps, endpoints counted in the unit table
 
 # SPARE CELLS
-# Each group holds the kinds below and its own tie cells, named spare_gNN_*.
+# Each group holds the kinds of spare_cells.tcl and its own tie cells, named
+# spare_gNN_*.
 # Groups stand on a square grid over the core at no more than the pitch limit,
 # with as many points as it takes to bring every row site within the reach of
 # a group's centre. A point inside a macro or its halo moves to the nearest row.
-set spare_kinds {
-  inv        INVx2_ASAP7_75t_L    2
-  buf        BUFx2_ASAP7_75t_L    1
-  buf_strong BUFx8_ASAP7_75t_L    1
-  nand2      NAND2x1_ASAP7_75t_L  1
-  nor2       NOR2x1_ASAP7_75t_L   1
-  and2       AND2x2_ASAP7_75t_L   1
-  or2        OR2x2_ASAP7_75t_L    1
-  aoi21      AOI21x1_ASAP7_75t_L  1
-  oai21      OAI21x1_ASAP7_75t_L  1
-  aoi22      AOI22x1_ASAP7_75t_L  1
-  xor2       XOR2x1_ASAP7_75t_L   1
-  flop       SDFHx1_ASAP7_75t_L   2
-}
-set spare_tie_high TIEHIx1_ASAP7_75t_L
-set spare_tie_low TIELOx1_ASAP7_75t_L
-set spare_tied_high {nand2 and2 aoi21 oai21 aoi22}   ;# kinds whose inputs sit on the tie-high cell
+source [file join $flow_dir .. common spare_cells.tcl]
 set spare_pitch_limit 28.0                ;# um
 set spare_reach 20.0                      ;# um, from any row site to the nearest group centre
 set spare_reach_margin 1.0                ;# um kept for legalization when the grid is chosen

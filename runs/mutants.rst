@@ -296,3 +296,11 @@ Weaknesses found
   ERROR_DETAIL once a capture has started, ``FRAME_COUNT`` (checked by the
   tests), the trigger registers after the first arm, the normal PREADY
   latency, or PRDATA of a write.
+
+Bench time, continued
+---------------------
+
+The eleven runs now take 32.7 s with the machine busy, against 41.6 s for
+the bench before, and every draw at both levels catches the same mutants.
+The record Bench time gives the changes, each run's cycles and seconds, and
+the draws.

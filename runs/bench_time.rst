@@ -160,10 +160,25 @@ run and do not vary between passes.
 With less other work on the machine (load about 10), other sets of three
 interleaved passes gave 24.5 s to 27.3 s before and 18.4 s to 19.3 s at
 commits a24aa53 and 36ac4a9. These lack the stream kept through three
-readouts of ``test=trigger``, about 0.4 s. Sign-off's bench
-check, which builds the bench its own way, reported ``rtl_simulation_s``
-28.84 at commit 1934501 and 22.12 at commit ac21895, each with other
-sign-off runs sharing the machine.
+readouts of ``test=trigger``, about 0.4 s.
+
+Sign-off's bench check builds the bench its own way and reports the
+simulation time of the eleven runs as ``rtl_simulation_s``. Run side by side on a clean export of commit
+1934501 and on commit 63d6db2, which differs from 37ae30a in this record
+alone, it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Before
+     - After
+   * - ``signoff/chios_smon.toml``
+     - 35.61 s
+     - 24.00 s
+   * - ``signoff/smon_antenna.toml``
+     - not run
+     - 24.41 s
 
 Every run passes at both commits. ``bench_bins_per_valid_cycle`` is 1.0 and
 ``bench_trigger_freeze_cycles`` 4 at both.
@@ -171,10 +186,10 @@ Every run passes at both commits. ``bench_bins_per_valid_cycle`` is 1.0 and
 Coverage
 --------
 
-``signoff run ... --only coverage`` covers the same points before and after:
-1,473 of 1,484 lines and 629 of 636 branches at the top, 908 of 910 lines
-and 391 of 392 branches in the partition, with the same lines in
-``uncovered.txt``.
+Sign-off's coverage check, on the clean export of commit 1934501 and on
+commit 63d6db2, covers the same points before and after: 1,473 of 1,484
+lines and 629 of 636 branches at the top, 908 of 910 lines and 391 of 392
+branches in the partition, with the same lines in ``uncovered.txt``.
 
 Mutants
 -------

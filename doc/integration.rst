@@ -9,7 +9,7 @@ on the macros' typical-only views are estimates.
 Top-level block
 ---------------
 
-- Outline 613.0 x 314.3 um, about twice as wide as tall. Sample ports
+- Outline 606.1 x 311.0 um, about twice as wide as tall. Sample ports
   (``rx0`` to ``rx7``) lie on the south edge, every other port on the north
   edge, on M7.
 - Signals route up to M7. M8 and M9 carry power, and M9 is the supply pin
@@ -63,8 +63,8 @@ eight.
 
 - Every partition input is registered inside the partition and every output
   (``scan_out`` aside) comes from a partition register.
-- The partition's registers are clocked 163 to 225 ps after its clock pin
-  at SS (106 to 147 ps at FF), the macros last, in the final database's
+- The partition's registers are clocked 166 to 244 ps after its clock pin
+  at SS (105 to 160 ps at FF), the macros last, in the final database's
   timing views. Port budgets count from the mean register arrival.
 - The partition's supply pins are its M6 straps (VDD and VSS, 0.288 um, a
   pair every 5.4 um). M6 and M8 both run horizontally, so the top reaches
@@ -152,72 +152,76 @@ Worst slack per context
 -----------------------
 
 ``make flat-timing`` on the final databases of both levels (the
-``make signoff`` run of ``runs/release.rst``) times each of the eight
-instances through the one partition netlist, with extracted parasitics of
-both levels, at SS (setup and hold) and FF (hold). The contexts are the
-paths inside the partition, from the top into it, and from it to the top.
-Every figure is met. None of the worst paths touches a macro; paths through
-the macros rest on their typical-only views, are estimates, and have more
-slack than these. N is R0 and FS is MX.
+``make signoff`` run of ``runs/spares.rst``, release 1.4) times each of the
+eight instances through the one partition netlist, with extracted
+parasitics of both levels, at SS (setup, hold and the clock gating checks)
+and FF (hold and gating hold). The contexts are the paths inside the
+partition, from the top into it, and from it to the top. Every figure is
+met, and no gating check crosses the boundary ("none"). None of the worst
+paths touches a macro; paths through the macros rest on their typical-only
+views, are estimates, and have more slack than these. N is R0 and FS is MX.
 
 ::
 
-    instance  orient  context                SS setup    SS hold    FF hold
-    u_ant0    N       inside                     34.8       30.0        8.8
-    u_ant0    N       top_to_partition          133.9       82.3       38.8
-    u_ant0    N       partition_to_top           94.0      176.5       75.2
-    u_ant1    N       inside                     34.8       30.0        8.8
-    u_ant1    N       top_to_partition          132.6       85.6       40.9
-    u_ant1    N       partition_to_top          102.2      162.6       69.8
-    u_ant2    N       inside                     34.8       30.0        8.8
-    u_ant2    N       top_to_partition          136.9       85.4       37.3
-    u_ant2    N       partition_to_top          175.5      107.7       52.6
-    u_ant3    N       inside                     34.8       30.0        8.8
-    u_ant3    N       top_to_partition          131.1       93.1       44.2
-    u_ant3    N       partition_to_top          167.2      135.0       63.8
-    u_ant4    FS      inside                     34.8       30.0        8.8
-    u_ant4    FS      top_to_partition          132.4       85.5       40.8
-    u_ant4    FS      partition_to_top           94.9      185.2       77.1
-    u_ant5    FS      inside                     34.8       30.0        8.8
-    u_ant5    FS      top_to_partition          123.8       88.8       43.2
-    u_ant5    FS      partition_to_top           92.2      156.6       66.3
-    u_ant6    FS      inside                     34.8       30.0        8.8
-    u_ant6    FS      top_to_partition          130.5       88.2       39.6
-    u_ant6    FS      partition_to_top          166.8      117.8       56.1
-    u_ant7    FS      inside                     34.8       30.0        8.8
-    u_ant7    FS      top_to_partition          127.9       94.2       46.0
-    u_ant7    FS      partition_to_top          162.5      150.0       62.4
+    instance  orient  context                SS setup    SS hold  SS gating_setup  SS gating_hold    FF hold  FF gating_hold
+    u_ant0    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant0    N       top_to_partition          171.4       67.8             none            none       14.1            none
+    u_ant0    N       partition_to_top           18.0      174.7             none            none       71.2            none
+    u_ant1    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant1    N       top_to_partition          171.5       67.3             none            none       13.9            none
+    u_ant1    N       partition_to_top           12.6      153.4             none            none       67.9            none
+    u_ant2    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant2    N       top_to_partition          152.1       76.8             none            none       22.2            none
+    u_ant2    N       partition_to_top          119.6      140.1             none            none       62.6            none
+    u_ant3    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant3    N       top_to_partition          159.2       74.5             none            none       24.4            none
+    u_ant3    N       partition_to_top          124.2      159.3             none            none       63.3            none
+    u_ant4    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant4    FS      top_to_partition          165.8       73.2             none            none       18.8            none
+    u_ant4    FS      partition_to_top           41.1      170.2             none            none       71.0            none
+    u_ant5    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant5    FS      top_to_partition          167.2       68.1             none            none       15.3            none
+    u_ant5    FS      partition_to_top           15.8      165.4             none            none       71.2            none
+    u_ant6    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant6    FS      top_to_partition          155.2       84.3             none            none       26.5            none
+    u_ant6    FS      partition_to_top          113.6      156.7             none            none       67.9            none
+    u_ant7    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
+    u_ant7    FS      top_to_partition          155.9       81.0             none            none       28.2            none
+    u_ant7    FS      partition_to_top          128.5      171.5             none            none       65.4            none
 
     Worst boundary path of each instance and check
 
-    u_ant0    SS setup      94.0  u_ant0/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[1]
-    u_ant0    SS hold       82.3  scan_in[1] -> u_ant0/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant0    FF hold       38.8  scan_in[1] -> u_ant0/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant1    SS setup     102.2  u_ant1/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[3]
-    u_ant1    SS hold       85.6  scan_in[3] -> u_ant1/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant1    FF hold       40.9  scan_in[3] -> u_ant1/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant2    SS setup     136.9  scan_in[4] -> u_ant2/u_input_stage.in_q[11]$_DFF_P_/SI
-    u_ant2    SS hold       85.4  scan_in[5] -> u_ant2/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant2    FF hold       37.3  scan_in[5] -> u_ant2/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant3    SS setup     131.1  scan_in[6] -> u_ant3/u_input_stage.in_q[11]$_DFF_P_/SI
-    u_ant3    SS hold       93.1  scan_in[7] -> u_ant3/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant3    FF hold       44.2  scan_in[7] -> u_ant3/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant4    SS setup      94.9  u_ant4/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[9]
-    u_ant4    SS hold       85.5  scan_in[9] -> u_ant4/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant4    FF hold       40.8  scan_in[9] -> u_ant4/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant5    SS setup      92.2  u_ant5/u_fft.u_rotate6.y_im[10]$_DFF_P_/QN -> scan_out[11]
-    u_ant5    SS hold       88.8  scan_in[11] -> u_ant5/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant5    FF hold       43.2  scan_in[11] -> u_ant5/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant6    SS setup     130.5  rx6_q[7] -> u_ant6/u_input_stage.sample_q[7]$_DFF_P_/D
-    u_ant6    SS hold       88.2  scan_in[13] -> u_ant6/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant6    FF hold       39.6  rx6_q[10] -> u_ant6/u_input_stage.sample_q[10]$_DFF_P_/D
-    u_ant7    SS setup     127.9  scan_in[14] -> u_ant7/u_input_stage.in_q[11]$_DFF_P_/SI
-    u_ant7    SS hold       94.2  scan_in[15] -> u_ant7/u_power_log.products_seq[6]$_DFFE_PP_/SI
-    u_ant7    FF hold       46.0  scan_in[15] -> u_ant7/u_power_log.products_seq[6]$_DFFE_PP_/SI
+    u_ant0    SS setup      18.0  u_ant0/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[1]
+    u_ant0    SS hold       67.8  scan_in[1] -> u_ant0/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant0    FF hold       14.1  scan_in[1] -> u_ant0/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant1    SS setup      12.6  u_ant1/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[3]
+    u_ant1    SS hold       67.3  scan_in[3] -> u_ant1/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant1    FF hold       13.9  scan_in[3] -> u_ant1/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant2    SS setup     119.6  u_ant2/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[5]
+    u_ant2    SS hold       76.8  scan_in[5] -> u_ant2/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant2    FF hold       22.2  scan_in[5] -> u_ant2/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant3    SS setup     124.2  u_ant3/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[7]
+    u_ant3    SS hold       74.5  scan_in[7] -> u_ant3/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant3    FF hold       24.4  scan_in[7] -> u_ant3/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant4    SS setup      41.1  u_ant4/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[8]
+    u_ant4    SS hold       73.2  scan_in[8] -> u_ant4/u_input_stage.in_q[10]$_DFF_P_/SI
+    u_ant4    FF hold       18.8  scan_in[8] -> u_ant4/u_input_stage.in_q[10]$_DFF_P_/SI
+    u_ant5    SS setup      15.8  u_ant5/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[11]
+    u_ant5    SS hold       68.1  scan_in[11] -> u_ant5/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant5    FF hold       15.3  scan_in[11] -> u_ant5/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant6    SS setup     113.6  u_ant6/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[12]
+    u_ant6    SS hold       84.3  scan_in[13] -> u_ant6/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant6    FF hold       26.5  scan_in[13] -> u_ant6/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant7    SS setup     128.5  u_ant7/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[14]
+    u_ant7    SS hold       81.0  scan_in[15] -> u_ant7/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant7    FF hold       28.2  scan_in[15] -> u_ant7/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
 
-The least setup slack is +34.8 ps and the least FF hold +8.8 ps, both
-inside the partition; on the boundaries they are +92.2 ps (``u_ant5``
-``scan_out[11]``) and +37.3 ps (``u_ant2`` scan input).
+The least setup slack is +12.6 ps, on the boundary from ``u_ant1``'s last
+scan flop to ``scan_out[3]`` in the functional mode, and the least FF hold
++8.2 ps, inside the partition. In release 1.3 the least boundary setup was
++83.7 ps (``u_ant6`` ``scan_out[13]``). The top's hold repair put five
+hold buffers on the output path behind ``u_ant1``'s ``scan_out[1]``, which
+took most of that margin (the top's routing stage report).
 
 Hand-off views
 --------------

@@ -21,3 +21,8 @@ recovery,both,flat timing of eight contexts on the final databases at 9cad361,36
 eco_release,smon_antenna,make signoff from a clean checkout at 86b7baf (ECO configuration SIGNOFF PASS; cells_added 8 and nets_rerouted 20; drop 0.53% VDD 0.59% VSS),36.2,0,8.8 (FF),0,0,20424 (die),eco.rst
 eco_release,chios_smon,make signoff from a clean checkout at 86b7baf (ECO configuration SIGNOFF PASS; cells_added 0; drop 1.05% VDD 1.38% VSS at 40 um bumps),73.2,0,6.2 (FF),0,0,188193 (die),eco.rst
 eco_release,both,flat timing of eight contexts on the ECO's databases at 86b7baf,36.2,0,8.8 (FF),,,,eco.rst
+spares_first,smon_antenna,first placed and routed run with 36 spare groups (logic layout timing and decks sign-off groups pass; reach 17.96 um),36.8,0,8.2 (FF),0,0,20462 (die),spares.rst
+spares_first,chios_smon,first placed and routed run with 8 spare groups (12 gcell edges over capacity at global route with groups dropped on their places; 3 after the least crowded search),28.8,0,8.8 (FF),6 (after repair),0,188520 (die),spares.rst
+spares_release,smon_antenna,make signoff from a clean checkout at 73335e4 (SIGNOFF PASS; --release PASS; drop 0.51% VDD 0.54% VSS),36.8,0,8.2 (FF),0,0,20462 (die),spares.rst
+spares_release,chios_smon,make signoff from a clean checkout at 73335e4 (SIGNOFF PASS; drop 1.01% VDD 1.42% VSS at 40 um bumps),28.8,0,8.8 (FF),6 (after repair),0,188520 (die),spares.rst
+spares_release,both,flat timing of eight contexts at 73335e4,12.6,0,8.2 (FF),,,,spares.rst

@@ -32,8 +32,9 @@ and the detailed placement that follows legalizes them.
   routed, but a second run with the ``pclk`` group 6 um away put 12 gcell
   edges over capacity in the middle of the spine (x 315 to 391 um), next
   to the group at 389 um, and the route stage stopped. With the search the
-  spine groups moved by up to 13 um, and global route left 3 edges over by 1
-  track.
+  spine groups moved by up to 13 um. Global route then left 3 edges over
+  by 1 track, and 6 by up to 2 after the timing repair, and detailed
+  routing ended with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +94,175 @@ The spares draw 0.84 mW in the whole design, in both windows, nearly all
 of it the clocks of the 592 spare flops (their leakage is 0.007 mW):
 0.38% of the 218.5 mW of standard cells at the sustained workload, and
 7.1% of the 11.8 mW in idle (own idle record, ``build/idle_power``).
+
+Release run
+-----------
+
+``make signoff THREADS=8`` ran from a clean clone of commit 73335e4, with
+an empty ``build/`` and ``HOME``. The partition and the top were rebuilt
+from the RTL to GDS in 4 minutes, and their DEFs were byte-identical to
+those of the first placed and routed run above. Sign-off's verdicts::
+
+    SIGNOFF PASS smon_antenna: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS chios_smon: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clean clone, which holds no locked copy.
+``--record`` wrote both levels' rows of ``runs/signoff.csv``.
+
+The own checks of ``make signoff`` on the same databases::
+
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/synth/smon_antenna/synth.v, 0 s)
+    PASS reset-x netlist: 36 clock gates (25 inferred, 11 instantiated), no unknown ENA, GCLK or control output in 16 cycles after a reset of 2 clk edges and 40 idle cycles (seed 1, build/smon_antenna/final.v, 0 s)
+    PASS slvt build/smon_antenna/final.def: 6.6% of 38578 cells, limit 25%
+    PASS slvt build/chios_smon/final.def: 6.3% of 15079 cells, limit 25%
+    PASS scan-shift build/chios_smon/final.v: 18 of 18 chains shift, 3482 cycles at 100 MHz, 592 unused spare flops exempt
+    PASS spare reach: farthest site of 1227 rows 17.96 um from a group centre, limit 20.0 um, at (76.167, 123.255) um next to spare_g33
+    PASS spare clocks: groups by clock port: clk 7, pclk 1, no clock gate on the way
+    PASS flat-timing: 8 instances, every context meets SS setup, SS hold, SS gating_setup, SS gating_hold, FF hold, FF gating_hold
+    PASS idle-power: ratio 5.4% (limit 15%)
+    [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0 ...
+    make signoff: no step failed; each level's verdict line says whether it is signed off or open
+
+The whole run took 86 minutes.
+
+``signoff run --release`` ran at both levels in the same checkout, each
+with its own ``--out``, the partition's once its recorded run had ended
+(4 cores) and the top's once its own had (5 cores)::
+
+    SIGNOFF PASS smon_antenna: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+@TOPRELEASE@
+
+``make handoff`` in the same checkout read every view back with ``Result:
+PASS``. The top's constraints read back alone give setup +28.80 ps at SS
+and hold +8.84 ps at FF (``apb_pwdata[18]``), equal to sign-off. The spare
+lists hold 504 unused spares of the partition and 112 of the top, each
+with its cell, group, clock and place; the tie cells are not listed.
+
+Before and after
+----------------
+
+Release 1.3's figures are those of its run of record (``runs/eco.rst``).
+Its hold buffers were counted in release 1.2's layout rebuilt from commit
+86b7baf here, which the ECO left as it was. Release 1.4's come from the
+run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - cells after synthesis, partition and top
+     - 31,981 (the layout's netlist; 32,309 for the patched RTL), 7,473
+     - 32,309, 7,473
+   * - partition outline
+     - 142.992 x 142.83 um (20,424 um2)
+     - 142.992 x 143.10 um (20,462 um2)
+   * - top outline
+     - 606.1 x 310.5 um (188,193 um2)
+     - 606.1 x 311.0 um (188,520 um2)
+   * - spare cells, partition and top
+     - none
+     - 576 in 36 groups, 128 in 8 groups
+   * - placed cells after routing, partition and top
+     - 37,919, 14,206
+     - 38,578, 15,079
+   * - hold buffers in the final netlists, partition and top
+     - 3,715, 1,808
+     - 3,459, 2,922
+   * - worst setup at SS, partition and top
+     - +36.2, +73.2 ps
+     - +36.8, +28.8 ps
+   * - worst hold at FF, partition and top
+     - +8.8, +6.2 ps
+     - +8.2, +8.8 ps
+   * - flat, inside a partition: SS setup, SS hold, FF hold, SS gating setup, SS gating hold, FF gating hold
+     - +36.2, +28.6, +8.8, +240.2, +148.8, +76.3
+     - +36.8, +26.8, +8.2, +269.7, +146.6, +75.4
+   * - flat, top to partition: SS setup, SS hold, FF hold
+     - +141.6, +64.9, +23.3
+     - +152.1 (``u_ant2``), +67.3 (``u_ant1``), +13.9 (``u_ant1``)
+   * - flat, partition to top: SS setup, SS hold, FF hold
+     - +83.7, +96.8, +52.9
+     - +12.6 (``u_ant1``, ``scan_out[3]``), +140.1 (``u_ant2``), +62.6 (``u_ant2``)
+   * - static drop, partition VDD, VSS (limit 1%)
+     - 0.53%, 0.59%
+     - 0.51%, 0.54%
+   * - static drop, top VDD, VSS at 40 um bumps (limit 2%)
+     - 1.05%, 1.38%
+     - 1.01%, 1.42%
+   * - power at the sustained workload, partition and top
+     - 76.29, 614.62 mW
+     - 76.59, 617.07 mW
+   * - standard cells of the whole design at the sustained workload, in idle; idle ratio (limit 15%)
+     - 216.10, 9.66 mW; 4.5%
+     - 218.52, 11.84 mW; 5.4%
+   * - four-state reset check after the shortest main reset
+     - PASS on the ECO's synthesized and routed partition
+     - PASS on the synthesized and routed partition
+   * - SLVT share, partition and top
+     - 6.3%, 5.9%
+     - 6.6%, 6.3%
+
+The top's worst setup at sign-off fell from +73.2 to +28.8 ps, on a path
+inside the readout control (``u_readout.state[1]`` to
+``u_readout.header_seq[29]``), and the least boundary setup in flat timing
+from +83.7 to +12.6 ps, from ``u_ant1``'s last scan flop to ``scan_out[3]``
+in the functional mode, where the top's hold repair put five hold buffers
+behind the partition's ``scan_out[1]``. The top's hold buffers rose by 1,114, most of
+them in longer chains of hold buffers (1,935 driving another hold buffer,
+against 943), while the partition's clock arrivals in its views moved by
+less than 7 ps. The cause was not found in this release, and the top's
+figures meet every bar with the margin above.
+
+Bench and CI
+------------
+
+The bench changes are in ``runs/bench_time.rst``. The eleven runs took
+41.6 s before and 32.7 s after with the machine busy, and sign-off's bench
+check 35.6 s and 24.0 s side by side. In the release run sign-off's
+simulations of the eleven runs took 23.7 s (partition) and 22.9 s (top).
+No check, test case or reset scenario was dropped, coverage is unchanged,
+and every mutant of both draws at both levels has the same verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - All modules, before and after
+     - Control, before and after
+     - Survivors
+   * - top, configured
+     - 28 of 30, 28 of 30
+     - 17 of 20, 17 of 20
+     - 0, 24, 94, 104, 110
+   * - top, seed 2
+     - 28 of 30, 28 of 30
+     - 19 of 20, 19 of 20
+     - 3, 23, 103
+   * - partition, configured
+     - 30 of 30, 30 of 30
+     - 19 of 20, 19 of 20
+     - 101
+   * - partition, seed 2
+     - 30 of 30, 30 of 30
+     - 17 of 20, 17 of 20
+     - 92, 97, 102
+
+@CI@
+
+What failed or went unchecked
+-----------------------------
+
+- Nothing failed in the release run or in either ``--release`` run.
+- ``drc`` ran the deck on a draw of windows (45 of the partition's 225 and
+  391 of the top's 1,952), one seed each, not on the whole die.
+- ``rtl`` of the partition rests 772 of 22,056 compare points on random
+  cycles, not on a proof.
+- Macro timing, power and drop rest on the memories' typical-only views.
+- No fix has used a spare yet, so a used spare has only been seen on the
+  edited copies of ``runs/spare_checks.rst``. The metal-only flow of
+  ``doc/integration.rst`` has not been run.
+- The spare cells' own timing is not judged: their inputs are constant and
+  their outputs open, so sign-off times nothing through them.
+- The rise of the top's hold buffers is not explained (see above).

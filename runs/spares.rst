@@ -130,7 +130,10 @@ with its own ``--out``, the partition's once its recorded run had ended
 (4 cores) and the top's once its own had (5 cores)::
 
     SIGNOFF PASS smon_antenna: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-@TOPRELEASE@
+    SIGNOFF PASS chios_smon: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+They took 35 and 47 minutes. The mutant survivors are the configured
+draws': partition 101, top 0, 24, 94, 104 and 110.
 
 ``make handoff`` in the same checkout read every view back with ``Result:
 PASS``. The top's constraints read back alone give setup +28.80 ps at SS
@@ -249,7 +252,41 @@ and every mutant of both draws at both levels has the same verdict:
      - 17 of 20, 17 of 20
      - 92, 97, 102
 
-@CI@
+CI (``.ci/run`` in a clean clone, empty ``HOME``) took 1,571 s at
+e122074, with its ten steps one after another. The steps are the same now,
+but run in three lanes side by side with the cores shared out: the top's
+mutants (6 cores), the model check, both benches and the partition's
+mutants (4), and the flow through the partition's placement with the
+equivalence, floorplan and early checks (4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - d10d0d3, lanes, bench before, machine busy (s)
+     - 30858c4, lanes, bench after, machine idle (s)
+   * - model
+     - 18
+     - 18
+   * - bench_top, bench_partition
+     - 112, 179
+     - 80, 88
+   * - mutants_top, mutants_partition
+     - 1,041, 614
+     - 562, 260
+   * - synthesis, placement, equivalence
+     - 201, 21, 148
+     - 146, 9, 66
+   * - floorplan, early
+     - 7, 267
+     - 4, 115
+   * - whole run
+     - 1,041
+     - 562 (9 min 22 s with the tool check)
+
+The first lanes run shared the machine with four other mutant runs of the
+bench, so its figures are high. The top's mutants set the run's length, and
+the other two lanes end within 446 s and 340 s.
 
 What failed or went unchecked
 -----------------------------

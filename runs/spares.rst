@@ -56,8 +56,8 @@ and the detailed placement that follows legalizes them.
        routed 58.6% and 58.2%
      - (partitions cover most of the core)
 
-Tie cells drive 14 to 17 pins each inside their group, and the repair
-reports them as constant outputs that it leaves alone (``RSZ-9918``). The
+Tie cells drive 14 to 17 pins each inside their group, and the timing
+repair reports them as constant outputs that it leaves alone. The
 scan stitcher leaves every flop with tied inputs and open outputs off the
 chains: ``scan: 72 unused spare flops left off the chains``.
 
@@ -68,8 +68,8 @@ The first placed and routed run was judged at both levels by ``--only
 logic,layout,timing`` and by ``decks``, and by every own check. Sign-off
 read nothing in the spares that needed a listed entry: ``structure``,
 ``equiv``, ``rtl`` and ``crossings`` passed with the configurations as they
-were, and eqcheck proved the routed partition equal to the RTL
-(``EQUIVALENT``, with registers free, in 1.5 minutes).
+were, and the equivalence checker proved the routed partition equal to
+the RTL in 1.5 minutes (``make equivalence-routed``).
 
 One own check failed on them. Each spare's open output is a driver that
 the timer lists as unannotated, which put flat timing over its bar of 1%
@@ -120,10 +120,11 @@ The own checks of ``make signoff`` on the same databases::
     PASS spare clocks: groups by clock port: clk 7, pclk 1, no clock gate on the way
     PASS flat-timing: 8 instances, every context meets SS setup, SS hold, SS gating_setup, SS gating_hold, FF hold, FF gating_hold
     PASS idle-power: ratio 5.4% (limit 15%)
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0 ...
     make signoff: no step failed; each level's verdict line says whether it is signed off or open
 
-The whole run took 86 minutes.
+The equivalence checker proved the routed partition equal to the RTL
+(``make equivalence-routed``, its log excerpt in ``tools/logs/``). The
+whole run took 86 minutes.
 
 ``signoff run --release`` ran at both levels in the same checkout, each
 with its own ``--out``, the partition's once its recorded run had ended

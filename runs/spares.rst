@@ -216,7 +216,7 @@ in the functional mode, where the top's hold repair put five hold buffers
 behind the partition's ``scan_out[1]``. The top's hold buffers rose by 1,114, most of
 them in longer chains of hold buffers (1,935 driving another hold buffer,
 against 943), while the partition's clock arrivals in its views moved by
-less than 7 ps. The cause was not found in this release, and the top's
+less than 7 ps in its fast view. The cause was not found in this release, and the top's
 figures meet every bar with the margin above.
 
 Bench and CI

@@ -22,8 +22,11 @@ Top-level block
   partition, of which 50.1 mW are macros, estimates).
 - Input and output delays are the specification's shares of the period:
   samples 45% of ``clk``, AXI4-Stream 50%, triggers 55%, APB 40% of
-  ``pclk``. Every top input goes into a register after at most a buffer, and
-  every output comes straight from a register.
+  ``pclk``. Every output comes straight from a register, and every top
+  input goes into a register after at most a buffer, except three that
+  reach clock gate enables through logic: ``apb_psel`` and ``apb_penable``
+  (through the APB bridge's start term) and ``axis_tready`` (through the
+  output stage's advance term). The clock gating checks time their paths.
 - ``clk`` enters at the north edge centre. The top's tree clocks the spine
   registers beside each partition at the partition's register arrival, not
   at its clock pin.
@@ -71,7 +74,7 @@ eight.
   them with M6 to M9 via stacks from M9.
 - The abstract gives each supply strap in pieces of 10.8 um, so that the
   drop analysis draws a partition's current where the top feeds it. The
-  joints stand 2.872 um (VDD) and 4.16 um (VSS) past the west edge, modulo
+  joints stand 7.408 um (VDD) and 4.808 um (VSS) past the west edge, modulo
   10.8 um, between the top's stacks in all four columns. A top that moves
   the partitions or its M9 straps must keep every joint clear of its
   stacks (the top's grid stage stops otherwise), or the grid generator
@@ -144,8 +147,12 @@ both levels (``runs/flat_timing.rst``). It left at least 160 ps of setup
 slack on every path from the top into a partition and 116 ps on every path
 out, while the partition's own port paths were the tightest of the design
 (setup +1.3 ps, hold +1.0 ps at sign-off under version 1). Version 2 moves
-100 ps of each boundary path to the partition, so the top keeps at least
-60 ps of setup slack in every context. The budgets are revised this once.
+100 ps of each boundary path to the partition, which leaves the top at
+least 60 ps of setup slack into a partition and 16 ps out of one. Release
+1.4 measured +12.6 ps out of a partition (``u_ant1``, ``scan_out[3]``,
+timed in the functional mode, below). The functional boundary margin out of
+a partition is not reported apart from the scan outputs. The budgets are
+revised this once.
 ``set budget_version 1`` before the functional SDC is read selects version 1.
 
 Worst slack per context

@@ -79,7 +79,7 @@ Top-level ports
    * - ``irq``
      - out
      - ``pclk``
-     - Level interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - Level interrupt. High while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, within four ``pclk`` cycles. Low from the first ``pclk`` edge of an APB reset to the fifth ``pclk`` edge after ``presetn`` rises.
    * - ``scan_en``, ``test_mode``
      - in
      -
@@ -204,10 +204,11 @@ Register map
 ------------
 
 All registers are 32 bits wide, on word addresses, in the ``clk`` domain.
-Byte strobes apply to read-write registers. Write-only registers act on any
-write, whatever the strobes. A read of an unmapped address or a write to one
-ends with PSLVERR and read data 0. A write to a read-only register is
-ignored without error.
+``PADDR[1:0]`` is ignored. Byte strobes apply to read-write and W1C
+registers. Write-only registers act on any write, whatever the strobes. A
+read of an unmapped address or a write to one ends with PSLVERR and read
+data 0. A write to a read-only register is ignored without error. A read of
+a write-only register returns 0 without error.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,9 @@ Normal operation:
    is disarmed. Triggers while not armed are ignored.
 5. Every enabled partition writes its frames up to and including frame S + P
    and then stops. ``STATUS.frozen`` and ``IRQ_STATUS.frozen`` are set when
-   every partition reports stopped.
+   every partition reports stopped. ``STATUS.frozen`` and ``STATUS.stop
+   pending`` show the present state of the enabled partitions, so enabling
+   a partition that has not reached its stop frame clears frozen.
 6. Software reads the spectrograms (``READOUT``), then releases the buffers
    (``COMMAND`` bit 2).
 
@@ -363,31 +366,37 @@ restart or release is pending, that is until every enabled partition has
 resumed writing, so a software trigger written together with a release is
 lost.
 
-A release and a restart are both delivered to the partitions 128 cycles
-after a frame start of antenna 0, and each partition applies them at its
-next frame start. Both cancel a pending stop, clear ``stopped`` and clear
-every slot's written flag, so that a frame held from before is never read
-out as new. A restart also numbers the frame at which it applies as 0 (in
-the partitions and in ``FRAME_COUNT``) and restarts the warm-up. Antenna 0
-must be receiving for either to take effect. While one is pending,
-``STATUS`` shows it.
+A release and a restart are both delivered to the partitions at the first
+point after the write that lies 128 cycles after a frame start of antenna 0,
+and each partition applies them at its next frame start. A partition frame
+start within 8 cycles of the delivery may apply the command or leave it to
+its next frame start. Both cancel a pending stop, clear ``stopped`` and
+clear every slot's written flag, so that a frame held from before is never
+read out as new. A restart also numbers the frame at which it applies as 0
+(in the partitions and in ``FRAME_COUNT``) and restarts the warm-up. Antenna
+0 must be receiving for either to take effect. While one is pending,
+``STATUS`` shows it. ``STATUS.frozen`` clears when antenna 0 applies the
+release or restart, and an arm written before then has no effect. A restart
+or release leaves an armed capture armed.
 
 Sequence numbers
 ----------------
 
 Each partition numbers its frames modulo 256, and the top extends these to
-32 bits. ``FRAME_COUNT`` counts the frame starts of antenna 0. A trigger
-frame from a partition is extended to the latest 32-bit value that is not
-later than ``FRAME_COUNT`` and has the same low 8 bits.
+32 bits. The 32-bit sequence numbers wrap modulo 2^32, so the frames before
+a restart's frame 0 are numbered down from 0xFFFFFFFF. ``FRAME_COUNT``
+counts the frame starts of antenna 0. A trigger frame from a partition is
+extended to the latest 32-bit value that is not later than ``FRAME_COUNT``
+and has the same low 8 bits.
 
 Frame alignment
 ---------------
 
-A frame starts on a valid sample with ``rxN_sof`` high. The partition counts
-valid samples from 0 to 255 from a frame start. Until the first frame start
-after reset, samples are ignored. A frame start at any count other than 0,
-or a valid sample at count 0 without ``rxN_sof``, is misplaced and reported
-as a frame error.
+A frame starts on a valid sample with ``rxN_sof`` high, or on a valid sample
+at count 0 (see below). The partition counts valid samples from 0 to 255
+from a frame start. Until the first frame start after reset, samples are
+ignored. A frame start at any count other than 0, or a valid sample at count
+0 without ``rxN_sof``, is misplaced and reported as a frame error.
 
 - A frame start at count n > 0 cuts the current frame short. That frame is
   processed with zero window output in slots n to 255, written and marked
@@ -403,7 +412,9 @@ The top checks the alignment of the enabled antennas. Their frame starts,
 as reported by the partitions, must all fall within 5 consecutive cycles
 starting at the first of them. An enabled antenna that does not report a
 frame start in that window sets its bit in ``ERROR_DETAIL[15:8]`` and
-``IRQ_STATUS.alignment error``. Frames are still processed.
+``IRQ_STATUS.alignment error``. Frames are still processed. A window opens
+at an enabled antenna's frame start that comes at least 128 cycles after
+the previous window opened.
 
 Warm-up
 -------
@@ -424,7 +435,8 @@ Readout
 -------
 
 A write to ``READOUT`` starts a readout of the antennas in the mask, in
-ascending order. A spectrogram readout is refused while ``STATUS.frozen`` is
+ascending order. A readout with an empty antenna mask sends nothing and sets
+readout done. A spectrogram readout is refused while ``STATUS.frozen`` is
 low, and a readout is refused while one is running. A refused readout sets
 ``IRQ_STATUS.command error`` and sends nothing. ``STATUS.readout busy``
 stays set until the last beat has been taken, and only then is
@@ -472,7 +484,8 @@ Trace packet, one for each antenna:
      - Trailer, with the frame in which the last trace word was read
 
 A trace readout before the first frame after a main reset gives frame 0 in
-its header and trailer.
+its header and trailer. For an antenna that is not processing frames, the
+header and trailer give the last frame that its statistics unit took.
 
 Header and trailer beat fields:
 
@@ -492,7 +505,7 @@ Header and trailer beat fields:
    * - [41]
      - Clean frame (spectrogram)
    * - [42]
-     - Frame after the trigger frame (spectrogram)
+     - Frame after the trigger frame (S + 1 to S + P, spectrogram)
    * - [43]
      - Trigger frame (spectrogram)
 
@@ -560,7 +573,7 @@ Collisions
    * - Spectrogram readout and writer
      - Cannot meet. Readout is refused unless every buffer is frozen.
    * - Release or restart and a spectrogram readout
-     - Free order for software. The readout may return frames written after the release. Software must not release before a readout ends.
+     - Software must not release or restart before a readout ends. If it does, the readout still ends whole, and its data is undefined.
    * - Freeze and readout
      - A spectrogram readout starts only after the freeze.
    * - Restart and frame starts
@@ -594,4 +607,5 @@ the main side takes a request only once it has seen the request line low, so
 a request raised before a reset is never carried out after it was refused.
 An APB access that starts in the first ``pclk`` cycle after ``presetn``
 rises waits, with PREADY low, until the APB reset ends two edges later, and
-is then carried out normally.
+is then carried out normally. The first sample taken after a main reset is
+the one at the fourth ``clk`` edge after ``rst_n`` rises.

@@ -180,7 +180,8 @@ Statistics
 ~~~~~~~~~~
 
 For every slot p of a clean frame, with the trace entry (avg, max, min) of
-slot p and the average shift a (0 to 7) from ``CONTROL``:
+slot p and the average shift a (0 to 7), where a is the value of
+``CONTROL`` when the slot is updated:
 
 - first clean frame: avg = 256 L, max = L, min = L.
 - later clean frames: avg = avg + RNE_a(256 L - avg), max = max(max, L), min
@@ -579,12 +580,12 @@ The drop analysis joins a hardened block's current to the centre of each of
 its supply pin shapes. The partition's abstract therefore gives each M6
 strap in pieces of 10.8 um, the top's M9 pitch, with one of the top's stacks
 of its net in each piece, so that each partition's current enters the top's
-grid where the top feeds it. The joints stand 2.872 um (VDD) and 4.16 um
+grid where the top feeds it. The joints stand 7.408 um (VDD) and 4.808 um
 (VSS) past the partition's west edge, modulo 10.8 um, in the gaps that the
 stacks leave over all four columns, and the top's grid stage stops if a
-joint lies under a stack. The partition's drop is 0.80% (VDD) and 0.73%
-(VSS) of its 1%, and the top's 1.01% and 1.59% of its 2%
-(``runs/closure_run.rst``). The drop along M6 within a piece, about 0.08%,
+joint lies under a stack. The partition's drop is 0.51% (VDD) and 0.54%
+(VSS) of its 1%, and the top's 1.01% and 1.42% of its 2%, in release 1.4
+(``runs/spares.rst``). The drop along M6 within a piece, about 0.08%,
 is in neither figure (``runs/top_drop.rst``), and the sum of all three stays
 under 3% per rail.
 

@@ -26,6 +26,7 @@ module smon_antenna (
   output logic [7:0]  trig_seq,
   output logic        stop_armed,
   output logic        stopped,
+  output logic        cmd_pending,
   input  logic        rd_start,
   input  logic        rd_kind,
   input  logic        rd_credit,
@@ -65,22 +66,26 @@ module smon_antenna (
   logic        in_valid;
   logic [7:0]  in_slot;
   logic [7:0]  in_seq;
+  logic [2:0]  in_tag;
   logic [11:0] in_i;
   logic [11:0] in_q;
   logic [3:0]  frame_clean;
-  logic [3:0]  frame_restart;
-  logic [3:0]  frame_release;
-  logic [3:0]  frame_enable;
+  logic        frame_event;
+  logic        event_command;
+  logic [2:0]  event_tag;
+  logic        command_waiting;
 
   logic        win_valid;
   logic [7:0]  win_slot;
   logic [7:0]  win_seq;
+  logic [2:0]  win_tag;
   logic [19:0] win_i;
   logic [19:0] win_q;
 
   logic        fft_valid;
   logic [7:0]  fft_slot;
   logic [7:0]  fft_seq;
+  logic [2:0]  fft_tag;
   logic [17:0] fft_i;
   logic [17:0] fft_q;
 
@@ -88,6 +93,7 @@ module smon_antenna (
   logic        log_valid_next;
   logic [7:0]  log_slot;
   logic [7:0]  log_seq;
+  logic [2:0]  log_tag;
   logic [7:0]  log_power;
 
   // CONFIGURATION
@@ -126,28 +132,30 @@ module smon_antenna (
 
   // INPUT STAGE
   smon_input_stage u_input_stage (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .scan_en       (scan_en),
-    .rx_i          (rx_i),
-    .rx_q          (rx_q),
-    .rx_valid      (rx_valid),
-    .rx_sof        (rx_sof),
-    .enable        (enable),
-    .cmd_restart   (cmd_restart),
-    .cmd_release   (cmd_release),
-    .in_valid      (in_valid),
-    .in_slot       (in_slot),
-    .in_seq        (in_seq),
-    .in_i          (in_i),
-    .in_q          (in_q),
-    .frame_start   (frame_start),
-    .frame_seq     (frame_seq),
-    .frame_error   (frame_error),
-    .frame_clean   (frame_clean),
-    .frame_restart (frame_restart),
-    .frame_release (frame_release),
-    .frame_enable  (frame_enable)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .rx_i            (rx_i),
+    .rx_q            (rx_q),
+    .rx_valid        (rx_valid),
+    .rx_sof          (rx_sof),
+    .enable          (enable),
+    .cmd_restart     (cmd_restart),
+    .cmd_release     (cmd_release),
+    .in_valid        (in_valid),
+    .in_slot         (in_slot),
+    .in_seq          (in_seq),
+    .in_tag          (in_tag),
+    .in_i            (in_i),
+    .in_q            (in_q),
+    .frame_start     (frame_start),
+    .frame_seq       (frame_seq),
+    .frame_error     (frame_error),
+    .frame_clean     (frame_clean),
+    .frame_event     (frame_event),
+    .event_command   (event_command),
+    .event_tag       (event_tag),
+    .command_waiting (command_waiting)
   );
 
   // WINDOW AND FFT
@@ -158,6 +166,7 @@ module smon_antenna (
     .in_valid        (in_valid),
     .in_slot         (in_slot),
     .in_seq          (in_seq),
+    .in_tag          (in_tag),
     .in_i            (in_i),
     .in_q            (in_q),
     .coef_write_req  (coef_write_req),
@@ -167,6 +176,7 @@ module smon_antenna (
     .win_valid       (win_valid),
     .win_slot        (win_slot),
     .win_seq         (win_seq),
+    .win_tag         (win_tag),
     .win_i           (win_i),
     .win_q           (win_q)
   );
@@ -178,11 +188,13 @@ module smon_antenna (
     .win_valid (win_valid),
     .win_slot  (win_slot),
     .win_seq   (win_seq),
+    .win_tag   (win_tag),
     .win_i     (win_i),
     .win_q     (win_q),
     .fft_valid (fft_valid),
     .fft_slot  (fft_slot),
     .fft_seq   (fft_seq),
+    .fft_tag   (fft_tag),
     .fft_i     (fft_i),
     .fft_q     (fft_q)
   );
@@ -208,12 +220,14 @@ module smon_antenna (
     .fft_valid      (fft_valid),
     .fft_slot       (fft_slot),
     .fft_seq        (fft_seq),
+    .fft_tag        (fft_tag),
     .fft_i          (fft_i),
     .fft_q          (fft_q),
     .log_valid      (log_valid),
     .log_valid_next (log_valid_next),
     .log_slot       (log_slot),
     .log_seq        (log_seq),
+    .log_tag        (log_tag),
     .log_power      (log_power)
   );
 
@@ -232,6 +246,7 @@ module smon_antenna (
     .log_valid_next   (log_valid_next),
     .log_slot         (log_slot),
     .log_seq          (log_seq),
+    .log_tag          (log_tag[1:0]),
     .log_power        (log_power),
     .frame_clean      (frame_clean),
     .mask_enable      (mask_enable),
@@ -262,33 +277,36 @@ module smon_antenna (
   logic [127:0] spectrogram_data_high;
 
   smon_spectrogram u_spectrogram (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .log_valid      (log_valid),
-    .log_valid_next (log_valid_next),
-    .log_slot       (log_slot),
-    .log_seq        (log_seq),
-    .log_power      (log_power),
-    .frame_clean    (frame_clean),
-    .frame_restart  (frame_restart),
-    .frame_release  (frame_release),
-    .frame_enable   (frame_enable),
-    .enable         (enable),
-    .stop_valid     (stop_valid),
-    .stop_seq       (stop_seq),
-    .stop_armed     (stop_armed),
-    .stopped        (stopped),
-    .frozen_seq     (frozen_seq),
-    .slot_written   (slot_written),
-    .slot_clean     (slot_clean),
-    .read_active    (spectrogram_active),
-    .read_ready     (spectrogram_ready),
-    .read_en        (spectrogram_read_en),
-    .read_slot      (spectrogram_read_slot),
-    .read_word      (spectrogram_read_word),
-    .read_data_low  (spectrogram_data_low),
-    .read_data_high (spectrogram_data_high)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .log_valid       (log_valid),
+    .log_valid_next  (log_valid_next),
+    .log_slot        (log_slot),
+    .log_seq         (log_seq),
+    .log_tag         (log_tag),
+    .log_power       (log_power),
+    .frame_clean     (frame_clean),
+    .frame_event     (frame_event),
+    .event_command   (event_command),
+    .event_tag       (event_tag),
+    .command_waiting (command_waiting),
+    .enable          (enable),
+    .stop_valid      (stop_valid),
+    .stop_seq        (stop_seq),
+    .stop_armed      (stop_armed),
+    .stopped         (stopped),
+    .cmd_pending     (cmd_pending),
+    .frozen_seq      (frozen_seq),
+    .slot_written    (slot_written),
+    .slot_clean      (slot_clean),
+    .read_active     (spectrogram_active),
+    .read_ready      (spectrogram_ready),
+    .read_en         (spectrogram_read_en),
+    .read_slot       (spectrogram_read_slot),
+    .read_word       (spectrogram_read_word),
+    .read_data_low   (spectrogram_data_low),
+    .read_data_high  (spectrogram_data_high)
   );
 
   // READOUT

@@ -6,11 +6,13 @@ module smon_fft (
   input  logic        win_valid,
   input  logic [7:0]  win_slot,
   input  logic [7:0]  win_seq,
+  input  logic [2:0]  win_tag,
   input  logic [19:0] win_i,
   input  logic [19:0] win_q,
   output logic        fft_valid,
   output logic [7:0]  fft_slot,
   output logic [7:0]  fft_seq,
+  output logic [2:0]  fft_tag,
   output logic [17:0] fft_i,
   output logic [17:0] fft_q
 );
@@ -36,6 +38,7 @@ module smon_fft (
   logic signed [19:0] in_im;
   logic [7:0] in_tag;
   logic [7:0] frame_seq;     // sequence number of the last frame whose slot 255 came in
+  logic [2:0] frame_tag;     // and its frame tag
 
   logic signed [20:0] stage1_re;
   logic signed [20:0] stage1_im;
@@ -125,6 +128,7 @@ module smon_fft (
     in_tag <= win_slot;
     if (win_slot == 8'd255) begin
       frame_seq <= win_seq;
+      frame_tag <= win_tag;
     end
   end
 
@@ -349,9 +353,11 @@ module smon_fft (
     if (pipe_reset) begin
       fft_slot <= 8'd255;
       fft_seq <= 8'd0;
+      fft_tag <= 3'd0;
     end else if (frame_start) begin
       fft_slot <= 8'd0;
       fft_seq <= frame_seq;
+      fft_tag <= frame_tag;
     end else if (fft_slot != 8'd255) begin
       fft_slot <= fft_slot + 8'd1;
     end

@@ -19,6 +19,7 @@ module smon_input_stage (
   output logic        in_valid,
   output logic [7:0]  in_slot,
   output logic [7:0]  in_seq,
+  output logic [2:0]  in_tag,
   output logic [11:0] in_i,
   output logic [11:0] in_q,
 
@@ -27,11 +28,12 @@ module smon_input_stage (
   output logic [7:0]  frame_seq,
   output logic        frame_error,
 
-  // FRAME TABLE
-  output logic [3:0]  frame_clean,
-  output logic [3:0]  frame_restart,
-  output logic [3:0]  frame_release,
-  output logic [3:0]  frame_enable
+  // FRAME TABLE AND EVENTS
+  output logic [3:0]  frame_clean,      // indexed by the frame tag's low bits
+  output logic        frame_event,      // restart, release or enable applied at a frame start
+  output logic        event_command,    // the event is a restart or release
+  output logic [2:0]  event_tag,        // tag of the frame sent next at the event
+  output logic        command_waiting   // a restart or release not yet applied
 );
 
   // PORT REGISTERS
@@ -173,29 +175,66 @@ module smon_input_stage (
     end
   end
 
-  // FRAME TABLE
-  logic [1:0] entry;
+  // FRAME TAG
+  // The tag counts the frames sent to the window and ignores restarts, so
+  // that the units downstream can tell a frame from before a command from one
+  // after it. Frames that are not sent leave it alone, because the pipeline
+  // holds the frames in flight while the antenna is disabled.
+  logic       frame_sent;
+  logic [2:0] frame_tag;
+  logic [2:0] next_tag;
 
-  assign entry = frame_begin ? next_sequence[1:0] : sequence_number[1:0];
+  assign frame_sent = frame_begin & frame_active;
+  assign next_tag   = frame_tag + 3'd1;
 
-  // The enable marker goes on the first frame processed after one that was
-  // not processed throughout, because frames still in the window and FFT from
-  // before the enable come out after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_clean   <= 4'd0;
-      frame_restart <= 4'd0;
-      frame_release <= 4'd0;
-      frame_enable  <= 4'd0;
-    end else if (frame_begin) begin
-      frame_clean[entry]   <= 1'b0;
-      frame_restart[entry] <= restart_applied;
-      frame_release[entry] <= release_applied;
-      frame_enable[entry]  <= frame_active & ~(active & enable_steady);
-    end else if (frame_complete && good_frames == 2'd3) begin
-      frame_clean[entry]   <= 1'b1;
+      frame_tag <= 3'd0;
+    end else if (frame_sent) begin
+      frame_tag <= next_tag;
     end
   end
+
+  // FRAME TABLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_clean <= 4'd0;
+    end else if (frame_sent) begin
+      frame_clean[next_tag[1:0]] <= 1'b0;
+    end else if (frame_complete && good_frames == 2'd3) begin
+      frame_clean[frame_tag[1:0]] <= 1'b1;
+    end
+  end
+
+  // EVENTS
+  // The writer learns of a command or an enable from an event, because the
+  // frame at which it applies may be dropped or not sent and never reach the
+  // writer. The event's tag is that of the next frame sent. The enable event
+  // goes with the first frame sent after one that was not sent throughout,
+  // since frames from before the enable are still in the window and FFT.
+  logic enable_start;
+  logic command_applied;
+
+  assign enable_start    = frame_sent & ~(active & enable_steady);
+  assign command_applied = restart_applied | release_applied;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_event   <= 1'b0;
+      event_command <= 1'b0;
+    end else begin
+      frame_event   <= enable_start | command_applied;
+      event_command <= command_applied;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable_start | command_applied) begin
+      event_tag <= next_tag;
+    end
+  end
+
+  assign command_waiting = restart_command | release_command | restart_pending | release_pending;
 
   // FRAME REPORTS
   always_ff @(posedge clk) begin
@@ -234,6 +273,7 @@ module smon_input_stage (
   always_ff @(posedge stream_clock) begin
     in_slot <= slot;
     in_seq  <= frame_begin ? next_sequence : sequence_number;
+    in_tag  <= frame_begin ? next_tag : frame_tag;
     in_i    <= sample_i;
     in_q    <= sample_q;
   end

@@ -7,12 +7,14 @@ module smon_power_log (
   input  logic        fft_valid,
   input  logic [7:0]  fft_slot,
   input  logic [7:0]  fft_seq,
+  input  logic [2:0]  fft_tag,
   input  logic [17:0] fft_i,
   input  logic [17:0] fft_q,
   output logic        log_valid,
   output logic        log_valid_next,  // log_valid of the next cycle
   output logic [7:0]  log_slot,
   output logic [7:0]  log_seq,
+  output logic [2:0]  log_tag,
   output logic [7:0]  log_power
 );
 
@@ -53,6 +55,7 @@ module smon_power_log (
   logic        [17:0] q_lower_square;
   logic        [7:0]  products_slot;
   logic        [7:0]  products_seq;
+  logic        [2:0]  products_tag;
 
   assign i_upper = fft_i[17:9];
   assign i_lower = {1'b0, fft_i[8:0]};
@@ -77,6 +80,7 @@ module smon_power_log (
       q_lower_square <= 18'(fft_q[8:0] * fft_q[8:0]);
       products_slot  <= fft_slot;
       products_seq   <= fft_seq;
+      products_tag   <= fft_tag;
     end
   end
 
@@ -87,6 +91,7 @@ module smon_power_log (
   logic signed [19:0] cross_sum;
   logic        [7:0]  sums_slot;
   logic        [7:0]  sums_seq;
+  logic        [2:0]  sums_tag;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -102,6 +107,7 @@ module smon_power_log (
       cross_sum  <= 20'(i_cross) + 20'(q_cross);
       sums_slot  <= products_slot;
       sums_seq   <= products_seq;
+      sums_tag   <= products_tag;
     end
   end
 
@@ -110,6 +116,7 @@ module smon_power_log (
   logic [35:0] power;
   logic [7:0]  power_slot;
   logic [7:0]  power_seq;
+  logic [2:0]  power_tag;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -124,6 +131,7 @@ module smon_power_log (
       power      <= square_sum + {{6{cross_sum[19]}}, cross_sum, 10'b0};
       power_slot <= sums_slot;
       power_seq  <= sums_seq;
+      power_tag  <= sums_tag;
     end
   end
 
@@ -196,6 +204,7 @@ module smon_power_log (
       log_power <= log_value;
       log_slot  <= power_slot;
       log_seq   <= power_seq;
+      log_tag   <= power_tag;
     end
   end
 

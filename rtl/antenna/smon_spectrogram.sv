@@ -7,16 +7,19 @@ module smon_spectrogram (
   input  logic         log_valid_next,
   input  logic [7:0]   log_slot,
   input  logic [7:0]   log_seq,
+  input  logic [2:0]   log_tag,
   input  logic [7:0]   log_power,
-  input  logic [3:0]   frame_clean,
-  input  logic [3:0]   frame_restart,
-  input  logic [3:0]   frame_release,
-  input  logic [3:0]   frame_enable,
+  input  logic [3:0]   frame_clean,       // indexed by the frame tag's low bits
+  input  logic         frame_event,       // restart, release or enable at the input stage
+  input  logic         event_command,
+  input  logic [2:0]   event_tag,         // tag of the first frame after the event
+  input  logic         command_waiting,   // a restart or release not yet applied at the input stage
   input  logic         enable,
   input  logic         stop_valid,        // partition port, not registered
   input  logic [7:0]   stop_seq,          // partition port, not registered
   output logic         stop_armed,
   output logic         stopped,
+  output logic         cmd_pending,
   output logic [7:0]   frozen_seq,        // stop frame of the last freeze
   output logic [31:0]  slot_written,
   output logic [31:0]  slot_clean,
@@ -33,12 +36,14 @@ module smon_spectrogram (
   logic gate_enable;
   logic gated_clk;
   logic enable_seen;
+  logic event_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= log_valid_next | log_valid | (enable ^ enable_seen) | read_active;
+      gate_enable <= log_valid_next | log_valid | (enable ^ enable_seen) | read_active
+                   | frame_event | (event_pending & ~enable);
     end
   end
 
@@ -55,18 +60,14 @@ module smon_spectrogram (
   logic [4:0] frame_slot;
   logic [3:0] word_index;
   logic       frame_start;
-  logic       marker;
   logic       enable_rise;
-  logic       enable_mark;
   logic       table_clean;
   logic       clean_copy;
 
   assign frame_slot  = log_seq[4:0];
   assign word_index  = log_slot[7:4];
   assign frame_start = log_valid & (log_slot == 8'd0);
-  assign marker      = frame_start & (frame_restart[log_seq[1:0]] | frame_release[log_seq[1:0]]);
-  assign enable_mark = frame_start & frame_enable[log_seq[1:0]];
-  assign table_clean = frame_clean[log_seq[1:0]];
+  assign table_clean = frame_clean[log_tag[1:0]];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -83,6 +84,112 @@ module smon_spectrogram (
       clean_copy <= 1'b0;
     end else if (frame_start) begin
       clean_copy <= table_clean;
+    end
+  end
+
+  // EVENTS
+  // One event is held, and the input stage keeps the tag of the latest. It is
+  // taken at the first slot 0 whose tag is not behind it, because frames from
+  // before the event are still on their way. A disabled writer writes
+  // nothing, so it takes the event at once.
+  logic       event_is_command;
+  logic       tag_behind;
+  logic       event_take;
+  logic       command_take;
+
+  assign tag_behind   = (log_tag - event_tag) >= 3'd4;
+  assign event_take   = event_pending & gate_enable & (~enable | (frame_start & ~tag_behind));
+  assign command_take = event_take & event_is_command;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_pending    <= 1'b0;
+      event_is_command <= 1'b0;
+    end else if (frame_event) begin
+      event_pending    <= 1'b1;
+      event_is_command <= event_command | (event_is_command & ~event_take);
+    end else if (event_take) begin
+      event_pending    <= 1'b0;
+      event_is_command <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_pending <= 1'b0;
+    end else begin
+      cmd_pending <= command_waiting | (frame_event & event_command) | (event_is_command & ~event_take);
+    end
+  end
+
+  // FREEZE INPUT REGISTER
+  logic [7:0] stop_frame;
+  logic       frozen;
+  logic       frozen_next;
+  logic       freeze_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_armed <= 1'b0;
+    end else if (stop_valid) begin
+      stop_armed <= 1'b1;
+    end else if (freeze_now | command_take | frozen) begin
+      stop_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_valid) begin
+      stop_frame <= stop_seq;
+    end
+  end
+
+  // STOP RULE
+  // The stop frame is written whole and then the writer freezes. A stop frame
+  // that arrives after its last word and before the next frame's first word
+  // freezes the writer before that word.
+  logic       word_end;
+  logic       first_word;
+  logic       last_word;
+  logic [7:0] stop_distance;
+  logic       stop_behind;
+  logic       stop_current;
+  logic       word_write;
+
+  assign word_end     = log_valid & (log_slot[3:0] == 4'd15) & enable & ~frozen;
+  assign first_word   = word_index == 4'd0;
+  assign last_word    = word_index == 4'd15;
+
+  // A stop frame that has passed, because it arrived late or was dropped,
+  // stops the writer before the next frame's first word.
+  assign stop_distance = log_seq - stop_frame;
+  assign stop_behind  = stop_armed & first_word & (stop_distance != 8'd0) & ~stop_distance[7];
+  assign stop_current = stop_armed & last_word & (stop_frame == log_seq);
+  assign word_write   = word_end & ~stop_behind;
+  assign freeze_now   = (word_end & stop_behind) | (word_write & stop_current);
+  assign frozen_next  = ~command_take & (frozen | freeze_now);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      frozen <= 1'b0;
+    end else begin
+      frozen <= frozen_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      frozen_seq <= '0;
+    end else if (freeze_now) begin
+      frozen_seq <= stop_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped <= 1'b1;
+    end else begin
+      stopped <= frozen_next | ~enable;
     end
   end
 
@@ -111,83 +218,12 @@ module smon_spectrogram (
     end
   end
 
-  // FREEZE INPUT REGISTER
-  logic [7:0] stop_frame;
-  logic       frozen;
-  logic       frozen_next;
-  logic       freeze_now;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_armed <= 1'b0;
-    end else if (stop_valid) begin
-      stop_armed <= 1'b1;
-    end else if (freeze_now | marker | frozen) begin
-      stop_armed <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stop_valid) begin
-      stop_frame <= stop_seq;
-    end
-  end
-
-  // STOP RULE
-  // The stop frame is written whole and then the writer freezes. A stop frame
-  // that arrives after its last word and before the next frame's first word
-  // freezes the writer before that word.
-  logic word_end;
-  logic first_word;
-  logic last_word;
-  logic stop_behind;
-  logic stop_current;
-  logic word_write;
-
-  assign word_end     = log_valid & (log_slot[3:0] == 4'd15) & enable & ~frozen;
-  assign first_word   = word_index == 4'd0;
-  assign last_word    = word_index == 4'd15;
-  logic [7:0] stop_distance;
-
-  // A stop frame that has passed, because it arrived late or was dropped,
-  // stops the writer before the next frame's first word.
-  assign stop_distance = log_seq - stop_frame;
-  assign stop_behind  = stop_armed & first_word & (stop_distance != 8'd0) & ~stop_distance[7];
-  assign stop_current = stop_armed & last_word & (stop_frame == log_seq);
-  assign word_write   = word_end & ~stop_behind;
-  assign freeze_now   = (word_end & stop_behind) | (word_write & stop_current);
-  assign frozen_next  = ~marker & (frozen | freeze_now);
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      frozen <= 1'b0;
-    end else begin
-      frozen <= frozen_next;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      frozen_seq <= '0;
-    end else if (freeze_now) begin
-      frozen_seq <= stop_frame;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stopped <= 1'b1;
-    end else begin
-      stopped <= frozen_next | ~enable;
-    end
-  end
-
   // SLOT FLAGS
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       slot_written <= '0;
       slot_clean   <= '0;
-    end else if (marker | enable_rise | enable_mark) begin
+    end else if (event_take | enable_rise) begin
       slot_written <= '0;
     end else if (frame_skipped) begin
       slot_written <= slot_written & ~skipped_slots;

@@ -7,8 +7,9 @@ module smon_statistics (
   input  logic        log_valid_next,
   input  logic [7:0]  log_slot,
   input  logic [7:0]  log_seq,
+  input  logic [1:0]  log_tag,
   input  logic [7:0]  log_power,
-  input  logic [3:0]  frame_clean,
+  input  logic [3:0]  frame_clean,      // indexed by log_tag
   input  logic        mask_enable,
   input  logic [2:0]  average_shift,
   input  logic        mask_write_req,
@@ -59,7 +60,7 @@ module smon_statistics (
   logic slot_load;
 
   assign frame_start = log_valid & (log_slot == 8'd0);
-  assign table_clean = frame_clean[log_seq[1:0]];
+  assign table_clean = frame_clean[log_tag];
   assign slot_clean  = frame_start ? table_clean : clean_copy;
 
   always_ff @(posedge gated_clk) begin

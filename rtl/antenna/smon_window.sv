@@ -8,6 +8,7 @@ module smon_window (
   input  logic        in_valid,
   input  logic [7:0]  in_slot,
   input  logic [7:0]  in_seq,
+  input  logic [2:0]  in_tag,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
 
@@ -21,6 +22,7 @@ module smon_window (
   output logic        win_valid,
   output logic [7:0]  win_slot,
   output logic [7:0]  win_seq,
+  output logic [2:0]  win_tag,
   output logic [19:0] win_i,
   output logic [19:0] win_q
 );
@@ -84,6 +86,7 @@ module smon_window (
   logic [2:0]  delay_full;
   logic [7:0]  delay_slot    [3];
   logic [7:0]  delay_seq     [3];
+  logic [2:0]  delay_tag     [3];
   logic [23:0] delay_sample  [3];
   logic [1:0]  delay_pointer [3];
   logic [2:0]  delay_pair_read;
@@ -112,12 +115,14 @@ module smon_window (
   always_ff @(posedge pipeline_clock) begin
     delay_slot[0]      <= in_slot;
     delay_seq[0]       <= in_seq;
+    delay_tag[0]       <= in_tag;
     delay_sample[0]    <= {in_q, in_i};
     delay_pointer[0]   <= sample_pointer;
     delay_pair_read[0] <= pair_read;
     for (int s = 1; s < 3; s++) begin
       delay_slot[s]      <= delay_slot[s-1];
       delay_seq[s]       <= delay_seq[s-1];
+      delay_tag[s]       <= delay_tag[s-1];
       delay_sample[s]    <= delay_sample[s-1];
       delay_pointer[s]   <= delay_pointer[s-1];
       delay_pair_read[s] <= delay_pair_read[s-1];
@@ -264,6 +269,7 @@ module smon_window (
   logic [63:0]  operand_coefficient;
   logic [7:0]   operand_slot;
   logic [7:0]   operand_seq;
+  logic [2:0]   operand_tag;
 
   always_comb begin
     case (delay_pointer[2])
@@ -281,6 +287,7 @@ module smon_window (
     operand_coefficient <= coefficient_head;
     operand_slot        <= delay_slot[2];
     operand_seq         <= delay_seq[2];
+    operand_tag         <= delay_tag[2];
   end
 
   // MULTIPLY
@@ -293,6 +300,7 @@ module smon_window (
   logic signed [22:0] low_pair  [4];
   logic [7:0]         partial_slot;
   logic [7:0]         partial_seq;
+  logic [2:0]         partial_tag;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -310,6 +318,7 @@ module smon_window (
     end
     partial_slot <= operand_slot;
     partial_seq  <= operand_seq;
+    partial_tag  <= operand_tag;
   end
 
   // SUM
@@ -317,12 +326,14 @@ module smon_window (
   logic signed [29:0] total_q;
   logic [7:0]         total_slot;
   logic [7:0]         total_seq;
+  logic [2:0]         total_tag;
 
   always_ff @(posedge pipeline_clock) begin
     total_i    <= ((30'(high_pair[0]) + 30'(high_pair[1])) <<< 6) + 30'(low_pair[0]) + 30'(low_pair[1]);
     total_q    <= ((30'(high_pair[2]) + 30'(high_pair[3])) <<< 6) + 30'(low_pair[2]) + 30'(low_pair[3]);
     total_slot <= partial_slot;
     total_seq  <= partial_seq;
+    total_tag  <= partial_tag;
   end
 
   // STAGE TAGS
@@ -363,6 +374,7 @@ module smon_window (
   guard_state_t guard_state;
   logic [7:0]   expected_slot;
   logic [7:0]   output_seq;
+  logic [2:0]   output_tag;
   logic         item_ready;
   logic         item_in_order;
   logic         emit_item;
@@ -389,10 +401,12 @@ module smon_window (
       guard_state   <= DROP;
       expected_slot <= 8'd0;
       output_seq    <= 8'd0;
+      output_tag    <= 3'd0;
     end else if (emit_item) begin
       guard_state   <= (total_slot == 8'd255) ? DROP : PASS;
       expected_slot <= total_slot + 8'd1;
       output_seq    <= total_seq;
+      output_tag    <= total_tag;
     end else if (emit_fill) begin
       guard_state   <= (expected_slot == 8'd255) ? DROP : FILL;
       expected_slot <= expected_slot + 8'd1;
@@ -411,6 +425,7 @@ module smon_window (
   always_ff @(posedge pipeline_clock) begin
     win_slot <= emit_item ? total_slot : expected_slot;
     win_seq  <= emit_item ? total_seq : output_seq;
+    win_tag  <= emit_item ? total_tag : output_tag;
     win_i    <= emit_item ? rounded_i : 20'd0;
     win_q    <= emit_item ? rounded_q : 20'd0;
   end

@@ -7,12 +7,14 @@ module tb_power_log;
   logic        fft_valid = 1'b0;
   logic [7:0]  fft_slot = '0;
   logic [7:0]  fft_seq = '0;
+  logic [2:0]  fft_tag = '0;
   logic [17:0] fft_i = '0;
   logic [17:0] fft_q = '0;
   logic        log_valid;
   logic        log_valid_next;
   logic [7:0]  log_slot;
   logic [7:0]  log_seq;
+  logic [2:0]  log_tag;
   logic [7:0]  log_power;
 
   always #5 clk = ~clk;
@@ -25,12 +27,14 @@ module tb_power_log;
     .fft_valid      (fft_valid),
     .fft_slot       (fft_slot),
     .fft_seq        (fft_seq),
+    .fft_tag        (fft_tag),
     .fft_i          (fft_i),
     .fft_q          (fft_q),
     .log_valid      (log_valid),
     .log_valid_next (log_valid_next),
     .log_slot       (log_slot),
     .log_seq        (log_seq),
+    .log_tag        (log_tag),
     .log_power      (log_power)
   );
 
@@ -74,6 +78,7 @@ module tb_power_log;
         fft_q       = 18'(component_q);
         fft_slot    = 8'(sent);
         fft_seq     = 8'(sent / 256);
+        fft_tag     = 3'(sent / 256 + 6);
         expected.push_back('{sent % 256, (sent / 256) % 256, smon_model_pkg::log_power(component_i, component_q)});
         sent++;
       end else begin
@@ -104,9 +109,10 @@ module tb_power_log;
         errors++;
       end else begin
         if (log_slot != 8'(expected[0].slot) || log_seq != 8'(expected[0].seq)
-            || int'(log_power) != expected[0].level) begin
-          $error("output %0d: slot %0d seq %0d level %0d, expected slot %0d seq %0d level %0d",
-                 received, log_slot, log_seq, log_power, expected[0].slot, expected[0].seq, expected[0].level);
+            || log_tag != 3'(expected[0].seq + 6) || int'(log_power) != expected[0].level) begin
+          $error("output %0d: slot %0d seq %0d tag %0d level %0d, expected slot %0d seq %0d level %0d",
+                 received, log_slot, log_seq, log_tag, log_power, expected[0].slot, expected[0].seq,
+                 expected[0].level);
           errors++;
         end
         void'(expected.pop_front());

@@ -1,4 +1,4 @@
-// Unit testbench of the spectrogram writer: slot flags, skipped frames, stop rules and markers.
+// Unit testbench of the spectrogram writer: slot flags, skipped frames, stop rules and events.
 module tb_spectrogram;
 
   logic         clk = 1'b0;
@@ -7,16 +7,19 @@ module tb_spectrogram;
   logic         log_valid_next = 1'b0;
   logic [7:0]   log_slot = '0;
   logic [7:0]   log_seq = '0;
+  logic [2:0]   log_tag = '0;
   logic [7:0]   log_power = '0;
   logic [3:0]   frame_clean = '0;
-  logic [3:0]   frame_restart = '0;
-  logic [3:0]   frame_release = '0;
-  logic [3:0]   frame_enable = '0;
+  logic         frame_event = 1'b0;
+  logic         event_command = 1'b0;
+  logic [2:0]   event_tag = '0;
+  logic         command_waiting = 1'b0;
   logic         enable = 1'b1;
   logic         stop_valid = 1'b0;
   logic [7:0]   stop_seq = '0;
   logic         stop_armed;
   logic         stopped;
+  logic         cmd_pending;
   logic [7:0]   frozen_seq;
   logic [31:0]  slot_written;
   logic [31:0]  slot_clean;
@@ -33,17 +36,20 @@ module tb_spectrogram;
     .log_valid      (log_valid),
     .log_valid_next (log_valid_next),
     .log_slot       (log_slot),
-    .log_seq        (log_seq),
-    .log_power      (log_power),
-    .frame_clean    (frame_clean),
-    .frame_restart  (frame_restart),
-    .frame_release  (frame_release),
-    .frame_enable   (frame_enable),
-    .enable         (enable),
-    .stop_valid     (stop_valid),
-    .stop_seq       (stop_seq),
-    .stop_armed     (stop_armed),
-    .stopped        (stopped),
+    .log_seq         (log_seq),
+    .log_tag         (log_tag),
+    .log_power       (log_power),
+    .frame_clean     (frame_clean),
+    .frame_event     (frame_event),
+    .event_command   (event_command),
+    .event_tag       (event_tag),
+    .command_waiting (command_waiting),
+    .enable          (enable),
+    .stop_valid      (stop_valid),
+    .stop_seq        (stop_seq),
+    .stop_armed      (stop_armed),
+    .stopped         (stopped),
+    .cmd_pending     (cmd_pending),
     .frozen_seq     (frozen_seq),
     .slot_written   (slot_written),
     .slot_clean     (slot_clean),
@@ -66,10 +72,11 @@ module tb_spectrogram;
   endtask
 
   // REFERENCE
-  // Frame-level rules: the frame start clears the flags of frames that never
-  // arrived unless the writer is frozen, the first word stops the writer when
-  // the stop frame has passed, and the last word sets the flags and stops the
-  // writer on the stop frame.
+  // Frame-level rules. A held event is taken at the first frame start whose
+  // tag is not behind it, or at once while disabled. A frame start clears the
+  // flags of frames that never arrived unless the writer is frozen. The first
+  // word stops the writer when the stop frame has passed. The last word sets
+  // the flags and stops the writer on the stop frame.
   bit reference_written[32];
   bit reference_clean[32];
   bit reference_frozen = 1'b0;
@@ -77,17 +84,30 @@ module tb_spectrogram;
   int reference_stop = 0;
   int reference_frozen_seq = 0;
   int reference_last = -1;
+  bit reference_event = 1'b0;
+  bit reference_command = 1'b0;
+  int reference_event_tag = 0;
+  int events_taken = 0;
 
-  function automatic void reference_first_word(int seq, bit marker);
+  function automatic void reference_take();
+    for (int slot = 0; slot < 32; slot++) begin
+      reference_written[slot] = 1'b0;
+    end
+    if (reference_command) begin
+      reference_armed  = 1'b0;
+      reference_frozen = 1'b0;
+    end
+    reference_event   = 1'b0;
+    reference_command = 1'b0;
+    events_taken++;
+  endfunction
+
+  function automatic void reference_first_word(int seq, int tag);
     int skipped;
     int distance;
 
-    if (marker) begin
-      for (int slot = 0; slot < 32; slot++) begin
-        reference_written[slot] = 1'b0;
-      end
-      reference_armed  = 1'b0;
-      reference_frozen = 1'b0;
+    if (reference_event && ((tag - reference_event_tag) & 7) < 4) begin
+      reference_take();
     end else if (!reference_frozen && reference_last >= 0) begin
       skipped = (seq - reference_last - 1) & 255;
       for (int k = 1; k <= skipped && k <= 32; k++) begin
@@ -136,10 +156,13 @@ module tb_spectrogram;
                        slot_written[slot], slot_clean[slot], reference_written[slot], reference_clean[slot]));
       end
     end
-    if (stopped != reference_frozen || stop_armed != reference_armed
+    if (stopped != (reference_frozen || !enable) || stop_armed != reference_armed
         || (reference_frozen && frozen_seq != 8'(reference_frozen_seq))) begin
       fail($sformatf("%s: stopped %0d armed %0d frozen frame %0d, expected %0d %0d %0d", step, stopped,
                      stop_armed, frozen_seq, reference_frozen, reference_armed, reference_frozen_seq));
+    end
+    if (cmd_pending != (reference_command || command_waiting)) begin
+      fail($sformatf("%s: cmd_pending %0d, expected %0d", step, cmd_pending, reference_command || command_waiting));
     end
   endtask
 
@@ -152,36 +175,82 @@ module tb_spectrogram;
     end
   end
 
+  // EVENTS
+  // The input stage sends an event at a frame start with the tag of the next
+  // frame sent, about a frame before that frame reaches the writer.
+  task automatic send_event(input bit command, input int tag);
+    @(negedge clk);
+    frame_event   = 1'b1;
+    event_command = command;
+    event_tag     = 3'(tag);
+    if (reference_event) begin
+      reference_command = reference_command | command;
+    end else begin
+      reference_command = command;
+    end
+    reference_event     = 1'b1;
+    reference_event_tag = tag;
+    @(negedge clk);
+    frame_event   = 1'b0;
+    event_command = 1'b0;
+  endtask
+
+  // A disabled writer takes a held event within a few cycles.
+  always @(negedge clk) begin
+    if (rst_n && !enable && reference_event) begin
+      reference_take();
+    end
+  end
+
   // LOG STREAM
-  // A stop can be delivered at a given slot of the frame.
-  task automatic send_frame(input int seq, input bit clean, input bit restart_here = 1'b0,
-                            input bit release_here = 1'b0, input int stop_slot = -1, input int stop = 0);
+  // Tags count the frames sent, so a skipped frame number moves the tag as
+  // well, and a restart moves it by one. A stop or an event for the next frame
+  // can be delivered at a given slot of the frame.
+  int stream_tag = 0;
+  int stream_seq = 0;
+
+  task automatic send_frame(input int seq, input bit clean, input int stop_slot = -1, input int stop = 0,
+                            input int event_slot = -1, input bit command = 1'b0, input bit restart = 1'b0,
+                            input int event_ahead = 1);
     bit next_valid;
     int slot;
+    int tag;
+
+    tag        = restart ? stream_tag + 1 : stream_tag + ((seq - stream_seq) & 255);
+    stream_tag = tag;
+    stream_seq = seq;
 
     @(negedge clk);
-    frame_clean[seq % 4]   = clean;
-    frame_restart[seq % 4] = restart_here;
-    frame_release[seq % 4] = release_here;
-    words_written[seq]     = 0;
+    frame_clean[tag % 4] = clean;
+    words_written[seq]   = 0;
     slot           = 0;
     next_valid     = 1'b1;
     log_valid_next = 1'b1;
     while (slot < 256) begin
       @(negedge clk);
-      stop_valid = 1'b0;
-      log_valid  = next_valid;
+      stop_valid  = 1'b0;
+      frame_event = 1'b0;
+      log_valid   = next_valid;
       if (log_valid) begin
         log_slot  = 8'(slot);
         log_seq   = 8'(seq);
+        log_tag   = 3'(tag);
         log_power = 8'($urandom_range(0, 255));
         if (slot == 0) begin
-          reference_first_word(seq, restart_here | release_here);
+          reference_first_word(seq, tag);
         end
         if (slot == stop_slot) begin
           stop_valid = 1'b1;
           stop_seq   = 8'(stop);
           reference_stop_arrives(stop);
+        end
+        if (slot == event_slot) begin
+          frame_event   = 1'b1;
+          event_command = command;
+          event_tag     = 3'(tag + event_ahead);
+          reference_command   = (reference_event & reference_command) | command;
+          reference_event     = 1'b1;
+          reference_event_tag = tag + event_ahead;
         end
         if (slot == 255) begin
           reference_last_word(seq, clean);
@@ -195,6 +264,8 @@ module tb_spectrogram;
     log_valid      = 1'b0;
     log_valid_next = 1'b0;
     stop_valid     = 1'b0;
+    frame_event    = 1'b0;
+    event_command  = 1'b0;
     repeat (3) @(negedge clk);
     compare($sformatf("frame %0d", seq));
   endtask
@@ -216,8 +287,20 @@ module tb_spectrogram;
     end
   endtask
 
+  // A command waits at the input stage, then comes as an event.
+  task automatic command_at_input(input int tag);
+    @(negedge clk);
+    command_waiting = 1'b1;
+    repeat (5) @(negedge clk);
+    compare("command waiting");
+    command_waiting = 1'b0;
+    send_event(1'b1, tag);
+  endtask
+
   // SEQUENCE
   initial begin
+    int taken;
+
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -239,7 +322,7 @@ module tb_spectrogram;
     end
 
     // a dropped stop frame stops the writer before the next frame's first word
-    send_frame(48, 1'b0, 1'b0, 1'b0, 100, 49);
+    send_frame(48, 1'b0, 100, 49);
     send_frame(50, 1'b0);
     expect_unwritten(50);
     if (!stopped || frozen_seq != 8'd49 || slot_written[17] || !slot_written[18]) begin
@@ -254,36 +337,94 @@ module tb_spectrogram;
     end
 
     // release, then a stop on the frame just finished
-    send_frame(55, 1'b1, 1'b0, 1'b1);
+    send_frame(54, 1'b1, -1, 0, 180, 1'b1);
+    expect_unwritten(54);
+    send_frame(55, 1'b1);
     send_frame(56, 1'b1);
     send_frame(57, 1'b1);
     deliver_stop(57);
-    send_frame(58, 1'b1);
+    send_frame(58, 1'b1, -1, 0, 200, 1'b1);
     expect_unwritten(58);
 
     // a stop on an older frame during a frame lets that frame finish
-    send_frame(59, 1'b1, 1'b0, 1'b1);
+    send_frame(59, 1'b1);
     send_frame(60, 1'b1);
-    send_frame(61, 1'b1, 1'b0, 1'b0, 100, 59);
-    send_frame(62, 1'b1);
+    send_frame(61, 1'b1, 100, 59);
+    send_frame(62, 1'b1, -1, 0, 10, 1'b1);
     expect_unwritten(62);
     if (words_written[61] != 16) begin
       fail($sformatf("frame 61: %0d words written", words_written[61]));
     end
 
     // a stop on the frame in progress
-    send_frame(63, 1'b1, 1'b0, 1'b1);
-    send_frame(64, 1'b1, 1'b0, 1'b0, 200, 64);
-    send_frame(65, 1'b1);
+    send_frame(63, 1'b1);
+    send_frame(64, 1'b1, 200, 64);
+    send_frame(65, 1'b1, -1, 0, 90, 1'b1);
     expect_unwritten(65);
 
     // restart, then a dropped frame before a release
-    send_frame(0, 1'b0, 1'b1);
-    for (int frame = 1; frame <= 4; frame++) begin
+    send_frame(0, 1'b0, -1, 0, -1, 1'b0, 1'b1);
+    for (int frame = 1; frame <= 3; frame++) begin
       send_frame(frame, 1'b0);
     end
-    send_frame(6, 1'b0, 1'b0, 1'b1);
+    send_frame(4, 1'b0, -1, 0, 128, 1'b1);
+    send_frame(6, 1'b0);
     send_frame(7, 1'b0);
+
+    // a lap, then a stop on the dropped frame 44
+    for (int frame = 8; frame <= 43; frame++) begin
+      send_frame(frame, 1'b1, frame == 42 ? 50 : -1, 44);
+    end
+    send_frame(46, 1'b1);
+    expect_unwritten(46);
+
+    // A command on a disabled writer is taken at once. It clears the flags,
+    // ends the freeze and cancels a stop held meanwhile.
+    enable = 1'b0;
+    repeat (3) @(negedge clk);
+    taken = events_taken;
+    command_at_input(stream_tag + 1);
+    repeat (6) @(negedge clk);
+    compare("command while disabled");
+    if (events_taken != taken + 1 || slot_written != '0 || dut.frozen) begin
+      fail("command on a disabled writer");
+    end
+    deliver_stop(50);
+    if (!stop_armed) begin
+      fail("stop not held while disabled");
+    end
+    command_at_input(stream_tag + 1);
+    repeat (6) @(negedge clk);
+    compare("second command while disabled");
+    if (stop_armed || cmd_pending) begin
+      fail("stop held after a command on a disabled writer");
+    end
+    enable = 1'b1;
+    repeat (3) @(negedge clk);
+
+    // An enable event comes with a frame that the window drops. The frame
+    // in flight is written, and the event is taken at the next frame.
+    taken = events_taken;
+    send_frame(47, 1'b0, -1, 0, 40, 1'b0);
+    if (events_taken != taken || !slot_written[15]) begin
+      fail("enable event taken at a frame from before it");
+    end
+    send_frame(49, 1'b0);
+    if (events_taken != taken + 1 || slot_written[15] || !slot_written[17]) begin
+      fail("enable event at the frame after a dropped frame");
+    end
+
+    // A command at a dropped frame start comes while the frame before it is
+    // still on its way, and that frame must not take it.
+    send_frame(50, 1'b0, 100, 60, 220, 1'b1, 1'b0, 2);
+    send_frame(51, 1'b0);
+    if (!cmd_pending || !stop_armed || !slot_written[19]) begin
+      fail("command taken at a frame from before it");
+    end
+    send_frame(53, 1'b0);
+    if (cmd_pending || stop_armed || slot_written[19] || !slot_written[21]) begin
+      fail("command at a dropped frame");
+    end
 
     if (errors == 0) begin
       $display("PASS tb_spectrogram");

@@ -8,6 +8,7 @@ module tb_statistics;
   logic        log_valid_next = 1'b0;
   logic [7:0]  log_slot = '0;
   logic [7:0]  log_seq = '0;
+  logic [1:0]  log_tag = '0;
   logic [7:0]  log_power = '0;
   logic [3:0]  frame_clean = '0;
   logic        mask_enable = 1'b1;
@@ -34,6 +35,7 @@ module tb_statistics;
     .log_valid_next   (log_valid_next),
     .log_slot         (log_slot),
     .log_seq          (log_seq),
+    .log_tag          (log_tag),
     .log_power        (log_power),
     .frame_clean      (frame_clean),
     .mask_enable      (mask_enable),
@@ -114,7 +116,7 @@ module tb_statistics;
 
     if (rst_n) begin
       if (log_valid) begin
-        table_clean = frame_clean[log_seq[1:0]];
+        table_clean = frame_clean[log_tag];
         if (log_slot == 8'd0) begin
           slot_clean           = table_clean;
           slot_load            = !previous_table_clean;
@@ -148,15 +150,24 @@ module tb_statistics;
   end
 
   // LOG STREAM
+  // Frame tags count every frame start, dropped frames and restarts included,
+  // and the input stage clears the next frame's entry before slot 0 of this
+  // one arrives.
   int next_slot = 0;
-  int next_seq = 0;
+  int frame_tag = 3;
+
+  task automatic skip_frame();
+    frame_tag++;
+  endtask
 
   task automatic send_frame(input int seq, input bit clean, input int gap_percent);
     bit next_valid;
     int slot;
 
     @(negedge clk);
-    frame_clean[seq % 4] = clean;
+    frame_clean[frame_tag % 4]       = clean;
+    frame_clean[(frame_tag + 1) % 4] = 1'b0;
+    log_tag = 2'(frame_tag);
     slot       = 0;
     next_valid = 1'b1;
     log_valid_next = 1'b1;
@@ -176,6 +187,7 @@ module tb_statistics;
     @(negedge clk);
     log_valid      = 1'b0;
     log_valid_next = 1'b0;
+    frame_tag++;
   endtask
 
   task automatic settle();
@@ -249,6 +261,7 @@ module tb_statistics;
   initial begin
     logic [63:0] data;
     int          compared;
+    int          updates_before;
 
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -269,6 +282,7 @@ module tb_statistics;
     // An early frame start cut frame 8, which arrives whole and not clean.
     // Frame 9 was dropped, and the warm-up starts again with frame 10.
     send_frame(8, 1'b0, 13);
+    skip_frame();
     for (int frame = 10; frame < 13; frame++) begin
       send_frame(frame, 1'b0, 13);
     end
@@ -292,6 +306,22 @@ module tb_statistics;
       send_frame(frame, 1'b1, 13);
       settle();
     end
+
+    // A restart numbers the frame after 24 as 0. Frame 24 must still update
+    // and check its slots although the restart frame's entry is already clear.
+    send_frame(22, 1'b1, 13);
+    send_frame(23, 1'b1, 13);
+    updates_before = updates;
+    send_frame(24, 1'b1, 13);
+    if (updates != updates_before + 256) begin
+      $error("frame 24 before a restart: %0d slots updated", updates - updates_before);
+      errors++;
+    end
+    for (int frame = 0; frame < 3; frame++) begin
+      send_frame(frame, 1'b0, 13);
+    end
+    send_frame(3, 1'b1, 13);
+    send_frame(4, 1'b1, 13);
 
     traffic = 1'b0;
     repeat (100) @(negedge clk);

@@ -10,11 +10,13 @@ module tb_fft;
   logic win_valid;
   logic [7:0] win_slot;
   logic [7:0] win_seq;
+  logic [2:0] win_tag;
   logic [19:0] win_i;
   logic [19:0] win_q;
   logic fft_valid;
   logic [7:0] fft_slot;
   logic [7:0] fft_seq;
+  logic [2:0] fft_tag;
   logic [17:0] fft_i;
   logic [17:0] fft_q;
 
@@ -37,11 +39,13 @@ module tb_fft;
     .win_valid (win_valid),
     .win_slot  (win_slot),
     .win_seq   (win_seq),
+    .win_tag   (win_tag),
     .win_i     (win_i),
     .win_q     (win_q),
     .fft_valid (fft_valid),
     .fft_slot  (fft_slot),
     .fft_seq   (fft_seq),
+    .fft_tag   (fft_tag),
     .fft_i     (fft_i),
     .fft_q     (fft_q)
   );
@@ -107,6 +111,7 @@ module tb_fft;
       win_valid = 1'b0;
       win_slot = 8'($urandom());
       win_seq = 8'($urandom());
+      win_tag = 3'($urandom());
       win_i = 20'($urandom());
       win_q = 20'($urandom());
     end
@@ -118,6 +123,7 @@ module tb_fft;
     win_valid = 1'b1;
     win_slot = 8'(slot);
     win_seq = 8'(seq);
+    win_tag = 3'(seq + 5);
     win_i = 20'(re);
     win_q = 20'(im);
   endtask
@@ -149,7 +155,7 @@ module tb_fft;
 
   // OUTPUT CHECK
   always @(posedge clk) begin
-    if (rst_n && $isunknown({fft_valid, fft_slot, fft_seq})) begin
+    if (rst_n && $isunknown({fft_valid, fft_slot, fft_seq, fft_tag})) begin
       $display("ERROR: unknown output control");
       errors++;
     end
@@ -162,8 +168,9 @@ module tb_fft;
         $display("ERROR: output slot %0d seq %0d with no frame expected", fft_slot, fft_seq);
         errors++;
       end else begin
-        if (fft_slot != 8'(out_slot) || fft_seq != 8'(expected_seq[0])) begin
-          $display("ERROR: output slot %0d seq %0d, expected slot %0d seq %0d", fft_slot, fft_seq, out_slot, expected_seq[0]);
+        if (fft_slot != 8'(out_slot) || fft_seq != 8'(expected_seq[0]) || fft_tag != 3'(expected_seq[0] + 5)) begin
+          $display("ERROR: output slot %0d seq %0d tag %0d, expected slot %0d seq %0d", fft_slot, fft_seq, fft_tag,
+                   out_slot, expected_seq[0]);
           errors++;
         end
         if (expected_check[0] && (longint'($signed(fft_i)) != expected_re[0][out_slot] || longint'($signed(fft_q)) != expected_im[0][out_slot])) begin
@@ -215,6 +222,7 @@ module tb_fft;
     win_valid = 1'b0;
     win_slot = '0;
     win_seq = '0;
+    win_tag = '0;
     win_i = '0;
     win_q = '0;
     idle(5);

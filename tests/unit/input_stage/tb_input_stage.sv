@@ -17,15 +17,17 @@ module tb_input_stage;
   logic        in_valid;
   logic [7:0]  in_slot;
   logic [7:0]  in_seq;
+  logic [2:0]  in_tag;
   logic [11:0] in_i;
   logic [11:0] in_q;
   logic        frame_start;
   logic [7:0]  frame_seq;
   logic        frame_error;
   logic [3:0]  frame_clean;
-  logic [3:0]  frame_restart;
-  logic [3:0]  frame_release;
-  logic [3:0]  frame_enable;
+  logic        frame_event;
+  logic        event_command;
+  logic [2:0]  event_tag;
+  logic        command_waiting;
 
   smon_input_stage dut (.*);
 
@@ -54,17 +56,20 @@ module tb_input_stage;
   bit         model_enable_dropped;
   bit         model_dropped;
   int         model_good;
+  int         model_tag;
   bit [3:0]   model_clean;
-  bit [3:0]   model_restart;
-  bit [3:0]   model_release;
 
   bit         expect_valid;
   int         expect_slot;
   int         expect_seq;
+  int         expect_tag;
   logic [23:0] expect_sample;
   bit         expect_start;
   int         expect_start_seq;
   bit         expect_error;
+  bit         expect_event;
+  bit         expect_command;
+  int         expect_event_tag;
 
   // inputs as the DUT registered them at the last edge
   bit          last_valid;
@@ -90,12 +95,13 @@ module tb_input_stage;
     model_enable_dropped = 0;
     model_dropped = 0;
     model_good = 0;
+    model_tag = 0;
     model_clean = '0;
-    model_restart = '0;
-    model_release = '0;
     expect_valid = 0;
     expect_start = 0;
     expect_error = 0;
+    expect_event = 0;
+    expect_command = 0;
     last_valid = 0;
     last_restart = 0;
     last_release = 0;
@@ -108,11 +114,13 @@ module tb_input_stage;
     bit restart_applied;
     bit release_applied;
     bit warm;
+    bit steady;
     int slot;
 
     expect_valid = 0;
     expect_start = 0;
     expect_error = 0;
+    expect_event = 0;
 
     if (!enable) begin
       model_enable_dropped = 1;
@@ -122,21 +130,27 @@ module tb_input_stage;
       misplaced = model_started && (last_sof != (model_count == 0));
       begins = last_sof || (model_started && model_count == 0);
       // An early frame start drops the frame it begins, which is sent only if
-      // the cut frame was, and leaves the commands pending.
+      // the cut frame was, and leaves the commands pending. The tag counts
+      // the frames sent, and an event carries the tag of the next one.
       if (begins) begin
         cut = misplaced && model_count != 0;
         restart_applied = !cut && model_restart_pending;
         release_applied = !cut && model_release_pending;
-        warm = model_frame_processed && !model_enable_dropped && !misplaced && !restart_applied;
+        steady = model_frame_processed && !model_enable_dropped;
+        warm = steady && !misplaced && !restart_applied;
         model_seq = restart_applied ? 0 : (model_seq + 1) % 256;
-        model_restart[model_seq % 4] = restart_applied;
-        model_release[model_seq % 4] = release_applied;
-        model_clean[model_seq % 4] = 0;
         if (!cut) begin
           model_restart_pending = 0;
           model_release_pending = 0;
           model_frame_processed = enable;
         end
+        expect_event_tag = (model_tag + 1) % 8;
+        if (model_frame_processed) begin
+          model_tag = (model_tag + 1) % 8;
+          model_clean[model_tag % 4] = 0;
+        end
+        expect_command = restart_applied || release_applied;
+        expect_event = expect_command || (model_frame_processed && !steady);
         model_dropped = cut;
         model_enable_dropped = !enable;
         if (!warm) begin
@@ -153,10 +167,11 @@ module tb_input_stage;
           expect_valid = 1;
           expect_slot = slot;
           expect_seq = model_seq;
+          expect_tag = model_tag;
           expect_sample = last_sample;
           if (slot == 255 && !model_dropped) begin
             if (model_good >= 3) begin
-              model_clean[model_seq % 4] = 1;
+              model_clean[model_tag % 4] = 1;
             end
             if (model_good < 3) begin
               model_good++;
@@ -181,22 +196,19 @@ module tb_input_stage;
   endtask
 
   bit [3:0] table_clean;
-  bit [3:0] table_restart;
-  bit [3:0] table_release;
   bit [3:0] previous_clean;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       model_reset();
       table_clean = '0;
-      table_restart = '0;
-      table_release = '0;
     end else begin
       // outputs of this cycle against the expectation of the last edge
       check("in_valid", 32'(in_valid), 32'(expect_valid));
       if (expect_valid && in_valid) begin
         check("in_slot", 32'(in_slot), 32'(expect_slot));
         check("in_seq", 32'(in_seq), 32'(expect_seq));
+        check("in_tag", 32'(in_tag), 32'(expect_tag));
         check("in_sample", 32'({in_q, in_i}), 32'(expect_sample));
         samples_out++;
       end
@@ -208,8 +220,13 @@ module tb_input_stage;
       end
       errors_seen += int'(frame_error);
       check("frame_clean", 32'(frame_clean), 32'(table_clean));
-      check("frame_restart", 32'(frame_restart), 32'(table_restart));
-      check("frame_release", 32'(frame_release), 32'(table_release));
+      check("frame_event", 32'(frame_event), 32'(expect_event));
+      if (expect_event) begin
+        check("event_command", 32'(event_command), 32'(expect_command));
+        check("event_tag", 32'(event_tag), 32'(expect_event_tag));
+      end
+      check("command_waiting", 32'(command_waiting),
+            32'(model_restart_pending | model_release_pending | last_restart | last_release));
       clean_frames += $countones(frame_clean & ~previous_clean);
       previous_clean = frame_clean;
 
@@ -217,8 +234,6 @@ module tb_input_stage;
       model_step();
       expect_start_seq = model_seq;
       table_clean = model_clean;
-      table_restart = model_restart;
-      table_release = model_release;
     end
 
     last_valid   = rx_valid;
@@ -229,12 +244,16 @@ module tb_input_stage;
   end
 
   // FRAME RECORD
-  // What the stage reported for every frame start, in order.
+  // What the stage reported for every frame start, in order. A frame sent on
+  // shows its tag with its first sample, in the cycle of its frame start.
   int record_count = 0;
   int record_seq[int];
   bit record_error[int];
-  bit record_restart[int];
-  bit record_release[int];
+  bit record_command[int];
+  bit record_sent[int];
+  int record_tag[int];
+  int record_event_tag[int];
+  bit record_previous_clean[int];
   bit record_clean[int];
   int record_samples[int];
 
@@ -245,15 +264,19 @@ module tb_input_stage;
       if (frame_start) begin
         record_seq[record_count]     = int'(frame_seq);
         record_error[record_count]   = frame_error;
-        record_restart[record_count] = frame_restart[frame_seq[1:0]];
-        record_release[record_count] = frame_release[frame_seq[1:0]];
+        record_command[record_count] = frame_event && event_command;
+        record_sent[record_count]    = in_valid && in_slot == 8'd0;
+        record_tag[record_count]     = int'(in_tag);
+        record_event_tag[record_count] = frame_event ? int'(event_tag) : -1;
+        record_previous_clean[record_count] = record_count > 0 && record_sent[record_count - 1]
+                                              && frame_clean[record_tag[record_count - 1] % 4];
         record_clean[record_count]   = 1'b0;
         record_samples[record_count] = 0;
         record_count++;
       end
       if (record_count > 0) begin
         last = record_count - 1;
-        if (frame_clean[record_seq[last] % 4]) begin
+        if (record_sent[last] && frame_clean[record_tag[last] % 4]) begin
           record_clean[last] = 1'b1;
         end
         if (in_valid) begin
@@ -265,16 +288,13 @@ module tb_input_stage;
 
   // A field of -1 is not checked.
   task automatic expect_record(input string name, input int index, input int seq, input int error,
-                               input int restart, input int release_flag, input int clean,
-                               input int samples);
+                               input int command, input int clean, input int samples);
     string found;
 
-    found = $sformatf("seq %0d error %0d restart %0d release %0d clean %0d samples %0d", record_seq[index],
-                      record_error[index], record_restart[index], record_release[index],
-                      record_clean[index], record_samples[index]);
+    found = $sformatf("seq %0d error %0d command %0d clean %0d samples %0d", record_seq[index],
+                      record_error[index], record_command[index], record_clean[index], record_samples[index]);
     if ((seq >= 0 && record_seq[index] != seq) || (error >= 0 && record_error[index] != error)
-        || (restart >= 0 && record_restart[index] != restart)
-        || (release_flag >= 0 && record_release[index] != release_flag)
+        || (command >= 0 && record_command[index] != command)
         || (clean >= 0 && record_clean[index] != clean) || (samples >= 0 && record_samples[index] != samples)) begin
       errors++;
       $display("ERROR %s, frame start %0d: %s", name, index, found);
@@ -284,7 +304,7 @@ module tb_input_stage;
   // Frame starts first to last are clean from first_clean on.
   task automatic expect_clean_from(input string name, input int first, input int first_clean, input int last);
     for (int index = first; index <= last; index++) begin
-      expect_record(name, index, -1, -1, -1, -1, int'(index >= first_clean), -1);
+      expect_record(name, index, -1, -1, -1, int'(index >= first_clean), -1);
     end
   endtask
 
@@ -366,9 +386,14 @@ module tb_input_stage;
       frame(256, 0);
     end
     idle(3);
-    expect_record("cut frame", first, -1, 0, -1, -1, 0, 100);
-    expect_record("dropped frame", first + 1, (record_seq[first] + 1) % 256, 1, 0, 0, 0, 256);
-    expect_record("restart after the dropped frame", first + 2, 0, 0, 1, 0, -1, 256);
+    expect_record("cut frame", first, -1, 0, -1, 0, 100);
+    expect_record("dropped frame", first + 1, (record_seq[first] + 1) % 256, 1, 0, 0, 256);
+    expect_record("restart after the dropped frame", first + 2, 0, 0, 1, -1, 256);
+    if (record_event_tag[first + 2] != record_tag[first + 2] || record_event_tag[first + 1] != -1) begin
+      errors++;
+      $display("ERROR restart after the dropped frame: event tag %0d, frame tag %0d", record_event_tag[first + 2],
+               record_tag[first + 2]);
+    end
     expect_clean_from("warm-up after a cut", first, first + 5, first + 6);
 
     // an early start inside the dropped frame, with a release pending
@@ -380,9 +405,9 @@ module tb_input_stage;
       frame(256, 5);
     end
     idle(3);
-    expect_record("dropped frame cut again", first + 2, -1, 1, 0, 0, 0, 200);
-    expect_record("second dropped frame", first + 3, -1, 1, 0, 0, 0, 256);
-    expect_record("release after two dropped frames", first + 4, (record_seq[first] + 4) % 256, 0, 0, 1, -1, 256);
+    expect_record("dropped frame cut again", first + 2, -1, 1, 0, 0, 200);
+    expect_record("second dropped frame", first + 3, -1, 1, 0, 0, 256);
+    expect_record("release after two dropped frames", first + 4, (record_seq[first] + 4) % 256, 0, 1, -1, 256);
     expect_clean_from("warm-up after two cuts", first + 1, first + 7, first + 9);
 
     // enable falls at an early frame start: the dropped frame still carries
@@ -393,8 +418,8 @@ module tb_input_stage;
     frame(256, 0, -1, -1, 0);
     frame(256, 0);
     idle(3);
-    expect_record("dropped frame with enable low", first + 2, -1, 1, -1, -1, 0, 256);
-    expect_record("frame after it", first + 3, -1, 0, -1, -1, 0, 0);
+    expect_record("dropped frame with enable low", first + 2, -1, 1, -1, 0, 256);
+    expect_record("frame after it", first + 3, -1, 0, -1, 0, 0);
 
     // enable rises at an early frame start: nothing to complete, nothing sent
     first = record_count;
@@ -404,8 +429,8 @@ module tb_input_stage;
       frame(256, 0);
     end
     idle(3);
-    expect_record("dropped frame of a disabled cut frame", first + 1, -1, 1, -1, -1, 0, 0);
-    expect_record("first frame sent", first + 2, -1, 0, -1, -1, 0, 256);
+    expect_record("dropped frame of a disabled cut frame", first + 1, -1, 1, -1, 0, 0);
+    expect_record("first frame sent", first + 2, -1, 0, -1, 0, 256);
     expect_clean_from("warm-up after enable", first, first + 5, first + 6);
 
     // count 0 without sof, with a restart pending at it
@@ -418,13 +443,23 @@ module tb_input_stage;
       frame(256, 20);
     end
     idle(3);
-    expect_record("frame without sof", first + 1, 0, 1, 1, 0, 0, 256);
+    expect_record("frame without sof", first + 1, 0, 1, 1, 0, 256);
     expect_clean_from("warm-up after a missing sof", first + 1, first + 4, first + 6);
 
-    // enable falls in the middle of a frame, which is still sent whole
+    // Enable falls in the middle of a frame, which is still sent whole. A
+    // restart at the next frame start, which is not sent, still comes as an
+    // event, with the tag of the next frame sent.
     frame(256, 0, -1, -1, 50);
+    first = record_count;
     frame(256, 0, 10);
     frame(256, 0);
+    idle(3);
+    expect_record("restart while disabled", first + 1, 0, 0, 1, 0, 0);
+    if (record_event_tag[first + 1] != (record_tag[first - 1] + 1) % 8) begin
+      errors++;
+      $display("ERROR restart while disabled: event tag %0d after tag %0d", record_event_tag[first + 1],
+               record_tag[first - 1]);
+    end
 
     // enable rises again, then drops and returns within one frame
     frame(256, 0, -1, -1, -1, 30);
@@ -451,6 +486,24 @@ module tb_input_stage;
     // sof at count 255 and a short first frame after it
     frame(255, 0);
     frame(256, 0);
+
+    // A restart after frame 24: frame 24 keeps its clean entry while the
+    // restart's frame 0 starts.
+    frame(256, 0, 100);
+    first = record_count;
+    for (int f = 0; f < 24; f++) begin
+      frame(256, 0);
+    end
+    frame(256, 0, 128);
+    frame(256, 0);
+    frame(256, 0);
+    idle(3);
+    expect_record("frame 24", first + 24, 24, 0, 0, 1, 256);
+    expect_record("restart after frame 24", first + 25, 0, 0, 1, 0, 256);
+    if (!record_previous_clean[first + 25]) begin
+      errors++;
+      $display("ERROR the restart's frame 0 clears the clean entry of frame 24");
+    end
 
     // reset in the middle of a frame
     frame(50, 0);

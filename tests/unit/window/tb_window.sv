@@ -15,6 +15,7 @@ module tb_window;
   logic        in_valid = 1'b0;
   logic [7:0]  in_slot = '0;
   logic [7:0]  in_seq = '0;
+  logic [2:0]  in_tag = '0;
   logic [11:0] in_i = '0;
   logic [11:0] in_q = '0;
   logic        coef_write_req = 1'b0;
@@ -24,6 +25,7 @@ module tb_window;
   logic        win_valid;
   logic [7:0]  win_slot;
   logic [7:0]  win_seq;
+  logic [2:0]  win_tag;
   logic [19:0] win_i;
   logic [19:0] win_q;
 
@@ -109,6 +111,7 @@ module tb_window;
   int          items = 0;
   logic [7:0]  item_slot[MAX_ITEMS];
   logic [7:0]  item_seq[MAX_ITEMS];
+  logic [2:0]  item_tag[MAX_ITEMS];
   longint      item_i[MAX_ITEMS];
   longint      item_q[MAX_ITEMS];
 
@@ -116,6 +119,7 @@ module tb_window;
     if (rst_n && win_valid && items < MAX_ITEMS) begin
       item_slot[items] = win_slot;
       item_seq[items]  = win_seq;
+      item_tag[items]  = win_tag;
       item_i[items]    = longint'($signed(win_i));
       item_q[items]    = longint'($signed(win_q));
       items++;
@@ -136,6 +140,7 @@ module tb_window;
     in_valid = 1'b1;
     in_slot  = 8'(slot);
     in_seq   = 8'(seq);
+    in_tag   = 3'(seq + 3);
     in_i     = random_sample();
     in_q     = random_sample();
     @(negedge clk);
@@ -273,10 +278,11 @@ module tb_window;
           $display("ERROR output ends before frame %0d slot %0d", out_frame + 1, out_slot);
           return;
         end
-        if (item_slot[item] != 8'(out_slot) || item_seq[item] != 8'(out_frame + 1)) begin
+        if (item_slot[item] != 8'(out_slot) || item_seq[item] != 8'(out_frame + 1)
+            || item_tag[item] != 3'(out_frame + 4)) begin
           errors++;
-          $display("ERROR item %0d: slot %0d seq %0d, expected slot %0d seq %0d", item,
-                   item_slot[item], item_seq[item], out_slot, out_frame + 1);
+          $display("ERROR item %0d: slot %0d seq %0d tag %0d, expected slot %0d seq %0d tag %0d", item,
+                   item_slot[item], item_seq[item], item_tag[item], out_slot, out_frame + 1, 3'(out_frame + 4));
           return;
         end
         if (out_fill) begin

@@ -152,6 +152,7 @@ module smon_spectrogram (
   logic       first_word;
   logic       last_word;
   logic [7:0] stop_distance;
+  logic       stop_passed;
   logic       stop_behind;
   logic       stop_current;
   logic       word_write;
@@ -163,7 +164,8 @@ module smon_spectrogram (
   // A stop frame that has passed, because it arrived late or was dropped,
   // stops the writer before the next frame's first word.
   assign stop_distance = log_seq - stop_frame;
-  assign stop_behind  = stop_armed & first_word & (stop_distance != 8'd0) & ~stop_distance[7];
+  assign stop_passed  = stop_armed & (stop_distance != 8'd0) & ~stop_distance[7];
+  assign stop_behind  = stop_passed & first_word;
   assign stop_current = stop_armed & last_word & (stop_frame == log_seq);
   assign word_write   = word_end & ~stop_behind;
   assign freeze_now   = (word_end & stop_behind) | (word_write & stop_current);
@@ -197,24 +199,43 @@ module smon_spectrogram (
   // The window drops a frame that cuts the previous one short, and an early
   // start inside that frame drops the next one as well. Their slots still
   // hold older frames, which must not be read out under the new numbers. A
-  // frozen buffer keeps its flags.
-  logic [7:0]  last_frame;
+  // frozen buffer keeps its flags, and so do the slots of skipped frames after
+  // a stop frame that has passed, because they hold frames of the capture.
+  logic [7:0]  last_frame;       // frame before the current one until its first word ends
   logic [7:0]  skipped_count;
+  logic [7:0]  cleared_count;
   logic        frame_skipped;
   logic [31:0] skipped_slots;
 
   always_ff @(posedge gated_clk) begin
-    if (frame_start) begin
+    if (log_valid & (log_slot == 8'd15)) begin
       last_frame <= log_seq;
     end
   end
 
   assign skipped_count = log_seq - last_frame - 8'd1;
   assign frame_skipped = frame_start & ~frozen & (skipped_count != 8'd0);
+  assign cleared_count = ~stop_passed ? skipped_count :
+                         (stop_distance <= skipped_count) ? skipped_count + 8'd1 - stop_distance : 8'd0;
 
   always_comb begin
     for (int slot = 0; slot < 32; slot++) begin
-      skipped_slots[slot] = {3'd0, 5'(slot) - last_frame[4:0] - 5'd1} < skipped_count;
+      skipped_slots[slot] = {3'd0, 5'(slot) - last_frame[4:0] - 5'd1} < cleared_count;
+    end
+  end
+
+  // LATE STOP
+  // Frames written after a stop frame that arrived late are in the buffer
+  // under numbers that the readout gives to older frames, so their slots are
+  // marked not written at the freeze.
+  logic [7:0]  late_count;
+  logic [31:0] late_slots;
+
+  assign late_count = last_frame - stop_frame;
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      late_slots[slot] = ~late_count[7] & ({3'd0, 5'(slot) - stop_frame[4:0] - 5'd1} < late_count);
     end
   end
 
@@ -227,6 +248,8 @@ module smon_spectrogram (
       slot_written <= '0;
     end else if (frame_skipped) begin
       slot_written <= slot_written & ~skipped_slots;
+    end else if (word_end & stop_behind) begin
+      slot_written <= slot_written & ~late_slots;
     end else if (word_write & first_word) begin
       slot_written[frame_slot] <= 1'b0;
       slot_clean[frame_slot]   <= 1'b0;

@@ -74,9 +74,10 @@ module tb_spectrogram;
   // REFERENCE
   // Frame-level rules. A held event is taken at the first frame start whose
   // tag is not behind it, or at once while disabled. A frame start clears the
-  // flags of frames that never arrived unless the writer is frozen. The first
-  // word stops the writer when the stop frame has passed. The last word sets
-  // the flags and stops the writer on the stop frame.
+  // flags of frames that never arrived, up to a stop frame that has passed,
+  // unless the writer is frozen. The first word stops the writer when the
+  // stop frame has passed and clears the slots of frames written after it.
+  // The last word sets the flags and stops the writer on the stop frame.
   bit reference_written[32];
   bit reference_clean[32];
   bit reference_frozen = 1'b0;
@@ -104,13 +105,21 @@ module tb_spectrogram;
 
   function automatic void reference_first_word(int seq, int tag);
     int skipped;
+    int cleared;
     int distance;
+    int previous;
 
+    previous = reference_last;
     if (reference_event && ((tag - reference_event_tag) & 7) < 4) begin
       reference_take();
     end else if (!reference_frozen && reference_last >= 0) begin
-      skipped = (seq - reference_last - 1) & 255;
-      for (int k = 1; k <= skipped && k <= 32; k++) begin
+      skipped  = (seq - reference_last - 1) & 255;
+      cleared  = skipped;
+      distance = (seq - reference_stop) & 255;
+      if (reference_armed && distance >= 1 && distance < 128) begin
+        cleared = distance <= skipped ? skipped + 1 - distance : 0;
+      end
+      for (int k = 1; k <= cleared && k <= 32; k++) begin
         reference_written[(reference_last + k) % 32] = 1'b0;
       end
     end
@@ -121,6 +130,12 @@ module tb_spectrogram;
       reference_frozen     = 1'b1;
       reference_armed      = 1'b0;
       reference_frozen_seq = reference_stop;
+      if (previous >= 0) begin
+        distance = (previous - reference_stop) & 255;
+        for (int k = 1; k <= distance && distance < 128 && k <= 32; k++) begin
+          reference_written[(reference_stop + k) % 32] = 1'b0;
+        end
+      end
     end
     if (!reference_frozen) begin
       reference_written[seq % 32] = 1'b0;
@@ -346,7 +361,8 @@ module tb_spectrogram;
     send_frame(58, 1'b1, -1, 0, 200, 1'b1);
     expect_unwritten(58);
 
-    // a stop on an older frame during a frame lets that frame finish
+    // A stop on an older frame during a frame lets that frame finish. The
+    // frames written after the stop frame read not written.
     send_frame(59, 1'b1);
     send_frame(60, 1'b1);
     send_frame(61, 1'b1, 100, 59);
@@ -354,6 +370,9 @@ module tb_spectrogram;
     expect_unwritten(62);
     if (words_written[61] != 16) begin
       fail($sformatf("frame 61: %0d words written", words_written[61]));
+    end
+    if (!stopped || frozen_seq != 8'd59 || slot_written[28] || slot_written[29] || !slot_written[27]) begin
+      fail("slots of frames 60 and 61 written after the stop frame 59");
     end
 
     // a stop on the frame in progress
@@ -371,12 +390,17 @@ module tb_spectrogram;
     send_frame(6, 1'b0);
     send_frame(7, 1'b0);
 
-    // a lap, then a stop on the dropped frame 44
+    // The stop frame 44 and frame 45 are dropped. Slot 13 holds frame 13,
+    // which belongs to the capture.
     for (int frame = 8; frame <= 43; frame++) begin
       send_frame(frame, 1'b1, frame == 42 ? 50 : -1, 44);
     end
     send_frame(46, 1'b1);
     expect_unwritten(46);
+    if (!stopped || frozen_seq != 8'd44 || slot_written[12] || !slot_written[13]) begin
+      fail($sformatf("stop on dropped frame 44: stopped %0d, slot 12 written %0d, slot 13 written %0d", stopped,
+                     slot_written[12], slot_written[13]));
+    end
 
     // A command on a disabled writer is taken at once. It clears the flags,
     // ends the freeze and cancels a stop held meanwhile.

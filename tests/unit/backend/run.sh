@@ -22,12 +22,12 @@ run() {
 
 passed=0
 failed=0
-for bench in tb_power_log tb_statistics tb_spectrogram tb_antenna_smoke; do
+for bench in tb_power_log tb_statistics tb_spectrogram tb_antenna_smoke tb_antenna_capture; do
   case $bench in
     tb_power_log) sources="$root/rtl/antenna/smon_power_log.sv" ;;
     tb_statistics) sources="$macros $memories $root/rtl/antenna/smon_statistics.sv" ;;
     tb_spectrogram) sources="$macros $memories $root/rtl/antenna/smon_spectrogram.sv" ;;
-    tb_antenna_smoke) sources="$macros $memories $root/rtl/antenna/*.sv" ;;
+    tb_antenna_smoke|tb_antenna_capture) sources="$macros $memories $root/rtl/antenna/*.sv" ;;
   esac
   if run $bench $sources; then
     passed=$((passed + 1))

@@ -1,0 +1,534 @@
+// Partition testbench of capture, restart, release and enable around the spectrogram writer.
+module tb_antenna_capture;
+  import smon_model_pkg::default_coefficient_word;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [11:0] rx_i = '0;
+  logic [11:0] rx_q = '0;
+  logic        rx_valid = 1'b0;
+  logic        rx_sof = 1'b0;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_select = 1'b0;
+  logic [2:0]  cfg_addr = '0;
+  logic [31:0] cfg_data = '0;
+  logic        cfg_done;
+  logic        cmd_restart = 1'b0;
+  logic        cmd_release = 1'b0;
+  logic        stop_valid = 1'b0;
+  logic [7:0]  stop_seq = '0;
+  logic        frame_start;
+  logic [7:0]  frame_seq;
+  logic        frame_error;
+  logic        trig;
+  logic [7:0]  trig_seq;
+  logic        stop_armed;
+  logic        stopped;
+  logic        cmd_pending;
+  logic        rd_start = 1'b0;
+  logic        rd_kind = 1'b0;
+  logic        rd_credit = 1'b0;
+  logic        rd_valid;
+  logic [63:0] rd_data;
+  logic        rd_header;
+  logic        rd_last;
+  logic [1:0]  scan_out;
+
+  always #5 clk = ~clk;
+
+  smon_antenna dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (2'b00),
+    .scan_out    (scan_out),
+    .rx_i        (rx_i),
+    .rx_q        (rx_q),
+    .rx_valid    (rx_valid),
+    .rx_sof      (rx_sof),
+    .cfg_valid   (cfg_valid),
+    .cfg_select  (cfg_select),
+    .cfg_addr    (cfg_addr),
+    .cfg_data    (cfg_data),
+    .cfg_done    (cfg_done),
+    .cmd_restart (cmd_restart),
+    .cmd_release (cmd_release),
+    .stop_valid  (stop_valid),
+    .stop_seq    (stop_seq),
+    .frame_start (frame_start),
+    .frame_seq   (frame_seq),
+    .frame_error (frame_error),
+    .trig        (trig),
+    .trig_seq    (trig_seq),
+    .stop_armed  (stop_armed),
+    .stopped     (stopped),
+    .cmd_pending (cmd_pending),
+    .rd_start    (rd_start),
+    .rd_kind     (rd_kind),
+    .rd_credit   (rd_credit),
+    .rd_valid    (rd_valid),
+    .rd_data     (rd_data),
+    .rd_header   (rd_header),
+    .rd_last     (rd_last)
+  );
+
+  int errors = 0;
+  int case_errors = 0;
+  string case_name = "";
+
+  task automatic fail(input string message);
+    errors++;
+    case_errors++;
+    $display("ERROR %0t %s: %s", $time, case_name, message);
+  endtask
+
+  task automatic begin_case(input string name);
+    case_name   = name;
+    case_errors = 0;
+    $display("%0t case %s", $time, name);
+  endtask
+
+  task automatic end_case();
+    $display("%0t case %s: %s", $time, case_name, case_errors == 0 ? "pass" : "FAIL");
+  endtask
+
+  // SOURCE
+  // Frame starts every 256 valid samples, and an extra early frame start at
+  // a given count of a given source frame. Aligned starts go on regardless.
+  bit source_on = 1'b0;
+  int source_count = 0;
+  int source_frame = 0;
+  int early_frame = -1;
+  int early_count = 0;
+
+  always @(negedge clk) begin
+    rx_valid = 1'b0;
+    rx_sof   = 1'b0;
+    if (source_on) begin
+      rx_valid = 1'b1;
+      rx_sof   = (source_count == 0) || (source_frame == early_frame && source_count == early_count);
+      rx_i     = 12'($urandom);
+      rx_q     = 12'($urandom);
+      source_count++;
+      if (source_count == 256) begin
+        source_count = 0;
+        source_frame++;
+      end
+    end
+  end
+
+  // Waits until the partition reports the start of frame seq.
+  task automatic wait_start(input int seq);
+    do begin
+      @(posedge clk);
+    end while (!(frame_start && frame_seq == 8'(seq)));
+    @(negedge clk);
+  endtask
+
+  task automatic wait_frames(input int frames);
+    repeat (frames) begin
+      do begin
+        @(posedge clk);
+      end while (!frame_start);
+    end
+    @(negedge clk);
+  endtask
+
+  // CONFIGURATION AND COMMANDS
+  task automatic cfg_write(input int address, input logic [31:0] data);
+    @(negedge clk);
+    cfg_valid  = 1'b1;
+    cfg_select = 1'b1;
+    cfg_addr   = 3'(address);
+    cfg_data   = data;
+    @(negedge clk);
+    cfg_valid  = 1'b0;
+    cfg_select = 1'b0;
+    for (int cycle = 0; cycle < 100 && !cfg_done; cycle++) begin
+      @(negedge clk);
+    end
+    if (!cfg_done) begin
+      fail($sformatf("no cfg_done for address %0d", address));
+    end
+  endtask
+
+  task automatic pulse_restart();
+    @(negedge clk);
+    cmd_restart = 1'b1;
+    @(negedge clk);
+    cmd_restart = 1'b0;
+  endtask
+
+  task automatic pulse_release();
+    @(negedge clk);
+    cmd_release = 1'b1;
+    @(negedge clk);
+    cmd_release = 1'b0;
+  endtask
+
+  task automatic deliver_stop(input int seq);
+    @(negedge clk);
+    stop_valid = 1'b1;
+    stop_seq   = 8'(seq);
+    @(negedge clk);
+    stop_valid = 1'b0;
+  endtask
+
+  // The command pending flag rises two edges after the pulse at the port.
+  task automatic pulse_release_checked();
+    @(negedge clk);
+    cmd_release = 1'b1;
+    @(posedge clk);
+    @(negedge clk);
+    cmd_release = 1'b0;
+    if (cmd_pending) begin
+      fail("cmd_pending one edge after the release");
+    end
+    @(posedge clk);
+    #1;
+    if (!cmd_pending) begin
+      fail("cmd_pending low two edges after the release");
+    end
+  endtask
+
+  task automatic reset_partition();
+    source_on   = 1'b0;
+    early_frame = -1;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    source_count = 0;
+    source_frame = 0;
+  endtask
+
+  // READOUT
+  logic [63:0] beat_data[$];
+  bit          beat_header[$];
+
+  always @(posedge clk) begin
+    if (rd_valid) begin
+      beat_data.push_back(rd_data);
+      beat_header.push_back(rd_header);
+    end
+  end
+
+  // Headers of a spectrogram readout, oldest frame first.
+  task automatic read_headers(output logic [63:0] headers[32]);
+    int granted;
+
+    beat_data.delete();
+    beat_header.delete();
+    @(negedge clk);
+    rd_start = 1'b1;
+    rd_kind  = 1'b0;
+    @(negedge clk);
+    rd_start = 1'b0;
+    granted  = 0;
+    for (int cycle = 0; cycle < 20000 && beat_data.size() < 32 * 33; cycle++) begin
+      rd_credit = granted < 32 * 33;
+      granted += int'(rd_credit);
+      @(negedge clk);
+    end
+    rd_credit = 1'b0;
+    repeat (10) @(negedge clk);
+    if (beat_data.size() != 32 * 33) begin
+      fail($sformatf("readout: %0d beats", beat_data.size()));
+    end
+    for (int k = 0; k < 32; k++) begin
+      headers[k] = beat_header[33 * k] ? beat_data[33 * k] : 64'hx;
+    end
+  endtask
+
+  function automatic bit header_written(input logic [63:0] header);
+    return header[40];
+  endfunction
+
+  // Frame number and written flag of the packet that carries frame seq.
+  task automatic expect_written(input logic [63:0] headers[32], input int stop, input int seq, input bit written);
+    int index;
+
+    index = (seq - stop + 31) & 255;
+    if (index > 31) begin
+      fail($sformatf("frame %0d is not in the buffer of stop frame %0d", seq, stop));
+    end else if (headers[index][7:0] != 8'(seq) || header_written(headers[index]) != written) begin
+      fail($sformatf("packet of frame %0d: header %h, expected written %0d", seq, headers[index], written));
+    end
+  endtask
+
+  // SETUP
+  task automatic load_coefficients();
+    logic [63:0] word;
+
+    for (int n = 0; n < 256; n++) begin
+      word = default_coefficient_word(n);
+      cfg_write(1, word[31:0]);
+      cfg_write(2, word[63:32]);
+      cfg_write(3, n);
+    end
+  endtask
+
+  // Slots 0 and 128 hit at every log power above 0, every other slot never.
+  task automatic load_masks();
+    for (int j = 0; j < 128; j++) begin
+      cfg_write(4, j == 0 ? 32'h0000_0000 : 32'hFF00_FF00);
+      cfg_write(5, j);
+    end
+  endtask
+
+  // Starts the source on a restart, so that frame 0 is the first frame after it.
+  task automatic start_numbered(input logic [31:0] control);
+    cfg_write(0, control);
+    pulse_restart();
+    source_on = 1'b1;
+    wait_start(0);
+  endtask
+
+  // CASES
+
+  // A disabled partition takes a stop, and a release applied at a frame
+  // start cancels it although no frame reaches the writer.
+  task automatic case_release_disabled();
+    begin_case("release in a disabled partition");
+    reset_partition();
+    start_numbered(32'h0000_0000);
+    wait_start(3);
+    deliver_stop(5);
+    repeat (5) @(negedge clk);
+    if (!stop_armed) begin
+      fail("the stop is not held");
+    end
+    wait_start(7);
+    repeat (128) @(negedge clk);
+    pulse_release_checked();
+    wait_start(8);
+    repeat (20) @(negedge clk);
+    if (stop_armed || cmd_pending) begin
+      fail($sformatf("after the release: stop_armed %0d cmd_pending %0d", stop_armed, cmd_pending));
+    end
+
+    // enabled three frames later, the writer must run past the old stop frame
+    wait_start(11);
+    cfg_write(0, 32'h0000_0001);
+    wait_start(16);
+    if (stopped || stop_armed) begin
+      fail($sformatf("after the enable: stopped %0d stop_armed %0d", stopped, stop_armed));
+    end
+    end_case();
+  endtask
+
+  // A restart while disabled clears the written flags of every slot.
+  task automatic case_restart_disabled();
+    logic [63:0] headers[32];
+
+    begin_case("restart in a disabled partition");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(34);
+    cfg_write(0, 32'h0000_0000);
+    wait_start(35);
+    repeat (128) @(negedge clk);
+    pulse_restart();
+    wait_start(2);
+    deliver_stop(1);
+    repeat (20) @(negedge clk);
+    if (!stopped || cmd_pending) begin
+      fail($sformatf("stopped %0d cmd_pending %0d", stopped, cmd_pending));
+    end
+    read_headers(headers);
+    for (int k = 0; k < 32; k++) begin
+      if (header_written(headers[k])) begin
+        fail($sformatf("packet %0d written after the restart: %h", k, headers[k]));
+      end
+    end
+    end_case();
+  endtask
+
+  // An enabled partition without samples keeps a release pending, and applies
+  // it at its first frame start while disabled.
+  task automatic case_release_idle();
+    begin_case("release in an idle partition");
+    reset_partition();
+    cfg_write(0, 32'h0000_0001);
+    deliver_stop(30);
+    repeat (5) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    pulse_release_checked();
+    repeat (2000) @(negedge clk);
+    if (!cmd_pending) begin
+      fail("cmd_pending low without a frame start");
+    end
+    source_on = 1'b1;
+    wait_frames(1);
+    repeat (20) @(negedge clk);
+    if (stop_armed || cmd_pending) begin
+      fail($sformatf("after the first frame start: stop_armed %0d cmd_pending %0d", stop_armed, cmd_pending));
+    end
+    wait_frames(2);
+    cfg_write(0, 32'h0000_0001);
+    wait_frames(3);
+    if (stopped || stop_armed) begin
+      fail($sformatf("after the enable: stopped %0d stop_armed %0d", stopped, stop_armed));
+    end
+    end_case();
+  endtask
+
+  // Enable drops for a few cycles, then an early frame start drops the next
+  // frame. The frames written around the short disable must not count.
+  task automatic case_enable_dropped();
+    logic [63:0] headers[32];
+    int          dip_frame;
+
+    begin_case("enable dip before a dropped frame");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(36);
+    dip_frame = 36;
+    repeat (60) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    cfg_write(0, 32'h0000_0001);
+    early_frame = source_frame;
+    early_count = source_count + 20;
+    wait_start(41);
+    deliver_stop(41);
+    wait_start(43);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped on frame 41");
+    end
+    read_headers(headers);
+    expect_written(headers, 41, dip_frame - 1, 1'b0);
+    expect_written(headers, 41, dip_frame, 1'b0);
+    expect_written(headers, 41, dip_frame + 1, 1'b0);
+    expect_written(headers, 41, dip_frame + 2, 1'b0);
+    for (int seq = dip_frame + 3; seq <= 41; seq++) begin
+      expect_written(headers, 41, seq, 1'b1);
+    end
+    end_case();
+  endtask
+
+  // Frame 24 is followed by a restart's frame 0. Its statistics update and
+  // mask check must happen. Its last slot reaches the statistics unit in the
+  // restart's frame 1. The restart stays pending until frame 0 reaches the
+  // writer, after the frame start of frame 1.
+  int updates_24 = 0;
+  int triggers_24 = 0;
+  bit count_24 = 1'b0;
+
+  always @(posedge clk) begin
+    if (count_24 && dut.u_statistics.read3_valid && dut.u_statistics.read3_clean
+        && dut.u_statistics.read3_seq == 8'd24) begin
+      updates_24++;
+    end
+    if (count_24 && trig && trig_seq == 8'd24) begin
+      triggers_24++;
+    end
+  end
+
+  task automatic case_restart_after_24();
+    begin_case("restart after frame 24");
+    reset_partition();
+    start_numbered(32'h0000_0003);
+    wait_start(24);
+    count_24 = 1'b1;
+    repeat (128) @(negedge clk);
+    pulse_restart();
+    wait_start(0);
+    repeat (5) @(negedge clk);
+    if (!cmd_pending) begin
+      fail("cmd_pending low before frame 0 reaches the writer");
+    end
+    wait_start(1);
+    repeat (60) @(negedge clk);
+    if (cmd_pending) begin
+      fail("cmd_pending high after frame 0 reached the writer");
+    end
+    wait_start(2);
+    count_24 = 1'b0;
+    if (updates_24 != 256 || triggers_24 != 1) begin
+      fail($sformatf("frame 24: %0d slots updated, %0d triggers", updates_24, triggers_24));
+    end
+    end_case();
+  endtask
+
+  // The stop frame 0x26 and the frame after it are dropped. The slot of 0x27
+  // holds frame 7, which belongs to the capture.
+  task automatic case_dropped_after_stop();
+    logic [63:0] headers[32];
+
+    begin_case("dropped frames after the stop frame");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(8'h23);
+    deliver_stop(8'h26);
+    wait_start(8'h25);
+    early_frame = source_frame;
+    early_count = 150;
+    wait_start(8'h29);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped");
+    end
+    read_headers(headers);
+    expect_written(headers, 8'h26, 7, 1'b1);
+    expect_written(headers, 8'h26, 8'h25, 1'b1);
+    expect_written(headers, 8'h26, 8'h26, 1'b0);
+    end_case();
+  endtask
+
+  // The stop for frame 45 reaches the writer in the middle of frame 46, which
+  // is written whole. Its slot then holds no frame of the capture.
+  task automatic case_late_stop();
+    logic [63:0] headers[32];
+
+    begin_case("stop that arrives after the stop frame");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(47);
+    repeat (150) @(negedge clk);
+    deliver_stop(45);
+    wait_start(48);
+    repeat (80) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped");
+    end
+    read_headers(headers);
+    expect_written(headers, 45, 14, 1'b0);
+    expect_written(headers, 45, 15, 1'b1);
+    expect_written(headers, 45, 45, 1'b1);
+    end_case();
+  endtask
+
+  // SEQUENCE
+  initial begin
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    load_coefficients();
+    load_masks();
+
+    case_release_disabled();
+    case_restart_disabled();
+    case_release_idle();
+    case_enable_dropped();
+    case_restart_after_24();
+    case_dropped_after_stop();
+    case_late_stop();
+
+    if (errors == 0) begin
+      $display("PASS tb_antenna_capture");
+    end else begin
+      $display("FAIL tb_antenna_capture: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #20000000;
+    $display("FAIL tb_antenna_capture: timeout");
+    $finish;
+  end
+
+endmodule

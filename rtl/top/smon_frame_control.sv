@@ -13,6 +13,7 @@ module smon_frame_control (
   input  logic [7:0]  frame_seq,        // antenna 0
   input  logic        reference_error,  // antenna 0
   input  logic [7:0]  stopped,
+  input  logic [7:0]  cmd_pending,      // command not yet taken by the writer
 
   // TO THE PARTITIONS
   output logic        cmd_restart,
@@ -28,6 +29,7 @@ module smon_frame_control (
 
   localparam logic [7:0] ISSUE_PHASE = 8'd127;   // command register set 128 cycles after the frame start
   localparam logic [7:0] APPLY_PHASE = 8'd132;   // command held in every partition by then
+  localparam logic [3:0] ECHO_WAIT = 4'd10;      // settling lasts at least this long after the issue
 
   logic [7:0] phase;
   logic       reference_start;
@@ -41,6 +43,8 @@ module smon_frame_control (
   logic       took_command;
   logic       apply;
   logic       settled;
+  logic [3:0] since_issue;
+  logic       echo_due;
 
   assign reference_start = frame_start[0];
 
@@ -70,7 +74,14 @@ module smon_frame_control (
   // the pending flag.
   assign took_command = restart_sent ? (frame_seq == 8'd0) : !reference_error;
   assign apply = reference_start && (phase >= APPLY_PHASE) && (restart_sent || release_sent) && took_command;
-  assign settled = !stop_pending && ((stopped & enable) == 8'd0);
+
+  // Each writer takes the command when the applied frame's slot 0 reaches it, later in a
+  // partition that postponed it, and in one without samples only at its first frame start.
+  // cmd_pending is back at the centre 5 registers after the issue (command, spine port,
+  // partition input, cmd_pending, spine port) and apply comes no sooner, so settling also
+  // waits ECHO_WAIT cycles from the issue to keep a margin on that round trip.
+  assign echo_due = (since_issue >= ECHO_WAIT);
+  assign settled = echo_due && !stop_pending && ((stopped & enable) == 8'd0) && ((cmd_pending & enable) == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,10 +94,17 @@ module smon_frame_control (
       cmd_restart <= 1'b0;
       cmd_release <= 1'b0;
       command_applied <= 1'b0;
+      since_issue <= 4'hF;
     end else begin
       cmd_restart <= issue && restart_wanted;
       cmd_release <= issue && release_wanted;
       command_applied <= apply;
+
+      if (issue) begin
+        since_issue <= 4'd0;
+      end else if (!echo_due) begin
+        since_issue <= since_issue + 4'd1;
+      end
 
       if (restart_request) begin
         restart_wanted <= 1'b1;
@@ -107,7 +125,7 @@ module smon_frame_control (
         release_sent <= 1'b0;
       end
 
-      // The written and stopped flags clear only when the applied frame reaches each writer.
+      // Settling ends once every enabled writer has taken the command.
       if (apply) begin
         restart_settling <= restart_sent;
         release_settling <= release_sent;

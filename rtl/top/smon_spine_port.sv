@@ -43,6 +43,7 @@ module smon_spine_port #(
   input  logic [7:0]  trig_seq,
   input  logic        stop_armed,
   input  logic        stopped,
+  input  logic        cmd_pending,
   input  logic        rd_valid,
   input  logic [63:0] rd_data,
   input  logic        rd_header,
@@ -57,6 +58,7 @@ module smon_spine_port #(
   output logic [7:0]  trig_seq_out,
   output logic        stop_armed_out,
   output logic        stopped_out,
+  output logic        cmd_pending_out,
   output logic        rd_valid_out,
   output logic [63:0] rd_data_out,
   output logic        rd_header_out,
@@ -116,6 +118,7 @@ module smon_spine_port #(
       trig_out <= 1'b0;
       stop_armed_out <= 1'b0;
       stopped_out <= 1'b1;
+      cmd_pending_out <= 1'b0;
       rd_valid_out <= 1'b0;
     end else begin
       cfg_valid <= cfg_valid_in;
@@ -130,6 +133,7 @@ module smon_spine_port #(
       trig_out <= trig;
       stop_armed_out <= stop_armed;
       stopped_out <= stopped;
+      cmd_pending_out <= cmd_pending;
       rd_valid_out <= rd_valid;
     end
   end

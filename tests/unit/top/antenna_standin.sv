@@ -26,6 +26,7 @@ module smon_antenna (
   output logic [7:0]  trig_seq,
   output logic        stop_armed,
   output logic        stopped,
+  output logic        cmd_pending,
   input  logic        rd_start,
   input  logic        rd_kind,
   input  logic        rd_credit,
@@ -125,6 +126,8 @@ module smon_antenna (
   logic       frozen;
   logic [7:0] stop_frame;
   logic [7:0] next_seq;
+  logic       writer_waiting;   // command applied at a frame start, not yet taken by the writer
+  int         writer_countdown;
 
   assign next_seq = (restart_pending && !(started && slot != 8'd0)) ? 8'd0 : frame_seq + 8'd1;
 
@@ -141,6 +144,8 @@ module smon_antenna (
       stop_armed <= 1'b0;
       frozen <= 1'b0;
       stopped <= 1'b1;
+      cmd_pending <= 1'b0;
+      writer_waiting <= 1'b0;
     end else begin
       stopped <= !enable || frozen;
 
@@ -151,6 +156,25 @@ module smon_antenna (
       if (cmd_release_q) begin
         release_pending <= 1'b1;
         release_seen[index] <= cycle;
+      end
+      if (cmd_restart_q || cmd_release_q) begin
+        cmd_pending <= 1'b1;
+      end
+
+      // The writer takes the command once the applied frame reaches it, or at once while
+      // disabled, and only then cancels the stop and the freeze.
+      if (writer_waiting) begin
+        if (!enable || writer_countdown <= 0) begin
+          writer_waiting <= 1'b0;
+          stop_armed <= 1'b0;
+          frozen <= 1'b0;
+          writer_taken[index] <= cycle + 1;
+          if (!restart_pending && !release_pending && !cmd_restart_q && !cmd_release_q) begin
+            cmd_pending <= 1'b0;
+          end
+        end else begin
+          writer_countdown <= writer_countdown - 1;
+        end
       end
 
       // the freeze input register itself drives stop_armed
@@ -181,8 +205,8 @@ module smon_antenna (
             end
             restart_pending <= 1'b0;
             release_pending <= 1'b0;
-            stop_armed <= 1'b0;
-            frozen <= 1'b0;
+            writer_waiting <= 1'b1;
+            writer_countdown <= writer_delay[index];
           end else if (stop_armed && frame_seq == stop_frame && !stop_valid) begin
             stop_armed <= 1'b0;
             frozen <= 1'b1;

@@ -22,6 +22,8 @@ package standin_pkg;
   logic [7:0] applied_restart_seq [8];
   int     restarts_applied [8];
   int     releases_applied [8];
+  int     writer_delay [8];             // cycles from applying a command to the writer taking it
+  longint writer_taken [8];             // cycle at which cmd_pending fell
 
   // READOUT
   int     readout_latency = 4;

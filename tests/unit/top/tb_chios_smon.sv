@@ -100,21 +100,27 @@ module tb;
   // SAMPLE STREAMS
   // Each antenna sends frames of 256 valid samples and a short gap. A start delay sets the
   // skew, and extra idle cycles once move an antenna later without a misplaced frame start.
+  // A silent antenna sends nothing from its next frame on.
   bit stream_on;
   int position [8];
   int start_delay [8] = '{0, 1, 2, 3, 4, 2, 1, 0};
   int extra_idle [8];
   bit misplace [8];
+  bit silent [8];
+  bit quiet [8];
   int misplace_at = 100;
 
   always @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
       rx_valid[n] <= 1'b0;
       rx_sof[n] <= 1'b0;
+      if (position[n] == 0) begin
+        quiet[n] = silent[n];
+      end
       if (!stream_on) begin
         position[n] = -start_delay[n];
       end else begin
-        if (position[n] >= 0 && position[n] < FRAME_VALID) begin
+        if (position[n] >= 0 && position[n] < FRAME_VALID && !quiet[n]) begin
           rx_valid[n] <= 1'b1;
           rx_sof[n] <= (position[n] == 0) || (misplace[n] && position[n] == misplace_at);
           if (misplace[n] && position[n] == misplace_at) begin
@@ -155,6 +161,24 @@ module tb;
     if (trig_out) begin
       trig_out_pulses <= trig_out_pulses + 1;
       trig_out_cycle <= cycle;
+    end
+  end
+
+  // COMMANDS IN THE STAND-INS
+  // Counts cycles in which the top shows no restart or release pending while an enabled
+  // stand-in has not yet taken a command.
+  logic [7:0] standin_pending;
+  bit         watch_pending;
+  int         pending_overlap;
+
+  assign standin_pending = {dut.u_ant7.cmd_pending, dut.u_ant6.cmd_pending, dut.u_ant5.cmd_pending,
+                            dut.u_ant4.cmd_pending, dut.u_ant3.cmd_pending, dut.u_ant2.cmd_pending,
+                            dut.u_ant1.cmd_pending, dut.u_ant0.cmd_pending};
+
+  always @(posedge clk) begin
+    if (watch_pending && !dut.restart_pending && !dut.release_pending
+        && (standin_pending & dut.control[7:0]) != 8'd0) begin
+      pending_overlap <= pending_overlap + 1;
     end
   end
 
@@ -350,6 +374,7 @@ module tb;
   initial begin
     for (int n = 0; n < 8; n++) begin
       cfg_delay[n] = 2;
+      writer_delay[n] = 200;
     end
 
     // RESET
@@ -674,10 +699,92 @@ module tb;
       check(restarts_applied[0] == applied + 1 && restarts_applied[1] == applied + 1,
             "restart applied once, after the cut frame");
       wait_clk(2 * 260);
+      wait_mid_frame();
       apb_read(FRAME_COUNT, value);
       check(value == 32'(current_seq[0]) && value <= 3,
             $sformatf("FRAME_COUNT %0d restarted with antenna 0 (%0d)", value, current_seq[0]));
     end
+
+    // RESTART WAITING FOR A SLOW WRITER
+    // Antenna 4's writer takes the restart more than two frames after its input stage, so
+    // restart pending must hold until then and a trigger meanwhile must be ignored.
+    $display("%0t ns  restart waiting for a slow writer", $time / 1000);
+    // The cut frame above left antenna 0 out of step, so every stream starts again.
+    stream_on = 1'b0;
+    wait_clk(300);
+    stream_on = 1'b1;
+    wait_clk(2 * 260);
+    apb_write(CONTROL, 32'h0000_00FF);
+    apb_write(POST_TRIGGER, 32'd0);
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+    writer_delay[4] = 700;
+    watch_pending = 1'b1;
+    begin
+      int applied;
+      int pulses;
+      applied = restarts_applied[0];
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (restarts_applied[0] == applied);
+      wait_clk(300);
+      check(standin_pending == 8'h10, $sformatf("only antenna 4 holds the restart (%b)", standin_pending));
+      expect_read(STATUS, 32'h10, 32'h17);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses, "software trigger ignored while antenna 4 has not taken the restart");
+      wait_status(4, 1'b0, 5, "restart in a slow writer");
+      check(standin_pending == 8'd0, $sformatf("restart pending ends after every stand-in took it (%b)", standin_pending));
+      check(pending_overlap == 0, $sformatf("restart not pending for %0d cycles of a stand-in command", pending_overlap));
+      expect_read(STATUS, 32'h1, 32'h37);
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "the armed capture triggers after the restart");
+      wait_status(2, 1'b1, 10, "freeze after the restart");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release after the slow restart");
+      check(pending_overlap == 0, $sformatf("release not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    writer_delay[4] = 200;
+
+    // RESTART WITH AN ENABLED ANTENNA IDLE
+    // Idle antenna 3 keeps the restart pending while it is enabled, and only while it is.
+    $display("%0t ns  restart with an enabled antenna idle", $time / 1000);
+    silent[3] = 1'b1;
+    wait_clk(2 * 260);
+    begin
+      int applied;
+      int pulses;
+      applied = restarts_applied[0];
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (restarts_applied[0] == applied);
+      wait_clk(3 * 260);
+      check(standin_pending == 8'h08, $sformatf("only idle antenna 3 holds the restart (%b)", standin_pending));
+      expect_read(STATUS, 32'h10, 32'h17);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses, "software trigger ignored while antenna 3 has no samples");
+      apb_write(CONTROL, 32'h0000_00F7);
+      wait_status(4, 1'b0, 2, "restart with the idle antenna disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 still holds the restart (%b)", standin_pending));
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "trigger taken with idle antenna 3 disabled");
+      wait_status(2, 1'b1, 10, "freeze without antenna 3");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release without antenna 3");
+      applied = restarts_applied[3];
+      silent[3] = 1'b0;
+      wait_clk(2 * 260);
+      check(standin_pending == 8'd0 && restarts_applied[3] == applied + 1,
+            "antenna 3 takes the restart at its first frame start");
+      check(pending_overlap == 0, $sformatf("command not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    watch_pending = 1'b0;
+    apb_write(CONTROL, 32'h0000_00FF);
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
 
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);

@@ -316,6 +316,7 @@ module chios_smon (
 
   // TRIGGER AND FREEZE
   logic trig_in_sample;
+  logic trigger_fired;
 
   // Commands written together act in order, so a restart or release in the same
   // write already holds off the software trigger.
@@ -337,6 +338,7 @@ module chios_smon (
     .stop_armed       (centre_stop_armed),
     .stopped          (centre_stopped),
     .cmd_pending      (centre_cmd_pending),
+    .fired            (trigger_fired),
     .stop_valid       (stop_valid),
     .stop_seq         (stop_seq),
     .armed            (armed),
@@ -414,7 +416,7 @@ module chios_smon (
     .stream_data    (stream_data),
     .stream_ready   (stream_ready),
     .stream_done    (stream_done),
-    .trigger_fired  (stop_valid),
+    .trigger_fired  (trigger_fired),
     .trig_in_sample (trig_in_sample),
     .axis_tdata     (axis_tdata),
     .axis_tvalid    (axis_tvalid),

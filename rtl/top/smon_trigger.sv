@@ -23,6 +23,7 @@ module smon_trigger (
   input  logic [7:0]     cmd_pending,
 
   // STOP BROADCAST
+  output logic           fired,             // to trig_out
   output logic           stop_valid,
   output logic [7:0]     stop_seq,
 
@@ -72,11 +73,14 @@ module smon_trigger (
       external_level <= 1'b0;
       external_last <= 1'b0;
       armed <= 1'b0;
+      fired <= 1'b0;
       stop_valid <= 1'b0;
     end else begin
       external_level <= trig_in_sample;
       external_last <= external_level;
-      stop_valid <= fire;
+      fired <= fire;
+      // Only trig_out follows a trigger while every antenna is disabled.
+      stop_valid <= fire && (enable != 8'd0);
       if (fire) begin
         armed <= 1'b0;
       end else if (arm && arm_allowed) begin

@@ -786,6 +786,50 @@ module tb;
     apb_write(ERROR_DETAIL, 32'hFFFF);
     apb_write(IRQ_STATUS, 32'h1F);
 
+    // TRIGGER WHILE EVERY ANTENNA IS DISABLED
+    $display("%0t ns  trigger while every antenna is disabled", $time / 1000);
+    apb_write(CONTROL, 32'h0000_0000);
+    apb_write(POST_TRIGGER, 32'd20);
+    begin
+      longint taken [8];
+      logic [31:0] latency;
+      logic [31:0] count;
+      int pulses;
+      bit untouched;
+      taken = stop_taken;
+      pulses = trig_out_pulses;
+      apb_read(FREEZE_LATENCY, latency);
+      wait_mid_frame();
+      count = dut.frame_count;
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "trig_out pulses with every antenna disabled");
+      untouched = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        untouched &= (stop_taken[n] == taken[n]);
+      end
+      check(untouched, "no freeze register takes a stop while every antenna is disabled");
+      expect_read(FREEZE_LATENCY, latency);
+      expect_read(TRIGGER_FRAME, count);
+      expect_read(STOP_FRAME, count + 32'd6);
+      expect_read(STATUS, 32'h0000_FF04, 32'h0000_FF07);
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release with every antenna disabled");
+      apb_write(CONTROL, 32'h0000_0030);
+      apb_write(POST_TRIGGER, 32'd50);
+      wait_mid_frame();
+      count = dut.frame_count;
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      expect_read(STATUS, 32'h0000_CF02, 32'h0000_FF07);
+      expect_read(STOP_FRAME, count + 32'd16);
+      wait_status(2, 1'b1, 30, "freeze of antennas 4 and 5");
+      apb_read(FRAME_COUNT, value);
+      check(value == count + 32'd17, $sformatf("antennas 4 and 5 froze after frame %0d (FRAME_COUNT %0d)", count + 16, value));
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release of antennas 4 and 5");
+    end
+
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);
     rst_n = 1'b0;

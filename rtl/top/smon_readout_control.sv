@@ -190,7 +190,8 @@ module smon_readout_control #(
   // HEADER FILL
   logic        trigger_slot;
   logic        after_trigger;
-  logic        borrow;
+  logic [1:0]  seq_wrap;
+  logic [23:0] trace_upper;
   logic [31:0] trace_seq;
   logic [31:0] full_seq;
   logic        packet_last;
@@ -198,9 +199,19 @@ module smon_readout_control #(
 
   assign trigger_slot = !rd_kind && (frame_index == ~post_captured);
   assign after_trigger = !rd_kind && (frame_index > ~post_captured);
-  // A trace frame is the latest frame up to FRAME_COUNT with the partition's low byte.
-  assign borrow = (collect_data[7:0] > frame_count[7:0]);
-  assign trace_seq = {frame_count[31:8] - 24'(borrow), collect_data[7:0]};
+  // A trace frame is the frame nearest FRAME_COUNT with the partition's low byte. Bits 8
+  // and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind).
+  assign seq_wrap = 2'(({1'b0, collect_data[7:0]} - {1'b0, frame_count[7:0]}) >> 7);
+
+  always_comb begin
+    case (seq_wrap)
+      2'b10:   trace_upper = frame_count[31:8] + 24'd1;
+      2'b01:   trace_upper = frame_count[31:8] - 24'd1;
+      default: trace_upper = frame_count[31:8];
+    endcase
+  end
+
+  assign trace_seq = {trace_upper, collect_data[7:0]};
   assign full_seq = rd_kind ? trace_seq : header_seq;
   assign packet_last = rd_kind ? collect_last : (!collect_header && beat_index == 5'd31);
   assign filled = collect_header ? {20'd0, trigger_slot, after_trigger, collect_data[41:36], 1'b0, antenna, full_seq}

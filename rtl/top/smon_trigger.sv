@@ -118,13 +118,24 @@ module smon_trigger (
   end
 
   // FULL SEQUENCE NUMBERS
-  // The trigger frame is the latest frame up to the snapshot of FRAME_COUNT that has the
-  // trigger's low byte. Both 32-bit values are worked out in the two cycles after the trigger.
-  logic snapshot_valid;
-  logic trigger_frame_valid;
-  logic borrow;
+  // The trigger frame is the frame nearest the snapshot of FRAME_COUNT that has the
+  // trigger's low byte, because a partition's count can run ahead of antenna 0's. Bits 8
+  // and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind). Both 32-bit
+  // values are worked out in the two cycles after the trigger.
+  logic        snapshot_valid;
+  logic        trigger_frame_valid;
+  logic [1:0]  seq_wrap;
+  logic [23:0] trigger_upper;
 
-  assign borrow = (seq_low > count_snapshot[7:0]);
+  assign seq_wrap = 2'(({1'b0, seq_low} - {1'b0, count_snapshot[7:0]}) >> 7);
+
+  always_comb begin
+    case (seq_wrap)
+      2'b10:   trigger_upper = count_snapshot[31:8] + 24'd1;
+      2'b01:   trigger_upper = count_snapshot[31:8] - 24'd1;
+      default: trigger_upper = count_snapshot[31:8];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,7 +147,7 @@ module smon_trigger (
       snapshot_valid <= fire;
       trigger_frame_valid <= snapshot_valid;
       if (snapshot_valid) begin
-        trigger_frame <= {count_snapshot[31:8] - 24'(borrow), seq_low};
+        trigger_frame <= {trigger_upper, seq_low};
       end
       if (trigger_frame_valid) begin
         stop_frame <= trigger_frame + {27'd0, post_captured};

@@ -100,12 +100,14 @@ module tb;
   // SAMPLE STREAMS
   // Each antenna sends frames of 256 valid samples and a short gap. A start delay sets the
   // skew, and extra idle cycles once move an antenna later without a misplaced frame start.
-  // A silent antenna sends nothing from its next frame on.
+  // An extra start adds one misplaced frame start and keeps the stream in step, so the
+  // antenna counts one frame ahead. A silent antenna sends nothing from its next frame on.
   bit stream_on;
   int position [8];
   int start_delay [8] = '{0, 1, 2, 3, 4, 2, 1, 0};
   int extra_idle [8];
   bit misplace [8];
+  bit extra_start [8];
   bit silent [8];
   bit quiet [8];
   int misplace_at = 100;
@@ -122,7 +124,10 @@ module tb;
       end else begin
         if (position[n] >= 0 && position[n] < FRAME_VALID && !quiet[n]) begin
           rx_valid[n] <= 1'b1;
-          rx_sof[n] <= (position[n] == 0) || (misplace[n] && position[n] == misplace_at);
+          rx_sof[n] <= (position[n] == 0) || ((misplace[n] || extra_start[n]) && position[n] == misplace_at);
+          if (extra_start[n] && position[n] == misplace_at) begin
+            extra_start[n] = 1'b0;
+          end
           if (misplace[n] && position[n] == misplace_at) begin
             misplace[n] = 1'b0;
             position[n] = 0;
@@ -275,6 +280,32 @@ module tb;
   task automatic wait_mid_frame();
     do @(posedge clk); while (position[0] != 60);
   endtask
+
+  // Waits for a cycle well inside the frame that FRAME_COUNT numbers as count.
+  task automatic wait_frame_count(input logic [31:0] count);
+    do @(posedge clk); while (dut.frame_count < count || position[0] != 60);
+    check(dut.frame_count == count, $sformatf("FRAME_COUNT %0d, waited for %0d", dut.frame_count, count));
+  endtask
+
+  // An armed capture triggered by a stand-in hit with the given frame number.
+  task automatic hit_capture(input int antenna, input logic [31:0] count, input logic [7:0] seq,
+                             input logic [31:0] expected, input int post);
+    apb_write(COMMAND, 32'h2);
+    wait_frame_count(count);
+    trig_request_seq[antenna] = seq;
+    trig_request[antenna] = 1'b1;
+    wait_clk(12);
+    expect_read(TRIGGER_FRAME, expected);
+    expect_read(STOP_FRAME, expected + 32'(post));
+    apb_write(COMMAND, 32'h4);
+    wait_status(5, 1'b0, 10, "release after the hit");
+  endtask
+
+  function automatic logic [31:0] nearest_frame(input logic [31:0] count, input logic [7:0] seq);
+    logic [7:0] difference;
+    difference = seq - count[7:0];
+    return count + {{24{difference[7]}}, difference};
+  endfunction
 
   // READOUT CHECKS
   task automatic collect(input int count, input int limit_cycles);
@@ -829,6 +860,50 @@ module tb;
       apb_write(COMMAND, 32'h4);
       wait_status(5, 1'b0, 10, "release of antennas 4 and 5");
     end
+
+    // FRAME NUMBERS AROUND FRAME_COUNT
+    // A partition's number is taken as the frame nearest FRAME_COUNT, ahead of it or behind.
+    $display("%0t ns  frame numbers around FRAME_COUNT", $time / 1000);
+    apb_write(CONTROL, 32'h0000_FFFF);
+    apb_write(COMMAND, 32'h1);
+    wait_status(4, 1'b0, 5, "restart before the frame numbers");
+    apb_write(POST_TRIGGER, 32'd0);
+    hit_capture(1, 32'd49, 8'd51, 32'd51, 0);
+    hit_capture(2, 32'd55, 8'd47, 32'd47, 0);
+    apb_write(POST_TRIGGER, 32'd50);
+    hit_capture(1, 32'd255, 8'h01, 32'h101, 16);
+    hit_capture(6, 32'd261, 8'hFF, 32'hFF, 16);
+
+    // TRACE OF AN ANTENNA ONE FRAME AHEAD
+    $display("%0t ns  trace of an antenna one frame ahead", $time / 1000);
+    extra_start[1] = 1'b1;
+    wait_frame_count(dut.frame_count + 32'd2);
+    check(current_seq[1] == current_seq[0] + 8'd1, $sformatf("antenna 1 at frame %0d, antenna 0 at %0d", current_seq[1], current_seq[0]));
+    begin
+      beat_t beat;
+      logic [31:0] count;
+      logic [31:0] header;
+      apb_write(READOUT, 32'h0000_0102);
+      collect(130, 4000);
+      wait_status(3, 1'b0, 5, "trace end");
+      count = dut.frame_count;
+      beat = beats.pop_front();
+      header = beat.data[31:0];
+      check(beat.user && beat.data[7:0] == trace_first_seq[1] && header == nearest_frame(count, trace_first_seq[1])
+            && header - count <= 32'd1,
+            $sformatf("trace header of the antenna ahead: frame %h (FRAME_COUNT %h)", header, count));
+      for (int word = 0; word < 128; word++) begin
+        void'(beats.pop_front());
+      end
+      beat = beats.pop_front();
+      check(beat.user && beat.last && beat.data[7:0] == trace_last_seq[1]
+            && beat.data[31:0] == nearest_frame(count, trace_last_seq[1]) && beat.data[31:0] - header <= 32'd1,
+            $sformatf("trace trailer of the antenna ahead: frame %h (header %h)", beat.data[31:0], header));
+    end
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+    apb_write(COMMAND, 32'h1);
+    wait_status(4, 1'b0, 5, "restart after the antenna ahead");
 
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);

@@ -170,6 +170,7 @@ module chios_smon (
   logic [7:0][7:0]  centre_trig_seq;
   logic [7:0]       centre_stop_armed;
   logic [7:0]       centre_stopped;
+  logic [7:0]       centre_cmd_pending;
   logic [7:0]       centre_rd_valid;
   logic [7:0][63:0] centre_rd_data;
   logic [7:0]       centre_rd_header;
@@ -302,6 +303,7 @@ module chios_smon (
     .frame_seq       (centre_frame_seq[0]),
     .reference_error (centre_frame_error[0]),
     .stopped         (centre_stopped),
+    .cmd_pending     (centre_cmd_pending),
     .cmd_restart     (cmd_restart),
     .cmd_release     (cmd_release),
     .frame_count     (frame_count),
@@ -314,6 +316,7 @@ module chios_smon (
 
   // TRIGGER AND FREEZE
   logic trig_in_sample;
+  logic trigger_fired;
 
   // Commands written together act in order, so a restart or release in the same
   // write already holds off the software trigger.
@@ -334,6 +337,8 @@ module chios_smon (
     .trig_seq         (centre_trig_seq),
     .stop_armed       (centre_stop_armed),
     .stopped          (centre_stopped),
+    .cmd_pending      (centre_cmd_pending),
+    .fired            (trigger_fired),
     .stop_valid       (stop_valid),
     .stop_seq         (stop_seq),
     .armed            (armed),
@@ -411,7 +416,7 @@ module chios_smon (
     .stream_data    (stream_data),
     .stream_ready   (stream_ready),
     .stream_done    (stream_done),
-    .trigger_fired  (stop_valid),
+    .trigger_fired  (trigger_fired),
     .trig_in_sample (trig_in_sample),
     .axis_tdata     (axis_tdata),
     .axis_tvalid    (axis_tvalid),
@@ -444,6 +449,7 @@ module chios_smon (
   logic [7:0][7:0]  ant_trig_seq;
   logic [7:0]       ant_stop_armed;
   logic [7:0]       ant_stopped;
+  logic [7:0]       ant_cmd_pending;
   logic [7:0]       ant_rd_valid;
   logic [7:0][63:0] ant_rd_data;
   logic [7:0]       ant_rd_header;
@@ -487,6 +493,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[0]),
     .stop_armed      (ant_stop_armed[0]),
     .stopped         (ant_stopped[0]),
+    .cmd_pending     (ant_cmd_pending[0]),
     .rd_valid        (ant_rd_valid[0]),
     .rd_data         (ant_rd_data[0]),
     .rd_header       (ant_rd_header[0]),
@@ -499,6 +506,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[0]),
     .stop_armed_out  (centre_stop_armed[0]),
     .stopped_out     (centre_stopped[0]),
+    .cmd_pending_out (centre_cmd_pending[0]),
     .rd_valid_out    (centre_rd_valid[0]),
     .rd_data_out     (centre_rd_data[0]),
     .rd_header_out   (centre_rd_header[0]),
@@ -532,6 +540,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[0]),
     .stop_armed  (ant_stop_armed[0]),
     .stopped     (ant_stopped[0]),
+    .cmd_pending (ant_cmd_pending[0]),
     .rd_start    (ant_rd_start[0]),
     .rd_kind     (ant_rd_kind[0]),
     .rd_credit   (ant_rd_credit[0]),
@@ -579,6 +588,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[1]),
     .stop_armed      (ant_stop_armed[1]),
     .stopped         (ant_stopped[1]),
+    .cmd_pending     (ant_cmd_pending[1]),
     .rd_valid        (ant_rd_valid[1]),
     .rd_data         (ant_rd_data[1]),
     .rd_header       (ant_rd_header[1]),
@@ -591,6 +601,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[1]),
     .stop_armed_out  (centre_stop_armed[1]),
     .stopped_out     (centre_stopped[1]),
+    .cmd_pending_out (centre_cmd_pending[1]),
     .rd_valid_out    (centre_rd_valid[1]),
     .rd_data_out     (centre_rd_data[1]),
     .rd_header_out   (centre_rd_header[1]),
@@ -624,6 +635,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[1]),
     .stop_armed  (ant_stop_armed[1]),
     .stopped     (ant_stopped[1]),
+    .cmd_pending (ant_cmd_pending[1]),
     .rd_start    (ant_rd_start[1]),
     .rd_kind     (ant_rd_kind[1]),
     .rd_credit   (ant_rd_credit[1]),
@@ -671,6 +683,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[2]),
     .stop_armed      (ant_stop_armed[2]),
     .stopped         (ant_stopped[2]),
+    .cmd_pending     (ant_cmd_pending[2]),
     .rd_valid        (ant_rd_valid[2]),
     .rd_data         (ant_rd_data[2]),
     .rd_header       (ant_rd_header[2]),
@@ -683,6 +696,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[2]),
     .stop_armed_out  (centre_stop_armed[2]),
     .stopped_out     (centre_stopped[2]),
+    .cmd_pending_out (centre_cmd_pending[2]),
     .rd_valid_out    (centre_rd_valid[2]),
     .rd_data_out     (centre_rd_data[2]),
     .rd_header_out   (centre_rd_header[2]),
@@ -716,6 +730,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[2]),
     .stop_armed  (ant_stop_armed[2]),
     .stopped     (ant_stopped[2]),
+    .cmd_pending (ant_cmd_pending[2]),
     .rd_start    (ant_rd_start[2]),
     .rd_kind     (ant_rd_kind[2]),
     .rd_credit   (ant_rd_credit[2]),
@@ -763,6 +778,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[3]),
     .stop_armed      (ant_stop_armed[3]),
     .stopped         (ant_stopped[3]),
+    .cmd_pending     (ant_cmd_pending[3]),
     .rd_valid        (ant_rd_valid[3]),
     .rd_data         (ant_rd_data[3]),
     .rd_header       (ant_rd_header[3]),
@@ -775,6 +791,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[3]),
     .stop_armed_out  (centre_stop_armed[3]),
     .stopped_out     (centre_stopped[3]),
+    .cmd_pending_out (centre_cmd_pending[3]),
     .rd_valid_out    (centre_rd_valid[3]),
     .rd_data_out     (centre_rd_data[3]),
     .rd_header_out   (centre_rd_header[3]),
@@ -808,6 +825,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[3]),
     .stop_armed  (ant_stop_armed[3]),
     .stopped     (ant_stopped[3]),
+    .cmd_pending (ant_cmd_pending[3]),
     .rd_start    (ant_rd_start[3]),
     .rd_kind     (ant_rd_kind[3]),
     .rd_credit   (ant_rd_credit[3]),
@@ -855,6 +873,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[4]),
     .stop_armed      (ant_stop_armed[4]),
     .stopped         (ant_stopped[4]),
+    .cmd_pending     (ant_cmd_pending[4]),
     .rd_valid        (ant_rd_valid[4]),
     .rd_data         (ant_rd_data[4]),
     .rd_header       (ant_rd_header[4]),
@@ -867,6 +886,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[4]),
     .stop_armed_out  (centre_stop_armed[4]),
     .stopped_out     (centre_stopped[4]),
+    .cmd_pending_out (centre_cmd_pending[4]),
     .rd_valid_out    (centre_rd_valid[4]),
     .rd_data_out     (centre_rd_data[4]),
     .rd_header_out   (centre_rd_header[4]),
@@ -900,6 +920,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[4]),
     .stop_armed  (ant_stop_armed[4]),
     .stopped     (ant_stopped[4]),
+    .cmd_pending (ant_cmd_pending[4]),
     .rd_start    (ant_rd_start[4]),
     .rd_kind     (ant_rd_kind[4]),
     .rd_credit   (ant_rd_credit[4]),
@@ -947,6 +968,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[5]),
     .stop_armed      (ant_stop_armed[5]),
     .stopped         (ant_stopped[5]),
+    .cmd_pending     (ant_cmd_pending[5]),
     .rd_valid        (ant_rd_valid[5]),
     .rd_data         (ant_rd_data[5]),
     .rd_header       (ant_rd_header[5]),
@@ -959,6 +981,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[5]),
     .stop_armed_out  (centre_stop_armed[5]),
     .stopped_out     (centre_stopped[5]),
+    .cmd_pending_out (centre_cmd_pending[5]),
     .rd_valid_out    (centre_rd_valid[5]),
     .rd_data_out     (centre_rd_data[5]),
     .rd_header_out   (centre_rd_header[5]),
@@ -992,6 +1015,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[5]),
     .stop_armed  (ant_stop_armed[5]),
     .stopped     (ant_stopped[5]),
+    .cmd_pending (ant_cmd_pending[5]),
     .rd_start    (ant_rd_start[5]),
     .rd_kind     (ant_rd_kind[5]),
     .rd_credit   (ant_rd_credit[5]),
@@ -1039,6 +1063,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[6]),
     .stop_armed      (ant_stop_armed[6]),
     .stopped         (ant_stopped[6]),
+    .cmd_pending     (ant_cmd_pending[6]),
     .rd_valid        (ant_rd_valid[6]),
     .rd_data         (ant_rd_data[6]),
     .rd_header       (ant_rd_header[6]),
@@ -1051,6 +1076,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[6]),
     .stop_armed_out  (centre_stop_armed[6]),
     .stopped_out     (centre_stopped[6]),
+    .cmd_pending_out (centre_cmd_pending[6]),
     .rd_valid_out    (centre_rd_valid[6]),
     .rd_data_out     (centre_rd_data[6]),
     .rd_header_out   (centre_rd_header[6]),
@@ -1084,6 +1110,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[6]),
     .stop_armed  (ant_stop_armed[6]),
     .stopped     (ant_stopped[6]),
+    .cmd_pending (ant_cmd_pending[6]),
     .rd_start    (ant_rd_start[6]),
     .rd_kind     (ant_rd_kind[6]),
     .rd_credit   (ant_rd_credit[6]),
@@ -1131,6 +1158,7 @@ module chios_smon (
     .trig_seq        (ant_trig_seq[7]),
     .stop_armed      (ant_stop_armed[7]),
     .stopped         (ant_stopped[7]),
+    .cmd_pending     (ant_cmd_pending[7]),
     .rd_valid        (ant_rd_valid[7]),
     .rd_data         (ant_rd_data[7]),
     .rd_header       (ant_rd_header[7]),
@@ -1143,6 +1171,7 @@ module chios_smon (
     .trig_seq_out    (centre_trig_seq[7]),
     .stop_armed_out  (centre_stop_armed[7]),
     .stopped_out     (centre_stopped[7]),
+    .cmd_pending_out (centre_cmd_pending[7]),
     .rd_valid_out    (centre_rd_valid[7]),
     .rd_data_out     (centre_rd_data[7]),
     .rd_header_out   (centre_rd_header[7]),
@@ -1176,6 +1205,7 @@ module chios_smon (
     .trig_seq    (ant_trig_seq[7]),
     .stop_armed  (ant_stop_armed[7]),
     .stopped     (ant_stopped[7]),
+    .cmd_pending (ant_cmd_pending[7]),
     .rd_start    (ant_rd_start[7]),
     .rd_kind     (ant_rd_kind[7]),
     .rd_credit   (ant_rd_credit[7]),

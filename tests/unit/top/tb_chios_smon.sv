@@ -100,23 +100,34 @@ module tb;
   // SAMPLE STREAMS
   // Each antenna sends frames of 256 valid samples and a short gap. A start delay sets the
   // skew, and extra idle cycles once move an antenna later without a misplaced frame start.
+  // An extra start adds one misplaced frame start and keeps the stream in step, so the
+  // antenna counts one frame ahead. A silent antenna sends nothing from its next frame on.
   bit stream_on;
   int position [8];
   int start_delay [8] = '{0, 1, 2, 3, 4, 2, 1, 0};
   int extra_idle [8];
   bit misplace [8];
+  bit extra_start [8];
+  bit silent [8];
+  bit quiet [8];
   int misplace_at = 100;
 
   always @(posedge clk) begin
     for (int n = 0; n < 8; n++) begin
       rx_valid[n] <= 1'b0;
       rx_sof[n] <= 1'b0;
+      if (position[n] == 0) begin
+        quiet[n] = silent[n];
+      end
       if (!stream_on) begin
         position[n] = -start_delay[n];
       end else begin
-        if (position[n] >= 0 && position[n] < FRAME_VALID) begin
+        if (position[n] >= 0 && position[n] < FRAME_VALID && !quiet[n]) begin
           rx_valid[n] <= 1'b1;
-          rx_sof[n] <= (position[n] == 0) || (misplace[n] && position[n] == misplace_at);
+          rx_sof[n] <= (position[n] == 0) || ((misplace[n] || extra_start[n]) && position[n] == misplace_at);
+          if (extra_start[n] && position[n] == misplace_at) begin
+            extra_start[n] = 1'b0;
+          end
           if (misplace[n] && position[n] == misplace_at) begin
             misplace[n] = 1'b0;
             position[n] = 0;
@@ -155,6 +166,24 @@ module tb;
     if (trig_out) begin
       trig_out_pulses <= trig_out_pulses + 1;
       trig_out_cycle <= cycle;
+    end
+  end
+
+  // COMMANDS IN THE STAND-INS
+  // Counts cycles in which the top shows no restart or release pending while an enabled
+  // stand-in has not yet taken a command.
+  logic [7:0] standin_pending;
+  bit         watch_pending;
+  int         pending_overlap;
+
+  assign standin_pending = {dut.u_ant7.cmd_pending, dut.u_ant6.cmd_pending, dut.u_ant5.cmd_pending,
+                            dut.u_ant4.cmd_pending, dut.u_ant3.cmd_pending, dut.u_ant2.cmd_pending,
+                            dut.u_ant1.cmd_pending, dut.u_ant0.cmd_pending};
+
+  always @(posedge clk) begin
+    if (watch_pending && !dut.restart_pending && !dut.release_pending
+        && (standin_pending & dut.control[7:0]) != 8'd0) begin
+      pending_overlap <= pending_overlap + 1;
     end
   end
 
@@ -251,6 +280,32 @@ module tb;
   task automatic wait_mid_frame();
     do @(posedge clk); while (position[0] != 60);
   endtask
+
+  // Waits for a cycle well inside the frame that FRAME_COUNT numbers as count.
+  task automatic wait_frame_count(input logic [31:0] count);
+    do @(posedge clk); while (dut.frame_count < count || position[0] != 60);
+    check(dut.frame_count == count, $sformatf("FRAME_COUNT %0d, waited for %0d", dut.frame_count, count));
+  endtask
+
+  // An armed capture triggered by a stand-in hit with the given frame number.
+  task automatic hit_capture(input int antenna, input logic [31:0] count, input logic [7:0] seq,
+                             input logic [31:0] expected, input int post);
+    apb_write(COMMAND, 32'h2);
+    wait_frame_count(count);
+    trig_request_seq[antenna] = seq;
+    trig_request[antenna] = 1'b1;
+    wait_clk(12);
+    expect_read(TRIGGER_FRAME, expected);
+    expect_read(STOP_FRAME, expected + 32'(post));
+    apb_write(COMMAND, 32'h4);
+    wait_status(5, 1'b0, 10, "release after the hit");
+  endtask
+
+  function automatic logic [31:0] nearest_frame(input logic [31:0] count, input logic [7:0] seq);
+    logic [7:0] difference;
+    difference = seq - count[7:0];
+    return count + {{24{difference[7]}}, difference};
+  endfunction
 
   // READOUT CHECKS
   task automatic collect(input int count, input int limit_cycles);
@@ -350,6 +405,7 @@ module tb;
   initial begin
     for (int n = 0; n < 8; n++) begin
       cfg_delay[n] = 2;
+      writer_delay[n] = 200;
     end
 
     // RESET
@@ -674,10 +730,180 @@ module tb;
       check(restarts_applied[0] == applied + 1 && restarts_applied[1] == applied + 1,
             "restart applied once, after the cut frame");
       wait_clk(2 * 260);
+      wait_mid_frame();
       apb_read(FRAME_COUNT, value);
       check(value == 32'(current_seq[0]) && value <= 3,
             $sformatf("FRAME_COUNT %0d restarted with antenna 0 (%0d)", value, current_seq[0]));
     end
+
+    // RESTART WAITING FOR A SLOW WRITER
+    // Antenna 4's writer takes the restart more than two frames after its input stage, so
+    // restart pending must hold until then and a trigger meanwhile must be ignored.
+    $display("%0t ns  restart waiting for a slow writer", $time / 1000);
+    // The cut frame above left antenna 0 out of step, so every stream starts again.
+    stream_on = 1'b0;
+    wait_clk(300);
+    stream_on = 1'b1;
+    wait_clk(2 * 260);
+    apb_write(CONTROL, 32'h0000_00FF);
+    apb_write(POST_TRIGGER, 32'd0);
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+    writer_delay[4] = 700;
+    watch_pending = 1'b1;
+    begin
+      int applied;
+      int pulses;
+      applied = restarts_applied[0];
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (restarts_applied[0] == applied);
+      wait_clk(300);
+      check(standin_pending == 8'h10, $sformatf("only antenna 4 holds the restart (%b)", standin_pending));
+      expect_read(STATUS, 32'h10, 32'h17);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses, "software trigger ignored while antenna 4 has not taken the restart");
+      wait_status(4, 1'b0, 5, "restart in a slow writer");
+      check(standin_pending == 8'd0, $sformatf("restart pending ends after every stand-in took it (%b)", standin_pending));
+      check(pending_overlap == 0, $sformatf("restart not pending for %0d cycles of a stand-in command", pending_overlap));
+      expect_read(STATUS, 32'h1, 32'h37);
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "the armed capture triggers after the restart");
+      wait_status(2, 1'b1, 10, "freeze after the restart");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release after the slow restart");
+      check(pending_overlap == 0, $sformatf("release not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    writer_delay[4] = 200;
+
+    // RESTART WITH AN ENABLED ANTENNA IDLE
+    // Idle antenna 3 keeps the restart pending while it is enabled, and only while it is.
+    $display("%0t ns  restart with an enabled antenna idle", $time / 1000);
+    silent[3] = 1'b1;
+    wait_clk(2 * 260);
+    begin
+      int applied;
+      int pulses;
+      applied = restarts_applied[0];
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (restarts_applied[0] == applied);
+      wait_clk(3 * 260);
+      check(standin_pending == 8'h08, $sformatf("only idle antenna 3 holds the restart (%b)", standin_pending));
+      expect_read(STATUS, 32'h10, 32'h17);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses, "software trigger ignored while antenna 3 has no samples");
+      apb_write(CONTROL, 32'h0000_00F7);
+      wait_status(4, 1'b0, 2, "restart with the idle antenna disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 still holds the restart (%b)", standin_pending));
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "trigger taken with idle antenna 3 disabled");
+      wait_status(2, 1'b1, 10, "freeze without antenna 3");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release without antenna 3");
+      applied = restarts_applied[3];
+      silent[3] = 1'b0;
+      wait_clk(2 * 260);
+      check(standin_pending == 8'd0 && restarts_applied[3] == applied + 1,
+            "antenna 3 takes the restart at its first frame start");
+      check(pending_overlap == 0, $sformatf("command not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    watch_pending = 1'b0;
+    apb_write(CONTROL, 32'h0000_00FF);
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+
+    // TRIGGER WHILE EVERY ANTENNA IS DISABLED
+    $display("%0t ns  trigger while every antenna is disabled", $time / 1000);
+    apb_write(CONTROL, 32'h0000_0000);
+    apb_write(POST_TRIGGER, 32'd20);
+    begin
+      longint taken [8];
+      logic [31:0] latency;
+      logic [31:0] count;
+      int pulses;
+      bit untouched;
+      taken = stop_taken;
+      pulses = trig_out_pulses;
+      apb_read(FREEZE_LATENCY, latency);
+      wait_mid_frame();
+      count = dut.frame_count;
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "trig_out pulses with every antenna disabled");
+      untouched = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        untouched &= (stop_taken[n] == taken[n]);
+      end
+      check(untouched, "no freeze register takes a stop while every antenna is disabled");
+      expect_read(FREEZE_LATENCY, latency);
+      expect_read(TRIGGER_FRAME, count);
+      expect_read(STOP_FRAME, count + 32'd6);
+      expect_read(STATUS, 32'h0000_FF04, 32'h0000_FF07);
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release with every antenna disabled");
+      apb_write(CONTROL, 32'h0000_0030);
+      apb_write(POST_TRIGGER, 32'd50);
+      wait_mid_frame();
+      count = dut.frame_count;
+      apb_write(COMMAND, 32'hA);
+      wait_clk(12);
+      expect_read(STATUS, 32'h0000_CF02, 32'h0000_FF07);
+      expect_read(STOP_FRAME, count + 32'd16);
+      wait_status(2, 1'b1, 30, "freeze of antennas 4 and 5");
+      apb_read(FRAME_COUNT, value);
+      check(value == count + 32'd17, $sformatf("antennas 4 and 5 froze after frame %0d (FRAME_COUNT %0d)", count + 16, value));
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release of antennas 4 and 5");
+    end
+
+    // FRAME NUMBERS AROUND FRAME_COUNT
+    // A partition's number is taken as the frame nearest FRAME_COUNT, ahead of it or behind.
+    $display("%0t ns  frame numbers around FRAME_COUNT", $time / 1000);
+    apb_write(CONTROL, 32'h0000_FFFF);
+    apb_write(COMMAND, 32'h1);
+    wait_status(4, 1'b0, 5, "restart before the frame numbers");
+    apb_write(POST_TRIGGER, 32'd0);
+    hit_capture(1, 32'd49, 8'd51, 32'd51, 0);
+    hit_capture(2, 32'd55, 8'd47, 32'd47, 0);
+    apb_write(POST_TRIGGER, 32'd50);
+    hit_capture(1, 32'd255, 8'h01, 32'h101, 16);
+    hit_capture(6, 32'd261, 8'hFF, 32'hFF, 16);
+
+    // TRACE OF AN ANTENNA ONE FRAME AHEAD
+    $display("%0t ns  trace of an antenna one frame ahead", $time / 1000);
+    extra_start[1] = 1'b1;
+    wait_frame_count(dut.frame_count + 32'd2);
+    check(current_seq[1] == current_seq[0] + 8'd1, $sformatf("antenna 1 at frame %0d, antenna 0 at %0d", current_seq[1], current_seq[0]));
+    begin
+      beat_t beat;
+      logic [31:0] count;
+      logic [31:0] header;
+      apb_write(READOUT, 32'h0000_0102);
+      collect(130, 4000);
+      wait_status(3, 1'b0, 5, "trace end");
+      count = dut.frame_count;
+      beat = beats.pop_front();
+      header = beat.data[31:0];
+      check(beat.user && beat.data[7:0] == trace_first_seq[1] && header == nearest_frame(count, trace_first_seq[1])
+            && header - count <= 32'd1,
+            $sformatf("trace header of the antenna ahead: frame %h (FRAME_COUNT %h)", header, count));
+      for (int word = 0; word < 128; word++) begin
+        void'(beats.pop_front());
+      end
+      beat = beats.pop_front();
+      check(beat.user && beat.last && beat.data[7:0] == trace_last_seq[1]
+            && beat.data[31:0] == nearest_frame(count, trace_last_seq[1]) && beat.data[31:0] - header <= 32'd1,
+            $sformatf("trace trailer of the antenna ahead: frame %h (header %h)", beat.data[31:0], header));
+    end
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+    apb_write(COMMAND, 32'h1);
+    wait_status(4, 1'b0, 5, "restart after the antenna ahead");
 
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);

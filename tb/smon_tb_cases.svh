@@ -1,0 +1,874 @@
+  // CASES
+  // Each case starts from a main reset and drives the capture registers itself. The checks
+  // read STATUS, the capture registers and the packet headers against the interface rules.
+  // The model is used only for the data of frames that it wrote, because its stop and flag
+  // handling follows the rules that these cases test.
+
+  logic [63:0] packet_header [8][32];
+  logic [7:0]  packet_bytes [8][32][256];
+
+  // Main reset with the source stopped, then the given antennas enabled and receiving. The
+  // others see no valid sample.
+  task automatic case_begin(input string name, input bit [7:0] enable, input bit [7:0] receiving,
+                            input int shift);
+    source_stop();
+    rst_n = 1'b0;
+    wait_ns(20.0);
+    rst_n = 1'b1;
+    wait_main_ready();
+    note(name);
+
+    signals_busy();
+    gap_mode = GAPS_NONE;
+    ready_mode = READY_ALWAYS;
+    readout_pause = 1'b1;
+    beat_queue.delete();
+    for (int a = 0; a < 8; a++) begin
+      skew[a] = 0;
+      drop_index[a] = receiving[a] ? -1 : 0;
+      drop_count[a] = receiving[a] ? 1 : 32'h7FFF_FFFF;
+      second_drop_index[a] = -1;
+      bare_index[a] = -1;
+      early_index[a] = -1;
+      event_frame[a] = -1;
+    end
+    write_control(enable, 8'h00, shift);
+    source_start();
+    wait_frames(2);
+  endtask
+
+  // An idle antenna starts receiving with the frame of the source that starts at frame.
+  function automatic void receive_from(input int a, input longint frame);
+    drop_index[a] = 0;
+    drop_count[a] = int'(frame * 256);
+  endfunction
+
+  // STATUS polled until the bits under care read value, or for about the given frames.
+  task automatic poll_status(input logic [31:0] care, input logic [31:0] value, input int frames,
+                             output logic [31:0] data);
+    longint last_frame;
+    longint limit;
+
+    last_frame = latest_frame0 + frames;
+    limit = cycle + longint'(frames + 1) * 400;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if ((data & care) == value || latest_frame0 >= last_frame || cycle > limit) begin
+        return;
+      end
+      wait_cycles(20);
+    end
+  endtask
+
+  task automatic software_trigger(input int percent);
+    reg_write(REG_POST_TRIGGER, percent);
+    wait_phase(40, 120);
+    reg_write(REG_COMMAND, COMMAND_ARM | COMMAND_SOFTWARE);
+  endtask
+
+  // Spectrogram packets of the given antennas with the source paused, headers and bytes kept.
+  task automatic take_spectrogram(input string name, input bit [7:0] antennas, output bit complete);
+    beat_t       beat;
+    bit          missing;
+    bit          paused;
+    logic [31:0] data;
+
+    paused = source_on;
+    if (paused) begin
+      source_stop();
+    end
+    beat_queue.delete();
+    reg_write(REG_READOUT, {23'h0, 1'b0, antennas});
+    complete = 1'b1;
+    for (int a = 0; a < 8 && complete; a++) begin
+      if (!antennas[a]) begin
+        continue;
+      end
+      for (int p = 0; p < 32 && complete; p++) begin
+        for (int b = 0; b <= 32; b++) begin
+          next_beat(beat, missing);
+          if (missing) begin
+            fail($sformatf("%s: spectrogram readout stops in antenna %0d packet %0d beat %0d", name,
+                           a, p, b));
+            complete = 1'b0;
+            break;
+          end
+          if (b == 0) begin
+            packet_header[a][p] = beat.data;
+          end else begin
+            for (int i = 0; i < 8; i++) begin
+              packet_bytes[a][p][8 * (b - 1) + i] = beat.data[8 * i +: 8];
+            end
+          end
+        end
+      end
+    end
+
+    poll_status(1 << STATUS_BUSY, 0, 8, data);
+    beat_queue.delete();
+    clear_irq((1 << IRQ_DONE) | (1 << IRQ_COMMAND));
+    if (paused) begin
+      source_start();
+    end
+  endtask
+
+  function automatic longint header_seq(input int a, input int p);
+    return longint'($signed(packet_header[a][p][31:0]));
+  endfunction
+
+  function automatic int packet_misses(input int a, input int p);
+    return misses_against(a, p, header_seq(a, p));
+  endfunction
+
+  // Slots of a packet that differ from the model's frame seq, or -1 when the model does not
+  // hold that frame bit-exact.
+  function automatic int misses_against(input int a, input int p, input longint seq);
+    int slot;
+    int misses;
+
+    slot = int'(seq & 31);
+    if (seq < 0 || slot_seq32[a][slot] != seq || !slot_exact[a][slot]) begin
+      return -1;
+    end
+    misses = 0;
+    for (int n = 0; n < 256; n++) begin
+      if (packet_bytes[a][p][n] != antenna_model[a].spec_data[slot][n]) begin
+        misses++;
+      end
+    end
+    return misses;
+  endfunction
+
+  // 32-bit frame number nearest reference with the given low byte.
+  function automatic longint nearest_frame(input longint reference, input logic [7:0] low);
+    longint value;
+
+    value = (reference & ~longint'(255)) | longint'(low);
+    if (value > reference + 128) begin
+      value -= 256;
+    end else if (value <= reference - 128) begin
+      value += 256;
+    end
+    return value;
+  endfunction
+
+  // 1A
+  // rx0 and rx7 receive, antenna 0 alone enabled. A capture and a release, then antenna 7 is
+  // enabled and must write on without a stop from the capture before the release.
+  task automatic case_stop_of_disabled_partition();
+    logic [31:0] data;
+    logic [31:0] stop;
+    bit          complete;
+    bit          reported;
+    int          missing;
+
+    case_begin("case 1a: stop of a disabled partition", 8'h01, 8'h81, 0);
+    restart_at(165, 225, 1'b0);
+    wait_frames(2);
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1a: the capture never freezes (STATUS 0x%08h)", data));
+    end
+    release_capture();
+    reg_read(REG_STATUS, data);
+    if (data != 32'h0000FE00) begin
+      fail($sformatf("case 1a: STATUS reads 0x%08h after the release, expected 0x0000FE00", data));
+    end
+
+    wait_frames(3);
+    write_control(8'h81, 8'h00, 0);
+    reported = 1'b0;
+    for (int frame = 0; frame < 4; frame++) begin
+      reg_read(REG_STATUS, data);
+      if (data != 32'h00007E00 && !reported) begin
+        fail($sformatf("case 1a: STATUS reads 0x%08h %0d frames after antenna 7 is enabled, expected 0x00007E00",
+                       data, frame));
+        reported = 1'b1;
+      end
+      wait_frames(1);
+    end
+
+    // the next capture
+    software_trigger(0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1a: the second capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_STOP_FRAME, stop);
+    take_spectrogram("case 1a", 8'h80, complete);
+    if (!complete) begin
+      return;
+    end
+    missing = 0;
+    for (int p = 29; p < 32; p++) begin
+      if (!packet_header[7][p][40]) begin
+        missing++;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("case 1a: %0d of antenna 7's frames %0d to %0d read not written, expected written up to stop frame %0d",
+                     missing, stop - 2, stop, stop));
+    end
+  endtask
+
+  // 1B
+  // A capture with every antenna disabled, then antennas 4 and 5 enabled, and a second
+  // capture that must freeze after its own stop frame.
+  task automatic case_stop_with_every_antenna_disabled();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    bit          complete;
+    int          unwritten;
+    int          misses;
+    int          compared;
+
+    case_begin("case 1b: stop with every antenna disabled", 8'h00, 8'hFF, 0);
+    restart_at(165, 225, 1'b0);
+    software_trigger(20);
+    wait_cycles(100);
+    reg_write(REG_READOUT, 32'h0000_0030);
+    wait_cycles(40);
+    poll_status(1 << STATUS_BUSY, 0, 16, data);
+    beat_queue.delete();
+    clear_irq((1 << IRQ_DONE) | (1 << IRQ_COMMAND) | (1 << IRQ_FROZEN));
+    release_capture();
+
+    write_control(8'h30, 8'h00, 0);
+    wait_frames(36);
+    software_trigger(50);
+    wait_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (data[STATUS_FROZEN] || data[15:8] != 8'hCF) begin
+      fail($sformatf("case 1b: STATUS reads 0x%08h right after the second trigger, expected 0x0000CF02",
+                     data));
+    end
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 20, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1b: the second capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    if (stop != trigger + 16) begin
+      fail($sformatf("case 1b: STOP_FRAME reads %0d, expected %0d", stop, trigger + 16));
+    end
+
+    take_spectrogram("case 1b", 8'h30, complete);
+    if (!complete) begin
+      return;
+    end
+    for (int a = 4; a < 6; a++) begin
+      unwritten = 0;
+      compared = 0;
+      for (int p = 0; p < 32; p++) begin
+        if (!packet_header[a][p][40]) begin
+          unwritten++;
+          continue;
+        end
+        misses = packet_misses(a, p);
+        if (misses > 0) begin
+          fail($sformatf("case 1b: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's",
+                         a, header_seq(a, p), misses));
+        end else if (misses == 0) begin
+          compared++;
+        end
+      end
+      if (unwritten > 0) begin
+        fail($sformatf("case 1b: antenna %0d has %0d of frames %0d to %0d not written, expected all written",
+                       a, unwritten, stop - 31, stop));
+      end
+      note($sformatf("case 1b: antenna %0d, %0d frames compared with the model", a, compared));
+    end
+  endtask
+
+  // 1C
+  // Antenna 7 writes, is disabled, and a restart follows. None of its old frames may read as
+  // written under the new numbers.
+  task automatic case_restart_of_disabled_partition();
+    logic [31:0] data;
+    bit          complete;
+    int          written;
+    int          first;
+
+    case_begin("case 1c: restart of a disabled partition", 8'h81, 8'h81, 0);
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 34);
+    write_control(8'h01, 8'h00, 0);
+    restart_at(165, 225, 1'b0);
+    wait_frames(2);
+    software_trigger(0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1c: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    take_spectrogram("case 1c", 8'h81, complete);
+    if (!complete) begin
+      return;
+    end
+    written = 0;
+    first = -1;
+    for (int p = 0; p < 32; p++) begin
+      if (packet_header[7][p][40]) begin
+        written++;
+        if (first < 0) begin
+          first = p;
+        end
+      end
+    end
+    if (written > 0) begin
+      fail($sformatf("case 1c: %0d packets of antenna 7 read written after the restart, the first with header frame 0x%08h, expected none",
+                     written, packet_header[7][first][31:0]));
+    end
+  endtask
+
+  // 1D
+  // Antenna 3 is enabled without samples when a capture triggers, disabled to complete the
+  // freeze, and receives from after the release. Enabled again, it must show no stop pending.
+  task automatic case_release_without_samples();
+    logic [31:0] data;
+    bit          complete;
+    longint      frame;
+
+    case_begin("case 1d: release of a partition without samples", 8'h0F, 8'h07, 0);
+    wait_frames(1);
+    reg_write(REG_POST_TRIGGER, 30);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    wait_frames(11);
+    write_control(8'h07, 8'h00, 0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1d: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    take_spectrogram("case 1d", 8'h01, complete);
+    release_capture();
+
+    frame = latest_frame0 + 1;
+    receive_from(3, frame);
+    wait_frame(frame + 2);
+    write_control(8'h0F, 8'h00, 0);
+    for (int step = 0; step < 3; step++) begin
+      reg_read(REG_STATUS, data);
+      if (data != 32'h0000F000) begin
+        fail($sformatf("case 1d: STATUS reads 0x%08h %0d frames after antenna 3 is enabled again, expected 0x0000F000",
+                       data, step));
+        break;
+      end
+      wait_frames(1);
+    end
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_ARMED]) begin
+      fail($sformatf("case 1d: an arm has no effect (STATUS 0x%08h)", data));
+    end
+  endtask
+
+  // 1E
+  // Antenna 3 is disabled for a few cycles in a frame, then a frame start comes early. A frame
+  // that the writer left part-written must not read as written.
+  task automatic case_short_disable();
+    logic [31:0] data;
+    bit          complete;
+    longint      cut;
+    longint      seq;
+    int          misses;
+    int          compared;
+    int          unwritten;
+
+    case_begin("case 1e: short disable and an early frame start", 8'h09, 8'h09, 2);
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 36);
+    wait_phase(40, 80);
+    cut = frame_seq32[3];
+    reg_write(REG_CONTROL, 32'h0002_0001);
+    reg_write(REG_CONTROL, 32'h0002_0009);
+    early_index[3] = source_next + 20;
+    if (early_index[3] / 256 != source_next / 256 || early_index[3] % 256 < 8) begin
+      fail("bench: case 1e has no room for the early frame start");
+    end
+    wait_frames(3);
+    software_trigger(20);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 10, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 1e: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    take_spectrogram("case 1e", 8'h08, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // Antenna 3 drops frames cut + 1 and cut + 2, and writes every frame after them.
+    compared = 0;
+    unwritten = 0;
+    for (int p = 0; p < 32; p++) begin
+      seq = header_seq(3, p);
+      if (!packet_header[3][p][40]) begin
+        if (seq > cut + 2) begin
+          unwritten++;
+        end
+        continue;
+      end
+      misses = packet_misses(3, p);
+      if (misses > 0) begin
+        fail($sformatf("case 1e: antenna 3 frame %0d reads written %0d clean %0d, but %0d of 256 slots are not that frame's (CONTROL written in frame %0d)",
+                       seq, packet_header[3][p][40], packet_header[3][p][41], misses, cut));
+      end else if (misses == 0) begin
+        compared++;
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("case 1e: %0d frames of antenna 3 after frame %0d read not written", unwritten,
+                     cut + 2));
+    end
+    note($sformatf("case 1e: %0d frames compared with the model", compared));
+  endtask
+
+  // 2A
+  // A trigger right after STATUS shows the restart applied must freeze, or be ignored.
+  task automatic case_trigger_after_restart();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    int          pulses;
+
+    case_begin("case 2a: trigger after a restart", 8'h01, 8'h01, 0);
+    wait_phase(165, 225);
+    command(COMMAND_RESTART);
+    poll_status(1 << STATUS_RESTARTING, 0, 4, data);
+    if (data[STATUS_RESTARTING]) begin
+      fail($sformatf("case 2a: STATUS.restart pending never clears (0x%08h)", data));
+      return;
+    end
+    reg_write(REG_POST_TRIGGER, 0);
+    pulses = trig_out_count;
+    reg_write(REG_COMMAND, COMMAND_ARM | COMMAND_SOFTWARE);
+    wait_cycles(20);
+    if (trig_out_count == pulses) begin
+      note("case 2a: the trigger is ignored");
+      return;
+    end
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      reg_read(REG_IRQ_STATUS, trigger);
+      fail($sformatf("case 2a: trig_out pulses, but STATUS reads 0x%08h and IRQ_STATUS 0x%02h four frames later, expected frozen",
+                     data, trigger));
+      return;
+    end
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    if (stop != trigger) begin
+      fail($sformatf("case 2a: STOP_FRAME reads %0d with TRIGGER_FRAME %0d and P = 0", stop, trigger));
+    end
+  endtask
+
+  // 2B
+  // Antenna 4 applies the restart a frame after antenna 0, behind an early frame start. The
+  // restart stays pending until antenna 4 has resumed writing.
+  task automatic case_restart_after_cut();
+    logic [31:0] data;
+    int          pulses;
+
+    case_begin("case 2b: restart behind an early frame start", 8'h11, 8'h11, 0);
+    wait_frames(1);
+    wait_phase(0, 20);
+    command(COMMAND_RESTART);
+    if (source_next + 8 > (restart_frame - 1) * 256 + 200) begin
+      fail("bench: case 2b has no room for the early frame start");
+    end
+    drop_index[4] = (restart_frame - 1) * 256 + 200;
+    drop_count[4] = 56;
+    wait_frame(restart_frame);
+    wait_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_RESTARTING]) begin
+      fail($sformatf("case 2b: STATUS reads 0x%08h in the restart frame, before antenna 4 applies the restart; expected restart pending",
+                     data));
+    end
+
+    reg_write(REG_POST_TRIGGER, 0);
+    pulses = trig_out_count;
+    reg_write(REG_COMMAND, COMMAND_ARM | COMMAND_SOFTWARE);
+    wait_cycles(20);
+    if (trig_out_count == pulses) begin
+      return;
+    end
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 2b: trig_out pulses in the restart frame, but STATUS reads 0x%08h four frames later, expected frozen",
+                     data));
+    end
+  endtask
+
+  // 2C
+  // Antenna 3 is enabled and idle during a restart. A trigger before it receives must be
+  // ignored, or freeze after antenna 3's own stop frame.
+  task automatic case_restart_without_samples();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    int          pulses;
+    longint      frame;
+
+    case_begin("case 2c: restart of a partition without samples", 8'h09, 8'h01, 0);
+    wait_phase(165, 225);
+    command(COMMAND_RESTART);
+    wait_frame(restart_frame + 3);
+    wait_phase(40, 120);
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_RESTARTING]) begin
+      fail($sformatf("case 2c: STATUS reads 0x%08h three frames after the restart while antenna 3 has no samples, expected restart pending",
+                     data));
+    end
+
+    reg_write(REG_POST_TRIGGER, 100);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    pulses = trig_out_count;
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    frame = latest_frame0 + 2;
+    receive_from(3, frame);
+    wait_cycles(20);
+    if (trig_out_count != pulses) begin
+      reg_read(REG_TRIGGER_FRAME, trigger);
+      reg_read(REG_STOP_FRAME, stop);
+      poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 45, data);
+      if (!data[STATUS_FROZEN]) begin
+        fail($sformatf("case 2c: trig_out pulses (TRIGGER_FRAME %0d, STOP_FRAME %0d), but STATUS reads 0x%08h 45 frames later, expected frozen",
+                       trigger, stop, data));
+      end
+      return;
+    end
+
+    wait_frame(frame);
+    poll_status(1 << STATUS_RESTARTING, 0, 3, data);
+    if (data[STATUS_RESTARTING]) begin
+      fail($sformatf("case 2c: STATUS.restart pending is still set three frames after antenna 3 starts (0x%08h)",
+                     data));
+    end
+  endtask
+
+  // 3
+  // A restart right after a frame start whose number is a multiple of 4, and a trace readout
+  // a frame later. Every entry must show the frame before the restart or a later one.
+  logic [63:0] trace_before_restart [8][128];
+
+  task automatic case_restart_frame_table();
+    beat_t       beat;
+    bit          missing;
+    longint      frame;
+    longint      previous;
+    longint      written_cycle;
+    logic [63:0] words [128];
+    logic [63:0] header;
+    logic [31:0] expected;
+    longint      wait_until;
+    bit          found;
+    int          misses;
+    int          entry;
+
+    note("case 3: restart after a frame numbered a multiple of 4");
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    ready_mode = READY_ALWAYS;
+    frame = latest_frame0 + 2;
+    while ((seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 4 != 0) begin
+      frame++;
+    end
+    wait_frame(frame);
+    wait_cycles($urandom_range(30, 0));
+    command(COMMAND_RESTART);
+    written_cycle = cycle;
+    previous = frame_seq32[0];
+    if (restart_frame != frame + 1) begin
+      fail($sformatf("bench: case 3 restart at source frame %0d, not %0d", restart_frame, frame + 1));
+    end
+    wait_frame(restart_frame);
+    for (int a = 0; a < 7; a++) begin
+      entry = int'(previous % 64);
+      if (trace_history_seq[a][entry] != previous || !trace_history_loaded[a][entry]) begin
+        fail($sformatf("bench: case 3 has no model trace of antenna %0d after frame %0d", a, previous));
+      end
+      trace_before_restart[a] = trace_history[a][entry];
+    end
+    wait_until = written_cycle + 300 + longint'($urandom_range(100, 0));
+    if (cycle < wait_until) begin
+      wait_cycles(wait_until - cycle);
+    end
+
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_017F);
+    for (int a = 0; a < 7; a++) begin
+      for (int b = 0; b < 130; b++) begin
+        next_beat(beat, missing);
+        if (missing) begin
+          fail($sformatf("case 3: trace readout stops at antenna %0d beat %0d", a, b));
+          return;
+        end
+        if (b > 0 && b < 129) begin
+          words[b - 1] = beat.data;
+        end else if (b == 0) begin
+          header = beat.data;
+        end else begin
+          note($sformatf("case 3: antenna %0d trace header frame 0x%08h, trailer frame 0x%08h", a,
+                         header[31:0], beat.data[31:0]));
+        end
+      end
+
+      // after the frame before the restart, or after a frame since the restart
+      misses = 0;
+      for (int j = 0; j < 128; j++) begin
+        for (int half = 0; half < 2; half++) begin
+          expected = trace_before_restart[a][j][32 * half +: 32];
+          found = words[j][32 * half +: 32] == expected;
+          for (int f = 0; f <= frame_seq32[a] && !found; f++) begin
+            found = trace_history_seq[a][f % 64] == f
+                    && trace_history[a][f % 64][j][32 * half +: 32] == words[j][32 * half +: 32];
+          end
+          if (!found) begin
+            if (misses == 0) begin
+              entry = int'((previous - 1) % 64);
+              fail($sformatf("case 3: antenna %0d trace entry of slot %0d is 0x%08h, expected 0x%08h after frame %0d or a later one (0x%08h after frame %0d)",
+                             a, j + 128 * half, words[j][32 * half +: 32], expected, previous,
+                             trace_history[a][entry][j][32 * half +: 32], previous - 1));
+            end
+            misses++;
+          end
+        end
+      end
+      if (misses > 0) begin
+        note($sformatf("case 3: antenna %0d, %0d of 256 entries older than frame %0d", a, misses, previous));
+      end
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, expected);
+    clear_irq(1 << IRQ_DONE);
+  endtask
+
+  // 4A
+  // Antenna 1 drops the stop frame and the frame after it. The slot of the frame after the
+  // stop frame still holds the oldest frame of the capture, which must read as written.
+  task automatic case_dropped_after_stop();
+    logic [31:0] data;
+    longint      trigger;
+    bit          complete;
+    int          misses;
+
+    case_begin("case 4a: frames dropped after the stop frame", 8'h03, 8'h03, 0);
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 34);
+    reg_write(REG_POST_TRIGGER, 10);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_frame(restart_frame + 35);
+    wait_phase(40, 120);
+    trigger = frame_seq32[0];
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    early_index[1] = (restart_frame + trigger + 2) * 256 + 150;
+    reg_expect(REG_TRIGGER_FRAME, 32'(trigger), 32'hFFFFFFFF, "case 4a: TRIGGER_FRAME");
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 8, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 4a: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    take_spectrogram("case 4a", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // packet 0 is frame trigger - 28, in the slot of the dropped frame trigger + 4
+    misses = packet_misses(1, 0);
+    if (!packet_header[1][0][40] || misses != 0) begin
+      fail($sformatf("case 4a: antenna 1 frame %0d reads written %0d clean %0d (%0d slots differ from the model), expected written with its data; frame %0d was dropped after stop frame %0d",
+                     header_seq(1, 0), packet_header[1][0][40], packet_header[1][0][41], misses,
+                     trigger + 4, trigger + 3));
+    end
+    if (packet_header[1][31][40]) begin
+      fail($sformatf("case 4a: antenna 1 stop frame %0d, dropped, reads written", header_seq(1, 31)));
+    end
+    if (!packet_header[1][30][40] || packet_header[1][30][41]) begin
+      fail($sformatf("case 4a: antenna 1 cut frame %0d reads written %0d clean %0d, expected written and not clean",
+                     header_seq(1, 30), packet_header[1][30][40], packet_header[1][30][41]));
+    end
+  endtask
+
+  // Antenna 1 starts frames early at the given source frames, count 85, and the aligned frame
+  // start cuts the dropped frame again, so it counts one frame further ahead each time.
+  task automatic run_ahead(input longint first, input longint second);
+    early_index[1] = first * 256 + 85;
+    if (second >= 0) begin
+      wait_frame(first + 1);
+      early_index[1] = second * 256 + 85;
+    end
+  endtask
+
+  // 4B
+  // Antenna 1 counts one frame ahead. A hit on antenna 0 reaches its writer in the middle of
+  // the frame after the stop frame, which it finishes. That slot must not read as written.
+  task automatic case_written_after_stop();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    longint      event_source;
+    bit          complete;
+    int          misses;
+    int          unwritten;
+
+    case_begin("case 4b: frame written after the stop frame", 8'h03, 8'h03, 2);
+    signals_centred();
+    restart_at(165, 225, 1'b0);
+    run_ahead(restart_frame + 6, -1);
+    wait_frame(restart_frame + 44);
+    if (antenna_model[0].last_log[128] > 50) begin
+      fail($sformatf("bench: case 4b slot 128 of antenna 0 is at level %0d", antenna_model[0].last_log[128]));
+    end
+    reg_write(REG_MASK_DATA, 32'h3C00_FF00);
+    reg_write(REG_MASK_WRITE, 32'h0000_0100);
+    write_control(8'h03, 8'h01, 2);
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    event_source = latest_frame0 + 2;
+    set_event(event_source, 128, 8'h01, 1800.0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 6, data);
+    set_event(-1, 128, 8'h01, 1800.0);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 4b: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    if (trigger != event_source - restart_frame || stop != trigger) begin
+      fail($sformatf("bench: case 4b triggers in frame %0d with stop frame %0d, expected frame %0d",
+                     trigger, stop, event_source - restart_frame));
+    end
+    take_spectrogram("case 4b", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+
+    if (packet_header[1][0][40]) begin
+      fail($sformatf("case 4b: antenna 1 frame %0d reads written %0d clean %0d, expected not written; its slot holds frame %0d, written after stop frame %0d (%0d slots differ from that frame)",
+                     header_seq(1, 0), packet_header[1][0][40], packet_header[1][0][41], stop + 1,
+                     stop, misses_against(1, 0, longint'(stop) + 1)));
+    end
+    unwritten = 0;
+    for (int p = 1; p < 32; p++) begin
+      misses = packet_misses(1, p);
+      if (!packet_header[1][p][40]) begin
+        unwritten++;
+      end else if (misses > 0) begin
+        fail($sformatf("case 4b: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's",
+                       header_seq(1, p), misses));
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("case 4b: %0d of antenna 1's frames %0d to %0d read not written", unwritten,
+                     stop - 30, stop));
+    end
+  endtask
+
+  // 5
+  // Antenna 1 counts two frames ahead and its hit triggers. The trigger frame and the packet
+  // headers carry antenna 1's own numbers.
+  task automatic case_frame_numbers_ahead();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    logic [31:0] count;
+    longint      event_source;
+    longint      own;
+    longint      expected;
+    bit          complete;
+
+    case_begin("case 5: frame numbers of an antenna ahead", 8'h03, 8'h03, 2);
+    signals_centred();
+    restart_at(165, 225, 1'b0);
+    run_ahead(restart_frame + 6, restart_frame + 9);
+    wait_frame(restart_frame + 45);
+    if (frame_seq32[1] != frame_seq32[0] + 2) begin
+      fail($sformatf("bench: case 5 antenna 1 counts frame %0d with antenna 0 at %0d", frame_seq32[1],
+                     frame_seq32[0]));
+    end
+    reg_write(REG_MASK_DATA, 32'hFF00_3C00);
+    reg_write(REG_MASK_WRITE, 32'h0000_0200);
+    write_control(8'h03, 8'h02, 2);
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    event_source = latest_frame0 + 2;
+    own = event_source - restart_frame + 2;
+    set_event(event_source, 0, 8'h02, 1800.0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 10, data);
+    set_event(-1, 0, 8'h02, 1800.0);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 5: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    reg_read(REG_FRAME_COUNT, count);
+    expected = nearest_frame(longint'(count), trigger[7:0]);
+    if (expected < own || expected > own + 3) begin
+      fail($sformatf("bench: case 5 hit in antenna 1 frame %0d, the tone is in frames %0d to %0d",
+                     expected, own, own + 3));
+    end
+    if (longint'(trigger) != expected || longint'(stop) != expected) begin
+      fail($sformatf("case 5: TRIGGER_FRAME 0x%08h and STOP_FRAME 0x%08h with FRAME_COUNT %0d, expected antenna 1's frame %0d",
+                     trigger, stop, count, expected));
+    end
+    take_spectrogram("case 5", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+    for (int p = 0; p < 32; p++) begin
+      if (header_seq(1, p) != expected - 31 + p) begin
+        fail($sformatf("case 5: antenna 1 packet %0d has header frame 0x%08h, expected %0d (frames %0d to %0d)",
+                       p, packet_header[1][p][31:0], expected - 31 + p, expected - 31, expected));
+        break;
+      end
+    end
+  endtask
+
+  // Right after case 5, with valid gaps for the trace reads. The statistics unit of antenna 1
+  // works on a frame one or two behind its input, so the header and trailer must lie there.
+  task automatic case_trace_numbers_ahead();
+    beat_t       beat;
+    bit          missing;
+    longint      first_frame;
+    longint      last_frame;
+    longint      header;
+    longint      trailer;
+    logic [31:0] data;
+
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    wait_frames(1);
+    first_frame = frame_seq32[1];
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_0102);
+    for (int b = 0; b < 130; b++) begin
+      next_beat(beat, missing);
+      if (missing) begin
+        fail($sformatf("case 5: trace readout of antenna 1 stops at beat %0d", b));
+        return;
+      end
+      if (b == 0) begin
+        header = longint'(beat.data[31:0]);
+      end else if (b == 129) begin
+        trailer = longint'(beat.data[31:0]);
+      end
+    end
+    last_frame = frame_seq32[1];
+    if (header < first_frame - 2 || header > last_frame || trailer < header || trailer > last_frame) begin
+      fail($sformatf("case 5: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h, expected antenna 1's frames from %0d to %0d in order",
+                     header, trailer, first_frame - 2, last_frame));
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+  endtask

@@ -559,8 +559,27 @@
 
   // 3
   // A restart right after a frame start whose number is a multiple of 4, and a trace readout
-  // a frame later. Every entry must show the frame before the restart or a later one.
-  logic [63:0] trace_before_restart [8][128];
+  // of antennas 0 to 6 about a frame later. Each entry must show its state after one of the
+  // frames from the header's frame minus 1 to the trailer's frame, counted across the restart
+  // as N - 2, N - 1, N, 0, 1 and so on.
+  logic [63:0] trace_before_restart [8][3][128];
+
+  // Place of a header or trailer frame in that sequence, by its low byte, or -1.
+  function automatic int restart_place(input logic [7:0] low, input longint previous);
+    for (int k = 0; k < 3; k++) begin
+      if (low == 8'(previous - 2 + k)) begin
+        return k;
+      end
+    end
+    if (int'(low) < 32) begin
+      return 3 + int'(low);
+    end
+    return -1;
+  endfunction
+
+  function automatic string restart_place_name(input int place, input longint previous);
+    return (place < 3) ? $sformatf("%0d", previous - 2 + place) : $sformatf("%0d", place - 3);
+  endfunction
 
   task automatic case_restart_frame_table();
     beat_t       beat;
@@ -568,10 +587,14 @@
     longint      frame;
     longint      previous;
     longint      written_cycle;
+    longint      wait_until;
     logic [63:0] words [128];
     logic [63:0] header;
-    logic [31:0] expected;
-    longint      wait_until;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          first;
+    int          last;
+    int          older;
     bit          found;
     int          misses;
     int          entry;
@@ -580,8 +603,11 @@
     gap_mode = GAPS_RANDOM;
     gap_percent = 10;
     ready_mode = READY_ALWAYS;
+
+    // numbers from 32 up keep the frames before the restart apart from those after it
     frame = latest_frame0 + 2;
-    while ((seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 4 != 0) begin
+    while ((seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 4 != 0
+           || (seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 256 < 32) begin
       frame++;
     end
     wait_frame(frame);
@@ -594,11 +620,14 @@
     end
     wait_frame(restart_frame);
     for (int a = 0; a < 7; a++) begin
-      entry = int'(previous % 64);
-      if (trace_history_seq[a][entry] != previous || !trace_history_loaded[a][entry]) begin
-        fail($sformatf("bench: case 3 has no model trace of antenna %0d after frame %0d", a, previous));
+      for (int k = 0; k < 3; k++) begin
+        entry = int'((previous - 2 + k) % 64);
+        if (trace_history_seq[a][entry] != previous - 2 + k || !trace_history_loaded[a][entry]) begin
+          fail($sformatf("bench: case 3 has no model trace of antenna %0d after frame %0d", a,
+                         previous - 2 + k));
+        end
+        trace_before_restart[a][k] = trace_history[a][entry];
       end
-      trace_before_restart[a] = trace_history[a][entry];
     end
     wait_until = written_cycle + 300 + longint'($urandom_range(100, 0));
     if (cycle < wait_until) begin
@@ -614,42 +643,57 @@
           fail($sformatf("case 3: trace readout stops at antenna %0d beat %0d", a, b));
           return;
         end
-        if (b > 0 && b < 129) begin
-          words[b - 1] = beat.data;
-        end else if (b == 0) begin
+        if (b == 0) begin
           header = beat.data;
-        end else begin
-          note($sformatf("case 3: antenna %0d trace header frame 0x%08h, trailer frame 0x%08h", a,
-                         header[31:0], beat.data[31:0]));
+        end else if (b < 129) begin
+          words[b - 1] = beat.data;
         end
       end
+      first = restart_place(header[7:0], previous) - 1;
+      last = restart_place(beat.data[7:0], previous);
+      if (first < 0 || last < first || last - 3 > frame_seq32[a]) begin
+        fail($sformatf("case 3: antenna %0d trace header frame 0x%08h and trailer frame 0x%08h around the restart after frame %0d",
+                       a, header[31:0], beat.data[31:0], previous));
+        continue;
+      end
 
-      // after the frame before the restart, or after a frame since the restart
       misses = 0;
       for (int j = 0; j < 128; j++) begin
         for (int half = 0; half < 2; half++) begin
-          expected = trace_before_restart[a][j][32 * half +: 32];
-          found = words[j][32 * half +: 32] == expected;
-          for (int f = 0; f <= frame_seq32[a] && !found; f++) begin
-            found = trace_history_seq[a][f % 64] == f
-                    && trace_history[a][f % 64][j][32 * half +: 32] == words[j][32 * half +: 32];
-          end
-          if (!found) begin
-            if (misses == 0) begin
-              entry = int'((previous - 1) % 64);
-              fail($sformatf("case 3: antenna %0d trace entry of slot %0d is 0x%08h, expected 0x%08h after frame %0d or a later one (0x%08h after frame %0d)",
-                             a, j + 128 * half, words[j][32 * half +: 32], expected, previous,
-                             trace_history[a][entry][j][32 * half +: 32], previous - 1));
+          value = words[j][32 * half +: 32];
+          found = 1'b0;
+          for (int place = first; place <= last && !found; place++) begin
+            if (place < 3) begin
+              found = trace_before_restart[a][place][j][32 * half +: 32] == value;
+            end else begin
+              entry = (place - 3) % 64;
+              found = trace_history_seq[a][entry] == place - 3
+                      && trace_history[a][entry][j][32 * half +: 32] == value;
             end
-            misses++;
           end
+          if (found) begin
+            continue;
+          end
+          if (misses == 0) begin
+            older = -1;
+            for (int place = 0; place < first && place < 3; place++) begin
+              if (trace_before_restart[a][place][j][32 * half +: 32] == value) begin
+                older = place;
+              end
+            end
+            fail($sformatf("case 3: antenna %0d trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %s to %s (header frame %0d, trailer frame %0d)",
+                           a, j + 128 * half, value,
+                           (older >= 0) ? {", its state after frame ", restart_place_name(older, previous)} : "",
+                           restart_place_name(first, previous), restart_place_name(last, previous),
+                           header[31:0], beat.data[31:0]));
+          end
+          misses++;
         end
       end
-      if (misses > 0) begin
-        note($sformatf("case 3: antenna %0d, %0d of 256 entries older than frame %0d", a, misses, previous));
-      end
+      note($sformatf("case 3: antenna %0d read in frames %s to %s, %0d of 256 entries outside them", a,
+                     restart_place_name(first + 1, previous), restart_place_name(last, previous), misses));
     end
-    poll_status(1 << STATUS_BUSY, 0, 4, expected);
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
     clear_irq(1 << IRQ_DONE);
   endtask
 

@@ -273,7 +273,7 @@
         end
         misses = packet_misses(a, p);
         if (misses > 0) begin
-          fail($sformatf("case 1b: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's",
+          fail($sformatf("case 1b: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
                          a, header_seq(a, p), misses));
         end else if (misses == 0) begin
           compared++;
@@ -420,7 +420,7 @@
       end
       misses = packet_misses(3, p);
       if (misses > 0) begin
-        fail($sformatf("case 1e: antenna 3 frame %0d reads written %0d clean %0d, but %0d of 256 slots are not that frame's (CONTROL written in frame %0d)",
+        fail($sformatf("case 1e: antenna 3 frame %0d reads written %0d clean %0d, but %0d of 256 slots are not that frame's (CONTROL written in frame %0d); expected not written, or written with its own data",
                        seq, packet_header[3][p][40], packet_header[3][p][41], misses, cut));
       end else if (misses == 0) begin
         compared++;
@@ -808,7 +808,7 @@
       if (!packet_header[1][p][40]) begin
         unwritten++;
       end else if (misses > 0) begin
-        fail($sformatf("case 4b: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's",
+        fail($sformatf("case 4b: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
                        header_seq(1, p), misses));
       end
     end

@@ -1,8 +1,7 @@
   // CASES
-  // Each case starts from a main reset and drives the capture registers itself. The checks
-  // read STATUS, the capture registers and the packet headers against the interface rules.
-  // The model is used only for the data of frames that it wrote, because its stop and flag
-  // handling follows the rules that these cases test.
+  // The cases write the capture registers themselves and leave the model out of every stop,
+  // because its stop and flag handling follows the rules under test. Its data is compared
+  // only for frames that it wrote.
 
   logic [63:0] packet_header [8][32];
   logic [7:0]  packet_bytes [8][32][256];
@@ -545,6 +544,9 @@
       if (!data[STATUS_FROZEN]) begin
         fail($sformatf("case 2c: trig_out pulses (TRIGGER_FRAME %0d, STOP_FRAME %0d), but STATUS reads 0x%08h 45 frames later, expected frozen",
                        trigger, stop, data));
+      end else if (latest_frame0 < frame + longint'(stop)) begin
+        fail($sformatf("case 2c: the capture freezes while antenna 3 is at its frame %0d, before stop frame %0d",
+                       latest_frame0 - frame, stop));
       end
       return;
     end

@@ -63,8 +63,8 @@ constrain_inputs control [get_ports {rst_n cmd_restart cmd_release stop_valid st
 constrain_inputs configuration [get_ports {cfg_valid cfg_select cfg_addr[*] cfg_data[*]}]
 constrain_outputs configuration [get_ports cfg_done]
 
-# Frame reports, trigger and freeze state
-constrain_outputs frames [get_ports {frame_start frame_seq[*] frame_error trig trig_seq[*] stop_armed stopped}]
+# Frame reports, trigger, freeze and command state
+constrain_outputs frames [get_ports {frame_start frame_seq[*] frame_error trig trig_seq[*] stop_armed stopped cmd_pending}]
 
 # Readout
 constrain_inputs readout [get_ports {rd_start rd_kind rd_credit}]

@@ -95,7 +95,7 @@ set pin_groups {
   south 0.25 {scan_en test_mode scan_in scan_out}
   south 0.37 {cfg_valid cfg_select cfg_addr cfg_data cfg_done}
   south 0.50 {clk rst_n}
-  south 0.61 {cmd_restart cmd_release stop_valid stop_seq frame_start frame_seq frame_error trig trig_seq stop_armed stopped}
+  south 0.61 {cmd_restart cmd_release stop_valid stop_seq frame_start frame_seq frame_error trig trig_seq stop_armed stopped cmd_pending}
   south 0.80 {rd_start rd_kind rd_credit rd_valid rd_header rd_last rd_data}
 }
 

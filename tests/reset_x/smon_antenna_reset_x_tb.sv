@@ -48,6 +48,7 @@ module smon_antenna_reset_x_tb;
   wire [7:0]  trig_seq;
   wire        stop_armed;
   wire        stopped;
+  wire        cmd_pending;
   wire        rd_valid;
   wire [63:0] rd_data;
   wire        rd_header;
@@ -80,6 +81,7 @@ module smon_antenna_reset_x_tb;
     .trig_seq    (trig_seq),
     .stop_armed  (stop_armed),
     .stopped     (stopped),
+    .cmd_pending (cmd_pending),
     .rd_start    (rd_start),
     .rd_kind     (rd_kind),
     .rd_credit   (rd_credit),
@@ -136,6 +138,7 @@ module smon_antenna_reset_x_tb;
     check_output("trig", trig);
     check_output("stop_armed", stop_armed);
     check_output("stopped", stopped);
+    check_output("cmd_pending", cmd_pending);
     check_output("rd_valid", rd_valid);
     check_output("rd_header", rd_header);
     check_output("rd_last", rd_last);

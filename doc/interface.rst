@@ -152,6 +152,9 @@ comes from a partition register, except ``scan_out``. All ports are on
    * - ``stopped``
      - out
      - The spectrogram buffer is frozen (always high while disabled)
+   * - ``cmd_pending``
+     - out
+     - A restart or release has been received and the spectrogram writer has not yet taken it
    * - ``rd_start``, ``rd_kind``
      - in
      - One-cycle readout start, kind 0 spectrogram, 1 trace
@@ -364,20 +367,21 @@ it. Arm has no effect while the buffers are frozen or a stop is pending.
 disabled partition always reports stopped. Triggers are ignored while a
 restart or release is pending, that is until every enabled partition has
 resumed writing, so a software trigger written together with a release is
-lost.
+lost. An enabled partition without samples keeps the command pending until
+its first frame start.
 
 A release and a restart are both delivered to the partitions at the first
 point after the write that lies 128 cycles after a frame start of antenna 0,
-and each partition applies them at its next frame start. A partition frame
-start within 8 cycles of the delivery may apply the command or leave it to
-its next frame start. Both cancel a pending stop, clear ``stopped`` and
-clear every slot's written flag, so that a frame held from before is never
-read out as new. A restart also numbers the frame at which it applies as 0
-(in the partitions and in ``FRAME_COUNT``) and restarts the warm-up. Antenna
-0 must be receiving for either to take effect. While one is pending,
-``STATUS`` shows it. ``STATUS.frozen`` clears when antenna 0 applies the
-release or restart, and an arm written before then has no effect. A restart
-or release leaves an armed capture armed.
+and each partition applies them at its next frame start, also while it is
+disabled. A partition frame start within 8 cycles of the delivery may apply
+the command or leave it to its next frame start. Both cancel a pending stop,
+clear ``stopped`` and clear every slot's written flag, so that a frame held
+from before is never read out as new. A restart also numbers the frame at
+which it applies as 0 (in the partitions and in ``FRAME_COUNT``) and
+restarts the warm-up. Antenna 0 must be receiving for either to take effect.
+While one is pending, ``STATUS`` shows it. ``STATUS.frozen`` clears when
+antenna 0 applies the release or restart, and an arm written before then has
+no effect. A restart or release leaves an armed capture armed.
 
 Sequence numbers
 ----------------
@@ -385,9 +389,10 @@ Sequence numbers
 Each partition numbers its frames modulo 256, and the top extends these to
 32 bits. The 32-bit sequence numbers wrap modulo 2^32, so the frames before
 a restart's frame 0 are numbered down from 0xFFFFFFFF. ``FRAME_COUNT``
-counts the frame starts of antenna 0. A trigger frame from a partition is
-extended to the latest 32-bit value that is not later than ``FRAME_COUNT``
-and has the same low 8 bits.
+counts the frame starts of antenna 0. A partition's 8-bit frame number (a
+trigger frame, or the frame of a trace header or trailer) is extended to the
+32-bit value nearest ``FRAME_COUNT`` that has the same low 8 bits, because
+an antenna's count can run ahead of antenna 0's after an early frame start.
 
 Frame alignment
 ---------------

@@ -205,7 +205,10 @@ data. The spectrogram slot of frame f is f mod 32.
 The partition writes every frame up to and including the stop frame and none
 after it. A stop frame received while the frame just finished is the stop
 frame, and before the first word of the next frame has been written, stops
-the writer before that word. Stop frames are compared on all 8 bits.
+the writer before that word. A stop frame that a partition's own count has
+already passed stops its writer before the next frame's first word, and the
+slots of frames written after the stop frame read as not written. Stop
+frames are compared on all 8 bits.
 
 Memories
 --------
@@ -307,7 +310,7 @@ sequence number and the data, all from registers.
    * - spectrogram writer
      - ``smon_spectrogram``
      - log stream, stop frame
-     - ``stop_armed``, ``stopped``, spectrogram words
+     - ``stop_armed``, ``stopped``, ``cmd_pending``, spectrogram words
    * - readout
      - ``smon_readout``
      - readout start and credits
@@ -317,11 +320,19 @@ sequence number and the data, all from registers.
      - configuration port
      - configuration, memory write requests, ``cfg_done``
 
-The input stage decides for every frame whether it is good and clean, and
-tags the frame with markers for a restart or release applied at its start.
-The later units act on these markers when the frame's slot 0 reaches them,
-so a command applies to the same frame in every unit. A frame's clean flag
-is taken by the statistics unit and the writer when its slot 0 arrives.
+The input stage decides for every frame whether it is good and clean. Every
+frame that it sends to the window carries a 3-bit tag next to its sequence
+number, which counts the frames sent and is not reset by a restart, so that
+the frame before a restart's frame 0 never shares its entry in the clean
+table (four entries, indexed by the tag). A frame's clean flag is taken by
+the statistics unit and the writer when its slot 0 arrives. A restart or
+release applied at a frame start, and the first frame sent after a frame
+that was not sent throughout (an enable), reach the writer as an event with
+the tag of the next frame sent, since the frame at which they apply may be
+dropped or not sent at all. The writer takes the event at the first slot 0
+whose tag is not behind it, when the frames from before have been written,
+or at once while its antenna is disabled. The partition reports
+``cmd_pending`` from the command's arrival until its writer has taken it.
 
 Clock gates near the partition's clock root serve each unit. Every gate
 enable comes from a register in the partition, never straight from a port,
@@ -358,8 +369,9 @@ After an early frame start the window fills the cut frame with zero slots
 in the cycles of the next frame, which it drops. The FFT therefore never
 sees a short frame, and frames already in flight are computed correctly.
 The writer marks the slot of a dropped frame not written when the frame
-after it arrives, and a stop frame that has passed unwritten stops the
-writer before the next frame's first word.
+after it arrives, unless the dropped frame comes after a stop frame that has
+passed, whose capture its slot still belongs to. A stop frame that has
+passed unwritten stops the writer before the next frame's first word.
 
 The window history is not cleared around a cut. Every frame that the input
 stage sends to the window, cut and dropped frames included, takes the lane
@@ -423,7 +435,10 @@ Top logic
   pipelined, shared by all partitions, with a select line for each.
 - Capture control. Trigger combining, stop frame computation and broadcast,
   the frame counter, restart and release delivery, the alignment check and
-  interrupt status.
+  interrupt status. A restart or release stays pending, and triggers are
+  ignored, until no enabled partition reports ``cmd_pending``, at the
+  earliest 10 cycles after the command went out, since ``cmd_pending`` comes
+  back over five register stages.
 - Readout. Credit-based requests to one partition at a time, a pipelined
   collection path along the spine, header completion, and a FIFO in front
   of the AXI4-Stream output sized for the round trip.

@@ -154,7 +154,7 @@ comes from a partition register, except ``scan_out``. All ports are on
      - The spectrogram buffer is frozen (always high while disabled)
    * - ``cmd_pending``
      - out
-     - A restart or release has been received and the spectrogram writer has not yet taken it
+     - A restart or release has been received and the spectrogram writer has not yet taken it. Falls on the edge at which the writer takes it, which also clears ``stopped`` and ``stop_armed``.
    * - ``rd_start``, ``rd_kind``
      - in
      - One-cycle readout start, kind 0 spectrogram, 1 trace

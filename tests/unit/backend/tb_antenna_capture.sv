@@ -93,6 +93,28 @@ module tb_antenna_capture;
     $display("%0t case %s: %s", $time, case_name, case_errors == 0 ? "pass" : "FAIL");
   endtask
 
+  // COMMAND TAKE
+  // A writer that takes a restart or release clears stopped and cmd_pending
+  // on one edge, so stopped never falls a cycle before cmd_pending.
+  logic stopped_seen = 1'b1;
+  logic stopped_fell = 1'b0;
+  logic cmd_pending_seen = 1'b0;
+  int   takes_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (stopped_fell && cmd_pending_seen && !cmd_pending) begin
+        fail("stopped cleared a cycle before cmd_pending");
+      end
+      if (stopped_seen && !stopped && cmd_pending_seen && !cmd_pending) begin
+        takes_seen++;
+      end
+    end
+    stopped_fell     = stopped_seen & ~stopped;
+    stopped_seen     = stopped;
+    cmd_pending_seen = cmd_pending;
+  end
+
   // SOURCE
   // Frame starts every 256 valid samples, and an extra early frame start at
   // a given count of a given source frame. Aligned starts go on regardless.
@@ -498,6 +520,15 @@ module tb_antenna_capture;
     expect_written(headers, 45, 14, 1'b0);
     expect_written(headers, 45, 15, 1'b1);
     expect_written(headers, 45, 45, 1'b1);
+
+    // a release unfreezes the writer on the edge that takes it
+    wait_start(50);
+    repeat (128) @(negedge clk);
+    pulse_release_checked();
+    wait_start(53);
+    if (stopped || cmd_pending) begin
+      fail($sformatf("after the release: stopped %0d cmd_pending %0d", stopped, cmd_pending));
+    end
     end_case();
   endtask
 
@@ -516,6 +547,10 @@ module tb_antenna_capture;
     case_restart_after_24();
     case_dropped_after_stop();
     case_late_stop();
+
+    if (takes_seen == 0) begin
+      fail("no command was taken by a stopped writer, so the take check saw nothing");
+    end
 
     if (errors == 0) begin
       $display("PASS tb_antenna_capture");

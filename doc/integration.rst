@@ -18,8 +18,8 @@ Top-level block
   by half a pitch in x and y, each 16 um pad over the M9 straps of its
   supply. ``signoff/chios_smon.bumps.toml`` lists the feed points (written
   by ``make bumps``).
-- At the sustained workload the design draws about 625 mW (77.6 mW per
-  partition, of which 50.1 mW are macros, estimates).
+- At the sustained workload the design draws about 619 mW (76.8 mW per
+  partition, of which 50.1 mW are macros, estimates, release 1.5).
 - Input and output delays are the specification's shares of the period:
   samples 45% of ``clk``, AXI4-Stream 50%, triggers 55%, APB 40% of
   ``pclk``. Every output comes straight from a register, and every top
@@ -66,8 +66,8 @@ eight.
 
 - Every partition input is registered inside the partition and every output
   (``scan_out`` aside) comes from a partition register.
-- The partition's registers are clocked 166 to 244 ps after its clock pin
-  at SS (105 to 160 ps at FF), the macros last, in the final database's
+- The partition's registers are clocked 165 to 238 ps after its clock pin
+  at SS (104 to 153 ps at FF), the macros last, in the final database's
   timing views. Port budgets count from the mean register arrival.
 - The partition's supply pins are its M6 straps (VDD and VSS, 0.288 um, a
   pair every 5.4 um). M6 and M8 both run horizontally, so the top reaches
@@ -149,8 +149,8 @@ out, while the partition's own port paths were the tightest of the design
 (setup +1.3 ps, hold +1.0 ps at sign-off under version 1). Version 2 moves
 100 ps of each boundary path to the partition, which leaves the top at
 least 60 ps of setup slack into a partition and 16 ps out of one. Release
-1.4 measured +12.6 ps out of a partition (``u_ant1``, ``scan_out[3]``,
-timed in the functional mode, below). The functional boundary margin out of
+1.5 measured +138.6 ps into a partition and +91.8 ps out of one
+(``u_ant6``, ``scan_out[13]``, timed in the functional mode, below). The functional boundary margin out of
 a partition is not reported apart from the scan outputs. The budgets are
 revised this once.
 ``set budget_version 1`` before the functional SDC is read selects version 1.
@@ -159,7 +159,7 @@ Worst slack per context
 -----------------------
 
 ``make flat-timing`` on the final databases of both levels (the
-``make signoff`` run of ``runs/spares.rst``, release 1.4) times each of the
+``make signoff`` run of ``runs/repair.rst``, release 1.5) times each of the
 eight instances through the one partition netlist, with extracted
 parasitics of both levels, at SS (setup, hold and the clock gating checks)
 and FF (hold and gating hold). The contexts are the paths inside the
@@ -171,64 +171,62 @@ views, are estimates, and have more slack than these. N is R0 and FS is MX.
 ::
 
     instance  orient  context                SS setup    SS hold  SS gating_setup  SS gating_hold    FF hold  FF gating_hold
-    u_ant0    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant0    N       top_to_partition          171.4       67.8             none            none       14.1            none
-    u_ant0    N       partition_to_top           18.0      174.7             none            none       71.2            none
-    u_ant1    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant1    N       top_to_partition          171.5       67.3             none            none       13.9            none
-    u_ant1    N       partition_to_top           12.6      153.4             none            none       67.9            none
-    u_ant2    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant2    N       top_to_partition          152.1       76.8             none            none       22.2            none
-    u_ant2    N       partition_to_top          119.6      140.1             none            none       62.6            none
-    u_ant3    N       inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant3    N       top_to_partition          159.2       74.5             none            none       24.4            none
-    u_ant3    N       partition_to_top          124.2      159.3             none            none       63.3            none
-    u_ant4    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant4    FS      top_to_partition          165.8       73.2             none            none       18.8            none
-    u_ant4    FS      partition_to_top           41.1      170.2             none            none       71.0            none
-    u_ant5    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant5    FS      top_to_partition          167.2       68.1             none            none       15.3            none
-    u_ant5    FS      partition_to_top           15.8      165.4             none            none       71.2            none
-    u_ant6    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant6    FS      top_to_partition          155.2       84.3             none            none       26.5            none
-    u_ant6    FS      partition_to_top          113.6      156.7             none            none       67.9            none
-    u_ant7    FS      inside                     36.8       26.8            269.7           146.6        8.2            75.4
-    u_ant7    FS      top_to_partition          155.9       81.0             none            none       28.2            none
-    u_ant7    FS      partition_to_top          128.5      171.5             none            none       65.4            none
+    u_ant0    N       inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant0    N       top_to_partition          141.2       80.0             none            none       35.9            none
+    u_ant0    N       partition_to_top           99.5      184.4             none            none       72.4            none
+    u_ant1    N       inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant1    N       top_to_partition          149.2       68.9             none            none       28.3            none
+    u_ant1    N       partition_to_top          174.5      162.6             none            none       70.6            none
+    u_ant2    N       inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant2    N       top_to_partition          144.4       76.7             none            none       35.2            none
+    u_ant2    N       partition_to_top          106.2      170.8             none            none       68.0            none
+    u_ant3    N       inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant3    N       top_to_partition          143.7       77.8             none            none       36.0            none
+    u_ant3    N       partition_to_top          128.3      161.4             none            none       67.4            none
+    u_ant4    FS      inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant4    FS      top_to_partition          139.1       82.8             none            none       37.8            none
+    u_ant4    FS      partition_to_top          105.1      177.0             none            none       74.5            none
+    u_ant5    FS      inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant5    FS      top_to_partition          145.3       73.0             none            none       31.3            none
+    u_ant5    FS      partition_to_top          167.1      171.3             none            none       70.5            none
+    u_ant6    FS      inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant6    FS      top_to_partition          139.1       80.8             none            none       37.9            none
+    u_ant6    FS      partition_to_top           91.8      194.2             none            none       78.7            none
+    u_ant7    FS      inside                     34.5       23.7            284.0           137.9        8.8            71.3
+    u_ant7    FS      top_to_partition          138.6       81.6             none            none       38.5            none
+    u_ant7    FS      partition_to_top          101.0      173.1             none            none       67.9            none
 
     Worst boundary path of each instance and check
 
-    u_ant0    SS setup      18.0  u_ant0/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[1]
-    u_ant0    SS hold       67.8  scan_in[1] -> u_ant0/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant0    FF hold       14.1  scan_in[1] -> u_ant0/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant1    SS setup      12.6  u_ant1/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[3]
-    u_ant1    SS hold       67.3  scan_in[3] -> u_ant1/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant1    FF hold       13.9  scan_in[3] -> u_ant1/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant2    SS setup     119.6  u_ant2/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[5]
-    u_ant2    SS hold       76.8  scan_in[5] -> u_ant2/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant2    FF hold       22.2  scan_in[5] -> u_ant2/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant3    SS setup     124.2  u_ant3/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[7]
-    u_ant3    SS hold       74.5  scan_in[7] -> u_ant3/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant3    FF hold       24.4  scan_in[7] -> u_ant3/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant4    SS setup      41.1  u_ant4/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[8]
-    u_ant4    SS hold       73.2  scan_in[8] -> u_ant4/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant4    FF hold       18.8  scan_in[8] -> u_ant4/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant5    SS setup      15.8  u_ant5/u_fft.u_rotate6.y_im[7]$_DFF_P_/QN -> scan_out[11]
-    u_ant5    SS hold       68.1  scan_in[11] -> u_ant5/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant5    FF hold       15.3  scan_in[11] -> u_ant5/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant6    SS setup     113.6  u_ant6/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[12]
-    u_ant6    SS hold       84.3  scan_in[13] -> u_ant6/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant6    FF hold       26.5  scan_in[13] -> u_ant6/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant7    SS setup     128.5  u_ant7/u_fft.u_rotate6.im_sine[8]$_DFF_P_/QN -> scan_out[14]
-    u_ant7    SS hold       81.0  scan_in[15] -> u_ant7/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
-    u_ant7    FF hold       28.2  scan_in[15] -> u_ant7/u_power_log.i_lower_square[8]$_DFFE_PP_/SI
+    u_ant0    SS setup      99.5  u_ant0/u_fft.u_rotate6.re_cosine[10]$_DFF_P_/QN -> scan_out[0]
+    u_ant0    SS hold       80.0  scan_in[1] -> u_ant0/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant0    FF hold       35.9  scan_in[1] -> u_ant0/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant1    SS setup     149.2  scan_in[2] -> u_ant1/u_input_stage.in_i[6]$_DFF_P_/SI
+    u_ant1    SS hold       68.9  scan_in[3] -> u_ant1/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant1    FF hold       28.3  scan_in[3] -> u_ant1/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant2    SS setup     106.2  u_ant2/u_fft.u_rotate6.re_cosine[10]$_DFF_P_/QN -> scan_out[4]
+    u_ant2    SS hold       76.7  scan_in[5] -> u_ant2/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant2    FF hold       35.2  scan_in[5] -> u_ant2/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant3    SS setup     128.3  u_ant3/u_fft.u_rotate6.re_cosine[10]$_DFF_P_/QN -> scan_out[6]
+    u_ant3    SS hold       77.8  scan_in[7] -> u_ant3/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant3    FF hold       36.0  scan_in[7] -> u_ant3/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant4    SS setup     105.1  u_ant4/u_fft.u_rotate6.re_cosine[10]$_DFF_P_/QN -> scan_out[8]
+    u_ant4    SS hold       82.8  scan_in[9] -> u_ant4/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant4    FF hold       37.8  scan_in[9] -> u_ant4/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant5    SS setup     145.3  scan_in[10] -> u_ant5/u_input_stage.in_i[6]$_DFF_P_/SI
+    u_ant5    SS hold       73.0  scan_in[11] -> u_ant5/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant5    FF hold       31.3  scan_in[11] -> u_ant5/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant6    SS setup      91.8  u_ant6/u_fft.u_stage7.delay_im[0][2]$_DFF_P_/QN -> scan_out[13]
+    u_ant6    SS hold       80.8  scan_in[13] -> u_ant6/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant6    FF hold       37.9  scan_in[13] -> u_ant6/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant7    SS setup     101.0  u_ant7/u_fft.u_rotate6.re_cosine[10]$_DFF_P_/QN -> scan_out[14]
+    u_ant7    SS hold       81.6  scan_in[15] -> u_ant7/u_power_log.products_tag[2]$_DFFE_PP_/SI
+    u_ant7    FF hold       38.5  scan_in[15] -> u_ant7/u_power_log.products_tag[2]$_DFFE_PP_/SI
 
-The least setup slack is +12.6 ps, on the boundary from ``u_ant1``'s last
-scan flop to ``scan_out[3]`` in the functional mode, and the least FF hold
-+8.2 ps, inside the partition. In release 1.3 the least boundary setup was
-+83.7 ps (``u_ant6`` ``scan_out[13]``). The top's hold repair put five
-hold buffers on the output path behind ``u_ant1``'s ``scan_out[1]``, which
-took most of that margin (the top's routing stage report).
+The least setup slack is +34.5 ps, inside the partition, and the least
+boundary setup +91.8 ps, from ``u_ant6``'s last scan flop to
+``scan_out[13]`` in the functional mode. The least FF hold is +8.8 ps,
+inside the partition.
 
 Hand-off views
 --------------

@@ -304,3 +304,39 @@ The eleven runs now take 32.7 s with the machine busy, against 41.6 s for
 the bench before, and every draw at both levels catches the same mutants.
 The record Bench time gives the changes, each run's cycles and seconds, and
 the draws.
+
+Release 1.5
+-----------
+
+The repairs of ``runs/repair.rst`` changed the RTL, so both configured
+draws picked other mutants. Before the release run, with the repaired RTL
+and its bench (commit fdac946), the top caught 29 of 30 and 16 of 20, and
+the partition 30 of 30 and 18 of 20, both above their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changed
+     - Test or reason
+   * - top 25 (all)
+     - bit 4 of the FFT requantizer's saturation value in ``u_ant7``
+     - survivor, no input reaches the saturation (as 24 before)
+   * - top 94 (control)
+     - a trace register-file read enable stuck at 1
+     - survivor, extra reads whose data nothing uses (as before)
+   * - top 103 (control)
+     - ``~active`` taken out of the warm-up restart
+     - survivor, as 104 in "Review of release 1.2's bench"
+   * - top 105 (control)
+     - ``!stop_pending`` taken out of the end of a pending restart or release
+     - survivor, no output can change. Settling also needs every enabled partition's ``cmd_pending`` low, and a writer clears its ``stop_armed`` on the edge at which it drops ``cmd_pending``. No trigger is taken from the command's request to the end of settling, and the freeze latency count of a trigger just before the request ends within 15 cycles, while no writer takes the command before its applied frame has passed the FFT, at least 256 cycles after the issue
+   * - top 110 (control)
+     - a clock gate enable of the statistics unit stuck at 1
+     - survivor, only power changes (as before)
+   * - partition 92 (control)
+     - ``cmd_pending`` held a cycle after the writer has taken the command
+     - the partition's capture bench (``tests/unit/backend/tb_antenna_capture.sv``): ``stopped cleared a cycle before cmd_pending``. The top-level bench cannot see it, because the end of a pending command and the first trigger taken after it move by one cycle, which the interface does not fix, and sign-off refuses a bench that reads the partition's ports through the top. A check of that kind failed sign-off's ``design`` check (``fail bench/inside``) and was taken out
+   * - partition 103 (control)
+     - the trace write-back address loaded in every cycle
+     - survivor, as partition 100 in "Review of release 1.2's bench"

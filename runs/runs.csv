@@ -26,3 +26,6 @@ spares_first,chios_smon,first placed and routed run with 8 spare groups (12 gcel
 spares_release,smon_antenna,make signoff from a clean checkout at 73335e4 (SIGNOFF PASS; --release PASS; drop 0.51% VDD 0.54% VSS),36.8,0,8.2 (FF),0,0,20462 (die),spares.rst
 spares_release,chios_smon,make signoff from a clean checkout at 73335e4 (SIGNOFF PASS; drop 1.01% VDD 1.42% VSS at 40 um bumps),28.8,0,8.8 (FF),6 (after repair),0,188520 (die),spares.rst
 spares_release,both,flat timing of eight contexts at 73335e4,12.6,0,8.2 (FF),,,,spares.rst
+repair_release,smon_antenna,make signoff from a clean checkout at 2e02158 (SIGNOFF PASS; --release PASS; drop 0.62% VDD 0.55% VSS),31.8,0,0.8 (FF),2 (after repair),0,20563 (die),repair.rst
+repair_release,chios_smon,make signoff from a clean checkout at 2e02158 (SIGNOFF PASS; drop 1.14% VDD 1.47% VSS at 40 um bumps),75.9,0,6.7 (FF),2 (after repair),0,189386 (die),repair.rst
+repair_release,both,flat timing of eight contexts at 2e02158,34.5,0,8.8 (FF),,,,repair.rst

@@ -144,7 +144,18 @@ checks of ``make signoff`` on the same databases::
 The equivalence checker proved the routed partition equal to the RTL
 (``make equivalence-routed``, its log excerpt in ``tools/logs/``).
 
-RELEASE_CHECKS_PLACEHOLDER
+``signoff run --release`` ran at both levels in the same checkout, each
+with its own ``--out``, the partition's once its recorded run had ended
+(4 cores, 45 minutes) and the top's once its own had (5 cores, 53
+minutes)::
+
+    SIGNOFF PASS smon_antenna: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chios_smon: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make handoff`` in the same checkout read every view back with ``Result:
+PASS``. The top's constraints read back alone give setup +75.92 ps at SS
+and hold +6.70 ps at FF (``apb_pwdata[27]``), equal to sign-off. The spare
+lists hold 504 unused spares of the partition and 112 of the top.
 
 Before and after
 ----------------
@@ -255,7 +266,13 @@ cycle longer, which moves only the end of a pending command and the first
 trigger taken after it by one cycle; the partition's capture unit bench
 fails it, the top-level bench cannot.
 
-CI_PLACEHOLDER
+CI
+--
+
+CI (``.ci/run`` in a clean clone of commit c60f902, empty ``HOME``) passed
+its ten steps in 538 s, against 581 s for release 1.4's last commit. The
+top's mutants (538 s) set the length; the two benches took 96 s and
+101 s.
 
 Limits of the repairs
 ---------------------

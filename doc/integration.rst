@@ -130,7 +130,7 @@ delay. Version 2 is in use.
      - 80% / 178 ps
      - 68.75% / 278 ps
    * - frames
-     - ``frame_*``, ``trig``, ``trig_seq``, ``stop_armed``, ``stopped`` out
+     - ``frame_*``, ``trig``, ``trig_seq``, ``stop_armed``, ``stopped``, ``cmd_pending`` out
      - 80% / 178 ps
      - 68.75% / 278 ps
    * - readout

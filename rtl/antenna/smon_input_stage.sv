@@ -32,7 +32,7 @@ module smon_input_stage (
   output logic [3:0]  frame_clean,      // indexed by the frame tag's low bits
   output logic        frame_event,      // restart, release or enable applied at a frame start
   output logic        event_command,    // the event is a restart or release
-  output logic [2:0]  event_tag,        // tag of the frame sent next at the event
+  output logic [2:0]  event_tag,        // tag of the next tagged frame at the event
   output logic        command_waiting   // a restart or release not yet applied
 );
 
@@ -176,21 +176,27 @@ module smon_input_stage (
   end
 
   // FRAME TAG
-  // The tag counts the frames sent to the window and ignores restarts, so
+  // The tag counts the frames that leave the window and ignores restarts, so
   // that the units downstream can tell a frame from before a command from one
   // after it. Frames that are not sent leave it alone, because the pipeline
   // holds the frames in flight while the antenna is disabled.
+  // A dropped frame keeps the tag of the frame that it cut, which the window
+  // completes in its place. Tagged frames then start at least 256 valid
+  // samples apart, so a frame's clean entry and the writer's four-tag window
+  // stay its own until its last slot has left the FFT.
   logic       frame_sent;
+  logic       frame_tagged;
   logic [2:0] frame_tag;
   logic [2:0] next_tag;
 
-  assign frame_sent = frame_begin & frame_active;
-  assign next_tag   = frame_tag + 3'd1;
+  assign frame_sent   = frame_begin & frame_active;
+  assign frame_tagged = frame_sent & ~cut_start;
+  assign next_tag     = frame_tag + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_tag <= 3'd0;
-    end else if (frame_sent) begin
+    end else if (frame_tagged) begin
       frame_tag <= next_tag;
     end
   end
@@ -199,7 +205,7 @@ module smon_input_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_clean <= 4'd0;
-    end else if (frame_sent) begin
+    end else if (frame_tagged) begin
       frame_clean[next_tag[1:0]] <= 1'b0;
     end else if (frame_complete && good_frames == 2'd3) begin
       frame_clean[frame_tag[1:0]] <= 1'b1;
@@ -209,9 +215,10 @@ module smon_input_stage (
   // EVENTS
   // The writer learns of a command or an enable from an event, because the
   // frame at which it applies may be dropped or not sent and never reach the
-  // writer. The event's tag is that of the next frame sent. The enable event
-  // goes with the first frame sent after one that was not sent throughout,
-  // since frames from before the enable are still in the window and FFT.
+  // writer. The event carries the tag that the next tagged frame takes. The
+  // enable event goes with the first frame sent after one that was not sent
+  // throughout, since frames from before the enable are still in the window
+  // and FFT.
   logic enable_start;
   logic command_applied;
 
@@ -273,7 +280,7 @@ module smon_input_stage (
   always_ff @(posedge stream_clock) begin
     in_slot <= slot;
     in_seq  <= frame_begin ? next_sequence : sequence_number;
-    in_tag  <= frame_begin ? next_tag : frame_tag;
+    in_tag  <= frame_tagged ? next_tag : frame_tag;
     in_i    <= sample_i;
     in_q    <= sample_q;
   end

@@ -131,7 +131,8 @@ module tb_input_stage;
       begins = last_sof || (model_started && model_count == 0);
       // An early frame start drops the frame it begins, which is sent only if
       // the cut frame was, and leaves the commands pending. The tag counts
-      // the frames sent, and an event carries the tag of the next one.
+      // the frames sent that are not dropped, and an event carries the tag of
+      // the next one. A dropped frame keeps the tag of the frame it cut.
       if (begins) begin
         cut = misplaced && model_count != 0;
         restart_applied = !cut && model_restart_pending;
@@ -145,7 +146,7 @@ module tb_input_stage;
           model_frame_processed = enable;
         end
         expect_event_tag = (model_tag + 1) % 8;
-        if (model_frame_processed) begin
+        if (model_frame_processed && !cut) begin
           model_tag = (model_tag + 1) % 8;
           model_clean[model_tag % 4] = 0;
         end
@@ -254,6 +255,7 @@ module tb_input_stage;
   int record_tag[int];
   int record_event_tag[int];
   bit record_previous_clean[int];
+  bit [3:0] record_table[int];
   bit record_clean[int];
   int record_samples[int];
 
@@ -270,6 +272,7 @@ module tb_input_stage;
         record_event_tag[record_count] = frame_event ? int'(event_tag) : -1;
         record_previous_clean[record_count] = record_count > 0 && record_sent[record_count - 1]
                                               && frame_clean[record_tag[record_count - 1] % 4];
+        record_table[record_count]   = frame_clean;
         record_clean[record_count]   = 1'b0;
         record_samples[record_count] = 0;
         record_count++;
@@ -505,6 +508,41 @@ module tb_input_stage;
       $display("ERROR the restart's frame 0 clears the clean entry of frame 24");
     end
 
+    // Three early frame starts two samples apart. The dropped frames keep
+    // the tag of the cut frame, so the clean entry of the frame before it
+    // stays set until that frame's slot 0 has reached the statistics unit.
+    first = record_count;
+    for (int f = 0; f < 5; f++) begin
+      frame(256, 0);
+    end
+    for (int f = 0; f < 3; f++) begin
+      frame(2, 0);
+    end
+    frame(256, 0);
+    frame(256, 0);
+    frame(256, 0);
+    idle(3);
+    expect_record("clean frame before the early starts", first + 4, -1, 0, -1, 1, 256);
+    expect_record("cut frame of the early starts", first + 5, -1, 0, -1, 0, 2);
+    expect_record("last dropped frame of the early starts", first + 8, -1, 1, -1, 0, 256);
+    for (int index = first + 6; index <= first + 8; index++) begin
+      if (record_tag[index] != record_tag[first + 5]) begin
+        errors++;
+        $display("ERROR dropped frame %0d has tag %0d, the cut frame %0d", index, record_tag[index],
+                 record_tag[first + 5]);
+      end
+    end
+    if (record_tag[first + 9] != (record_tag[first + 5] + 1) % 8) begin
+      errors++;
+      $display("ERROR frame after the early starts has tag %0d, the cut frame %0d", record_tag[first + 9],
+               record_tag[first + 5]);
+    end
+    if (!record_table[first + 9][record_tag[first + 4] % 4]) begin
+      errors++;
+      $display("ERROR the early starts clear the clean entry of the frame before them (table %b)",
+               record_table[first + 9]);
+    end
+
     // reset in the middle of a frame
     frame(50, 0);
     rst_n = 0;
@@ -518,9 +556,9 @@ module tb_input_stage;
 
     $display("input stage: %0d samples out, %0d frame starts, %0d frame errors, %0d clean frames",
              samples_out, starts_seen, errors_seen, clean_frames);
-    if (errors_seen != 7) begin
+    if (errors_seen != 10) begin
       errors++;
-      $display("ERROR %0d frame errors, expected 7", errors_seen);
+      $display("ERROR %0d frame errors, expected 10", errors_seen);
     end
     if (clean_frames < 10) begin
       errors++;

@@ -265,7 +265,7 @@ module smon_antenna (
   );
 
   // SPECTROGRAM
-  logic [7:0]   frozen_seq;
+  logic [7:0]   stop_frame;
   logic [31:0]  slot_written;
   logic [31:0]  slot_clean;
   logic         spectrogram_active;
@@ -297,7 +297,7 @@ module smon_antenna (
     .stop_armed      (stop_armed),
     .stopped         (stopped),
     .cmd_pending     (cmd_pending),
-    .frozen_seq      (frozen_seq),
+    .stop_frame      (stop_frame),
     .slot_written    (slot_written),
     .slot_clean      (slot_clean),
     .read_active     (spectrogram_active),
@@ -322,7 +322,7 @@ module smon_antenna (
     .rd_data               (rd_data),
     .rd_header             (rd_header),
     .rd_last               (rd_last),
-    .frozen_seq            (frozen_seq),
+    .stop_frame            (stop_frame),
     .slot_written          (slot_written),
     .slot_clean            (slot_clean),
     .spectrogram_active    (spectrogram_active),

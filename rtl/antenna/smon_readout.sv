@@ -11,7 +11,7 @@ module smon_readout (
   output logic [63:0]  rd_data,
   output logic         rd_header,
   output logic         rd_last,
-  input  logic [7:0]   frozen_seq,
+  input  logic [7:0]   stop_frame,             // last stop frame received
   input  logic [31:0]  slot_written,
   input  logic [31:0]  slot_clean,
   output logic         spectrogram_active,
@@ -103,7 +103,7 @@ module smon_readout (
   item_t      issue;
   item_t      issue_late;        // trace header, two cycles ahead of its data
 
-  assign frame_seq             = frozen_seq - 8'd31 + 8'(frame_index);
+  assign frame_seq             = stop_frame - 8'd31 + 8'(frame_index);
   assign spectrogram_active    = state == SPECTROGRAM;
   assign spectrogram_read_slot = 5'(frame_seq);
   assign spectrogram_read_word = word_index;

@@ -20,7 +20,7 @@ module smon_spectrogram (
   output logic         stop_armed,
   output logic         stopped,
   output logic         cmd_pending,
-  output logic [7:0]   frozen_seq,        // stop frame of the last freeze
+  output logic [7:0]   stop_frame,        // last stop frame received
   output logic [31:0]  slot_written,
   output logic [31:0]  slot_clean,
   input  logic         read_active,       // readout of this buffer in progress
@@ -123,7 +123,6 @@ module smon_spectrogram (
   end
 
   // FREEZE INPUT REGISTER
-  logic [7:0] stop_frame;
   logic       frozen;
   logic       frozen_next;
   logic       freeze_now;
@@ -138,8 +137,12 @@ module smon_spectrogram (
     end
   end
 
+  // Every stop is taken, enabled or not, because the readout numbers the
+  // slots from it as the top numbers the headers from STOP_FRAME.
   always_ff @(posedge clk) begin
-    if (stop_valid) begin
+    if (!rst_n) begin
+      stop_frame <= 8'd0;
+    end else if (stop_valid) begin
       stop_frame <= stop_seq;
     end
   end
@@ -176,14 +179,6 @@ module smon_spectrogram (
       frozen <= 1'b0;
     end else begin
       frozen <= frozen_next;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      frozen_seq <= '0;
-    end else if (freeze_now) begin
-      frozen_seq <= stop_frame;
     end
   end
 

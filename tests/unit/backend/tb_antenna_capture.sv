@@ -475,6 +475,42 @@ module tb_antenna_capture;
     end_case();
   endtask
 
+  // After a capture on frame 37 and a release, the partition writes from
+  // frame 40 and is disabled in frame 50. The next stop, on frame 71,
+  // finds it disabled, and its readout is numbered from that stop: frames
+  // 40 to 47 read as written and frames from 52 on as not written.
+  task automatic case_disabled_at_freeze();
+    logic [63:0] headers[32];
+
+    begin_case("partition disabled at the freeze");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(36);
+    deliver_stop(37);
+    wait_start(39);
+    repeat (128) @(negedge clk);
+    pulse_release();
+    wait_start(50);
+    repeat (60) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    wait_start(71);
+    deliver_stop(71);
+    repeat (60) @(negedge clk);
+    read_headers(headers);
+    for (int k = 0; k < 32; k++) begin
+      if (headers[k][7:0] != 8'(40 + k)) begin
+        fail($sformatf("packet %0d: header %h, expected frame %0d", k, headers[k], 40 + k));
+      end
+    end
+    for (int seq = 40; seq <= 47; seq++) begin
+      expect_written(headers, 71, seq, 1'b1);
+    end
+    for (int seq = 52; seq <= 71; seq++) begin
+      expect_written(headers, 71, seq, 1'b0);
+    end
+    end_case();
+  endtask
+
   // The stop frame 0x26 and the frame after it are dropped. The slot of 0x27
   // holds frame 7, which belongs to the capture.
   task automatic case_dropped_after_stop();
@@ -547,6 +583,7 @@ module tb_antenna_capture;
     case_restart_after_24();
     case_dropped_after_stop();
     case_late_stop();
+    case_disabled_at_freeze();
 
     if (takes_seen == 0) begin
       fail("no command was taken by a stopped writer, so the take check saw nothing");

@@ -466,8 +466,8 @@ module tb_antenna_smoke;
                        dut.slot_clean[slot], model.written[slot], model.clean_flag[slot]));
       end
     end
-    if (!stopped || !model.stopped || dut.frozen_seq != 8'(stop_frame)) begin
-      fail($sformatf("%s: stopped %0d, model %0d, frozen frame %0d", step, stopped, model.stopped, dut.frozen_seq));
+    if (!stopped || !model.stopped || dut.stop_frame != 8'(stop_frame)) begin
+      fail($sformatf("%s: stopped %0d, model %0d, frozen frame %0d", step, stopped, model.stopped, dut.stop_frame));
     end
   endtask
 
@@ -627,9 +627,9 @@ module tb_antenna_smoke;
       end
     join
     repeat (20) @(negedge clk);
-    if (!stopped || stop_armed || dut.frozen_seq != 8'd16 || late_writes != 0 || !stop_seen) begin
+    if (!stopped || stop_armed || dut.stop_frame != 8'd16 || late_writes != 0 || !stop_seen) begin
       fail($sformatf("late stop: stopped %0d, frozen frame %0d, %0d words of frame 17 written",
-                     stopped, dut.frozen_seq, late_writes));
+                     stopped, dut.stop_frame, late_writes));
     end
 
     // MISPLACED FRAME STARTS

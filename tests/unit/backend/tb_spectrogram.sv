@@ -20,7 +20,7 @@ module tb_spectrogram;
   logic         stop_armed;
   logic         stopped;
   logic         cmd_pending;
-  logic [7:0]   frozen_seq;
+  logic [7:0]   stop_frame;
   logic [31:0]  slot_written;
   logic [31:0]  slot_clean;
   logic         read_ready;
@@ -50,7 +50,7 @@ module tb_spectrogram;
     .stop_armed      (stop_armed),
     .stopped         (stopped),
     .cmd_pending     (cmd_pending),
-    .frozen_seq     (frozen_seq),
+    .stop_frame     (stop_frame),
     .slot_written   (slot_written),
     .slot_clean     (slot_clean),
     .read_active    (1'b0),
@@ -84,6 +84,7 @@ module tb_spectrogram;
   bit reference_armed = 1'b0;
   int reference_stop = 0;
   int reference_frozen_seq = 0;
+  int reference_stop_frame = 0;
   int reference_last = -1;
   bit reference_event = 1'b0;
   bit reference_command = 1'b0;
@@ -157,6 +158,7 @@ module tb_spectrogram;
   endfunction
 
   function automatic void reference_stop_arrives(int seq);
+    reference_stop_frame = seq;
     if (!reference_frozen) begin
       reference_armed = 1'b1;
       reference_stop  = seq;
@@ -172,9 +174,9 @@ module tb_spectrogram;
       end
     end
     if (stopped != (reference_frozen || !enable) || stop_armed != reference_armed
-        || (reference_frozen && frozen_seq != 8'(reference_frozen_seq))) begin
-      fail($sformatf("%s: stopped %0d armed %0d frozen frame %0d, expected %0d %0d %0d", step, stopped,
-                     stop_armed, frozen_seq, reference_frozen, reference_armed, reference_frozen_seq));
+        || stop_frame != 8'(reference_stop_frame)) begin
+      fail($sformatf("%s: stopped %0d armed %0d stop frame %0d, expected %0d %0d %0d", step, stopped,
+                     stop_armed, stop_frame, reference_frozen, reference_armed, reference_stop_frame));
     end
     if (cmd_pending != (reference_command || command_waiting)) begin
       fail($sformatf("%s: cmd_pending %0d, expected %0d", step, cmd_pending, reference_command || command_waiting));
@@ -340,7 +342,7 @@ module tb_spectrogram;
     send_frame(48, 1'b0, 100, 49);
     send_frame(50, 1'b0);
     expect_unwritten(50);
-    if (!stopped || frozen_seq != 8'd49 || slot_written[17] || !slot_written[18]) begin
+    if (!stopped || stop_frame != 8'd49 || slot_written[17] || !slot_written[18]) begin
       fail("stop on dropped frame 49");
     end
 
@@ -371,7 +373,7 @@ module tb_spectrogram;
     if (words_written[61] != 16) begin
       fail($sformatf("frame 61: %0d words written", words_written[61]));
     end
-    if (!stopped || frozen_seq != 8'd59 || slot_written[28] || slot_written[29] || !slot_written[27]) begin
+    if (!stopped || stop_frame != 8'd59 || slot_written[28] || slot_written[29] || !slot_written[27]) begin
       fail("slots of frames 60 and 61 written after the stop frame 59");
     end
 
@@ -397,7 +399,7 @@ module tb_spectrogram;
     end
     send_frame(46, 1'b1);
     expect_unwritten(46);
-    if (!stopped || frozen_seq != 8'd44 || slot_written[12] || !slot_written[13]) begin
+    if (!stopped || stop_frame != 8'd44 || slot_written[12] || !slot_written[13]) begin
       fail($sformatf("stop on dropped frame 44: stopped %0d, slot 12 written %0d, slot 13 written %0d", stopped,
                      slot_written[12], slot_written[13]));
     end

@@ -268,6 +268,7 @@ module smon_antenna (
   logic [7:0]   stop_frame;
   logic [31:0]  slot_written;
   logic [31:0]  slot_clean;
+  logic [31:0][2:0] slot_lap;
   logic         spectrogram_active;
   logic         spectrogram_ready;
   logic         spectrogram_read_en;
@@ -277,36 +278,39 @@ module smon_antenna (
   logic [127:0] spectrogram_data_high;
 
   smon_spectrogram u_spectrogram (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .scan_en         (scan_en),
-    .log_valid       (log_valid),
-    .log_valid_next  (log_valid_next),
-    .log_slot        (log_slot),
-    .log_seq         (log_seq),
-    .log_tag         (log_tag),
-    .log_power       (log_power),
-    .frame_clean     (frame_clean),
-    .frame_event     (frame_event),
-    .event_command   (event_command),
-    .event_tag       (event_tag),
-    .command_waiting (command_waiting),
-    .enable          (enable),
-    .stop_valid      (stop_valid),
-    .stop_seq        (stop_seq),
-    .stop_armed      (stop_armed),
-    .stopped         (stopped),
-    .cmd_pending     (cmd_pending),
-    .stop_frame      (stop_frame),
-    .slot_written    (slot_written),
-    .slot_clean      (slot_clean),
-    .read_active     (spectrogram_active),
-    .read_ready      (spectrogram_ready),
-    .read_en         (spectrogram_read_en),
-    .read_slot       (spectrogram_read_slot),
-    .read_word       (spectrogram_read_word),
-    .read_data_low   (spectrogram_data_low),
-    .read_data_high  (spectrogram_data_high)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
+    .log_valid         (log_valid),
+    .log_valid_next    (log_valid_next),
+    .log_slot          (log_slot),
+    .log_seq           (log_seq),
+    .log_tag           (log_tag),
+    .log_power         (log_power),
+    .frame_clean       (frame_clean),
+    .frame_event       (frame_event),
+    .event_command     (event_command),
+    .event_tag         (event_tag),
+    .command_waiting   (command_waiting),
+    .enable            (enable),
+    .input_frame_start (frame_start),
+    .input_frame_seq   (frame_seq[5:0]),
+    .stop_valid        (stop_valid),
+    .stop_seq          (stop_seq),
+    .stop_armed        (stop_armed),
+    .stopped           (stopped),
+    .cmd_pending       (cmd_pending),
+    .stop_frame        (stop_frame),
+    .slot_written      (slot_written),
+    .slot_clean        (slot_clean),
+    .slot_lap          (slot_lap),
+    .read_active       (spectrogram_active),
+    .read_ready        (spectrogram_ready),
+    .read_en           (spectrogram_read_en),
+    .read_slot         (spectrogram_read_slot),
+    .read_word         (spectrogram_read_word),
+    .read_data_low     (spectrogram_data_low),
+    .read_data_high    (spectrogram_data_high)
   );
 
   // READOUT
@@ -325,6 +329,7 @@ module smon_antenna (
     .stop_frame            (stop_frame),
     .slot_written          (slot_written),
     .slot_clean            (slot_clean),
+    .slot_lap              (slot_lap),
     .spectrogram_active    (spectrogram_active),
     .spectrogram_ready     (spectrogram_ready),
     .spectrogram_read_en   (spectrogram_read_en),

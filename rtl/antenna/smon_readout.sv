@@ -14,6 +14,7 @@ module smon_readout (
   input  logic [7:0]   stop_frame,             // last stop frame received
   input  logic [31:0]  slot_written,
   input  logic [31:0]  slot_clean,
+  input  logic [31:0][2:0] slot_lap,
   output logic         spectrogram_active,
   input  logic         spectrogram_ready,
   output logic         spectrogram_read_en,
@@ -119,7 +120,7 @@ module smon_readout (
         if (phase == 2'd0) begin
           issue.valid   = space_one;
           issue.kind    = ITEM_HEADER;
-          issue.written = slot_written[frame_seq[4:0]];
+          issue.written = slot_written[frame_seq[4:0]] & (slot_lap[frame_seq[4:0]] == frame_seq[7:5]);
           issue.clean   = slot_clean[frame_seq[4:0]];
           issue.seq     = frame_seq;
         end else if (phase == 2'd1) begin

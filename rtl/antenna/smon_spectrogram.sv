@@ -15,6 +15,8 @@ module smon_spectrogram (
   input  logic [2:0]   event_tag,         // tag of the first frame after the event
   input  logic         command_waiting,   // a restart or release not yet applied at the input stage
   input  logic         enable,
+  input  logic         input_frame_start, // frame start at the input stage
+  input  logic [5:0]   input_frame_seq,
   input  logic         stop_valid,        // partition port, not registered
   input  logic [7:0]   stop_seq,          // partition port, not registered
   output logic         stop_armed,
@@ -23,6 +25,7 @@ module smon_spectrogram (
   output logic [7:0]   stop_frame,        // last stop frame received
   output logic [31:0]  slot_written,
   output logic [31:0]  slot_clean,
+  output logic [31:0][2:0] slot_lap,      // frame number bits 7 to 5 of each slot's frame
   input  logic         read_active,       // readout of this buffer in progress
   output logic         read_ready,        // reads may be issued in this cycle
   input  logic         read_en,
@@ -37,13 +40,14 @@ module smon_spectrogram (
   logic gated_clk;
   logic enable_seen;
   logic event_pending;
+  logic stale_stop_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
       gate_enable <= log_valid_next | log_valid | (enable ^ enable_seen) | read_active
-                   | frame_event | (event_pending & ~enable);
+                   | frame_event | (event_pending & ~enable) | stale_stop_next;
     end
   end
 
@@ -190,67 +194,66 @@ module smon_spectrogram (
     end
   end
 
-  // SKIPPED FRAMES
-  // The window drops a frame that cuts the previous one short, and an early
-  // start inside that frame drops the next one as well. Their slots still
-  // hold older frames, which must not be read out under the new numbers. A
-  // frozen buffer keeps its flags, and so do the slots of skipped frames after
-  // a stop frame that has passed, because they hold frames of the capture.
-  logic [7:0]  last_frame;       // frame before the current one until its first word ends
-  logic [7:0]  skipped_count;
-  logic [7:0]  cleared_count;
-  logic        frame_skipped;
-  logic [31:0] skipped_slots;
+  // IDLE WRITER
+  // Frame numbers come round after 256 frames, so a slot of a writer that
+  // has written nothing for that long can match the readout's frame again.
+  // A writer that has passed two frame numbers divisible by 64 since its
+  // last frame holds none of the 32 frames up to a stop frame that reaches
+  // it then, so that stop clears every written flag.
+  logic [1:0] idle_laps;
+  logic       frame_written;
+  logic       stale_stop;
 
-  always_ff @(posedge gated_clk) begin
-    if (log_valid & (log_slot == 8'd15)) begin
-      last_frame <= log_seq;
+  assign frame_written   = word_write & last_word;
+  assign stale_stop_next = stop_valid & (idle_laps == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_laps <= 2'd0;
+    end else if (frame_written) begin
+      idle_laps <= 2'd0;
+    end else if (input_frame_start && input_frame_seq == 6'd0 && idle_laps != 2'd2) begin
+      idle_laps <= idle_laps + 2'd1;
     end
   end
 
-  assign skipped_count = log_seq - last_frame - 8'd1;
-  assign frame_skipped = frame_start & ~frozen & (skipped_count != 8'd0);
-  assign cleared_count = ~stop_passed ? skipped_count :
-                         (stop_distance <= skipped_count) ? skipped_count + 8'd1 - stop_distance : 8'd0;
-
-  always_comb begin
-    for (int slot = 0; slot < 32; slot++) begin
-      skipped_slots[slot] = {3'd0, 5'(slot) - last_frame[4:0] - 5'd1} < cleared_count;
-    end
-  end
-
-  // LATE STOP
-  // Frames written after a stop frame that arrived late are in the buffer
-  // under numbers that the readout gives to older frames, so their slots are
-  // marked not written at the freeze.
-  logic [7:0]  late_count;
-  logic [31:0] late_slots;
-
-  assign late_count = last_frame - stop_frame;
-
-  always_comb begin
-    for (int slot = 0; slot < 32; slot++) begin
-      late_slots[slot] = ~late_count[7] & ({3'd0, 5'(slot) - stop_frame[4:0] - 5'd1} < late_count);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_stop <= 1'b0;
+    end else begin
+      stale_stop <= stale_stop_next;
     end
   end
 
   // SLOT FLAGS
+  // A slot keeps the lap of the frame last written into it, and the readout
+  // compares it with the lap of the frame that it reads, so that a slot
+  // passed over by dropped frames, or written after the stop frame, reads as
+  // not written.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       slot_written <= '0;
       slot_clean   <= '0;
     end else if (event_take | enable_rise) begin
       slot_written <= '0;
-    end else if (frame_skipped) begin
-      slot_written <= slot_written & ~skipped_slots;
-    end else if (word_end & stop_behind) begin
-      slot_written <= slot_written & ~late_slots;
-    end else if (word_write & first_word) begin
-      slot_written[frame_slot] <= 1'b0;
-      slot_clean[frame_slot]   <= 1'b0;
-    end else if (word_write & last_word) begin
-      slot_written[frame_slot] <= 1'b1;
-      slot_clean[frame_slot]   <= clean_copy;
+    end else begin
+      if (stale_stop) begin
+        slot_written <= '0;
+      end
+      if (word_write & first_word) begin
+        slot_written[frame_slot] <= 1'b0;
+        slot_clean[frame_slot]   <= 1'b0;
+      end
+      if (frame_written) begin
+        slot_written[frame_slot] <= 1'b1;
+        slot_clean[frame_slot]   <= clean_copy;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (frame_written) begin
+      slot_lap[frame_slot] <= log_seq[7:5];
     end
   end
 

@@ -116,20 +116,26 @@ module tb_antenna_capture;
   end
 
   // SOURCE
-  // Frame starts every 256 valid samples, and an extra early frame start at
-  // a given count of a given source frame. Aligned starts go on regardless.
+  // Frame starts every 256 valid samples, and extra early frame starts at
+  // given counts of given source frames. Aligned starts go on regardless.
   bit source_on = 1'b0;
   int source_count = 0;
   int source_frame = 0;
   int early_frame = -1;
   int early_count = 0;
+  bit early_starts[int];    // source frame x 256 + count
+
+  task automatic add_early(input int frame, input int count);
+    early_starts[256 * frame + count] = 1'b1;
+  endtask
 
   always @(negedge clk) begin
     rx_valid = 1'b0;
     rx_sof   = 1'b0;
     if (source_on) begin
       rx_valid = 1'b1;
-      rx_sof   = (source_count == 0) || (source_frame == early_frame && source_count == early_count);
+      rx_sof   = (source_count == 0) || (source_frame == early_frame && source_count == early_count)
+                 || early_starts.exists(256 * source_frame + source_count);
       rx_i     = 12'($urandom);
       rx_q     = 12'($urandom);
       source_count++;
@@ -217,6 +223,7 @@ module tb_antenna_capture;
   task automatic reset_partition();
     source_on   = 1'b0;
     early_frame = -1;
+    early_starts.delete();
     repeat (3) @(negedge clk);
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
@@ -475,6 +482,33 @@ module tb_antenna_capture;
     end_case();
   endtask
 
+  // Frame 40 is cut at count 150, and the aligned start cuts 41, so 41 and
+  // 42 are dropped. The stop on frame 40 reaches the writer in frame 43,
+  // after the first word. Slots 9 and 10 still hold frames 9 and 10 of the
+  // capture, and slot 11 holds frame 43.
+  task automatic case_stop_after_skip();
+    logic [63:0] headers[32];
+
+    begin_case("stop that arrives after dropped frames were passed over");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(40);
+    add_early(source_frame, 150);
+    wait (dut.log_valid && dut.log_seq == 8'd43 && dut.log_slot == 8'd100);
+    deliver_stop(40);
+    wait_start(45);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped");
+    end
+    read_headers(headers);
+    expect_written(headers, 40, 9, 1'b1);
+    expect_written(headers, 40, 10, 1'b1);
+    expect_written(headers, 40, 11, 1'b0);
+    expect_written(headers, 40, 40, 1'b1);
+    end_case();
+  endtask
+
   // After a capture on frame 37 and a release, the partition writes from
   // frame 40 and is disabled in frame 50. The next stop, on frame 71,
   // finds it disabled, and its readout is numbered from that stop: frames
@@ -583,6 +617,7 @@ module tb_antenna_capture;
     case_restart_after_24();
     case_dropped_after_stop();
     case_late_stop();
+    case_stop_after_skip();
     case_disabled_at_freeze();
 
     if (takes_seen == 0) begin

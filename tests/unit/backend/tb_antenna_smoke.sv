@@ -459,10 +459,17 @@ module tb_antenna_smoke;
     cfg_write(5, tone_slot % 128);
   endtask
 
+  // A slot reads as written when its flag is set and it holds the frame that
+  // the readout of this stop frame reads from it.
   task automatic check_flags(input string step, input int stop_frame);
+    int  seq;
+    bit  readable;
+
     for (int slot = 0; slot < 32; slot++) begin
-      if (dut.slot_written[slot] != model.written[slot] || dut.slot_clean[slot] != model.clean_flag[slot]) begin
-        fail($sformatf("%s: slot %0d written %0d clean %0d, model %0d %0d", step, slot, dut.slot_written[slot],
+      seq      = (stop_frame - ((stop_frame - slot) & 31)) & 255;
+      readable = dut.slot_written[slot] && dut.slot_lap[slot] == 3'(seq >> 5);
+      if (readable != model.written[slot] || dut.slot_clean[slot] != model.clean_flag[slot]) begin
+        fail($sformatf("%s: slot %0d reads written %0d clean %0d, model %0d %0d", step, slot, readable,
                        dut.slot_clean[slot], model.written[slot], model.clean_flag[slot]));
       end
     end

@@ -1,4 +1,4 @@
-// Unit testbench of the spectrogram writer: slot flags, skipped frames, stop rules and events.
+// Unit testbench of the spectrogram writer: slot flags and laps, stop rules, idle writer and events.
 module tb_spectrogram;
 
   logic         clk = 1'b0;
@@ -15,6 +15,8 @@ module tb_spectrogram;
   logic [2:0]   event_tag = '0;
   logic         command_waiting = 1'b0;
   logic         enable = 1'b1;
+  logic         input_frame_start = 1'b0;
+  logic [5:0]   input_frame_seq = '0;
   logic         stop_valid = 1'b0;
   logic [7:0]   stop_seq = '0;
   logic         stop_armed;
@@ -23,6 +25,7 @@ module tb_spectrogram;
   logic [7:0]   stop_frame;
   logic [31:0]  slot_written;
   logic [31:0]  slot_clean;
+  logic [31:0][2:0] slot_lap;
   logic         read_ready;
   logic [127:0] read_data_low;
   logic [127:0] read_data_high;
@@ -30,36 +33,39 @@ module tb_spectrogram;
   always #5 clk = ~clk;
 
   smon_spectrogram dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .log_valid      (log_valid),
-    .log_valid_next (log_valid_next),
-    .log_slot       (log_slot),
-    .log_seq         (log_seq),
-    .log_tag         (log_tag),
-    .log_power       (log_power),
-    .frame_clean     (frame_clean),
-    .frame_event     (frame_event),
-    .event_command   (event_command),
-    .event_tag       (event_tag),
-    .command_waiting (command_waiting),
-    .enable          (enable),
-    .stop_valid      (stop_valid),
-    .stop_seq        (stop_seq),
-    .stop_armed      (stop_armed),
-    .stopped         (stopped),
-    .cmd_pending     (cmd_pending),
-    .stop_frame     (stop_frame),
-    .slot_written   (slot_written),
-    .slot_clean     (slot_clean),
-    .read_active    (1'b0),
-    .read_ready     (read_ready),
-    .read_en        (1'b0),
-    .read_slot      (5'd0),
-    .read_word      (4'd0),
-    .read_data_low  (read_data_low),
-    .read_data_high (read_data_high)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (1'b0),
+    .log_valid         (log_valid),
+    .log_valid_next    (log_valid_next),
+    .log_slot          (log_slot),
+    .log_seq           (log_seq),
+    .log_tag           (log_tag),
+    .log_power         (log_power),
+    .frame_clean       (frame_clean),
+    .frame_event       (frame_event),
+    .event_command     (event_command),
+    .event_tag         (event_tag),
+    .command_waiting   (command_waiting),
+    .enable            (enable),
+    .input_frame_start (input_frame_start),
+    .input_frame_seq   (input_frame_seq),
+    .stop_valid        (stop_valid),
+    .stop_seq          (stop_seq),
+    .stop_armed        (stop_armed),
+    .stopped           (stopped),
+    .cmd_pending       (cmd_pending),
+    .stop_frame        (stop_frame),
+    .slot_written      (slot_written),
+    .slot_clean        (slot_clean),
+    .slot_lap          (slot_lap),
+    .read_active       (1'b0),
+    .read_ready        (read_ready),
+    .read_en           (1'b0),
+    .read_slot         (5'd0),
+    .read_word         (4'd0),
+    .read_data_low     (read_data_low),
+    .read_data_high    (read_data_high)
   );
 
   int errors = 0;
@@ -73,19 +79,19 @@ module tb_spectrogram;
 
   // REFERENCE
   // Frame-level rules. A held event is taken at the first frame start whose
-  // tag is not behind it, or at once while disabled. A frame start clears the
-  // flags of frames that never arrived, up to a stop frame that has passed,
-  // unless the writer is frozen. The first word stops the writer when the
-  // stop frame has passed and clears the slots of frames written after it.
-  // The last word sets the flags and stops the writer on the stop frame.
+  // tag is not behind it, or at once while disabled. The first word stops
+  // the writer when the stop frame has passed, and otherwise clears the
+  // slot's flags. The last word sets the flags and the slot's lap and stops
+  // the writer on the stop frame. A stop that reaches a writer that has seen
+  // two frame numbers divisible by 64 since its last frame clears every
+  // written flag.
   bit reference_written[32];
   bit reference_clean[32];
+  int reference_lap[32];
   bit reference_frozen = 1'b0;
   bit reference_armed = 1'b0;
   int reference_stop = 0;
-  int reference_frozen_seq = 0;
-  int reference_stop_frame = 0;
-  int reference_last = -1;
+  int reference_idle = 0;
   bit reference_event = 1'b0;
   bit reference_command = 1'b0;
   int reference_event_tag = 0;
@@ -105,38 +111,15 @@ module tb_spectrogram;
   endfunction
 
   function automatic void reference_first_word(int seq, int tag);
-    int skipped;
-    int cleared;
     int distance;
-    int previous;
 
-    previous = reference_last;
     if (reference_event && ((tag - reference_event_tag) & 7) < 4) begin
       reference_take();
-    end else if (!reference_frozen && reference_last >= 0) begin
-      skipped  = (seq - reference_last - 1) & 255;
-      cleared  = skipped;
-      distance = (seq - reference_stop) & 255;
-      if (reference_armed && distance >= 1 && distance < 128) begin
-        cleared = distance <= skipped ? skipped + 1 - distance : 0;
-      end
-      for (int k = 1; k <= cleared && k <= 32; k++) begin
-        reference_written[(reference_last + k) % 32] = 1'b0;
-      end
     end
-    reference_last = seq;
-
     distance = (seq - reference_stop) & 255;
     if (!reference_frozen && reference_armed && distance >= 1 && distance < 128) begin
-      reference_frozen     = 1'b1;
-      reference_armed      = 1'b0;
-      reference_frozen_seq = reference_stop;
-      if (previous >= 0) begin
-        distance = (previous - reference_stop) & 255;
-        for (int k = 1; k <= distance && distance < 128 && k <= 32; k++) begin
-          reference_written[(reference_stop + k) % 32] = 1'b0;
-        end
-      end
+      reference_frozen = 1'b1;
+      reference_armed  = 1'b0;
     end
     if (!reference_frozen) begin
       reference_written[seq % 32] = 1'b0;
@@ -150,33 +133,56 @@ module tb_spectrogram;
     end
     reference_written[seq % 32] = 1'b1;
     reference_clean[seq % 32]   = clean;
+    reference_lap[seq % 32]     = (seq >> 5) & 7;
+    reference_idle              = 0;
     if (reference_armed && reference_stop == seq) begin
-      reference_frozen     = 1'b1;
-      reference_armed      = 1'b0;
-      reference_frozen_seq = reference_stop;
+      reference_frozen = 1'b1;
+      reference_armed  = 1'b0;
     end
   endfunction
 
   function automatic void reference_stop_arrives(int seq);
-    reference_stop_frame = seq;
+    reference_stop = seq;
     if (!reference_frozen) begin
       reference_armed = 1'b1;
-      reference_stop  = seq;
+    end
+    if (reference_idle >= 2) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        reference_written[slot] = 1'b0;
+      end
     end
   endfunction
 
+  // The frame that the readout of the last stop frame reads from a slot.
+  function automatic int read_frame(input int slot);
+    return (int'(stop_frame) - ((int'(stop_frame) - slot) & 31)) & 255;
+  endfunction
+
+  // What the readout of the last stop frame shows for frame seq.
+  function automatic bit reads_written(input int seq);
+    return slot_written[seq % 32] && slot_lap[seq % 32] == 3'(seq >> 5);
+  endfunction
+
   task automatic compare(input string step);
+    int seq;
+
     for (int slot = 0; slot < 32; slot++) begin
       if (slot_written[slot] != reference_written[slot]
-          || (reference_written[slot] && slot_clean[slot] != reference_clean[slot])) begin
-        fail($sformatf("%s: slot %0d written %0d clean %0d, expected written %0d clean %0d", step, slot,
-                       slot_written[slot], slot_clean[slot], reference_written[slot], reference_clean[slot]));
+          || (reference_written[slot] && (slot_clean[slot] != reference_clean[slot]
+                                          || slot_lap[slot] != 3'(reference_lap[slot])))) begin
+        fail($sformatf("%s: slot %0d written %0d clean %0d lap %0d, expected written %0d clean %0d lap %0d", step,
+                       slot, slot_written[slot], slot_clean[slot], slot_lap[slot], reference_written[slot],
+                       reference_clean[slot], reference_lap[slot]));
+      end
+      seq = read_frame(slot);
+      if (reads_written(seq) != (reference_written[slot] && reference_lap[slot] == ((seq >> 5) & 7))) begin
+        fail($sformatf("%s: frame %0d reads written %0d", step, seq, reads_written(seq)));
       end
     end
     if (stopped != (reference_frozen || !enable) || stop_armed != reference_armed
-        || stop_frame != 8'(reference_stop_frame)) begin
+        || stop_frame != 8'(reference_stop)) begin
       fail($sformatf("%s: stopped %0d armed %0d stop frame %0d, expected %0d %0d %0d", step, stopped,
-                     stop_armed, stop_frame, reference_frozen, reference_armed, reference_stop_frame));
+                     stop_armed, stop_frame, reference_frozen, reference_armed, reference_stop));
     end
     if (cmd_pending != (reference_command || command_waiting)) begin
       fail($sformatf("%s: cmd_pending %0d, expected %0d", step, cmd_pending, reference_command || command_waiting));
@@ -192,9 +198,32 @@ module tb_spectrogram;
     end
   end
 
+  // INPUT FRAME STARTS
+  // The input stage reports every frame start, dropped and unsent frames
+  // included, about a frame before the frame reaches the writer.
+  int input_seq = 0;
+
+  task automatic input_start(input int seq);
+    @(negedge clk);
+    input_frame_start = 1'b1;
+    input_frame_seq   = 6'(seq);
+    input_seq         = seq & 255;
+    if (seq % 64 == 0 && reference_idle < 2) begin
+      reference_idle++;
+    end
+    @(negedge clk);
+    input_frame_start = 1'b0;
+  endtask
+
+  task automatic input_frames(input int frames);
+    repeat (frames) begin
+      input_start((input_seq + 1) & 255);
+    end
+  endtask
+
   // EVENTS
   // The input stage sends an event at a frame start with the tag of the next
-  // frame sent, about a frame before that frame reaches the writer.
+  // tagged frame, about a frame before that frame reaches the writer.
   task automatic send_event(input bit command, input int tag);
     @(negedge clk);
     frame_event   = 1'b1;
@@ -212,19 +241,28 @@ module tb_spectrogram;
     event_command = 1'b0;
   endtask
 
-  // A disabled writer takes a held event within a few cycles.
+  // A disabled writer takes a held event within a few cycles, and an enable
+  // clears every written flag.
+  bit enable_seen = 1'b1;
+
   always @(negedge clk) begin
     if (rst_n && !enable && reference_event) begin
       reference_take();
     end
+    if (rst_n && enable && !enable_seen) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        reference_written[slot] = 1'b0;
+      end
+    end
+    enable_seen = enable;
   end
 
   // LOG STREAM
-  // Tags count the frames sent, so a skipped frame number moves the tag as
-  // well, and a restart moves it by one. A stop or an event for the next frame
-  // can be delivered at a given slot of the frame.
+  // Every frame that reaches the writer takes the next tag. Dropped frames
+  // keep the tag of the frame they cut and never arrive, so a skipped frame
+  // number leaves the tag alone. A stop or an event for the next frame can be
+  // delivered at a given slot of the frame.
   int stream_tag = 0;
-  int stream_seq = 0;
 
   task automatic send_frame(input int seq, input bit clean, input int stop_slot = -1, input int stop = 0,
                             input int event_slot = -1, input bit command = 1'b0, input bit restart = 1'b0,
@@ -233,9 +271,15 @@ module tb_spectrogram;
     int slot;
     int tag;
 
-    tag        = restart ? stream_tag + 1 : stream_tag + ((seq - stream_seq) & 255);
-    stream_tag = tag;
-    stream_seq = seq;
+    if (restart) begin
+      input_start(seq);
+    end else begin
+      while (input_seq != seq) begin
+        input_frames(1);
+      end
+    end
+    stream_tag = stream_tag + 1;
+    tag        = stream_tag;
 
     @(negedge clk);
     frame_clean[tag % 4] = clean;
@@ -304,6 +348,13 @@ module tb_spectrogram;
     end
   endtask
 
+  task automatic expect_reads(input string step, input int seq, input bit written);
+    if (reads_written(seq) != written) begin
+      fail($sformatf("%s: frame %0d reads written %0d under stop frame %0d, expected %0d", step, seq,
+                     reads_written(seq), stop_frame, written));
+    end
+  endtask
+
   // A command waits at the input stage, then comes as an event.
   task automatic command_at_input(input int tag);
     @(negedge clk);
@@ -329,29 +380,32 @@ module tb_spectrogram;
       send_frame(frame, frame >= 4);
     end
 
-    // one dropped frame, then two in a row
+    // One dropped frame, then two in a row. Their slots keep frames 10, 13
+    // and 14, which the readout of a later stop frame does not take for
+    // frames 42, 45 and 46.
     send_frame(41, 1'b1);
     send_frame(43, 1'b0);
     send_frame(44, 1'b0);
     send_frame(47, 1'b0);
-    if (slot_written[10] || slot_written[13] || slot_written[14] || !slot_written[12]) begin
-      fail("slots of dropped frames 42, 45 and 46");
-    end
 
     // a dropped stop frame stops the writer before the next frame's first word
     send_frame(48, 1'b0, 100, 49);
     send_frame(50, 1'b0);
     expect_unwritten(50);
-    if (!stopped || stop_frame != 8'd49 || slot_written[17] || !slot_written[18]) begin
+    if (!stopped || stop_frame != 8'd49) begin
       fail("stop on dropped frame 49");
     end
+    expect_reads("stop on dropped frame 49", 42, 1'b0);
+    expect_reads("stop on dropped frame 49", 45, 1'b0);
+    expect_reads("stop on dropped frame 49", 46, 1'b0);
+    expect_reads("stop on dropped frame 49", 49, 1'b0);
+    expect_reads("stop on dropped frame 49", 44, 1'b1);
+    expect_reads("stop on dropped frame 49", 48, 1'b1);
 
-    // a frozen writer keeps the flags of slots whose frames were dropped
+    // a frozen writer keeps its flags while frames go by
     send_frame(51, 1'b1);
     send_frame(53, 1'b1);
-    if (!slot_written[20]) begin
-      fail("frozen slot 20 lost its written flag for dropped frame 52");
-    end
+    expect_reads("frozen on frame 49", 20, 1'b1);
 
     // release, then a stop on the frame just finished
     send_frame(54, 1'b1, -1, 0, 180, 1'b1);
@@ -364,18 +418,18 @@ module tb_spectrogram;
     expect_unwritten(58);
 
     // A stop on an older frame during a frame lets that frame finish. The
-    // frames written after the stop frame read not written.
+    // frames written after the stop frame read as not written.
     send_frame(59, 1'b1);
     send_frame(60, 1'b1);
     send_frame(61, 1'b1, 100, 59);
     send_frame(62, 1'b1, -1, 0, 10, 1'b1);
     expect_unwritten(62);
-    if (words_written[61] != 16) begin
-      fail($sformatf("frame 61: %0d words written", words_written[61]));
+    if (words_written[61] != 16 || !stopped || stop_frame != 8'd59) begin
+      fail($sformatf("stop frame 59 during frame 61: %0d words of frame 61 written", words_written[61]));
     end
-    if (!stopped || stop_frame != 8'd59 || slot_written[28] || slot_written[29] || !slot_written[27]) begin
-      fail("slots of frames 60 and 61 written after the stop frame 59");
-    end
+    expect_reads("frames written after stop frame 59", 28, 1'b0);
+    expect_reads("frames written after stop frame 59", 29, 1'b0);
+    expect_reads("frames written after stop frame 59", 59, 1'b1);
 
     // a stop on the frame in progress
     send_frame(63, 1'b1);
@@ -399,10 +453,30 @@ module tb_spectrogram;
     end
     send_frame(46, 1'b1);
     expect_unwritten(46);
-    if (!stopped || stop_frame != 8'd44 || slot_written[12] || !slot_written[13]) begin
-      fail($sformatf("stop on dropped frame 44: stopped %0d, slot 12 written %0d, slot 13 written %0d", stopped,
-                     slot_written[12], slot_written[13]));
+    if (!stopped || stop_frame != 8'd44) begin
+      fail("stop on dropped frame 44");
     end
+    expect_reads("stop on dropped frame 44", 13, 1'b1);
+    expect_reads("stop on dropped frame 44", 43, 1'b1);
+    expect_reads("stop on dropped frame 44", 44, 1'b0);
+
+    // The writer passes over frames 91 and 92 and writes the first word of
+    // 93 before the stop on frame 90 arrives. Slots 27 and 28 still hold
+    // frames 59 and 60 of the capture, and slot 29 holds frame 93.
+    send_frame(47, 1'b1, -1, 0, 100, 1'b1);
+    for (int frame = 48; frame <= 90; frame++) begin
+      send_frame(frame, 1'b1);
+    end
+    send_frame(93, 1'b1, 130, 90);
+    send_frame(94, 1'b1);
+    expect_unwritten(94);
+    if (words_written[93] != 16 || !stopped || stop_frame != 8'd90) begin
+      fail($sformatf("stop frame 90 after the skip: %0d words of frame 93 written", words_written[93]));
+    end
+    expect_reads("stop frame 90 after the skip", 59, 1'b1);
+    expect_reads("stop frame 90 after the skip", 60, 1'b1);
+    expect_reads("stop frame 90 after the skip", 61, 1'b0);
+    expect_reads("stop frame 90 after the skip", 90, 1'b1);
 
     // A command on a disabled writer is taken at once. It clears the flags,
     // ends the freeze and cancels a stop held meanwhile.
@@ -415,7 +489,7 @@ module tb_spectrogram;
     if (events_taken != taken + 1 || slot_written != '0 || dut.frozen) begin
       fail("command on a disabled writer");
     end
-    deliver_stop(50);
+    deliver_stop(100);
     if (!stop_armed) begin
       fail("stop not held while disabled");
     end
@@ -431,25 +505,63 @@ module tb_spectrogram;
     // An enable event comes with a frame that the window drops. The frame
     // in flight is written, and the event is taken at the next frame.
     taken = events_taken;
-    send_frame(47, 1'b0, -1, 0, 40, 1'b0);
-    if (events_taken != taken || !slot_written[15]) begin
+    send_frame(95, 1'b0, -1, 0, 40, 1'b0);
+    if (events_taken != taken || !slot_written[31]) begin
       fail("enable event taken at a frame from before it");
     end
-    send_frame(49, 1'b0);
-    if (events_taken != taken + 1 || slot_written[15] || !slot_written[17]) begin
+    send_frame(97, 1'b0);
+    if (events_taken != taken + 1 || slot_written[31] || !slot_written[1]) begin
       fail("enable event at the frame after a dropped frame");
     end
 
     // A command at a dropped frame start comes while the frame before it is
     // still on its way, and that frame must not take it.
-    send_frame(50, 1'b0, 100, 60, 220, 1'b1, 1'b0, 2);
-    send_frame(51, 1'b0);
-    if (!cmd_pending || !stop_armed || !slot_written[19]) begin
+    send_frame(98, 1'b0, 100, 108, 220, 1'b1, 1'b0, 2);
+    send_frame(99, 1'b0);
+    if (!cmd_pending || !stop_armed || !slot_written[2]) begin
       fail("command taken at a frame from before it");
     end
-    send_frame(53, 1'b0);
-    if (cmd_pending || stop_armed || slot_written[19] || !slot_written[21]) begin
+    send_frame(101, 1'b0);
+    if (cmd_pending || stop_armed || slot_written[2] || !slot_written[5]) begin
       fail("command at a dropped frame");
+    end
+
+    // A writer disabled after frame 132 reads as written for its own frames
+    // of a stop 18 frames later, and as not written for the frames after.
+    for (int frame = 102; frame <= 132; frame++) begin
+      send_frame(frame, 1'b1);
+    end
+    enable = 1'b0;
+    input_frames(18);
+    deliver_stop(150);
+    expect_reads("stop 18 frames after the disable", 119, 1'b1);
+    expect_reads("stop 18 frames after the disable", 132, 1'b1);
+    expect_reads("stop 18 frames after the disable", 133, 1'b0);
+    expect_reads("stop 18 frames after the disable", 150, 1'b0);
+
+    // Frame 192 alone since the last frame leaves the flags alone.
+    input_frames(60);
+    deliver_stop(205);
+    if (slot_written != '1) begin
+      fail($sformatf("stop 73 frames after the disable: written %h", slot_written));
+    end
+
+    // Disabled for 254 frames after frame 242, the writer's frames 211 to
+    // 240 have the numbers of frames up to stop frame 240 again. It has seen
+    // frames 0, 64, 128 and 192 since its last frame, so the stop clears
+    // every flag.
+    enable = 1'b1;
+    command_at_input(stream_tag + 1);
+    for (int frame = 211; frame <= 242; frame++) begin
+      send_frame(frame, 1'b1);
+    end
+    enable = 1'b0;
+    input_frames(254);
+    deliver_stop(240);
+    expect_reads("stop 254 frames after the disable", 240, 1'b0);
+    expect_reads("stop 254 frames after the disable", 211, 1'b0);
+    if (slot_written != '0) begin
+      fail($sformatf("stop 254 frames after the disable: written %h", slot_written));
     end
 
     if (errors == 0) begin

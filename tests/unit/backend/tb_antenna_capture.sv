@@ -438,30 +438,38 @@ module tb_antenna_capture;
     end_case();
   endtask
 
+  // STATISTICS UPDATES
+  // Clean slot updates and triggers of one frame while counted_seq is set.
+  int counted_seq = -1;
+  int updates_counted = 0;
+  int triggers_counted = 0;
+
+  always @(posedge clk) begin
+    if (counted_seq >= 0 && dut.u_statistics.read3_valid && dut.u_statistics.read3_clean
+        && dut.u_statistics.read3_seq == 8'(counted_seq)) begin
+      updates_counted++;
+    end
+    if (counted_seq >= 0 && trig && trig_seq == 8'(counted_seq)) begin
+      triggers_counted++;
+    end
+  end
+
+  task automatic count_updates(input int seq);
+    counted_seq      = seq;
+    updates_counted  = 0;
+    triggers_counted = 0;
+  endtask
+
   // Frame 24 is followed by a restart's frame 0. Its statistics update and
   // mask check must happen. Its last slot reaches the statistics unit in the
   // restart's frame 1. The restart stays pending until frame 0 reaches the
   // writer, after the frame start of frame 1.
-  int updates_24 = 0;
-  int triggers_24 = 0;
-  bit count_24 = 1'b0;
-
-  always @(posedge clk) begin
-    if (count_24 && dut.u_statistics.read3_valid && dut.u_statistics.read3_clean
-        && dut.u_statistics.read3_seq == 8'd24) begin
-      updates_24++;
-    end
-    if (count_24 && trig && trig_seq == 8'd24) begin
-      triggers_24++;
-    end
-  end
-
   task automatic case_restart_after_24();
     begin_case("restart after frame 24");
     reset_partition();
     start_numbered(32'h0000_0003);
     wait_start(24);
-    count_24 = 1'b1;
+    count_updates(24);
     repeat (128) @(negedge clk);
     pulse_restart();
     wait_start(0);
@@ -475,9 +483,65 @@ module tb_antenna_capture;
       fail("cmd_pending high after frame 0 reached the writer");
     end
     wait_start(2);
-    count_24 = 1'b0;
-    if (updates_24 != 256 || triggers_24 != 1) begin
-      fail($sformatf("frame 24: %0d slots updated, %0d triggers", updates_24, triggers_24));
+    counted_seq = -1;
+    if (updates_counted != 256 || triggers_counted != 1) begin
+      fail($sformatf("frame 24: %0d slots updated, %0d triggers", updates_counted, triggers_counted));
+    end
+    end_case();
+  endtask
+
+  // Early frame starts at counts 2, 4 and 6 of the source frame that carries
+  // frame 13 start 14, 15 and 16 within six samples of 13, and drop 14 to
+  // 17. Frame 12 was clean and must still update the traces, because its
+  // slot 0 reaches the statistics unit after these frame starts. Its last
+  // slots wait in the FFT until frame 18 moves it on.
+  task automatic case_four_quick_starts();
+    begin_case("four frame starts within six samples");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(12);
+    for (int count = 2; count <= 6; count += 2) begin
+      add_early(source_frame + 1, count);
+    end
+    count_updates(12);
+    wait_start(20);
+    counted_seq = -1;
+    if (updates_counted != 256) begin
+      fail($sformatf("frame 12: %0d slots updated", updates_counted));
+    end
+    end_case();
+  endtask
+
+  // Enable drops for a few cycles inside frame 38, and early frame starts cut
+  // 38 to 41 while the aligned start cuts 41, so 39 to 42 are dropped. The
+  // first frame written after the enable is 43, and the frames from 43 to
+  // the stop frame read as written.
+  task automatic case_enable_four_dropped();
+    logic [63:0] headers[32];
+
+    begin_case("enable dip before four dropped frames");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(38);
+    repeat (60) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    cfg_write(0, 32'h0000_0001);
+    for (int count = 20; count <= 40; count += 10) begin
+      add_early(source_frame, source_count + count);
+    end
+    wait_start(46);
+    deliver_stop(46);
+    wait_start(48);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped on frame 46");
+    end
+    read_headers(headers);
+    for (int seq = 38; seq <= 42; seq++) begin
+      expect_written(headers, 46, seq, 1'b0);
+    end
+    for (int seq = 43; seq <= 46; seq++) begin
+      expect_written(headers, 46, seq, 1'b1);
     end
     end_case();
   endtask
@@ -617,6 +681,8 @@ module tb_antenna_capture;
     case_restart_after_24();
     case_dropped_after_stop();
     case_late_stop();
+    case_four_quick_starts();
+    case_enable_four_dropped();
     case_stop_after_skip();
     case_disabled_at_freeze();
 

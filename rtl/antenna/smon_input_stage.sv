@@ -182,8 +182,9 @@ module smon_input_stage (
   // holds the frames in flight while the antenna is disabled.
   // A dropped frame keeps the tag of the frame that it cut, which the window
   // completes in its place. Tagged frames then start at least 256 valid
-  // samples apart, so a frame's clean entry and the writer's four-tag window
-  // stay its own until its last slot has left the FFT.
+  // samples apart, so a frame's clean entry and its place in the writer's
+  // four-tag window hold until its slot 0 has reached the statistics unit
+  // and the writer.
   logic       frame_sent;
   logic       frame_tagged;
   logic [2:0] frame_tag;

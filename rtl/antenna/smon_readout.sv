@@ -11,9 +11,10 @@ module smon_readout (
   output logic [63:0]  rd_data,
   output logic         rd_header,
   output logic         rd_last,
-  input  logic [7:0]   frozen_seq,
+  input  logic [7:0]   stop_frame,             // last stop frame received
   input  logic [31:0]  slot_written,
   input  logic [31:0]  slot_clean,
+  input  logic [31:0][2:0] slot_lap,
   output logic         spectrogram_active,
   input  logic         spectrogram_ready,
   output logic         spectrogram_read_en,
@@ -103,7 +104,7 @@ module smon_readout (
   item_t      issue;
   item_t      issue_late;        // trace header, two cycles ahead of its data
 
-  assign frame_seq             = frozen_seq - 8'd31 + 8'(frame_index);
+  assign frame_seq             = stop_frame - 8'd31 + 8'(frame_index);
   assign spectrogram_active    = state == SPECTROGRAM;
   assign spectrogram_read_slot = 5'(frame_seq);
   assign spectrogram_read_word = word_index;
@@ -119,7 +120,7 @@ module smon_readout (
         if (phase == 2'd0) begin
           issue.valid   = space_one;
           issue.kind    = ITEM_HEADER;
-          issue.written = slot_written[frame_seq[4:0]];
+          issue.written = slot_written[frame_seq[4:0]] & (slot_lap[frame_seq[4:0]] == frame_seq[7:5]);
           issue.clean   = slot_clean[frame_seq[4:0]];
           issue.seq     = frame_seq;
         end else if (phase == 2'd1) begin

@@ -116,20 +116,26 @@ module tb_antenna_capture;
   end
 
   // SOURCE
-  // Frame starts every 256 valid samples, and an extra early frame start at
-  // a given count of a given source frame. Aligned starts go on regardless.
+  // Frame starts every 256 valid samples, and extra early frame starts at
+  // given counts of given source frames. Aligned starts go on regardless.
   bit source_on = 1'b0;
   int source_count = 0;
   int source_frame = 0;
   int early_frame = -1;
   int early_count = 0;
+  bit early_starts[int];    // source frame x 256 + count
+
+  task automatic add_early(input int frame, input int count);
+    early_starts[256 * frame + count] = 1'b1;
+  endtask
 
   always @(negedge clk) begin
     rx_valid = 1'b0;
     rx_sof   = 1'b0;
     if (source_on) begin
       rx_valid = 1'b1;
-      rx_sof   = (source_count == 0) || (source_frame == early_frame && source_count == early_count);
+      rx_sof   = (source_count == 0) || (source_frame == early_frame && source_count == early_count)
+                 || early_starts.exists(256 * source_frame + source_count);
       rx_i     = 12'($urandom);
       rx_q     = 12'($urandom);
       source_count++;
@@ -217,6 +223,7 @@ module tb_antenna_capture;
   task automatic reset_partition();
     source_on   = 1'b0;
     early_frame = -1;
+    early_starts.delete();
     repeat (3) @(negedge clk);
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
@@ -431,30 +438,38 @@ module tb_antenna_capture;
     end_case();
   endtask
 
+  // STATISTICS UPDATES
+  // Clean slot updates and triggers of one frame while counted_seq is set.
+  int counted_seq = -1;
+  int updates_counted = 0;
+  int triggers_counted = 0;
+
+  always @(posedge clk) begin
+    if (counted_seq >= 0 && dut.u_statistics.read3_valid && dut.u_statistics.read3_clean
+        && dut.u_statistics.read3_seq == 8'(counted_seq)) begin
+      updates_counted++;
+    end
+    if (counted_seq >= 0 && trig && trig_seq == 8'(counted_seq)) begin
+      triggers_counted++;
+    end
+  end
+
+  task automatic count_updates(input int seq);
+    counted_seq      = seq;
+    updates_counted  = 0;
+    triggers_counted = 0;
+  endtask
+
   // Frame 24 is followed by a restart's frame 0. Its statistics update and
   // mask check must happen. Its last slot reaches the statistics unit in the
   // restart's frame 1. The restart stays pending until frame 0 reaches the
   // writer, after the frame start of frame 1.
-  int updates_24 = 0;
-  int triggers_24 = 0;
-  bit count_24 = 1'b0;
-
-  always @(posedge clk) begin
-    if (count_24 && dut.u_statistics.read3_valid && dut.u_statistics.read3_clean
-        && dut.u_statistics.read3_seq == 8'd24) begin
-      updates_24++;
-    end
-    if (count_24 && trig && trig_seq == 8'd24) begin
-      triggers_24++;
-    end
-  end
-
   task automatic case_restart_after_24();
     begin_case("restart after frame 24");
     reset_partition();
     start_numbered(32'h0000_0003);
     wait_start(24);
-    count_24 = 1'b1;
+    count_updates(24);
     repeat (128) @(negedge clk);
     pulse_restart();
     wait_start(0);
@@ -468,9 +483,128 @@ module tb_antenna_capture;
       fail("cmd_pending high after frame 0 reached the writer");
     end
     wait_start(2);
-    count_24 = 1'b0;
-    if (updates_24 != 256 || triggers_24 != 1) begin
-      fail($sformatf("frame 24: %0d slots updated, %0d triggers", updates_24, triggers_24));
+    counted_seq = -1;
+    if (updates_counted != 256 || triggers_counted != 1) begin
+      fail($sformatf("frame 24: %0d slots updated, %0d triggers", updates_counted, triggers_counted));
+    end
+    end_case();
+  endtask
+
+  // Early frame starts at counts 2, 4 and 6 of the source frame that carries
+  // frame 13 start 14, 15 and 16 within six samples of 13, and drop 14 to
+  // 17. Frame 12 was clean and must still update the traces, because its
+  // slot 0 reaches the statistics unit after these frame starts. Its last
+  // slots wait in the FFT until frame 18 moves it on.
+  task automatic case_four_quick_starts();
+    begin_case("four frame starts within six samples");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(12);
+    for (int count = 2; count <= 6; count += 2) begin
+      add_early(source_frame + 1, count);
+    end
+    count_updates(12);
+    wait_start(20);
+    counted_seq = -1;
+    if (updates_counted != 256) begin
+      fail($sformatf("frame 12: %0d slots updated", updates_counted));
+    end
+    end_case();
+  endtask
+
+  // Enable drops for a few cycles inside frame 38, and early frame starts cut
+  // 38 to 41 while the aligned start cuts 41, so 39 to 42 are dropped. The
+  // first frame written after the enable is 43, and the frames from 43 to
+  // the stop frame read as written.
+  task automatic case_enable_four_dropped();
+    logic [63:0] headers[32];
+
+    begin_case("enable dip before four dropped frames");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(38);
+    repeat (60) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    cfg_write(0, 32'h0000_0001);
+    for (int count = 20; count <= 40; count += 10) begin
+      add_early(source_frame, source_count + count);
+    end
+    wait_start(46);
+    deliver_stop(46);
+    wait_start(48);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped on frame 46");
+    end
+    read_headers(headers);
+    for (int seq = 38; seq <= 42; seq++) begin
+      expect_written(headers, 46, seq, 1'b0);
+    end
+    for (int seq = 43; seq <= 46; seq++) begin
+      expect_written(headers, 46, seq, 1'b1);
+    end
+    end_case();
+  endtask
+
+  // Frame 40 is cut at count 150, and the aligned start cuts 41, so 41 and
+  // 42 are dropped. The stop on frame 40 reaches the writer in frame 43,
+  // after the first word. Slots 9 and 10 still hold frames 9 and 10 of the
+  // capture, and slot 11 holds frame 43.
+  task automatic case_stop_after_skip();
+    logic [63:0] headers[32];
+
+    begin_case("stop that arrives after dropped frames were passed over");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(40);
+    add_early(source_frame, 150);
+    wait (dut.log_valid && dut.log_seq == 8'd43 && dut.log_slot == 8'd100);
+    deliver_stop(40);
+    wait_start(45);
+    repeat (60) @(negedge clk);
+    if (!stopped) begin
+      fail("not stopped");
+    end
+    read_headers(headers);
+    expect_written(headers, 40, 9, 1'b1);
+    expect_written(headers, 40, 10, 1'b1);
+    expect_written(headers, 40, 11, 1'b0);
+    expect_written(headers, 40, 40, 1'b1);
+    end_case();
+  endtask
+
+  // After a capture on frame 37 and a release, the partition writes from
+  // frame 40 and is disabled in frame 50. The next stop, on frame 71,
+  // finds it disabled, and its readout is numbered from that stop: frames
+  // 40 to 47 read as written and frames from 52 on as not written.
+  task automatic case_disabled_at_freeze();
+    logic [63:0] headers[32];
+
+    begin_case("partition disabled at the freeze");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(36);
+    deliver_stop(37);
+    wait_start(39);
+    repeat (128) @(negedge clk);
+    pulse_release();
+    wait_start(50);
+    repeat (60) @(negedge clk);
+    cfg_write(0, 32'h0000_0000);
+    wait_start(71);
+    deliver_stop(71);
+    repeat (60) @(negedge clk);
+    read_headers(headers);
+    for (int k = 0; k < 32; k++) begin
+      if (headers[k][7:0] != 8'(40 + k)) begin
+        fail($sformatf("packet %0d: header %h, expected frame %0d", k, headers[k], 40 + k));
+      end
+    end
+    for (int seq = 40; seq <= 47; seq++) begin
+      expect_written(headers, 71, seq, 1'b1);
+    end
+    for (int seq = 52; seq <= 71; seq++) begin
+      expect_written(headers, 71, seq, 1'b0);
     end
     end_case();
   endtask
@@ -547,6 +681,10 @@ module tb_antenna_capture;
     case_restart_after_24();
     case_dropped_after_stop();
     case_late_stop();
+    case_four_quick_starts();
+    case_enable_four_dropped();
+    case_stop_after_skip();
+    case_disabled_at_freeze();
 
     if (takes_seen == 0) begin
       fail("no command was taken by a stopped writer, so the take check saw nothing");

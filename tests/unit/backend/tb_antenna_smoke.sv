@@ -459,15 +459,22 @@ module tb_antenna_smoke;
     cfg_write(5, tone_slot % 128);
   endtask
 
+  // A slot reads as written when its flag is set and it holds the frame that
+  // the readout of this stop frame reads from it.
   task automatic check_flags(input string step, input int stop_frame);
+    int  seq;
+    bit  readable;
+
     for (int slot = 0; slot < 32; slot++) begin
-      if (dut.slot_written[slot] != model.written[slot] || dut.slot_clean[slot] != model.clean_flag[slot]) begin
-        fail($sformatf("%s: slot %0d written %0d clean %0d, model %0d %0d", step, slot, dut.slot_written[slot],
+      seq      = (stop_frame - ((stop_frame - slot) & 31)) & 255;
+      readable = dut.slot_written[slot] && dut.slot_lap[slot] == 3'(seq >> 5);
+      if (readable != model.written[slot] || dut.slot_clean[slot] != model.clean_flag[slot]) begin
+        fail($sformatf("%s: slot %0d reads written %0d clean %0d, model %0d %0d", step, slot, readable,
                        dut.slot_clean[slot], model.written[slot], model.clean_flag[slot]));
       end
     end
-    if (!stopped || !model.stopped || dut.frozen_seq != 8'(stop_frame)) begin
-      fail($sformatf("%s: stopped %0d, model %0d, frozen frame %0d", step, stopped, model.stopped, dut.frozen_seq));
+    if (!stopped || !model.stopped || dut.stop_frame != 8'(stop_frame)) begin
+      fail($sformatf("%s: stopped %0d, model %0d, frozen frame %0d", step, stopped, model.stopped, dut.stop_frame));
     end
   endtask
 
@@ -627,9 +634,9 @@ module tb_antenna_smoke;
       end
     join
     repeat (20) @(negedge clk);
-    if (!stopped || stop_armed || dut.frozen_seq != 8'd16 || late_writes != 0 || !stop_seen) begin
+    if (!stopped || stop_armed || dut.stop_frame != 8'd16 || late_writes != 0 || !stop_seen) begin
       fail($sformatf("late stop: stopped %0d, frozen frame %0d, %0d words of frame 17 written",
-                     stopped, dut.frozen_seq, late_writes));
+                     stopped, dut.stop_frame, late_writes));
     end
 
     // MISPLACED FRAME STARTS

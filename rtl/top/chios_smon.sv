@@ -337,7 +337,6 @@ module chios_smon (
     .trig_seq         (centre_trig_seq),
     .stop_armed       (centre_stop_armed),
     .stopped          (centre_stopped),
-    .cmd_pending      (centre_cmd_pending),
     .fired            (trigger_fired),
     .stop_valid       (stop_valid),
     .stop_seq         (stop_seq),

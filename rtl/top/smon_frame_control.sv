@@ -136,8 +136,34 @@ module smon_frame_control (
     end
   end
 
-  assign restart_pending = restart_wanted || restart_sent || restart_settling;
-  assign release_pending = release_wanted || release_sent || release_settling;
+  // COMMANDS HELD IN THE PARTITIONS
+  // A partition without frame starts keeps a command until its next one, also while it
+  // is disabled, and may hold a restart and a release together. The top therefore keeps a
+  // flag per partition and command from the issue until that partition's cmd_pending
+  // falls, and the flags of the enabled partitions count as pending after settling too.
+  logic [7:0] restart_held;
+  logic [7:0] release_held;
+  logic [7:0] held_cleared;
+
+  assign held_cleared = echo_due ? ~cmd_pending : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_held <= 8'd0;
+      release_held <= 8'd0;
+    end else if (issue) begin
+      restart_held <= restart_held | {8{restart_wanted}};
+      release_held <= release_held | {8{release_wanted}};
+    end else begin
+      restart_held <= restart_held & ~held_cleared;
+      release_held <= release_held & ~held_cleared;
+    end
+  end
+
+  assign restart_pending = restart_wanted || restart_sent || restart_settling
+                        || ((restart_held & cmd_pending & enable) != 8'd0);
+  assign release_pending = release_wanted || release_sent || release_settling
+                        || ((release_held & cmd_pending & enable) != 8'd0);
   assign command_busy = restart_pending || release_pending;
 
   // FRAME COUNT

@@ -20,7 +20,6 @@ module smon_trigger (
   input  logic [7:0][7:0] trig_seq,
   input  logic [7:0]     stop_armed,
   input  logic [7:0]     stopped,
-  input  logic [7:0]     cmd_pending,
 
   // STOP BROADCAST
   output logic           fired,             // to trig_out
@@ -54,8 +53,7 @@ module smon_trigger (
   assign hits = trig & enable & mask_enable;
   assign arm_allowed = !frozen && !stop_pending;
   assign armed_now = armed || (arm && arm_allowed);
-  assign fire = armed_now && !command_busy && ((cmd_pending & enable) == 8'd0)
-              && ((|hits) || external_rise || software_trigger);
+  assign fire = armed_now && !command_busy && ((|hits) || external_rise || software_trigger);
 
   // The lowest antenna that hit gives the trigger frame, else the frame that antenna 0 is starting.
   always_comb begin

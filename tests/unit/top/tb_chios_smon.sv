@@ -817,6 +817,74 @@ module tb;
     apb_write(ERROR_DETAIL, 32'hFFFF);
     apb_write(IRQ_STATUS, 32'h1F);
 
+    // COMMANDS HELD BY A DISABLED IDLE ANTENNA
+    // Idle antenna 3 keeps what was issued while it was disabled. From its enable until it
+    // takes the commands, each one it holds shows as pending and triggers are ignored.
+    $display("%0t ns  commands held by a disabled idle antenna", $time / 1000);
+    watch_pending = 1'b1;
+    apb_write(CONTROL, 32'h0000_00F7);
+    silent[3] = 1'b1;
+    wait_clk(2 * 260);
+    begin
+      int applied;
+      int pulses;
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart with idle antenna 3 disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds the restart (%b)", standin_pending));
+      wait_clk(2 * 260);
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h10, 32'h37);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(3 * 260);
+      check(trig_out_pulses == pulses, "software trigger ignored while enabled antenna 3 holds the restart");
+      expect_read(STATUS, 32'h11, 32'h37);
+      applied = restarts_applied[3];
+      silent[3] = 1'b0;
+      wait_status(4, 1'b0, 5, "restart taken by antenna 3");
+      check(restarts_applied[3] == applied + 1, "antenna 3 applies the restart at its first frame start");
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "the armed capture triggers once antenna 3 took the restart");
+      wait_status(2, 1'b1, 10, "freeze after antenna 3 took the restart");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release after antenna 3 took the restart");
+
+      // A restart and then a release while disabled: both show.
+      apb_write(CONTROL, 32'h0000_00F7);
+      silent[3] = 1'b1;
+      wait_clk(2 * 260);
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart before the release");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 5, "release after the restart");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds both commands (%b)", standin_pending));
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h30, 32'h37);
+      silent[3] = 1'b0;
+      wait_status(4, 1'b0, 5, "restart and release taken by antenna 3");
+      expect_read(STATUS, 32'h0, 32'h37);
+
+      // A restart taken while disabled, then a release held: only the release shows.
+      apb_write(CONTROL, 32'h0000_00F7);
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart taken by disabled antenna 3");
+      silent[3] = 1'b1;
+      wait_clk(2 * 260);
+      check(standin_pending == 8'h00, $sformatf("no stand-in holds the restart (%b)", standin_pending));
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 5, "release with idle antenna 3 disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds the release (%b)", standin_pending));
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h20, 32'h37);
+      silent[3] = 1'b0;
+      wait_status(5, 1'b0, 5, "release taken by antenna 3");
+      check(pending_overlap == 0, $sformatf("command not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    watch_pending = 1'b0;
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+
     // TRIGGER WHILE EVERY ANTENNA IS DISABLED
     $display("%0t ns  trigger while every antenna is disabled", $time / 1000);
     apb_write(CONTROL, 32'h0000_0000);

@@ -215,6 +215,7 @@ module chios_smon (
   logic        command_busy;
   logic        command_applied;
   logic [31:0] frame_count;
+  logic        count_restart;
   logic [31:0] trigger_frame;
   logic [31:0] stop_frame;
   logic [9:0]  trigger_source;
@@ -307,6 +308,7 @@ module chios_smon (
     .cmd_restart     (cmd_restart),
     .cmd_release     (cmd_release),
     .frame_count     (frame_count),
+    .count_restart   (count_restart),
     .restart_pending (restart_pending),
     .release_pending (release_pending),
     .command_busy    (command_busy),
@@ -376,6 +378,9 @@ module chios_smon (
     .stop_frame    (stop_frame),
     .post_captured (post_captured),
     .frame_count   (frame_count),
+    .count_restart (count_restart),
+    .enable        (control[7:0]),
+    .frame_start   (centre_frame_start),
     .rd_start      (rd_start),
     .rd_kind       (rd_kind),
     .rd_credit     (rd_credit),

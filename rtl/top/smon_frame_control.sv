@@ -20,6 +20,7 @@ module smon_frame_control (
   output logic        cmd_release,
 
   output logic [31:0] frame_count,
+  output logic        count_restart,    // FRAME_COUNT returns to 0 at this edge
   output logic        restart_pending,
   output logic        release_pending,
   output logic        command_busy,
@@ -169,11 +170,13 @@ module smon_frame_control (
   // FRAME COUNT
   // The low byte follows antenna 0's own frame numbers, so it always matches the
   // partitions, and the upper bits count its wraps.
+  assign count_restart = reference_start && apply && restart_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count <= 32'd0;
     end else if (reference_start) begin
-      if (apply && restart_sent) begin
+      if (count_restart) begin
         frame_count <= 32'd0;
       end else begin
         frame_count[7:0] <= frame_seq;

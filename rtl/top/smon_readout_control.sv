@@ -13,6 +13,9 @@ module smon_readout_control #(
   input  logic [31:0]     stop_frame,
   input  logic [4:0]      post_captured,
   input  logic [31:0]     frame_count,
+  input  logic            count_restart,
+  input  logic [7:0]      enable,
+  input  logic [7:0]      frame_start,
 
   // TO THE PARTITIONS
   output logic [7:0]      rd_start,
@@ -187,6 +190,45 @@ module smon_readout_control #(
     collect_last <= merged_last;
   end
 
+  // FRAME RECORDS
+  // A trace frame number comes from the statistics unit, which takes no frame while its
+  // antenna is disabled or without samples, so FRAME_COUNT can run far past it. Each
+  // antenna therefore keeps FRAME_COUNT from its own frame starts, but only from a start
+  // that follows an enabled one. The pipeline holds its frames in flight while the
+  // antenna is disabled, and the statistics unit takes them during the first frame after
+  // the enable. A restart clears every record along with FRAME_COUNT.
+  logic [7:0]       enabled_at_start;
+  logic [7:0]       record_load;
+  logic [7:0]       record_clk;
+  logic [7:0][31:0] frame_record;
+
+  assign record_load = count_restart ? 8'hFF : (frame_start & enable & enabled_at_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled_at_start <= 8'd0;
+    end else begin
+      enabled_at_start <= (enabled_at_start & ~frame_start) | (enable & frame_start);
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_record
+    smon_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load[index] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[index])
+    );
+
+    always_ff @(posedge record_clk[index]) begin
+      if (!rst_n || count_restart) begin
+        frame_record[index] <= 32'd0;
+      end else begin
+        frame_record[index] <= frame_count;
+      end
+    end
+  end
+
   // HEADER FILL
   logic        trigger_slot;
   logic        after_trigger;
@@ -199,15 +241,18 @@ module smon_readout_control #(
 
   assign trigger_slot = !rd_kind && (frame_index == ~post_captured);
   assign after_trigger = !rd_kind && (frame_index > ~post_captured);
-  // A trace frame is the frame nearest FRAME_COUNT with the partition's low byte. Bits 8
-  // and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind).
-  assign seq_wrap = 2'(({1'b0, collect_data[7:0]} - {1'b0, frame_count[7:0]}) >> 7);
+  // A trace frame is the frame nearest the antenna's record with the partition's low byte.
+  // Bits 8 and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind).
+  logic [31:0] antenna_record;
+
+  assign antenna_record = frame_record[antenna];
+  assign seq_wrap = 2'(({1'b0, collect_data[7:0]} - {1'b0, antenna_record[7:0]}) >> 7);
 
   always_comb begin
     case (seq_wrap)
-      2'b10:   trace_upper = frame_count[31:8] + 24'd1;
-      2'b01:   trace_upper = frame_count[31:8] - 24'd1;
-      default: trace_upper = frame_count[31:8];
+      2'b10:   trace_upper = antenna_record[31:8] + 24'd1;
+      2'b01:   trace_upper = antenna_record[31:8] - 24'd1;
+      default: trace_upper = antenna_record[31:8];
     endcase
   end
 

@@ -973,6 +973,62 @@ module tb;
     apb_write(COMMAND, 32'h1);
     wait_status(4, 1'b0, 5, "restart after the antenna ahead");
 
+    // TRACE OF AN ANTENNA WITHOUT SAMPLES
+    // Antenna 1's frame stays the one of its last frame start, however far FRAME_COUNT
+    // runs past it, and a restart numbers the traces from 0 again.
+    $display("%0t ns  trace of an antenna without samples", $time / 1000);
+    apb_write(CONTROL, 32'h0000_00FF);
+    begin
+      beat_t beat;
+      logic [31:0] count;
+      logic [31:0] expected;
+      silent[1] = 1'b1;
+      wait_clk(2 * 260);
+      wait_mid_frame();
+      expected = nearest_frame(dut.frame_count, current_seq[1]);
+      wait_frame_count(dut.frame_count + 32'd150);
+      apb_write(READOUT, 32'h0000_0103);
+      collect(260, 8000);
+      wait_status(3, 1'b0, 5, "trace end");
+      count = dut.frame_count;
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        logic [31:0] header;
+        beat = beats.pop_front();
+        header = beat.data[31:0];
+        if (antenna == 0) begin
+          check(beat.user && header == nearest_frame(count, trace_first_seq[0]) && count - header <= 32'd1,
+                $sformatf("trace header of antenna 0: frame %h (FRAME_COUNT %h)", header, count));
+        end else begin
+          check(beat.user && header == expected,
+                $sformatf("trace header of antenna 1 without samples: frame %h, expected %h (FRAME_COUNT %h)",
+                          header, expected, count));
+        end
+        for (int word = 0; word < 128; word++) begin
+          void'(beats.pop_front());
+        end
+        beat = beats.pop_front();
+        if (antenna == 1) begin
+          check(beat.user && beat.last && beat.data[31:0] == expected,
+                $sformatf("trace trailer of antenna 1 without samples: frame %h, expected %h", beat.data[31:0], expected));
+        end
+      end
+      silent[1] = 1'b0;
+      wait_clk(2 * 260);
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (!dut.count_restart);
+      wait_clk(20);
+      apb_write(READOUT, 32'h0000_0101);
+      collect(130, 4000);
+      beat = beats.pop_front();
+      check(beat.user && beat.data[31:0] == 32'd0 && trace_first_seq[0] == 8'd0,
+            $sformatf("trace header in the frame of the restart: frame %h (FRAME_COUNT %h)", beat.data[31:0], dut.frame_count));
+      beats.delete();
+      wait_status(3, 1'b0, 5, "trace end");
+      wait_status(4, 1'b0, 5, "restart after the antenna without samples");
+    end
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);
     rst_n = 1'b0;

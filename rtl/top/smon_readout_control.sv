@@ -243,9 +243,13 @@ module smon_readout_control #(
   assign after_trigger = !rd_kind && (frame_index > ~post_captured);
   // A trace frame is the frame nearest the antenna's record with the partition's low byte.
   // Bits 8 and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind).
+  // The record is selected a cycle ahead to keep its multiplexer off the header path.
   logic [31:0] antenna_record;
 
-  assign antenna_record = frame_record[antenna];
+  always_ff @(posedge collect_clk) begin
+    antenna_record <= frame_record[antenna];
+  end
+
   assign seq_wrap = 2'(({1'b0, collect_data[7:0]} - {1'b0, antenna_record[7:0]}) >> 7);
 
   always_comb begin

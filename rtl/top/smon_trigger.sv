@@ -190,7 +190,9 @@ module smon_trigger (
 
   // FROZEN
   // Disabled partitions always report stopped, so the buffers count as frozen only
-  // after a stop was broadcast and until a restart or release takes effect.
+  // after a stop was broadcast and until a restart or release takes effect. A trigger
+  // while every antenna is disabled broadcasts none, so the partitions keep numbering
+  // their slots from an older stop frame than STOP_FRAME, and no readout may start.
   logic capture_active;
   logic frozen_seen;
 
@@ -201,7 +203,7 @@ module smon_trigger (
       capture_active <= 1'b0;
       frozen_seen <= 1'b0;
     end else begin
-      if (fire) begin
+      if (fire && enable != 8'd0) begin
         capture_active <= 1'b1;
       end else if (command_applied) begin
         capture_active <= 1'b0;

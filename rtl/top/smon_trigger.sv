@@ -20,7 +20,6 @@ module smon_trigger (
   input  logic [7:0][7:0] trig_seq,
   input  logic [7:0]     stop_armed,
   input  logic [7:0]     stopped,
-  input  logic [7:0]     cmd_pending,
 
   // STOP BROADCAST
   output logic           fired,             // to trig_out
@@ -54,8 +53,7 @@ module smon_trigger (
   assign hits = trig & enable & mask_enable;
   assign arm_allowed = !frozen && !stop_pending;
   assign armed_now = armed || (arm && arm_allowed);
-  assign fire = armed_now && !command_busy && ((cmd_pending & enable) == 8'd0)
-              && ((|hits) || external_rise || software_trigger);
+  assign fire = armed_now && !command_busy && ((|hits) || external_rise || software_trigger);
 
   // The lowest antenna that hit gives the trigger frame, else the frame that antenna 0 is starting.
   always_comb begin
@@ -192,7 +190,9 @@ module smon_trigger (
 
   // FROZEN
   // Disabled partitions always report stopped, so the buffers count as frozen only
-  // after a stop was broadcast and until a restart or release takes effect.
+  // after a stop was broadcast and until a restart or release takes effect. A trigger
+  // while every antenna is disabled broadcasts none, so the partitions keep numbering
+  // their slots from an older stop frame than STOP_FRAME, and no readout may start.
   logic capture_active;
   logic frozen_seen;
 
@@ -203,7 +203,7 @@ module smon_trigger (
       capture_active <= 1'b0;
       frozen_seen <= 1'b0;
     end else begin
-      if (fire) begin
+      if (fire && enable != 8'd0) begin
         capture_active <= 1'b1;
       end else if (command_applied) begin
         capture_active <= 1'b0;

@@ -817,6 +817,74 @@ module tb;
     apb_write(ERROR_DETAIL, 32'hFFFF);
     apb_write(IRQ_STATUS, 32'h1F);
 
+    // COMMANDS HELD BY A DISABLED IDLE ANTENNA
+    // Idle antenna 3 keeps what was issued while it was disabled. From its enable until it
+    // takes the commands, each one it holds shows as pending and triggers are ignored.
+    $display("%0t ns  commands held by a disabled idle antenna", $time / 1000);
+    watch_pending = 1'b1;
+    apb_write(CONTROL, 32'h0000_00F7);
+    silent[3] = 1'b1;
+    wait_clk(2 * 260);
+    begin
+      int applied;
+      int pulses;
+      pulses = trig_out_pulses;
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart with idle antenna 3 disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds the restart (%b)", standin_pending));
+      wait_clk(2 * 260);
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h10, 32'h37);
+      apb_write(COMMAND, 32'hA);
+      wait_clk(3 * 260);
+      check(trig_out_pulses == pulses, "software trigger ignored while enabled antenna 3 holds the restart");
+      expect_read(STATUS, 32'h11, 32'h37);
+      applied = restarts_applied[3];
+      silent[3] = 1'b0;
+      wait_status(4, 1'b0, 5, "restart taken by antenna 3");
+      check(restarts_applied[3] == applied + 1, "antenna 3 applies the restart at its first frame start");
+      apb_write(COMMAND, 32'h8);
+      wait_clk(12);
+      check(trig_out_pulses == pulses + 1, "the armed capture triggers once antenna 3 took the restart");
+      wait_status(2, 1'b1, 10, "freeze after antenna 3 took the restart");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 10, "release after antenna 3 took the restart");
+
+      // A restart and then a release while disabled: both show.
+      apb_write(CONTROL, 32'h0000_00F7);
+      silent[3] = 1'b1;
+      wait_clk(2 * 260);
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart before the release");
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 5, "release after the restart");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds both commands (%b)", standin_pending));
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h30, 32'h37);
+      silent[3] = 1'b0;
+      wait_status(4, 1'b0, 5, "restart and release taken by antenna 3");
+      expect_read(STATUS, 32'h0, 32'h37);
+
+      // A restart taken while disabled, then a release held: only the release shows.
+      apb_write(CONTROL, 32'h0000_00F7);
+      apb_write(COMMAND, 32'h1);
+      wait_status(4, 1'b0, 5, "restart taken by disabled antenna 3");
+      silent[3] = 1'b1;
+      wait_clk(2 * 260);
+      check(standin_pending == 8'h00, $sformatf("no stand-in holds the restart (%b)", standin_pending));
+      apb_write(COMMAND, 32'h4);
+      wait_status(5, 1'b0, 5, "release with idle antenna 3 disabled");
+      check(standin_pending == 8'h08, $sformatf("disabled antenna 3 holds the release (%b)", standin_pending));
+      apb_write(CONTROL, 32'h0000_00FF);
+      expect_read(STATUS, 32'h20, 32'h37);
+      silent[3] = 1'b0;
+      wait_status(5, 1'b0, 5, "release taken by antenna 3");
+      check(pending_overlap == 0, $sformatf("command not pending for %0d cycles of a stand-in command", pending_overlap));
+    end
+    watch_pending = 1'b0;
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
+
     // TRIGGER WHILE EVERY ANTENNA IS DISABLED
     $display("%0t ns  trigger while every antenna is disabled", $time / 1000);
     apb_write(CONTROL, 32'h0000_0000);
@@ -843,9 +911,12 @@ module tb;
       expect_read(FREEZE_LATENCY, latency);
       expect_read(TRIGGER_FRAME, count);
       expect_read(STOP_FRAME, count + 32'd6);
-      expect_read(STATUS, 32'h0000_FF04, 32'h0000_FF07);
-      apb_write(COMMAND, 32'h4);
-      wait_status(5, 1'b0, 10, "release with every antenna disabled");
+      expect_read(STATUS, 32'h0000_FF00, 32'h0000_FF07);
+      apb_write(IRQ_STATUS, 32'h1F);
+      apb_write(READOUT, 32'h0000_00FF);
+      wait_clk(4);
+      expect_read(IRQ_STATUS, 32'h0000_0010, 32'h0000_0013);
+      apb_write(IRQ_STATUS, 32'h1F);
       apb_write(CONTROL, 32'h0000_0030);
       apb_write(POST_TRIGGER, 32'd50);
       wait_mid_frame();
@@ -904,6 +975,62 @@ module tb;
     apb_write(IRQ_STATUS, 32'h1F);
     apb_write(COMMAND, 32'h1);
     wait_status(4, 1'b0, 5, "restart after the antenna ahead");
+
+    // TRACE OF AN ANTENNA WITHOUT SAMPLES
+    // Antenna 1's frame stays the one of its last frame start, however far FRAME_COUNT
+    // runs past it, and a restart numbers the traces from 0 again.
+    $display("%0t ns  trace of an antenna without samples", $time / 1000);
+    apb_write(CONTROL, 32'h0000_00FF);
+    begin
+      beat_t beat;
+      logic [31:0] count;
+      logic [31:0] expected;
+      silent[1] = 1'b1;
+      wait_clk(2 * 260);
+      wait_mid_frame();
+      expected = nearest_frame(dut.frame_count, current_seq[1]);
+      wait_frame_count(dut.frame_count + 32'd150);
+      apb_write(READOUT, 32'h0000_0103);
+      collect(260, 8000);
+      wait_status(3, 1'b0, 5, "trace end");
+      count = dut.frame_count;
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        logic [31:0] header;
+        beat = beats.pop_front();
+        header = beat.data[31:0];
+        if (antenna == 0) begin
+          check(beat.user && header == nearest_frame(count, trace_first_seq[0]) && count - header <= 32'd1,
+                $sformatf("trace header of antenna 0: frame %h (FRAME_COUNT %h)", header, count));
+        end else begin
+          check(beat.user && header == expected,
+                $sformatf("trace header of antenna 1 without samples: frame %h, expected %h (FRAME_COUNT %h)",
+                          header, expected, count));
+        end
+        for (int word = 0; word < 128; word++) begin
+          void'(beats.pop_front());
+        end
+        beat = beats.pop_front();
+        if (antenna == 1) begin
+          check(beat.user && beat.last && beat.data[31:0] == expected,
+                $sformatf("trace trailer of antenna 1 without samples: frame %h, expected %h", beat.data[31:0], expected));
+        end
+      end
+      silent[1] = 1'b0;
+      wait_clk(2 * 260);
+      apb_write(COMMAND, 32'h1);
+      do @(posedge clk); while (!dut.count_restart);
+      wait_clk(20);
+      apb_write(READOUT, 32'h0000_0101);
+      collect(130, 4000);
+      beat = beats.pop_front();
+      check(beat.user && beat.data[31:0] == 32'd0 && trace_first_seq[0] == 8'd0,
+            $sformatf("trace header in the frame of the restart: frame %h (FRAME_COUNT %h)", beat.data[31:0], dut.frame_count));
+      beats.delete();
+      wait_status(3, 1'b0, 5, "trace end");
+      wait_status(4, 1'b0, 5, "restart after the antenna without samples");
+    end
+    apb_write(ERROR_DETAIL, 32'hFFFF);
+    apb_write(IRQ_STATUS, 32'h1F);
 
     // MAIN RESET HELD: ACCESSES REFUSED AT ONCE
     $display("%0t ns  main reset held: accesses refused at once", $time / 1000);

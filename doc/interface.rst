@@ -354,9 +354,11 @@ Normal operation:
    (``COMMAND`` bit 2).
 
 A trigger reaches the freeze register of all eight partitions at most 5
-cycles after the partition trigger register that caused it. A trigger while
-every antenna is disabled reaches no freeze register and leaves
-``FREEZE_LATENCY`` unchanged. A partition reports stopped as soon as the
+cycles after the partition trigger register that caused it. Every
+partition takes every stop frame, enabled or not. A trigger while every
+antenna is disabled reaches no freeze register, leaves ``FREEZE_LATENCY``
+unchanged and does not set ``STATUS.frozen``, so a spectrogram readout
+after it is refused. A partition reports stopped as soon as the
 last word of its stop frame has been written.
 
 After the freeze the buffer of each antenna holds 32 frames, S + P - 31 to S
@@ -368,7 +370,11 @@ disabled partition always reports stopped. Triggers are ignored while a
 restart or release is pending, that is until every enabled partition has
 resumed writing, so a software trigger written together with a release is
 lost. An enabled partition without samples keeps the command pending until
-its first frame start.
+its first frame start. A disabled partition also holds a command until its
+next frame start, and may hold a restart and a release together. Once
+enabled, it shows each command that it holds as pending from the
+``CONTROL`` write until that frame start, and triggers are ignored
+meanwhile. A command held by a disabled partition does not show.
 
 A release and a restart are both delivered to the partitions at the first
 point after the write that lies 128 cycles after a frame start of antenna 0,
@@ -393,6 +399,12 @@ counts the frame starts of antenna 0. A partition's 8-bit frame number (a
 trigger frame, or the frame of a trace header or trailer) is extended to the
 32-bit value nearest ``FRAME_COUNT`` that has the same low 8 bits, because
 an antenna's count can run ahead of antenna 0's after an early frame start.
+The frame of a trace header or trailer is extended instead to the value
+nearest the antenna's own record of ``FRAME_COUNT``. The record is loaded at
+each frame start of the antenna that follows a frame start at which it was
+also enabled, and is 0 after reset and after a restart. An antenna that
+takes no frames keeps its record, so its trace frame stays right however
+long it has been idle.
 
 Frame alignment
 ---------------
@@ -434,7 +446,12 @@ done only on clean frames. The first clean frame loads the traces (average
 frame updates them. Every frame is written into the spectrogram buffer while
 the antenna is enabled and not stopped. The slot's flags record whether it
 was written since the last enable, restart or release, and whether its frame
-was clean.
+was clean. A slot reads as written only if it holds the very frame under
+whose number it is read, so a slot that still holds an older frame (after a
+dropped frame or a disable) or a later one (written after the stop frame)
+reads as not written. A stop that reaches a partition after two frame
+numbers divisible by 64 have passed since it last wrote a frame clears
+every written flag, because 8-bit frame numbers repeat after 256 frames.
 
 Readout
 -------
@@ -447,8 +464,10 @@ low, and a readout is refused while one is running. A refused readout sets
 stays set until the last beat has been taken, and only then is
 ``IRQ_STATUS.readout done`` set.
 
-Spectrogram packet, one for each of the 32 frames of an antenna, oldest
-first:
+Packet k (0 to 31) of an antenna's spectrogram readout carries frame
+``STOP_FRAME`` - 31 + k from slot (``STOP_FRAME`` - 31 + k) mod 32, for an
+antenna that was disabled at the freeze too. Spectrogram packet, one for
+each of the 32 frames of an antenna, oldest first:
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +525,7 @@ Header and trailer beat fields:
    * - [39:36]
      - Type: 0 spectrogram header, 1 trace header, 2 trace trailer
    * - [40]
-     - Written since the last enable, restart or release (spectrogram)
+     - Written since the last enable, restart or release with the frame of this header (spectrogram)
    * - [41]
      - Clean frame (spectrogram)
    * - [42]

@@ -200,7 +200,12 @@ at every frame start taken by the input stage, enabled or not, before the
 frame takes its number, so the first frame after reset is frame 1. The frame
 at which a restart is applied is frame 0. A frame keeps the number that it had when its first
 sample entered, and every stage after the input stage carries it with the
-data. The spectrogram slot of frame f is f mod 32.
+data. The spectrogram slot of frame f is f mod 32. With each slot the
+writer keeps bits 7 to 5 of the frame last written into it. The readout
+numbers its slots from the last stop frame that the partition received
+(0 after reset), as the top numbers the headers from ``STOP_FRAME``, and
+reads a slot as written only if its written flag is set and those bits
+match the frame that it reads.
 
 The partition writes every frame up to and including the stop frame and none
 after it. A stop frame received while the frame just finished is the stop
@@ -208,7 +213,10 @@ frame, and before the first word of the next frame has been written, stops
 the writer before that word. A stop frame that a partition's own count has
 already passed stops its writer before the next frame's first word, and the
 slots of frames written after the stop frame read as not written. Stop
-frames are compared on all 8 bits.
+frames are compared on all 8 bits. The writer counts, up to two, the frame
+starts with a number divisible by 64 since it last wrote a frame, and a
+stop that arrives at a count of two clears every written flag, since none
+of the 32 frames up to it can then be in the buffer.
 
 Memories
 --------
@@ -322,13 +330,17 @@ sequence number and the data, all from registers.
 
 The input stage decides for every frame whether it is good and clean. Every
 frame that it sends to the window carries a 3-bit tag next to its sequence
-number, which counts the frames sent and is not reset by a restart, so that
-the frame before a restart's frame 0 never shares its entry in the clean
-table (four entries, indexed by the tag). A frame's clean flag is taken by
+number, which counts the frames that leave the window (sent and not
+dropped) and is not reset by a restart, so that the frame before a
+restart's frame 0 never shares its entry in the clean table (four entries,
+indexed by the tag). A dropped frame carries the tag of the frame that it
+cut and clears no entry. Tagged frames therefore start at least 256 valid
+samples apart, and neither the table nor the tag comparison comes round
+while a frame is in flight. A frame's clean flag is taken by
 the statistics unit and the writer when its slot 0 arrives. A restart or
 release applied at a frame start, and the first frame sent after a frame
 that was not sent throughout (an enable), reach the writer as an event with
-the tag of the next frame sent, since the frame at which they apply may be
+the tag that the next tagged frame takes, since the frame at which they apply may be
 dropped or not sent at all. The writer takes the event at the first slot 0
 whose tag is not behind it, when the frames from before have been written,
 or at once while its antenna is disabled. The partition reports
@@ -368,10 +380,10 @@ Every frame that leaves the window is whole, with slots 0 to 255 in order.
 After an early frame start the window fills the cut frame with zero slots
 in the cycles of the next frame, which it drops. The FFT therefore never
 sees a short frame, and frames already in flight are computed correctly.
-The writer marks the slot of a dropped frame not written when the frame
-after it arrives, unless the dropped frame comes after a stop frame that has
-passed, whose capture its slot still belongs to. A stop frame that has
-passed unwritten stops the writer before the next frame's first word.
+The slot of a dropped frame keeps what it held. It reads as not written
+unless it still holds the capture's frame of that number, whether the stop
+arrives before or after the skip. A stop frame that has passed unwritten
+stops the writer before the next frame's first word.
 
 The window history is not cleared around a cut. Every frame that the input
 stage sends to the window, cut and dropped frames included, takes the lane
@@ -438,10 +450,15 @@ Top logic
   interrupt status. A restart or release stays pending, and triggers are
   ignored, until no enabled partition reports ``cmd_pending``, at the
   earliest 10 cycles after the command went out, since ``cmd_pending`` comes
-  back over five register stages.
+  back over five register stages. A flag for each partition and command,
+  set at the issue and cleared once that partition's ``cmd_pending`` is
+  low, keeps a command pending again when a partition that still holds it
+  is enabled.
 - Readout. Credit-based requests to one partition at a time, a pipelined
   collection path along the spine, header completion, and a FIFO in front
-  of the AXI4-Stream output sized for the round trip.
+  of the AXI4-Stream output sized for the round trip. Each antenna keeps a
+  record of ``FRAME_COUNT``, loaded at its frame starts while it is
+  enabled, for the trace frame numbers.
 - North-edge outputs. The AXI4-Stream output stage (a two-entry skid
   buffer, so that ``axis_tready`` feeds only register enables) and the
   ``trig_out`` register stand at the north side of the spine. Port budgets

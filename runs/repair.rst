@@ -280,23 +280,11 @@ Limits of the repairs
 These were found by reasoning and by the unit benches, and no bench run
 reaches them:
 
-- If a stop reaches the writer after it has already skipped frames past
-  the stop frame, those skipped slots were cleared and the capture loses
-  its oldest frames.
-- The clear of frames written after a passed stop frame can hit a slot
-  that holds a good older frame only if the stop arrives 32 or more frames
-  late.
-- A frame five or more sent frames behind an event, or a first frame four
-  or more ahead of it (three dropped frames in a row), is misjudged by the
-  3-bit tag. The clean table has the same limit as before, when four sent
-  frames start within about 30 samples.
-- A partition that was disabled and idle at a command, and is enabled
-  while still idle, blocks triggers, but ``STATUS`` then shows no restart
-  or release pending, since settling has already ended.
 - A trace readout just after a restart can carry the partition's number
   of a frame from before the restart, which the nearest-value rule then
-  reads near ``FRAME_COUNT`` (frame 0x50 as 80 in case 3) rather than as
-  the frame's number below 0xFFFFFFFF.
+  reads near the antenna's record of ``FRAME_COUNT``, 0 after the restart
+  (frame 0x50 as 80 in case 3), rather than as the frame's number below
+  0xFFFFFFFF.
 - The locked reference model keeps release 1.4's handling of stops in
   disabled partitions and of a slot dropped after the stop frame, so the
   new cases compare the model's data only for frames that it wrote, and

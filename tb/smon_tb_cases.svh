@@ -29,6 +29,8 @@
       second_drop_index[a] = -1;
       bare_index[a] = -1;
       early_index[a] = -1;
+      early_repeats[a] = 0;
+      early_spacing[a] = 1;
       event_frame[a] = -1;
     end
     write_control(enable, 8'h00, shift);

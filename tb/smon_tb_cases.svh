@@ -920,3 +920,528 @@
     poll_status(1 << STATUS_BUSY, 0, 4, data);
     clear_irq(1 << IRQ_DONE);
   endtask
+
+  // CASES OF RELEASE 1.5
+
+  // 32.1
+  // Antenna 1 is disabled ten frames after a release and takes no part in the next capture.
+  // Each of its packets must carry the frame that its header names: written with its own data
+  // from the release up to the disable, not written after it.
+  task automatic case_readout_of_disabled_partition();
+    logic [31:0] data;
+    logic [31:0] stop;
+    bit          complete;
+    longint      released;
+    longint      disabled;
+    longint      seq;
+    bit          written;
+    bit          expected;
+    int          misses;
+    int          wrong_flags;
+    int          wrong_data;
+
+    case_begin("case 32.1: readout of a partition disabled at the freeze", 8'h03, 8'h03, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 2;
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 36);
+    software_trigger(0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 32.1: the first capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    release_capture();
+    released = seq_ring[release_frame % 64];
+
+    wait_frames(10);
+    write_control(8'h01, 8'h00, 2);
+    disabled = frame_seq32[1];
+    wait_frames(20);
+    software_trigger(0);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 32.1: the second capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_STOP_FRAME, stop);
+    take_spectrogram("case 32.1", 8'h03, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // The frame in which CONTROL was written may be written or not.
+    for (int a = 0; a < 2; a++) begin
+      wrong_flags = 0;
+      wrong_data = 0;
+      for (int p = 0; p < 32; p++) begin
+        seq = longint'(stop) - 31 + p;
+        if (header_seq(a, p) != seq) begin
+          fail($sformatf("case 32.1: antenna %0d packet %0d has header frame 0x%08h, expected %0d",
+                         a, p, packet_header[a][p][31:0], seq));
+          break;
+        end
+        written = packet_header[a][p][40];
+        expected = seq >= released && (a == 0 || seq < disabled);
+        misses = packet_misses(a, p);
+        if (written != expected && !(a == 1 && seq == disabled)) begin
+          if (wrong_flags == 0) begin
+            fail($sformatf("case 32.1: antenna %0d frame %0d reads written %0d (%0d slots differ from that frame), expected %0d; released in frame %0d, antenna 1 disabled in frame %0d, stop frame %0d",
+                           a, seq, written, misses, expected, released, disabled, stop));
+          end
+          wrong_flags++;
+        end else if (written && misses > 0) begin
+          if (wrong_data == 0) begin
+            fail($sformatf("case 32.1: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+                           a, seq, misses));
+          end
+          wrong_data++;
+        end
+      end
+      if (wrong_flags + wrong_data > 1) begin
+        fail($sformatf("case 32.1: antenna %0d has %0d frames with a wrong written flag and %0d written with other data",
+                       a, wrong_flags, wrong_data));
+      end
+    end
+  endtask
+
+  // 32.2
+  // Antenna 3 has no samples and holds the restart that antennas 0 to 2 applied. Once it is
+  // enabled, STATUS shows the restart pending and triggers are ignored until antenna 3 has
+  // applied it, and after that an arm and a trigger act.
+  task automatic case_enable_with_restart_held();
+    logic [31:0] data;
+    int          pulses;
+    longint      frame;
+
+    case_begin("case 32.2: enable of a partition that holds a restart", 8'h07, 8'h07, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 3;
+    restart_at(165, 225, 1'b0);
+    reg_read(REG_STATUS, data);
+    if (data != 32'h0000F800) begin
+      fail($sformatf("case 32.2: STATUS reads 0x%08h once antennas 0 to 2 took the restart, expected 0x0000F800",
+                     data));
+    end
+
+    wait_frame(restart_frame + 34);
+    write_control(8'h0F, 8'h00, 2);
+    reg_read(REG_STATUS, data);
+    if (data[5:0] != 6'h10) begin
+      fail($sformatf("case 32.2: STATUS reads 0x%08h right after antenna 3 is enabled without samples, expected restart pending alone",
+                     data));
+    end
+    wait_frames(2);
+    reg_read(REG_STATUS, data);
+    if (data[5:0] != 6'h10) begin
+      fail($sformatf("case 32.2: STATUS reads 0x%08h two frames after antenna 3 is enabled without samples, expected restart pending alone",
+                     data));
+    end
+
+    reg_write(REG_POST_TRIGGER, 32'h36);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    pulses = trig_out_count;
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    wait_cycles(20);
+    if (trig_out_count != pulses) begin
+      fail("case 32.2: trig_out pulses while antenna 3 holds the restart, expected the software trigger ignored");
+    end
+    wait_frames(3);
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_RESTARTING] || data[STATUS_STOPPING] || data[STATUS_FROZEN]) begin
+      fail($sformatf("case 32.2: STATUS reads 0x%08h three frames after the software trigger, expected restart pending and no stop",
+                     data));
+    end
+
+    // antenna 3 receives and applies the restart
+    frame = latest_frame0 + 2;
+    receive_from(3, frame);
+    wait_frame(frame);
+    poll_status(1 << STATUS_RESTARTING, 0, 3, data);
+    if (data[STATUS_RESTARTING]) begin
+      fail($sformatf("case 32.2: STATUS.restart pending is still set three frames after antenna 3 starts (0x%08h)",
+                     data));
+      return;
+    end
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    pulses = trig_out_count;
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    wait_cycles(20);
+    reg_read(REG_STATUS, data);
+    if (trig_out_count != pulses + 1 || !(data[STATUS_STOPPING] || data[STATUS_FROZEN])) begin
+      fail($sformatf("case 32.2: a software trigger after antenna 3 applied the restart gives %0d trig_out pulses and STATUS 0x%08h, expected one pulse and a stop pending",
+                     trig_out_count - pulses, data));
+    end
+  endtask
+
+  // 32.3
+  // Antenna 1 counts two frames ahead. Its frame F is cut, so F + 1 and F + 2 are dropped, and
+  // a hit on antenna 0 in frame F gives stop frame F once antenna 1's writer has skipped to
+  // F + 3. The slots of F + 1 and F + 2 still hold F - 31 and F - 30, which must read written.
+  task automatic case_stop_after_skip();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    longint      source;
+    longint      frame;
+    bit          complete;
+    int          misses;
+    int          unwritten;
+
+    case_begin("case 32.3: stop after the writer skipped dropped frames", 8'h03, 8'h03, 2);
+    signals_centred();
+    restart_at(165, 225, 1'b0);
+    run_ahead(restart_frame + 4, restart_frame + 7);
+    wait_frame(restart_frame + 44);
+    if (frame_seq32[1] != frame_seq32[0] + 2 || antenna_model[0].last_log[128] > 50) begin
+      fail($sformatf("bench: case 32.3 antenna 1 counts frame %0d with antenna 0 at %0d, slot 128 of antenna 0 at level %0d",
+                     frame_seq32[1], frame_seq32[0], antenna_model[0].last_log[128]));
+    end
+
+    // a tone in bin 1 on rx0 hits slot 128 of antenna 0 in every frame
+    reg_write(REG_MASK_DATA, 32'h3C00_FF00);
+    reg_write(REG_MASK_WRITE, 32'h0000_0100);
+    write_control(8'h03, 8'h01, 2);
+    reg_write(REG_POST_TRIGGER, 0);
+    tone_bin[0][2] = 1.0;
+    tone_phase[0][2] = 0.0;
+    tone_amplitude[0][2] = 1800.0;
+
+    // antenna 1's frame F runs beside antenna 0's frame F - 2
+    source = latest_frame0 + 2;
+    frame = frame_seq32[0] + 4;
+    early_index[1] = source * 256 + 150;
+    wait_frame(source + 3);
+    wait_phase(20, 40);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 6, data);
+    tone_amplitude[0][2] = 0.0;
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 32.3: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    if (longint'(trigger) != frame || longint'(stop) != frame) begin
+      fail($sformatf("bench: case 32.3 triggers in frame %0d with stop frame %0d, expected frame %0d",
+                     trigger, stop, frame));
+    end
+    take_spectrogram("case 32.3", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      misses = packet_misses(1, p);
+      if (!packet_header[1][p][40] || misses != 0) begin
+        fail($sformatf("case 32.3: antenna 1 frame %0d reads written %0d (%0d slots differ from the model), expected written with its data; its slot is that of frame %0d, dropped after stop frame %0d, which reached the writer after frame %0d",
+                       header_seq(1, p), packet_header[1][p][40], misses, stop + 1 + p, stop,
+                       stop + 3));
+      end
+    end
+    if (packet_header[1][2][40]) begin
+      fail($sformatf("case 32.3: antenna 1 frame %0d reads written, expected not written; its slot holds frame %0d, written after stop frame %0d",
+                     header_seq(1, 2), stop + 3, stop));
+    end
+    unwritten = 0;
+    for (int p = 3; p < 32; p++) begin
+      misses = packet_misses(1, p);
+      if (!packet_header[1][p][40]) begin
+        unwritten++;
+      end else if (misses > 0) begin
+        fail($sformatf("case 32.3: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+                       header_seq(1, p), misses));
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("case 32.3: %0d of antenna 1's frames %0d to %0d read not written", unwritten,
+                     stop - 28, stop));
+    end
+  endtask
+
+  // 32.4
+  // Antenna 3 is disabled for a moment in its frame X, and three early frame starts and the
+  // aligned start after them drop X + 1 to X + 4. The enable reaches the writer with X + 5,
+  // four frames ahead of its tag, and every frame from X + 5 on must read written.
+  task automatic case_enable_behind_dropped_frames();
+    logic [31:0] data;
+    bit          complete;
+    longint      cut;
+    longint      seq;
+    longint      first_unwritten;
+    int          misses;
+    int          compared;
+    int          unwritten;
+
+    case_begin("case 32.4: enable ahead of four dropped frames", 8'h09, 8'h09, 2);
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 36);
+    wait_phase(10, 40);
+    cut = frame_seq32[3];
+    reg_write(REG_CONTROL, 32'h0002_0001);
+    reg_write(REG_CONTROL, 32'h0002_0009);
+    early_index[3] = source_next + 20;
+    early_spacing[3] = 10;
+    early_repeats[3] = 2;
+    if (early_index[3] / 256 != source_next / 256 || early_index[3] % 256 > 230) begin
+      fail("bench: case 32.4 has no room for the early frame starts");
+    end
+    wait_frames(3);
+    software_trigger(20);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 10, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 32.4: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    take_spectrogram("case 32.4", 8'h08, complete);
+    if (!complete) begin
+      return;
+    end
+
+    compared = 0;
+    unwritten = 0;
+    first_unwritten = -1;
+    for (int p = 0; p < 32; p++) begin
+      seq = header_seq(3, p);
+      if (!packet_header[3][p][40]) begin
+        if (seq > cut + 4) begin
+          unwritten++;
+          if (first_unwritten < 0) begin
+            first_unwritten = seq;
+          end
+        end
+        continue;
+      end
+      misses = packet_misses(3, p);
+      if (misses > 0) begin
+        fail($sformatf("case 32.4: antenna 3 frame %0d reads written, but %0d of 256 slots are not that frame's, expected not written or its own data",
+                       seq, misses));
+      end else if (misses == 0) begin
+        compared++;
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("case 32.4: %0d frames of antenna 3 from frame %0d on read not written, expected written after the enable in frame %0d and dropped frames %0d to %0d",
+                     unwritten, first_unwritten, cut, cut + 1, cut + 4));
+    end
+    note($sformatf("case 32.4: %0d frames compared with the model", compared));
+  endtask
+
+  // 32.5
+  // Early frame starts at count 2 of antenna 1's frames X, X + 1 and X + 2 send four frames
+  // within six samples. Frame X - 1 was clean and no frame after it updates the traces, so
+  // every trace entry read a frame later must hold its state after X - 1.
+  task automatic case_four_frames_in_six_samples();
+    beat_t       beat;
+    bit          missing;
+    longint      source;
+    longint      frame;
+    longint      read_cycle;
+    logic [63:0] after_previous [128];
+    logic [63:0] before_previous [128];
+    logic [63:0] words [128];
+    logic [63:0] header;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          entry;
+    int          changed;
+    int          misses;
+    int          stale;
+
+    case_begin("case 32.5: four frames sent within six samples", 8'h03, 8'h03, 3);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    restart_at(165, 225, 1'b0);
+    source = restart_frame + 13;
+    early_index[1] = source * 256 + 2;
+    early_spacing[1] = 2;
+    early_repeats[1] = 2;
+    wait_frame(source);
+    frame = seq_ring[source % 64];
+    for (int back = 1; back <= 2; back++) begin
+      entry = int'((frame - back) % 64);
+      if (trace_history_seq[1][entry] != frame - back || !trace_history_loaded[1][entry]) begin
+        fail($sformatf("bench: case 32.5 has no model trace of antenna 1 after frame %0d", frame - back));
+        return;
+      end
+    end
+    changed = 0;
+    for (int j = 0; j < 128; j++) begin
+      after_previous[j] = trace_history[1][(frame - 1) % 64][j];
+      before_previous[j] = trace_history[1][(frame - 2) % 64][j];
+      changed += (after_previous[j][31:0] != before_previous[j][31:0]);
+      changed += (after_previous[j][63:32] != before_previous[j][63:32]);
+    end
+    if (changed == 0) begin
+      fail($sformatf("bench: case 32.5 frame %0d changes no trace entry", frame - 1));
+    end
+
+    read_cycle = start_ring[source % 64] + 350 + longint'($urandom_range(350, 0));
+    if (cycle < read_cycle) begin
+      wait_cycles(read_cycle - cycle);
+    end
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_0102);
+    for (int b = 0; b < 130; b++) begin
+      next_beat(beat, missing);
+      if (missing) begin
+        fail($sformatf("case 32.5: trace readout of antenna 1 stops at beat %0d", b));
+        return;
+      end
+      if (b == 0) begin
+        header = beat.data;
+      end else if (b < 129) begin
+        words[b - 1] = beat.data;
+      end
+    end
+
+    misses = 0;
+    stale = 0;
+    for (int j = 0; j < 128; j++) begin
+      for (int half = 0; half < 2; half++) begin
+        value = words[j][32 * half +: 32];
+        if (value == after_previous[j][32 * half +: 32]) begin
+          continue;
+        end
+        if (misses == 0) begin
+          fail($sformatf("case 32.5: antenna 1 trace entry of slot %0d is 0x%08h%s, expected 0x%08h, its state after clean frame %0d (frames %0d to %0d start within six samples; header frame %0d, trailer frame %0d)",
+                         j + 128 * half, value,
+                         (value == before_previous[j][32 * half +: 32])
+                           ? $sformatf(", its state after frame %0d", frame - 2) : "",
+                         after_previous[j][32 * half +: 32], frame - 1, frame, frame + 3,
+                         header[31:0], beat.data[31:0]));
+        end
+        misses++;
+        if (value == before_previous[j][32 * half +: 32]) begin
+          stale++;
+        end
+      end
+    end
+    if (misses > 1) begin
+      fail($sformatf("case 32.5: %0d of 256 trace entries of antenna 1 are not their state after frame %0d, %0d of them the state after frame %0d",
+                     misses, frame - 1, stale, frame - 2));
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+  endtask
+
+  // 32.6
+  // Antenna 1 is disabled ten frames after a restart. About 140 frames later, with FRAME_COUNT
+  // more than 128 frames past, its trace header and trailer must both give the last frame that
+  // its statistics unit took, and the traces its state after that frame. Antenna 0's header
+  // and trailer give the frames in which they were read.
+  task automatic case_trace_numbers_of_idle_partition();
+    beat_t       beat;
+    bit          missing;
+    longint      disabled;
+    longint      taken;
+    longint      first_frame;
+    longint      last_frame;
+    longint      header [2];
+    longint      trailer [2];
+    logic [63:0] kept [3][128];
+    logic [31:0] value;
+    int          found;
+    logic [63:0] words [128];
+    logic [31:0] data;
+    int          entry;
+    int          misses;
+
+    case_begin("case 32.6: trace frame numbers of an idle partition", 8'h03, 8'h03, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 10);
+    write_control(8'h01, 8'h00, 2);
+    disabled = frame_seq32[1];
+    wait_frames(2);
+
+    // The frame in which CONTROL was written may reach the statistics unit or not.
+    for (int k = 0; k < 3; k++) begin
+      entry = int'((disabled - 2 + k) % 64);
+      if (trace_history_seq[1][entry] != disabled - 2 + k || !trace_history_loaded[1][entry]) begin
+        fail($sformatf("bench: case 32.6 has no model trace of antenna 1 after frame %0d",
+                       disabled - 2 + k));
+        return;
+      end
+      for (int j = 0; j < 128; j++) begin
+        kept[k][j] = trace_history[1][entry][j];
+      end
+    end
+
+    wait_frames(135 + int'($urandom_range(10, 0)));
+    first_frame = frame_seq32[0];
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_0103);
+    for (int a = 0; a < 2; a++) begin
+      for (int b = 0; b < 130; b++) begin
+        next_beat(beat, missing);
+        if (missing) begin
+          fail($sformatf("case 32.6: trace readout of antenna %0d stops at beat %0d", a, b));
+          return;
+        end
+        if (b == 0) begin
+          header[a] = longint'(beat.data[31:0]);
+        end else if (b == 129) begin
+          trailer[a] = longint'(beat.data[31:0]);
+        end else if (a == 1) begin
+          words[b - 1] = beat.data;
+        end
+      end
+    end
+    last_frame = frame_seq32[0];
+
+    if (header[1] != trailer[1] || header[1] < disabled - 1 || header[1] > disabled) begin
+      fail($sformatf("case 32.6: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h with FRAME_COUNT about %0d, expected both the last frame that its statistics unit took, %0d or %0d (disabled in frame %0d)",
+                     header[1], trailer[1], last_frame, disabled - 1, disabled, disabled));
+    end
+
+    // Each entry holds its state after the header's frame or the frame before, taken by the
+    // header's low byte.
+    taken = -1;
+    for (longint f = disabled - 1; f <= disabled; f++) begin
+      if ((f & 255) == (header[1] & 255)) begin
+        taken = f;
+      end
+    end
+    if (taken >= 0) begin
+      misses = 0;
+      for (int j = 0; j < 128; j++) begin
+        for (int half = 0; half < 2; half++) begin
+          value = words[j][32 * half +: 32];
+          found = -1;
+          for (int k = 0; k < 3; k++) begin
+            if (kept[k][j][32 * half +: 32] == value
+                && (found < 0 || disabled - 2 + k >= taken - 1 && disabled - 2 + k <= taken)) begin
+              found = k;
+            end
+          end
+          if (found >= 0 && disabled - 2 + found >= taken - 1 && disabled - 2 + found <= taken) begin
+            continue;
+          end
+          if (misses == 0) begin
+            fail($sformatf("case 32.6: antenna 1 trace entry of slot %0d is 0x%08h, %s, expected its state after frame %0d or %0d, which its header frame names",
+                           j + 128 * half, value,
+                           (found >= 0) ? $sformatf("its state after frame %0d", disabled - 2 + found)
+                                        : "none of its states after the last three frames",
+                           taken - 1, taken));
+          end
+          misses++;
+        end
+      end
+      if (misses > 1) begin
+        fail($sformatf("case 32.6: %0d of 256 trace entries of antenna 1 are not their state after frame %0d or %0d",
+                       misses, taken - 1, taken));
+      end
+    end
+    if (header[0] < first_frame - 2 || header[0] > last_frame || trailer[0] < header[0]
+        || trailer[0] > last_frame) begin
+      fail($sformatf("case 32.6: antenna 0 trace header frame 0x%08h and trailer frame 0x%08h, expected frames from %0d to %0d in order",
+                     header[0], trailer[0], first_frame - 2, last_frame));
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+  endtask

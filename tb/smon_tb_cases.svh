@@ -970,7 +970,8 @@
       return;
     end
 
-    // The frame in which CONTROL was written may be written or not.
+    // The writer runs about a frame behind the input, so the frame in which CONTROL was
+    // written and the one before it may be written or not.
     for (int a = 0; a < 2; a++) begin
       wrong_flags = 0;
       wrong_data = 0;
@@ -984,7 +985,7 @@
         written = packet_header[a][p][40];
         expected = seq >= released && (a == 0 || seq < disabled);
         misses = packet_misses(a, p);
-        if (written != expected && !(a == 1 && seq == disabled)) begin
+        if (written != expected && !(a == 1 && seq >= disabled - 1 && seq <= disabled)) begin
           if (wrong_flags == 0) begin
             fail($sformatf("case 32.1: antenna %0d frame %0d reads written %0d (%0d slots differ from that frame), expected %0d; released in frame %0d, antenna 1 disabled in frame %0d, stop frame %0d",
                            a, seq, written, misses, expected, released, disabled, stop));
@@ -1233,7 +1234,8 @@
   // 32.5
   // Early frame starts at count 2 of antenna 1's frames X, X + 1 and X + 2 send four frames
   // within six samples. Frame X - 1 was clean and no frame after it updates the traces, so
-  // every trace entry read a frame later must hold its state after X - 1.
+  // every trace entry read once the statistics unit has passed X - 1 must hold its state
+  // after X - 1.
   task automatic case_four_frames_in_six_samples();
     beat_t       beat;
     bit          missing;
@@ -1283,19 +1285,35 @@
     if (cycle < read_cycle) begin
       wait_cycles(read_cycle - cycle);
     end
-    beat_queue.delete();
-    reg_write(REG_READOUT, 32'h0000_0102);
-    for (int b = 0; b < 130; b++) begin
-      next_beat(beat, missing);
-      if (missing) begin
-        fail($sformatf("case 32.5: trace readout of antenna 1 stops at beat %0d", b));
-        return;
+
+    // A packet whose header gives frame X - 1 may hold entries from before its update, as the
+    // interface allows, so the traces are read again until the header is past it.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      beat_queue.delete();
+      reg_write(REG_READOUT, 32'h0000_0102);
+      for (int b = 0; b < 130; b++) begin
+        next_beat(beat, missing);
+        if (missing) begin
+          fail($sformatf("case 32.5: trace readout of antenna 1 stops at beat %0d", b));
+          return;
+        end
+        if (b == 0) begin
+          header = beat.data;
+        end else if (b < 129) begin
+          words[b - 1] = beat.data;
+        end
       end
-      if (b == 0) begin
-        header = beat.data;
-      end else if (b < 129) begin
-        words[b - 1] = beat.data;
+      poll_status(1 << STATUS_BUSY, 0, 4, data);
+      clear_irq(1 << IRQ_DONE);
+      if (longint'(header[31:0]) >= frame) begin
+        break;
       end
+      wait_cycles(100);
+    end
+    note($sformatf("case 32.5: antenna 1 trace read in frames %0d to %0d", header[31:0], beat.data[31:0]));
+    if (longint'(header[31:0]) < frame || longint'(beat.data[31:0]) >= frame + 8) begin
+      fail($sformatf("bench: case 32.5 trace read in frames %0d to %0d, expected from %0d to %0d",
+                     header[31:0], beat.data[31:0], frame, frame + 7));
     end
 
     misses = 0;
@@ -1324,8 +1342,6 @@
       fail($sformatf("case 32.5: %0d of 256 trace entries of antenna 1 are not their state after frame %0d, %0d of them the state after frame %0d",
                      misses, frame - 1, stale, frame - 2));
     end
-    poll_status(1 << STATUS_BUSY, 0, 4, data);
-    clear_irq(1 << IRQ_DONE);
   endtask
 
   // 32.6

@@ -939,6 +939,8 @@
     int          misses;
     int          wrong_flags;
     int          wrong_data;
+    longint      first_written;
+    longint      last_written;
 
     case_begin("case 32.1: readout of a partition disabled at the freeze", 8'h03, 8'h03, 2);
     gap_mode = GAPS_RANDOM;
@@ -975,6 +977,8 @@
     for (int a = 0; a < 2; a++) begin
       wrong_flags = 0;
       wrong_data = 0;
+      first_written = -1;
+      last_written = -1;
       for (int p = 0; p < 32; p++) begin
         seq = longint'(stop) - 31 + p;
         if (header_seq(a, p) != seq) begin
@@ -983,6 +987,12 @@
           break;
         end
         written = packet_header[a][p][40];
+        if (written) begin
+          last_written = seq;
+          if (first_written < 0) begin
+            first_written = seq;
+          end
+        end
         expected = seq >= released && (a == 0 || seq < disabled);
         misses = packet_misses(a, p);
         if (written != expected && !(a == 1 && seq >= disabled - 1 && seq <= disabled)) begin
@@ -999,6 +1009,8 @@
           wrong_data++;
         end
       end
+      note($sformatf("case 32.1: antenna %0d reads written from frame %0d to %0d", a, first_written,
+                     last_written));
       if (wrong_flags + wrong_data > 1) begin
         fail($sformatf("case 32.1: antenna %0d has %0d frames with a wrong written flag and %0d written with other data",
                        a, wrong_flags, wrong_data));
@@ -1409,6 +1421,8 @@
       end
     end
     last_frame = frame_seq32[0];
+    note($sformatf("case 32.6: antenna 1 disabled in frame %0d, trace read in frames %0d to %0d",
+                   disabled, header[1], trailer[1]));
 
     if (header[1] != trailer[1] || header[1] < disabled - 1 || header[1] > disabled) begin
       fail($sformatf("case 32.6: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h with FRAME_COUNT about %0d, expected both the last frame that its statistics unit took, %0d or %0d (disabled in frame %0d)",

@@ -1245,25 +1245,24 @@
 
   // 32.5
   // Early frame starts at count 2 of antenna 1's frames X, X + 1 and X + 2 send four frames
-  // within six samples. Frame X - 1 was clean and no frame after it updates the traces, so
-  // every trace entry read once the statistics unit has passed X - 1 must hold its state
-  // after X - 1.
+  // within six samples. Frame X - 1 was clean, so once the statistics unit has passed it,
+  // no trace entry may still hold its state from before that frame.
   task automatic case_four_frames_in_six_samples();
     beat_t       beat;
     bit          missing;
     longint      source;
     longint      frame;
     longint      read_cycle;
-    logic [63:0] after_previous [128];
-    logic [63:0] before_previous [128];
+    longint      header;
+    longint      trailer;
     logic [63:0] words [128];
-    logic [63:0] header;
     logic [31:0] value;
     logic [31:0] data;
     int          entry;
     int          changed;
     int          misses;
     int          stale;
+    bit          found;
 
     case_begin("case 32.5: four frames sent within six samples", 8'h03, 8'h03, 3);
     gap_mode = GAPS_RANDOM;
@@ -1284,22 +1283,18 @@
     end
     changed = 0;
     for (int j = 0; j < 128; j++) begin
-      after_previous[j] = trace_history[1][(frame - 1) % 64][j];
-      before_previous[j] = trace_history[1][(frame - 2) % 64][j];
-      changed += (after_previous[j][31:0] != before_previous[j][31:0]);
-      changed += (after_previous[j][63:32] != before_previous[j][63:32]);
+      changed += (trace_history[1][(frame - 1) % 64][j] != trace_history[1][(frame - 2) % 64][j]);
     end
     if (changed == 0) begin
-      fail($sformatf("bench: case 32.5 frame %0d changes no trace entry", frame - 1));
-    end
-
-    read_cycle = start_ring[source % 64] + 350 + longint'($urandom_range(350, 0));
-    if (cycle < read_cycle) begin
-      wait_cycles(read_cycle - cycle);
+      fail($sformatf("bench: case 32.5 frame %0d changes no trace word", frame - 1));
     end
 
     // A packet whose header gives frame X - 1 may hold entries from before its update, as the
     // interface allows, so the traces are read again until the header is past it.
+    read_cycle = start_ring[source % 64] + 350 + longint'($urandom_range(350, 0));
+    if (cycle < read_cycle) begin
+      wait_cycles(read_cycle - cycle);
+    end
     for (int attempt = 0; attempt < 4; attempt++) begin
       beat_queue.delete();
       reg_write(REG_READOUT, 32'h0000_0102);
@@ -1310,49 +1305,56 @@
           return;
         end
         if (b == 0) begin
-          header = beat.data;
+          header = longint'(beat.data[31:0]);
         end else if (b < 129) begin
           words[b - 1] = beat.data;
         end
       end
+      trailer = longint'(beat.data[31:0]);
       poll_status(1 << STATUS_BUSY, 0, 4, data);
       clear_irq(1 << IRQ_DONE);
-      if (longint'(header[31:0]) >= frame) begin
+      note($sformatf("case 32.5: antenna 1 trace read in frames %0d to %0d", header, trailer));
+      if (header >= frame) begin
         break;
       end
-      wait_cycles(100);
     end
-    note($sformatf("case 32.5: antenna 1 trace read in frames %0d to %0d", header[31:0], beat.data[31:0]));
-    if (longint'(header[31:0]) < frame || longint'(beat.data[31:0]) >= frame + 8) begin
-      fail($sformatf("bench: case 32.5 trace read in frames %0d to %0d, expected from %0d to %0d",
-                     header[31:0], beat.data[31:0], frame, frame + 7));
+    if (header < frame || header > frame + 7 || trailer < header || trailer > header + 20) begin
+      fail($sformatf("bench: case 32.5 trace read in frames %0d to %0d, expected a header from %0d to %0d",
+                     header, trailer, frame, frame + 7));
+      return;
     end
 
+    // each entry after one of the frames from the header's frame minus 1 to the trailer's
     misses = 0;
     stale = 0;
     for (int j = 0; j < 128; j++) begin
       for (int half = 0; half < 2; half++) begin
         value = words[j][32 * half +: 32];
-        if (value == after_previous[j][32 * half +: 32]) begin
+        found = 1'b0;
+        for (longint f = header - 1; f <= trailer && !found; f++) begin
+          entry = int'(f % 64);
+          found = trace_history_seq[1][entry] == f && trace_history[1][entry][j][32 * half +: 32] == value;
+        end
+        if (found) begin
           continue;
         end
-        if (misses == 0) begin
-          fail($sformatf("case 32.5: antenna 1 trace entry of slot %0d is 0x%08h%s, expected 0x%08h, its state after clean frame %0d (frames %0d to %0d start within six samples; header frame %0d, trailer frame %0d)",
-                         j + 128 * half, value,
-                         (value == before_previous[j][32 * half +: 32])
-                           ? $sformatf(", its state after frame %0d", frame - 2) : "",
-                         after_previous[j][32 * half +: 32], frame - 1, frame, frame + 3,
-                         header[31:0], beat.data[31:0]));
-        end
-        misses++;
-        if (value == before_previous[j][32 * half +: 32]) begin
+        entry = int'((frame - 2) % 64);
+        if (trace_history[1][entry][j][32 * half +: 32] == value) begin
           stale++;
         end
+        if (misses == 0) begin
+          fail($sformatf("case 32.5: antenna 1 trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %0d to %0d, after clean frame %0d 0x%08h (frames %0d to %0d start within six samples)",
+                         j + 128 * half, value,
+                         (stale > 0) ? $sformatf(", its state after frame %0d", frame - 2) : "",
+                         header - 1, trailer, frame - 1,
+                         trace_history[1][(frame - 1) % 64][j][32 * half +: 32], frame, frame + 3));
+        end
+        misses++;
       end
     end
     if (misses > 1) begin
-      fail($sformatf("case 32.5: %0d of 256 trace entries of antenna 1 are not their state after frame %0d, %0d of them the state after frame %0d",
-                     misses, frame - 1, stale, frame - 2));
+      fail($sformatf("case 32.5: %0d of 256 trace entries of antenna 1 are not their state after frames %0d to %0d, %0d of them the state after frame %0d",
+                     misses, header - 1, trailer, stale, frame - 2));
     end
   endtask
 

@@ -923,7 +923,7 @@
 
   // CASES OF RELEASE 1.5
 
-  // 32.1
+  // 6A
   // Antenna 1 is disabled ten frames after a release and takes no part in the next capture.
   // Each of its packets must carry the frame that its header names: written with its own data
   // from the release up to the disable, not written after it.
@@ -942,7 +942,7 @@
     longint      first_written;
     longint      last_written;
 
-    case_begin("case 32.1: readout of a partition disabled at the freeze", 8'h03, 8'h03, 2);
+    case_begin("case 6a: readout of a partition disabled at the freeze", 8'h03, 8'h03, 2);
     gap_mode = GAPS_RANDOM;
     gap_percent = 2;
     restart_at(165, 225, 1'b0);
@@ -950,7 +950,7 @@
     software_trigger(0);
     poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
     if (!data[STATUS_FROZEN]) begin
-      fail($sformatf("case 32.1: the first capture never freezes (STATUS 0x%08h)", data));
+      fail($sformatf("case 6a: the first capture never freezes (STATUS 0x%08h)", data));
       return;
     end
     release_capture();
@@ -963,11 +963,11 @@
     software_trigger(0);
     poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
     if (!data[STATUS_FROZEN]) begin
-      fail($sformatf("case 32.1: the second capture never freezes (STATUS 0x%08h)", data));
+      fail($sformatf("case 6a: the second capture never freezes (STATUS 0x%08h)", data));
       return;
     end
     reg_read(REG_STOP_FRAME, stop);
-    take_spectrogram("case 32.1", 8'h03, complete);
+    take_spectrogram("case 6a", 8'h03, complete);
     if (!complete) begin
       return;
     end
@@ -982,7 +982,7 @@
       for (int p = 0; p < 32; p++) begin
         seq = longint'(stop) - 31 + p;
         if (header_seq(a, p) != seq) begin
-          fail($sformatf("case 32.1: antenna %0d packet %0d has header frame 0x%08h, expected %0d",
+          fail($sformatf("case 6a: antenna %0d packet %0d has header frame 0x%08h, expected %0d",
                          a, p, packet_header[a][p][31:0], seq));
           break;
         end
@@ -997,28 +997,28 @@
         misses = packet_misses(a, p);
         if (written != expected && !(a == 1 && seq >= disabled - 1 && seq <= disabled)) begin
           if (wrong_flags == 0) begin
-            fail($sformatf("case 32.1: antenna %0d frame %0d reads written %0d (%0d slots differ from that frame), expected %0d; released in frame %0d, antenna 1 disabled in frame %0d, stop frame %0d",
+            fail($sformatf("case 6a: antenna %0d frame %0d reads written %0d (%0d slots differ from that frame), expected %0d; released in frame %0d, antenna 1 disabled in frame %0d, stop frame %0d",
                            a, seq, written, misses, expected, released, disabled, stop));
           end
           wrong_flags++;
         end else if (written && misses > 0) begin
           if (wrong_data == 0) begin
-            fail($sformatf("case 32.1: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+            fail($sformatf("case 6a: antenna %0d frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
                            a, seq, misses));
           end
           wrong_data++;
         end
       end
-      note($sformatf("case 32.1: antenna %0d reads written from frame %0d to %0d", a, first_written,
+      note($sformatf("case 6a: antenna %0d reads written from frame %0d to %0d", a, first_written,
                      last_written));
       if (wrong_flags + wrong_data > 1) begin
-        fail($sformatf("case 32.1: antenna %0d has %0d frames with a wrong written flag and %0d written with other data",
+        fail($sformatf("case 6a: antenna %0d has %0d frames with a wrong written flag and %0d written with other data",
                        a, wrong_flags, wrong_data));
       end
     end
   endtask
 
-  // 32.2
+  // 6B
   // Antenna 3 has no samples and holds the restart that antennas 0 to 2 applied. Once it is
   // enabled, STATUS shows the restart pending and triggers are ignored until antenna 3 has
   // applied it, and after that an arm and a trigger act.
@@ -1027,13 +1027,13 @@
     int          pulses;
     longint      frame;
 
-    case_begin("case 32.2: enable of a partition that holds a restart", 8'h07, 8'h07, 2);
+    case_begin("case 6b: enable of a partition that holds a restart", 8'h07, 8'h07, 2);
     gap_mode = GAPS_RANDOM;
     gap_percent = 3;
     restart_at(165, 225, 1'b0);
     reg_read(REG_STATUS, data);
     if (data != 32'h0000F800) begin
-      fail($sformatf("case 32.2: STATUS reads 0x%08h once antennas 0 to 2 took the restart, expected 0x0000F800",
+      fail($sformatf("case 6b: STATUS reads 0x%08h once antennas 0 to 2 took the restart, expected 0x0000F800",
                      data));
     end
 
@@ -1041,13 +1041,13 @@
     write_control(8'h0F, 8'h00, 2);
     reg_read(REG_STATUS, data);
     if (data[5:0] != 6'h10) begin
-      fail($sformatf("case 32.2: STATUS reads 0x%08h right after antenna 3 is enabled without samples, expected restart pending alone",
+      fail($sformatf("case 6b: STATUS reads 0x%08h right after antenna 3 is enabled without samples, expected restart pending alone",
                      data));
     end
     wait_frames(2);
     reg_read(REG_STATUS, data);
     if (data[5:0] != 6'h10) begin
-      fail($sformatf("case 32.2: STATUS reads 0x%08h two frames after antenna 3 is enabled without samples, expected restart pending alone",
+      fail($sformatf("case 6b: STATUS reads 0x%08h two frames after antenna 3 is enabled without samples, expected restart pending alone",
                      data));
     end
 
@@ -1058,12 +1058,12 @@
     reg_write(REG_COMMAND, COMMAND_SOFTWARE);
     wait_cycles(20);
     if (trig_out_count != pulses) begin
-      fail("case 32.2: trig_out pulses while antenna 3 holds the restart, expected the software trigger ignored");
+      fail("case 6b: trig_out pulses while antenna 3 holds the restart, expected the software trigger ignored");
     end
     wait_frames(3);
     reg_read(REG_STATUS, data);
     if (!data[STATUS_RESTARTING] || data[STATUS_STOPPING] || data[STATUS_FROZEN]) begin
-      fail($sformatf("case 32.2: STATUS reads 0x%08h three frames after the software trigger, expected restart pending and no stop",
+      fail($sformatf("case 6b: STATUS reads 0x%08h three frames after the software trigger, expected restart pending and no stop",
                      data));
     end
 
@@ -1073,7 +1073,7 @@
     wait_frame(frame);
     poll_status(1 << STATUS_RESTARTING, 0, 3, data);
     if (data[STATUS_RESTARTING]) begin
-      fail($sformatf("case 32.2: STATUS.restart pending is still set three frames after antenna 3 starts (0x%08h)",
+      fail($sformatf("case 6b: STATUS.restart pending is still set three frames after antenna 3 starts (0x%08h)",
                      data));
       return;
     end
@@ -1085,12 +1085,12 @@
     wait_cycles(20);
     reg_read(REG_STATUS, data);
     if (trig_out_count != pulses + 1 || !(data[STATUS_STOPPING] || data[STATUS_FROZEN])) begin
-      fail($sformatf("case 32.2: a software trigger after antenna 3 applied the restart gives %0d trig_out pulses and STATUS 0x%08h, expected one pulse and a stop pending",
+      fail($sformatf("case 6b: a software trigger after antenna 3 applied the restart gives %0d trig_out pulses and STATUS 0x%08h, expected one pulse and a stop pending",
                      trig_out_count - pulses, data));
     end
   endtask
 
-  // 32.3
+  // 6C
   // Antenna 1 counts two frames ahead. Its frame F is cut, so F + 1 and F + 2 are dropped, and
   // a hit on antenna 0 in frame F gives stop frame F once antenna 1's writer has skipped to
   // F + 3. The slots of F + 1 and F + 2 still hold F - 31 and F - 30, which must read written.
@@ -1104,13 +1104,13 @@
     int          misses;
     int          unwritten;
 
-    case_begin("case 32.3: stop after the writer skipped dropped frames", 8'h03, 8'h03, 2);
+    case_begin("case 6c: stop after the writer skipped dropped frames", 8'h03, 8'h03, 2);
     signals_centred();
     restart_at(165, 225, 1'b0);
     run_ahead(restart_frame + 4, restart_frame + 7);
     wait_frame(restart_frame + 44);
     if (frame_seq32[1] != frame_seq32[0] + 2 || antenna_model[0].last_log[128] > 50) begin
-      fail($sformatf("bench: case 32.3 antenna 1 counts frame %0d with antenna 0 at %0d, slot 128 of antenna 0 at level %0d",
+      fail($sformatf("bench: case 6c antenna 1 counts frame %0d with antenna 0 at %0d, slot 128 of antenna 0 at level %0d",
                      frame_seq32[1], frame_seq32[0], antenna_model[0].last_log[128]));
     end
 
@@ -1133,16 +1133,16 @@
     poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 6, data);
     tone_amplitude[0][2] = 0.0;
     if (!data[STATUS_FROZEN]) begin
-      fail($sformatf("case 32.3: the capture never freezes (STATUS 0x%08h)", data));
+      fail($sformatf("case 6c: the capture never freezes (STATUS 0x%08h)", data));
       return;
     end
     reg_read(REG_TRIGGER_FRAME, trigger);
     reg_read(REG_STOP_FRAME, stop);
     if (longint'(trigger) != frame || longint'(stop) != frame) begin
-      fail($sformatf("bench: case 32.3 triggers in frame %0d with stop frame %0d, expected frame %0d",
+      fail($sformatf("bench: case 6c triggers in frame %0d with stop frame %0d, expected frame %0d",
                      trigger, stop, frame));
     end
-    take_spectrogram("case 32.3", 8'h02, complete);
+    take_spectrogram("case 6c", 8'h02, complete);
     if (!complete) begin
       return;
     end
@@ -1150,13 +1150,13 @@
     for (int p = 0; p < 2; p++) begin
       misses = packet_misses(1, p);
       if (!packet_header[1][p][40] || misses != 0) begin
-        fail($sformatf("case 32.3: antenna 1 frame %0d reads written %0d (%0d slots differ from the model), expected written with its data; its slot is that of frame %0d, dropped after stop frame %0d, which reached the writer after frame %0d",
+        fail($sformatf("case 6c: antenna 1 frame %0d reads written %0d (%0d slots differ from the model), expected written with its data; its slot is that of frame %0d, dropped after stop frame %0d, which reached the writer after frame %0d",
                        header_seq(1, p), packet_header[1][p][40], misses, stop + 1 + p, stop,
                        stop + 3));
       end
     end
     if (packet_header[1][2][40]) begin
-      fail($sformatf("case 32.3: antenna 1 frame %0d reads written, expected not written; its slot holds frame %0d, written after stop frame %0d",
+      fail($sformatf("case 6c: antenna 1 frame %0d reads written, expected not written; its slot holds frame %0d, written after stop frame %0d",
                      header_seq(1, 2), stop + 3, stop));
     end
     unwritten = 0;
@@ -1165,17 +1165,17 @@
       if (!packet_header[1][p][40]) begin
         unwritten++;
       end else if (misses > 0) begin
-        fail($sformatf("case 32.3: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+        fail($sformatf("case 6c: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
                        header_seq(1, p), misses));
       end
     end
     if (unwritten > 0) begin
-      fail($sformatf("case 32.3: %0d of antenna 1's frames %0d to %0d read not written", unwritten,
+      fail($sformatf("case 6c: %0d of antenna 1's frames %0d to %0d read not written", unwritten,
                      stop - 28, stop));
     end
   endtask
 
-  // 32.4
+  // 6D
   // Antenna 3 is disabled for a moment in its frame X, and three early frame starts and the
   // aligned start after them drop X + 1 to X + 4. The enable reaches the writer with X + 5,
   // four frames ahead of its tag, and every frame from X + 5 on must read written.
@@ -1189,7 +1189,7 @@
     int          compared;
     int          unwritten;
 
-    case_begin("case 32.4: enable ahead of four dropped frames", 8'h09, 8'h09, 2);
+    case_begin("case 6d: enable ahead of four dropped frames", 8'h09, 8'h09, 2);
     restart_at(165, 225, 1'b0);
     wait_frame(restart_frame + 36);
     wait_phase(10, 40);
@@ -1200,16 +1200,16 @@
     early_spacing[3] = 10;
     early_repeats[3] = 2;
     if (early_index[3] / 256 != source_next / 256 || early_index[3] % 256 > 230) begin
-      fail("bench: case 32.4 has no room for the early frame starts");
+      fail("bench: case 6d has no room for the early frame starts");
     end
     wait_frames(3);
     software_trigger(20);
     poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 10, data);
     if (!data[STATUS_FROZEN]) begin
-      fail($sformatf("case 32.4: the capture never freezes (STATUS 0x%08h)", data));
+      fail($sformatf("case 6d: the capture never freezes (STATUS 0x%08h)", data));
       return;
     end
-    take_spectrogram("case 32.4", 8'h08, complete);
+    take_spectrogram("case 6d", 8'h08, complete);
     if (!complete) begin
       return;
     end
@@ -1230,20 +1230,20 @@
       end
       misses = packet_misses(3, p);
       if (misses > 0) begin
-        fail($sformatf("case 32.4: antenna 3 frame %0d reads written, but %0d of 256 slots are not that frame's, expected not written or its own data",
+        fail($sformatf("case 6d: antenna 3 frame %0d reads written, but %0d of 256 slots are not that frame's, expected not written or its own data",
                        seq, misses));
       end else if (misses == 0) begin
         compared++;
       end
     end
     if (unwritten > 0) begin
-      fail($sformatf("case 32.4: %0d frames of antenna 3 from frame %0d on read not written, expected written after the enable in frame %0d and dropped frames %0d to %0d",
+      fail($sformatf("case 6d: %0d frames of antenna 3 from frame %0d on read not written, expected written after the enable in frame %0d and dropped frames %0d to %0d",
                      unwritten, first_unwritten, cut, cut + 1, cut + 4));
     end
-    note($sformatf("case 32.4: %0d frames compared with the model", compared));
+    note($sformatf("case 6d: %0d frames compared with the model", compared));
   endtask
 
-  // 32.5
+  // 6E
   // Early frame starts at count 2 of antenna 1's frames X, X + 1 and X + 2 send four frames
   // within six samples. Frame X - 1 was clean, so once the statistics unit has passed it,
   // no trace entry may still hold its state from before that frame.
@@ -1264,7 +1264,7 @@
     int          stale;
     bit          found;
 
-    case_begin("case 32.5: four frames sent within six samples", 8'h03, 8'h03, 3);
+    case_begin("case 6e: four frames sent within six samples", 8'h03, 8'h03, 3);
     gap_mode = GAPS_RANDOM;
     gap_percent = 10;
     restart_at(165, 225, 1'b0);
@@ -1277,7 +1277,7 @@
     for (int back = 1; back <= 2; back++) begin
       entry = int'((frame - back) % 64);
       if (trace_history_seq[1][entry] != frame - back || !trace_history_loaded[1][entry]) begin
-        fail($sformatf("bench: case 32.5 has no model trace of antenna 1 after frame %0d", frame - back));
+        fail($sformatf("bench: case 6e has no model trace of antenna 1 after frame %0d", frame - back));
         return;
       end
     end
@@ -1286,7 +1286,7 @@
       changed += (trace_history[1][(frame - 1) % 64][j] != trace_history[1][(frame - 2) % 64][j]);
     end
     if (changed == 0) begin
-      fail($sformatf("bench: case 32.5 frame %0d changes no trace word", frame - 1));
+      fail($sformatf("bench: case 6e frame %0d changes no trace word", frame - 1));
     end
 
     // A packet whose header gives frame X - 1 may hold entries from before its update, as the
@@ -1301,7 +1301,7 @@
       for (int b = 0; b < 130; b++) begin
         next_beat(beat, missing);
         if (missing) begin
-          fail($sformatf("case 32.5: trace readout of antenna 1 stops at beat %0d", b));
+          fail($sformatf("case 6e: trace readout of antenna 1 stops at beat %0d", b));
           return;
         end
         if (b == 0) begin
@@ -1313,13 +1313,13 @@
       trailer = longint'(beat.data[31:0]);
       poll_status(1 << STATUS_BUSY, 0, 4, data);
       clear_irq(1 << IRQ_DONE);
-      note($sformatf("case 32.5: antenna 1 trace read in frames %0d to %0d", header, trailer));
+      note($sformatf("case 6e: antenna 1 trace read in frames %0d to %0d", header, trailer));
       if (header >= frame) begin
         break;
       end
     end
     if (header < frame || header > frame + 7 || trailer < header || trailer > header + 20) begin
-      fail($sformatf("bench: case 32.5 trace read in frames %0d to %0d, expected a header from %0d to %0d",
+      fail($sformatf("bench: case 6e trace read in frames %0d to %0d, expected a header from %0d to %0d",
                      header, trailer, frame, frame + 7));
       return;
     end
@@ -1343,7 +1343,7 @@
           stale++;
         end
         if (misses == 0) begin
-          fail($sformatf("case 32.5: antenna 1 trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %0d to %0d, after clean frame %0d 0x%08h (frames %0d to %0d start within six samples)",
+          fail($sformatf("case 6e: antenna 1 trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %0d to %0d, after clean frame %0d 0x%08h (frames %0d to %0d start within six samples)",
                          j + 128 * half, value,
                          (stale > 0) ? $sformatf(", its state after frame %0d", frame - 2) : "",
                          header - 1, trailer, frame - 1,
@@ -1353,12 +1353,12 @@
       end
     end
     if (misses > 1) begin
-      fail($sformatf("case 32.5: %0d of 256 trace entries of antenna 1 are not their state after frames %0d to %0d, %0d of them the state after frame %0d",
+      fail($sformatf("case 6e: %0d of 256 trace entries of antenna 1 are not their state after frames %0d to %0d, %0d of them the state after frame %0d",
                      misses, header - 1, trailer, stale, frame - 2));
     end
   endtask
 
-  // 32.6
+  // 6F
   // Antenna 1 is disabled ten frames after a restart. About 140 frames later, with FRAME_COUNT
   // more than 128 frames past, its trace header and trailer must both give the last frame that
   // its statistics unit took, and the traces its state after that frame. Antenna 0's header
@@ -1380,7 +1380,7 @@
     int          entry;
     int          misses;
 
-    case_begin("case 32.6: trace frame numbers of an idle partition", 8'h03, 8'h03, 2);
+    case_begin("case 6f: trace frame numbers of an idle partition", 8'h03, 8'h03, 2);
     gap_mode = GAPS_RANDOM;
     gap_percent = 10;
     restart_at(165, 225, 1'b0);
@@ -1393,7 +1393,7 @@
     for (int k = 0; k < 3; k++) begin
       entry = int'((disabled - 2 + k) % 64);
       if (trace_history_seq[1][entry] != disabled - 2 + k || !trace_history_loaded[1][entry]) begin
-        fail($sformatf("bench: case 32.6 has no model trace of antenna 1 after frame %0d",
+        fail($sformatf("bench: case 6f has no model trace of antenna 1 after frame %0d",
                        disabled - 2 + k));
         return;
       end
@@ -1410,7 +1410,7 @@
       for (int b = 0; b < 130; b++) begin
         next_beat(beat, missing);
         if (missing) begin
-          fail($sformatf("case 32.6: trace readout of antenna %0d stops at beat %0d", a, b));
+          fail($sformatf("case 6f: trace readout of antenna %0d stops at beat %0d", a, b));
           return;
         end
         if (b == 0) begin
@@ -1423,11 +1423,11 @@
       end
     end
     last_frame = frame_seq32[0];
-    note($sformatf("case 32.6: antenna 1 disabled in frame %0d, trace read in frames %0d to %0d",
+    note($sformatf("case 6f: antenna 1 disabled in frame %0d, trace read in frames %0d to %0d",
                    disabled, header[1], trailer[1]));
 
     if (header[1] != trailer[1] || header[1] < disabled - 1 || header[1] > disabled) begin
-      fail($sformatf("case 32.6: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h with FRAME_COUNT about %0d, expected both the last frame that its statistics unit took, %0d or %0d (disabled in frame %0d)",
+      fail($sformatf("case 6f: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h with FRAME_COUNT about %0d, expected both the last frame that its statistics unit took, %0d or %0d (disabled in frame %0d)",
                      header[1], trailer[1], last_frame, disabled - 1, disabled, disabled));
     end
 
@@ -1455,7 +1455,7 @@
             continue;
           end
           if (misses == 0) begin
-            fail($sformatf("case 32.6: antenna 1 trace entry of slot %0d is 0x%08h, %s, expected its state after frame %0d or %0d, which its header frame names",
+            fail($sformatf("case 6f: antenna 1 trace entry of slot %0d is 0x%08h, %s, expected its state after frame %0d or %0d, which its header frame names",
                            j + 128 * half, value,
                            (found >= 0) ? $sformatf("its state after frame %0d", disabled - 2 + found)
                                         : "none of its states after the last three frames",
@@ -1465,13 +1465,13 @@
         end
       end
       if (misses > 1) begin
-        fail($sformatf("case 32.6: %0d of 256 trace entries of antenna 1 are not their state after frame %0d or %0d",
+        fail($sformatf("case 6f: %0d of 256 trace entries of antenna 1 are not their state after frame %0d or %0d",
                        misses, taken - 1, taken));
       end
     end
     if (header[0] < first_frame - 2 || header[0] > last_frame || trailer[0] < header[0]
         || trailer[0] > last_frame) begin
-      fail($sformatf("case 32.6: antenna 0 trace header frame 0x%08h and trailer frame 0x%08h, expected frames from %0d to %0d in order",
+      fail($sformatf("case 6f: antenna 0 trace header frame 0x%08h and trailer frame 0x%08h, expected frames from %0d to %0d in order",
                      header[0], trailer[0], first_frame - 2, last_frame));
     end
     poll_status(1 << STATUS_BUSY, 0, 4, data);

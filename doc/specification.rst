@@ -510,11 +510,11 @@ logic. The floorplan script derives the outline from the synthesized
 netlist at 53% starting utilization of cells and macros over the core,
 taken square, with the die width a multiple of 0.432 um (the top's M5 pin
 and site grid) and the core a whole number of rows. The netlist of release
-1.5 gives
+1.6 gives
 
-    (4,788.8 um2 of cells + 5,773.6 um2 of macros) / 0.53 = 19,929 um2
+    (4,781.8 um2 of cells + 5,773.6 um2 of macros) / 0.53 = 19,916 um2
 
-a core of 141.264 x 141.21 um and a die of 143.424 x 143.37 um. The first
+a core of 141.264 x 140.94 um and a die of 143.424 x 143.1 um. The first
 synthesis gave 144.72 um square (``runs/trial_synthesis.rst``), and the
 plan's 130 x 125 um assumed about 2,900 um2 of cells.
 
@@ -615,9 +615,9 @@ of its net in each piece, so that each partition's current enters the top's
 grid where the top feeds it. The joints stand 7.408 um (VDD) and 4.808 um
 (VSS) past the partition's west edge, modulo 10.8 um, in the gaps that the
 stacks leave over all four columns, and the top's grid stage stops if a
-joint lies under a stack. The partition's drop is 0.62% (VDD) and 0.55%
-(VSS) of its 1%, and the top's 1.14% and 1.47% of its 2%, in release 1.5
-(``runs/repair.rst``). The drop along M6 within a piece, about 0.08%,
+joint lies under a stack. The partition's drop is 0.51% (VDD) and 0.54%
+(VSS) of its 1%, and the top's 1.12% and 1.42% of its 2%, in release 1.6
+(``runs/capture.rst``). The drop along M6 within a piece, about 0.08%,
 is in neither figure (``runs/top_drop.rst``), and the sum of all three stays
 under 3% per rail.
 

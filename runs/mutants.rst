@@ -340,3 +340,35 @@ the partition 30 of 30 and 18 of 20, both above their bars.
    * - partition 103 (control)
      - the trace write-back address loaded in every cycle
      - survivor, as partition 100 in "Review of release 1.2's bench"
+
+Release 1.6
+-----------
+
+The repairs of ``runs/capture.rst`` changed the RTL again, so the draws
+moved. In the release run of commit 3c528a6 the top caught 29 of 30 and 17
+of 20, and the partition 30 of 30 and 18 of 20, both above their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changed
+     - Test or reason
+   * - top 25 (all)
+     - bit 4 of the FFT requantizer's saturation value in ``u_ant7``
+     - survivor, no input reaches the saturation (as before)
+   * - top 94 (control)
+     - a trace register-file read enable stuck at 1
+     - survivor, extra reads whose data nothing uses (as before)
+   * - top 104 (control)
+     - ``~active`` taken out of the warm-up restart in ``u_ant0``
+     - survivor, no output can change. A frame that is not processed either started with enable low, which also clears ``enable_steady``, or started at a cut start, which restarts the warm-up itself and is dropped, so no good frame is counted before the next frame start (as 103 in release 1.5)
+   * - top 106 (control)
+     - ``!stop_pending`` taken out of the end of a pending restart or release
+     - survivor, as 105 in release 1.5; the held-command flags leave that argument unchanged
+   * - partition 92 (control)
+     - ``cmd_pending`` held a cycle after the writer has taken the command
+     - the partition's capture bench, as in release 1.5
+   * - partition 103 (control)
+     - the trace write-back address loaded in every cycle
+     - survivor, as before

@@ -29,3 +29,8 @@ spares_release,both,flat timing of eight contexts at 73335e4,12.6,0,8.2 (FF),,,,
 repair_release,smon_antenna,make signoff from a clean checkout at 2e02158 (SIGNOFF PASS; --release PASS; drop 0.62% VDD 0.55% VSS),31.8,0,0.8 (FF),2 (after repair),0,20563 (die),repair.rst
 repair_release,chios_smon,make signoff from a clean checkout at 2e02158 (SIGNOFF PASS; drop 1.14% VDD 1.47% VSS at 40 um bumps),75.9,0,6.7 (FF),2 (after repair),0,189386 (die),repair.rst
 repair_release,both,flat timing of eight contexts at 2e02158,34.5,0,8.8 (FF),,,,repair.rst
+capture_trial,smon_antenna,route of a trial merge of the repaired RTL (sign-off slack and electrical PASS),27.6,0,8.8 (FF),,0,,capture.rst
+capture_trial,chios_smon,route of a trial merge of the repaired RTL (sign-off slack and electrical PASS),46.2,0,8.2 (FF),,0,,capture.rst
+capture_release,smon_antenna,make signoff from a clean checkout at 3c528a6 (SIGNOFF PASS; --release PASS; drop 0.51% VDD 0.54% VSS),27.6,0,8.8 (FF),0 (after repair),0,20524 (die),capture.rst
+capture_release,chios_smon,make signoff from a clean checkout at 3c528a6 (SIGNOFF PASS; drop 1.12% VDD 1.42% VSS at 40 um bumps),84.4,0,12.0 (FF),2 (after repair),0,189058 (die),capture.rst
+capture_release,both,flat timing of eight contexts at 3c528a6,33.2,0,8.8 (FF),,,,capture.rst

@@ -9,52 +9,57 @@ reads out. It is built in ASAP7 at 1.125 GHz as eight placed copies of one
 hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 (`chios_smon`).
 
-![Routed top of release 1.5: eight partitions in two rows of four around the spine, with the spare groups](runs/repair_chios_smon_routed.png)
+![Routed top of release 1.6: eight partitions in two rows of four around the spine, with the spare groups](runs/capture_chios_smon_routed.png)
 
-**Status.** Release 1.5 (commit 2e02158) is signed off: SIGNOFF PASS at
-both levels, in its run of record and in `signoff run --release`
-(`runs/repair.rst`). It repairs five faults of release 1.4 in captures,
-restarts and frame numbers: a restart, release or enable now reaches a
-partition's writer also when the antenna is disabled or the marked frame is
-dropped, a restart or release stays pending until every enabled partition
-has taken it, a restart no longer drops the statistics of the frame before
-it, slots after a stop frame keep their flags, and partition frame numbers
-extend to the frame nearest `FRAME_COUNT`. Both levels were laid out again
-from the RTL. Release 1.3's ECO files are kept in `eco/` and run at its
-commit 86b7baf.
+**Status.** Release 1.6 (commit 3c528a6) gives SIGNOFF PASS at both
+levels, in its run of record and in `signoff run --release`, and every own
+check passes but one: the routed partition's equivalence proof ended
+inconclusive, so the release is not signed off and that item stands in
+`signoff/pending` (`runs/capture.rst`). Release 1.5 (commit 2e02158)
+stays the last signed-off release. It repairs six faults that release 1.5 left in
+captures, pending commands and frame numbers: every partition numbers its
+readout from the last stop frame broadcast, a slot reads as written only
+while it holds the very frame read, a command held by an idle partition
+shows as pending once the partition is enabled, dropped frames keep the
+frame tag of the frame that they cut, and a trace frame extends near its
+antenna's own record of `FRAME_COUNT`. A trigger while every antenna is
+disabled no longer sets frozen. Both levels were laid out again from the
+RTL. Release 1.3's ECO files are kept in `eco/` and run at its commit
+86b7baf.
 
 ## Targets
 
-Measured figures come from release 1.5's run of record, `make signoff` from
-a clean checkout of commit 2e02158 (`runs/repair.rst`), unless the row
+Measured figures come from release 1.6's run of record, `make signoff` from
+a clean checkout of commit 3c528a6 (`runs/capture.rst`), unless the row
 names another run. Power and drop rest on the macros' typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +31.8 ps, top +75.9 ps | `runs/repair.rst` |
-| Hold at SS and FF | no violation | worst hold at FF: partition +0.8 ps (`cfg_data[12]` port path), top +6.7 ps | `runs/repair.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive at both corners; least inside a partition: setup +34.5 ps, SS hold +23.7 ps, FF hold +8.8 ps, clock gating setup +284.0 ps and FF hold +71.3 ps; least boundary FF hold +28.3 ps (`u_ant1` scan input), least boundary setup +91.8 ps (`u_ant6` `scan_out[13]`) | `runs/repair.rst` |
-| Clock gate enables after reset | known after every main reset that the interface allows | no unknown enable, gated clock or control output at any of the 36 gates after a reset of 2 clk edges, synthesized and routed partition | `make check-reset-x` in `runs/repair.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +27.6 ps, top +84.4 ps | `runs/capture.rst` |
+| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +12.0 ps | `runs/capture.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive at both corners; least inside a partition: setup +33.2 ps, SS hold +27.9 ps, FF hold +8.8 ps, clock gating setup +355.6 ps and FF hold +75.2 ps; least boundary FF hold +22.8 ps (`u_ant0` scan input), least boundary setup +89.3 ps (`u_ant6` `scan_out[12]`) | `runs/capture.rst` |
+| Clock gate enables after reset | known after every main reset that the interface allows | no unknown enable, gated clock or control output at any of the 36 gates after a reset of 2 clk edges, synthesized and routed partition | `make check-reset-x` in `runs/capture.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Idle standard-cell power | at most 15% of the sustained workload's | 5.4% of the whole design (11.99 of 220.22 mW, typical) | `runs/repair.rst` |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.62% VDD, 0.55% VSS; top 1.14% VDD, 1.47% VSS at 40 um bumps | `runs/repair.rst` |
-| Power at the sustained workload | (input to the drop) | 76.8 mW per partition, 618.9 mW in all | `runs/repair.rst` |
-| SLVT share | at most 25% of cells | partition 6.2%, top 6.1% (own cells) | `make check-slvt` in `runs/repair.rst` |
-| Partition size | about 27,000 cells | 32,534 after synthesis | `runs/repair.rst` |
-| Top size (own logic) | about 11,000 cells | 7,634 after synthesis | `runs/repair.rst` |
-| Partition outline | rectangle, aspect at most 1.5, 53% start | 143.424 x 143.37 um (20,563 um2), aspect 1.00, 53.0% at floorplan | `runs/repair.rst` |
-| Top outline | about 2:1, two rows of four, channels at most 10 um | 607.8 x 311.6 um (189,386 um2, 1.95), channels 9.94 um | `runs/repair.rst` |
-| Spare cells | partition: every row site within 20 um of a group | partition 36 groups, 576 cells, farthest site 18.03 um; top 8 groups, 128 cells (7 on `clk`, 1 on `pclk`) | own floorplan check in `runs/repair.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/repair.rst` |
-| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels; 592 unused spare flops on no chain | `runs/repair.rst` |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both, also with `--release` | `runs/repair.rst` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 5.5% of the whole design (12.19 of 221.62 mW, typical) | `runs/capture.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.51% VDD, 0.54% VSS; top 1.12% VDD, 1.42% VSS at 40 um bumps | `runs/capture.rst` |
+| Power at the sustained workload | (input to the drop) | 77.0 mW per partition, 620.4 mW in all | `runs/capture.rst` |
+| SLVT share | at most 25% of cells | partition 7.4%, top 6.5% (own cells) | `make check-slvt` in `runs/capture.rst` |
+| Partition size | about 27,000 cells | 32,473 after synthesis | `runs/capture.rst` |
+| Top size (own logic) | about 11,000 cells | 8,211 after synthesis | `runs/capture.rst` |
+| Partition outline | rectangle, aspect at most 1.5, 53% start | 143.424 x 143.1 um (20,524 um2), aspect 1.00, 53.0% at floorplan | `runs/capture.rst` |
+| Top outline | about 2:1, two rows of four, channels at most 10 um | 607.8 x 311.0 um (189,058 um2, 1.95), channels 9.94 um | `runs/capture.rst` |
+| Spare cells | partition: every row site within 20 um of a group | partition 36 groups, 576 cells, farthest site 18.01 um; top 8 groups, 128 cells (7 on `clk`, 1 on `pclk`) | own floorplan check in `runs/capture.rst` |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/capture.rst` |
+| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels; 592 unused spare flops on no chain | `runs/capture.rst` |
+| Sign-off | SIGNOFF PASS at both levels and every own check | SIGNOFF PASS at both, also with `--release`; routed partition equivalence inconclusive, in `signoff/pending` | `runs/capture.rst` |
 
 ## Releases
 
 | Release | Commit | What changed | Run of record |
 |---|---|---|---|
+| 1.6 | 3c528a6 | repairs of captures, pending commands and frame numbers in the RTL (readout numbered from the last stop frame, frame bits kept with each slot, held commands shown as pending, tags only for frames that leave the window, trace frames near each antenna's record, no frozen after a trigger with every antenna disabled); a bench case for each fault; SIGNOFF PASS at both levels, routed equivalence inconclusive (pending) | `make signoff` at 3c528a6, `runs/capture.rst` |
 | 1.5 | 2e02158 | repairs of captures, restarts and frame numbers in the RTL (writer events with frame tags, `cmd_pending` from each partition, no stop while every antenna is disabled, slot flags after the stop frame, nearest-value frame numbers); a bench case for each fault; SIGNOFF PASS at both levels | `make signoff` at 2e02158, `runs/repair.rst` |
 | 1.4 | 73335e4 | release 1.3's fix folded into the RTL; spare cells at both levels; outline derived at 53% from the new netlist; bench under 40 s; SIGNOFF PASS at both levels | `make signoff` at 73335e4, `runs/spares.rst` |
 | 1.3 | 86b7baf | functional ECO of release 1.2's routed partition: every clock gate enable known after the shortest main reset; hand-off SDC per mode and corner with sign-off's drivers and loads; SIGNOFF PASS at both levels. Its patch, scripts and configurations are kept in `eco/` and run at 86b7baf, from which it rebuilds | `make signoff` at 86b7baf, `runs/eco.rst` |
@@ -79,15 +84,15 @@ Known limitations:
 - The DRC check runs the deck on a draw of windows, not the whole die.
 - Sign-off's `rtl` check rests 795 of the partition's 22,189 compare
   points on random cycles, not on a proof.
-- The configured draws leave survivors (top 25, 94, 103, 105, 110;
+- The configured draws leave survivors (top 25, 94, 104, 106;
   partition 92, 103) whose reasons are in `runs/mutants.rst`. Partition 92
   moves the end of a pending restart or release by one cycle, which the
   interface does not fix; only the partition's capture unit bench fails it.
-- The partition's worst FF hold at sign-off is +0.8 ps, on the input port
-  path of `cfg_data[12]` under its port budget; in flat timing the least
-  boundary FF hold is +28.3 ps.
-- The writer's rules for frames around a stop frame and for its frame tags
-  have limits that no bench run reaches, listed in `runs/repair.rst`.
+- The capture and frame-number rules have limits that no bench run
+  reaches, listed in `runs/capture.rst`: chiefly an antenna without
+  samples, whose old frames can match the 8-bit numbers of a much later
+  stop frame, and a partition that applies a held restart late and then
+  runs behind the others.
 - The spare flops' clocks draw 0.84 mW in the whole design, 7% of the idle
   standard-cell power (`runs/spares.rst`).
 - Release 1.2 missed its two recovery goals, cells after synthesis and
@@ -128,4 +133,4 @@ judges every level. `build/` holds all results.
 | `make bumps` | rewrites the top's feed points under the bump array from its power grid |
 
 A stage is redone when the content of its inputs changes. An item that a
-run leaves open stands in `signoff/pending`, which is empty.
+run leaves open stands in `signoff/pending`, which holds the routed partition's equivalence.

@@ -79,6 +79,9 @@ if options.stages:
 
 # JOB
 job = Path(options.job).read_text()
+if not options.stages:
+    # Without the stages the search runs unguided: a job's hints line is dropped.
+    job = "".join(line for line in job.splitlines(keepends=True) if not line.startswith("hints:"))
 job += "liberty_files: [" + ", ".join(f"'{library}'" for library in options.lib) + "]\n"
 (run / "job.yaml").write_text(job)
 

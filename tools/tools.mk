@@ -87,13 +87,23 @@ build/equivalence/%-placed/pass: build/stamps/equivalence-%-placed.md5
 	touch $@
 
 # The routed partition against the RTL, with scan held off and the scan
-# outputs left out of both. It runs without the synthesis hints, with which
-# the checker found no relation between the registers of a routed partition
-# in release 1.3 (runs/eco.rst).
+# outputs left out of both. The search starts from the synthesis hints of the
+# netlist's own synthesis. Where it ends with no answer (exit 2), it runs again
+# without them, since each way has found no relation where the other proved
+# the netlist equal (tools/README.rst). Exit 1, a difference, fails at once.
+EQUIV_ROUTED = python3 tools/equivalence.py --top $* --netlist build/$*/final.v --remove-port scan_out \
+  --job tools/jobs/$*_routed.yaml --threads $(THREADS) $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %)
+
 build/equivalence/%-routed/pass: build/stamps/equivalence-%-routed.md5
-	python3 tools/equivalence.py --top $* --netlist build/$*/final.v --remove-port scan_out \
-	  --job tools/jobs/$*_routed.yaml --run build/equivalence/$*-routed --threads $(THREADS) \
-	  $(SLOW_LIBS:%=--lib %) $(BOXES_$*:%=--blackbox %) $(RTL_$*)
+	rm -rf build/equivalence/$*-routed-unguided
+	$(EQUIV_ROUTED) --stages build/synth/$*/hints --run build/equivalence/$*-routed $(RTL_$*); \
+	status=$$?; \
+	if [ $$status = 2 ]; then \
+	  echo "equivalence: no answer with the synthesis hints; the search runs again without them"; \
+	  $(EQUIV_ROUTED) --run build/equivalence/$*-routed-unguided $(RTL_$*); \
+	  status=$$?; \
+	fi; \
+	exit $$status
 	touch $@
 
 # PLACE AND ROUTE

@@ -93,8 +93,10 @@ INPUTS_equivalence-smon_antenna-placed := build/phys/smon_antenna/4_place.odb to
 
 equivalence: build/equivalence/smon_antenna/pass build/equivalence/chios_smon/pass
 
-# The routed partition against the RTL, with scan held off.
-INPUTS_equivalence-smon_antenna-routed := build/smon_antenna/final.v tools/equivalence.py tools/jobs/smon_antenna_routed.yaml \
+# The routed partition against the RTL, with scan held off, guided by the
+# hints of its own synthesis.
+INPUTS_equivalence-smon_antenna-routed := build/smon_antenna/final.v build/synth/smon_antenna/synth.v tools/equivalence.py \
+  tools/jobs/smon_antenna_routed.yaml tools/tools.mk \
   $(RTL_smon_antenna)
 
 equivalence-routed: build/equivalence/smon_antenna-routed/pass

@@ -133,4 +133,4 @@ judges every level. `build/` holds all results.
 | `make bumps` | rewrites the top's feed points under the bump array from its power grid |
 
 A stage is redone when the content of its inputs changes. An item that a
-run leaves open stands in `signoff/pending`, which holds the routed partition's equivalence.
+run leaves open stands in `signoff/pending`.

@@ -125,8 +125,10 @@ second attempt on the same netlist, outside the run, with the reset named
 (``rst_n`` = 0 for 4 cycles) used up its 1,500 s budget, also inconclusive.
 Sign-off's own ``equiv`` check passed at both levels. The cause is not
 found; the first suspect is the 96 slot frame-bit registers, which have no
-reset. The item stands in ``signoff/pending``, so the design is not signed
-off by the project's rule, which needs every own check to pass.
+reset. The item stood in ``signoff/pending``, so release 1.6 is not signed
+off by the project's rule, which needs every own check to pass. Release 1.7
+proves the same routed netlist equal with the search guided by the
+synthesis hints, and is signed off (``runs/equivalence.rst``).
 
 Before and after (release 1.5's run of record against this one):
 
@@ -189,7 +191,7 @@ cores, 47 minutes)::
 What failed or went unchecked
 -----------------------------
 
-- The routed partition's equivalence, as above.
+- The routed partition's equivalence, as above (proved in release 1.7).
 - ``drc`` ran the deck on a draw of windows, not on the whole die.
 - Macro timing, power and drop rest on the memories' typical-only views.
 - No fix has used a spare yet; this release was laid out again from the

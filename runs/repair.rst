@@ -142,7 +142,8 @@ checks of ``make signoff`` on the same databases::
     make signoff: no step failed; each level's verdict line says whether it is signed off or open
 
 The equivalence checker proved the routed partition equal to the RTL
-(``make equivalence-routed``, its log excerpt in ``tools/logs/``).
+(``make equivalence-routed``, its log excerpt in ``tools/logs/`` as of
+commit 009d342).
 
 ``signoff run --release`` ran at both levels in the same checkout, each
 with its own ``--out``, the partition's once its recorded run had ended

@@ -34,3 +34,5 @@ capture_trial,chios_smon,route of a trial merge of the repaired RTL (sign-off sl
 capture_release,smon_antenna,make signoff from a clean checkout at 3c528a6 (SIGNOFF PASS; --release PASS; drop 0.51% VDD 0.54% VSS),27.6,0,8.8 (FF),0 (after repair),0,20524 (die),capture.rst
 capture_release,chios_smon,make signoff from a clean checkout at 3c528a6 (SIGNOFF PASS; drop 1.12% VDD 1.42% VSS at 40 um bumps),84.4,0,12.0 (FF),2 (after repair),0,189058 (die),capture.rst
 capture_release,both,flat timing of eight contexts at 3c528a6,33.2,0,8.8 (FF),,,,capture.rst
+equivalence_release,smon_antenna,make signoff from a clean checkout at cca6746 (SIGNOFF PASS; --release PASS; routed equivalence proved with the synthesis hints in 65 s),27.6,0,8.8 (FF),0 (after repair),0,20524 (die),equivalence.rst
+equivalence_release,chios_smon,make signoff from a clean checkout at cca6746 (SIGNOFF PASS; --release PASS; hand-off read-back PASS),84.4,0,12.0 (FF),2 (after repair),0,189058 (die),equivalence.rst

@@ -123,8 +123,8 @@ The own checks of ``make signoff`` on the same databases::
     make signoff: no step failed; each level's verdict line says whether it is signed off or open
 
 The equivalence checker proved the routed partition equal to the RTL
-(``make equivalence-routed``, its log excerpt in ``tools/logs/``). The
-whole run took 86 minutes.
+(``make equivalence-routed``, its log excerpt in ``tools/logs/`` as of
+commit bef01ef). The whole run took 86 minutes.
 
 ``signoff run --release`` ran at both levels in the same checkout, each
 with its own ``--out``, the partition's once its recorded run had ended

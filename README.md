@@ -9,29 +9,30 @@ reads out. It is built in ASAP7 at 1.125 GHz as eight placed copies of one
 hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 (`chios_smon`).
 
-![Routed top of release 1.6: eight partitions in two rows of four around the spine, with the spare groups](runs/capture_chios_smon_routed.png)
+![Routed top of releases 1.6 and 1.7 (one layout): eight partitions in two rows of four around the spine, with the spare groups](runs/capture_chios_smon_routed.png)
 
-**Status.** Release 1.6 (commit 3c528a6) gives SIGNOFF PASS at both
-levels, in its run of record and in `signoff run --release`, and every own
-check passes but one: the routed partition's equivalence proof ended
-inconclusive, so the release is not signed off and that item stands in
-`signoff/pending` (`runs/capture.rst`). Release 1.5 (commit 2e02158)
-stays the last signed-off release. It repairs six faults that release 1.5 left in
+**Status.** Release 1.7 (commit cca6746) is signed off: SIGNOFF PASS at
+both levels, in its run of record and in `signoff run --release`, and every
+own check passes (`runs/equivalence.rst`). Its RTL and layout are release
+1.6's; it changes only the search of the routed partition's equivalence
+check, which now starts from the synthesis hints and proves the routed
+netlist equal to the RTL, where the unguided search of release 1.6's run
+ended inconclusive. Release 1.6 repaired six faults that release 1.5 left in
 captures, pending commands and frame numbers: every partition numbers its
 readout from the last stop frame broadcast, a slot reads as written only
 while it holds the very frame read, a command held by an idle partition
 shows as pending once the partition is enabled, dropped frames keep the
 frame tag of the frame that they cut, and a trace frame extends near its
 antenna's own record of `FRAME_COUNT`. A trigger while every antenna is
-disabled no longer sets frozen. Both levels were laid out again from the
-RTL. Release 1.3's ECO files are kept in `eco/` and run at its commit
-86b7baf.
+disabled sets no frozen (`runs/capture.rst`). Release 1.3's ECO files are
+kept in `eco/` and run at its commit 86b7baf.
 
 ## Targets
 
-Measured figures come from release 1.6's run of record, `make signoff` from
-a clean checkout of commit 3c528a6 (`runs/capture.rst`), unless the row
-names another run. Power and drop rest on the macros' typical-only views
+Measured figures come from release 1.7's run of record, `make signoff` from
+a clean checkout of commit cca6746 (`runs/equivalence.rst`), unless the row
+names another run. Every figure it recorded equals release 1.6's, whose
+record (`runs/capture.rst`) holds the details. Power and drop rest on the macros' typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run |
@@ -53,12 +54,13 @@ and are estimates.
 | Spare cells | partition: every row site within 20 um of a group | partition 36 groups, 576 cells, farthest site 18.01 um; top 8 groups, 128 cells (7 on `clk`, 1 on `pclk`) | own floorplan check in `runs/capture.rst` |
 | Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/capture.rst` |
 | Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels; 592 unused spare flops on no chain | `runs/capture.rst` |
-| Sign-off | SIGNOFF PASS at both levels and every own check | SIGNOFF PASS at both, also with `--release`; routed partition equivalence inconclusive, in `signoff/pending` | `runs/capture.rst` |
+| Sign-off | SIGNOFF PASS at both levels and every own check | SIGNOFF PASS at both, also with `--release`; every own check passes, the routed partition's equivalence included (65 s) | `runs/equivalence.rst` |
 
 ## Releases
 
 | Release | Commit | What changed | Run of record |
 |---|---|---|---|
+| 1.7 | cca6746 | the routed partition's equivalence check starts from the synthesis hints, and searches again without them only after no answer; RTL and layout as 1.6; SIGNOFF PASS at both levels and every own check | `make signoff` at cca6746, `runs/equivalence.rst` |
 | 1.6 | 3c528a6 | repairs of captures, pending commands and frame numbers in the RTL (readout numbered from the last stop frame, frame bits kept with each slot, held commands shown as pending, tags only for frames that leave the window, trace frames near each antenna's record, no frozen after a trigger with every antenna disabled); a bench case for each fault; SIGNOFF PASS at both levels, routed equivalence inconclusive (pending) | `make signoff` at 3c528a6, `runs/capture.rst` |
 | 1.5 | 2e02158 | repairs of captures, restarts and frame numbers in the RTL (writer events with frame tags, `cmd_pending` from each partition, no stop while every antenna is disabled, slot flags after the stop frame, nearest-value frame numbers); a bench case for each fault; SIGNOFF PASS at both levels | `make signoff` at 2e02158, `runs/repair.rst` |
 | 1.4 | 73335e4 | release 1.3's fix folded into the RTL; spare cells at both levels; outline derived at 53% from the new netlist; bench under 40 s; SIGNOFF PASS at both levels | `make signoff` at 73335e4, `runs/spares.rst` |

@@ -118,6 +118,8 @@ What failed or went unchecked
   fallback without hints was not run in this release.
 - ``drc`` ran the deck on a draw of windows, not on the whole die.
 - Macro timing, power and drop rest on the memories' typical-only views.
-- The unit benches are not part of CI. CI was not run on the release commit
-  before this record.
+- The unit benches are not part of CI. ``.ci/run`` passed (10 steps, 618 s,
+  empty ``HOME``) on a clean clone of this record's parent commit, which
+  differs from the release commit only in records, tool notes and log
+  excerpts; it was not run on the release commit itself.
 - The limits of the capture repairs listed in ``runs/capture.rst`` stand.

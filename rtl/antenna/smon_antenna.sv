@@ -70,6 +70,9 @@ module smon_antenna (
   logic [11:0] in_i;
   logic [11:0] in_q;
   logic [3:0]  frame_clean;
+  logic [3:0][23:0] frame_upper;
+  logic        group_start;
+  logic [2:0]  group_number;
   logic        frame_event;
   logic        event_command;
   logic [2:0]  event_tag;
@@ -109,6 +112,9 @@ module smon_antenna (
   logic [31:0] mask_write_data;
   logic        mask_write_done;
 
+  logic        sync_valid;
+  logic [31:0] sync_number;
+
   smon_control u_control (
     .clk             (clk),
     .rst_n           (reset_n),
@@ -127,7 +133,9 @@ module smon_antenna (
     .mask_write_req  (mask_write_req),
     .mask_write_addr (mask_write_addr),
     .mask_write_data (mask_write_data),
-    .mask_write_done (mask_write_done)
+    .mask_write_done (mask_write_done),
+    .sync_valid      (sync_valid),
+    .sync_number     (sync_number)
   );
 
   // INPUT STAGE
@@ -142,6 +150,8 @@ module smon_antenna (
     .enable          (enable),
     .cmd_restart     (cmd_restart),
     .cmd_release     (cmd_release),
+    .sync_valid      (sync_valid),
+    .sync_number     (sync_number),
     .in_valid        (in_valid),
     .in_slot         (in_slot),
     .in_seq          (in_seq),
@@ -152,10 +162,13 @@ module smon_antenna (
     .frame_seq       (frame_seq),
     .frame_error     (frame_error),
     .frame_clean     (frame_clean),
+    .frame_upper     (frame_upper),
     .frame_event     (frame_event),
     .event_command   (event_command),
     .event_tag       (event_tag),
-    .command_waiting (command_waiting)
+    .command_waiting (command_waiting),
+    .group_start     (group_start),
+    .group_number    (group_number)
   );
 
   // WINDOW AND FFT
@@ -235,7 +248,7 @@ module smon_antenna (
   logic        trace_read_req;
   logic [6:0]  trace_read_addr;
   logic        trace_read_grant;
-  logic [7:0]  trace_read_seq;
+  logic [31:0] trace_read_seq;
   logic [63:0] trace_word;
 
   smon_statistics u_statistics (
@@ -249,6 +262,7 @@ module smon_antenna (
     .log_tag          (log_tag[1:0]),
     .log_power        (log_power),
     .frame_clean      (frame_clean),
+    .frame_upper      (frame_upper),
     .mask_enable      (mask_enable),
     .average_shift    (average_shift),
     .mask_write_req   (mask_write_req),
@@ -293,8 +307,8 @@ module smon_antenna (
     .event_tag         (event_tag),
     .command_waiting   (command_waiting),
     .enable            (enable),
-    .input_frame_start (frame_start),
-    .input_frame_seq   (frame_seq[5:0]),
+    .group_start       (group_start),
+    .group_number      (group_number),
     .stop_valid        (stop_valid),
     .stop_seq          (stop_seq),
     .stop_armed        (stop_armed),

@@ -17,7 +17,9 @@ module smon_control (
   output logic        mask_write_req,
   output logic [6:0]  mask_write_addr,
   output logic [31:0] mask_write_data,
-  input  logic        mask_write_done
+  input  logic        mask_write_done,
+  output logic        sync_valid,       // FRAME_SYNC written, one cycle
+  output logic [31:0] sync_number       // antenna 0's next frame number
 );
 
   localparam logic [2:0] CONTROL    = 3'd0;
@@ -26,12 +28,15 @@ module smon_control (
   localparam logic [2:0] COEF_WRITE = 3'd3;
   localparam logic [2:0] MASK_DATA  = 3'd4;
   localparam logic [2:0] MASK_WRITE = 3'd5;
+  localparam logic [2:0] FRAME_SYNC = 3'd6;
 
   logic write;
   logic write_immediate;
 
   assign write           = cfg_valid & cfg_select;
-  assign write_immediate = write & (cfg_addr != COEF_WRITE) & (cfg_addr != MASK_WRITE);
+  // The top writes FRAME_SYNC itself once a frame and waits for no done pulse.
+  assign write_immediate = write & (cfg_addr != COEF_WRITE) & (cfg_addr != MASK_WRITE)
+                         & (cfg_addr != FRAME_SYNC);
 
   // REGISTERS
   always_ff @(posedge clk) begin
@@ -64,6 +69,21 @@ module smon_control (
       mask_write_data <= '0;
     end else if (write & (cfg_addr == MASK_DATA)) begin
       mask_write_data <= cfg_data;
+    end
+  end
+
+  // FRAME SYNC
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_valid <= 1'b0;
+    end else begin
+      sync_valid <= write & (cfg_addr == FRAME_SYNC);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write & (cfg_addr == FRAME_SYNC)) begin
+      sync_number <= cfg_data;
     end
   end
 

@@ -14,6 +14,8 @@ module smon_input_stage (
   input  logic        enable,         // CONTROL.enable
   input  logic        cmd_restart,
   input  logic        cmd_release,
+  input  logic        sync_valid,     // FRAME_SYNC from the top, once a frame of antenna 0
+  input  logic [31:0] sync_number,    // the number of antenna 0's next frame
 
   // SAMPLE STREAM
   output logic        in_valid,
@@ -30,10 +32,15 @@ module smon_input_stage (
 
   // FRAME TABLE AND EVENTS
   output logic [3:0]  frame_clean,      // indexed by the frame tag's low bits
+  output logic [3:0][23:0] frame_upper, // frame number bits 31 to 8, indexed likewise
   output logic        frame_event,      // restart, release or enable applied at a frame start
   output logic        event_command,    // the event is a restart or release
   output logic [2:0]  event_tag,        // tag of the next tagged frame at the event
-  output logic        command_waiting   // a restart or release not yet applied
+  output logic        command_waiting,  // a restart or release not yet applied
+
+  // FRAME GROUPS
+  output logic        group_start,      // the count entered a new group of 32 frames
+  output logic [2:0]  group_number      // bits 7 to 5 of the count in that group
 );
 
   // PORT REGISTERS
@@ -112,18 +119,77 @@ module smon_input_stage (
   end
 
   // SEQUENCE NUMBER
-  logic [7:0] sequence_number;
-  logic [7:0] next_sequence;
+  // The partition counts its own frame starts with a 32-bit number that a restart leaves
+  // alone. The top sends antenna 0's next frame number once a frame, half a frame after
+  // antenna 0's frame start. A partition that had no frame start between two of them, or
+  // that applies a restart, takes that number at its next frame start, so that it numbers
+  // its frames as antenna 0 does after a time without samples or a late restart. It takes
+  // it only while no frame start has followed it, since the number is then one behind.
+  logic [31:0] sequence_number;
+  logic [31:0] next_sequence;
+  logic [31:0] sync_next;
+  logic        sync_fresh;     // no frame start since the last sync
+  logic        start_seen;     // a frame start since the last sync
+  logic        resync;         // a whole sync period passed without a frame start
+  logic        take_sync;
 
-  assign next_sequence = restart_applied ? 8'd0 : sequence_number + 8'd1;
+  assign take_sync     = sync_fresh & (resync | restart_applied);
+  assign next_sequence = take_sync ? sync_next : sequence_number + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sequence_number <= 8'd0;
+      sequence_number <= 32'd0;
     end else if (frame_begin) begin
       sequence_number <= next_sequence;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_next  <= 32'd0;
+      sync_fresh <= 1'b0;
+      start_seen <= 1'b0;
+      resync     <= 1'b0;
+    end else if (sync_valid) begin
+      // a frame start in the cycle of the sync belongs to the period before it
+      sync_next  <= sync_number;
+      sync_fresh <= 1'b1;
+      start_seen <= 1'b0;
+      resync     <= (resync & ~frame_begin) | ~(start_seen | frame_begin);
+    end else if (frame_begin) begin
+      sync_fresh <= 1'b0;
+      start_seen <= 1'b1;
+      resync     <= 1'b0;
+    end
+  end
+
+  // FRAME GROUPS
+  // The spectrogram writer clears the slots of frames from long ago whenever the count
+  // enters a new group of 32 frames. The count is the partition's own while it receives
+  // frames and antenna 0's, from the syncs, while it takes none, so that the slots of a
+  // partition without samples age as well.
+  logic       idle_period;  // the sync period that a sync ends had no frame start
+  logic [2:0] count_group;
+
+  assign idle_period = sync_valid & ~(start_seen | frame_begin);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_group <= 3'd0;
+      group_start <= 1'b0;
+    end else begin
+      group_start <= 1'b0;
+      if (frame_begin) begin
+        count_group <= next_sequence[7:5];
+        group_start <= next_sequence[7:5] != count_group;
+      end else if (idle_period) begin
+        count_group <= sync_number[7:5];
+        group_start <= sync_number[7:5] != count_group;
+      end
+    end
+  end
+
+  assign group_number = count_group;
 
   // ENABLE AND WARM-UP
   // Enable changes take effect at frame starts, so that every frame sent on
@@ -213,6 +279,14 @@ module smon_input_stage (
     end
   end
 
+  // The statistics unit extends the 8-bit number of the frame that it takes with the upper
+  // bits kept here under the frame's tag, for the trace header and trailer.
+  always_ff @(posedge clk) begin
+    if (frame_tagged) begin
+      frame_upper[next_tag[1:0]] <= next_sequence[31:8];
+    end
+  end
+
   // EVENTS
   // The writer learns of a command or an enable from an event, because the
   // frame at which it applies may be dropped or not sent and never reach the
@@ -254,7 +328,7 @@ module smon_input_stage (
       frame_start <= frame_begin;
       frame_error <= misplaced;
       if (frame_begin) begin
-        frame_seq <= next_sequence;
+        frame_seq <= next_sequence[7:0];
       end
     end
   end
@@ -280,7 +354,7 @@ module smon_input_stage (
 
   always_ff @(posedge stream_clock) begin
     in_slot <= slot;
-    in_seq  <= frame_begin ? next_sequence : sequence_number;
+    in_seq  <= frame_begin ? next_sequence[7:0] : sequence_number[7:0];
     in_tag  <= frame_tagged ? next_tag : frame_tag;
     in_i    <= sample_i;
     in_q    <= sample_q;

@@ -25,7 +25,7 @@ module smon_readout (
   output logic         trace_read_req,
   output logic [6:0]   trace_read_addr,
   input  logic         trace_read_grant,
-  input  logic [7:0]   trace_read_seq,
+  input  logic [31:0]  trace_read_seq,
   input  logic [63:0]  trace_word
 );
 
@@ -54,7 +54,7 @@ module smon_readout (
     logic       header_type;   // 0 spectrogram, 1 trace header
     logic       written;
     logic       clean;
-    logic [7:0] seq;
+    logic [31:0] seq;          // spectrogram frames carry their low byte only
   } item_t;
 
   state_t state;
@@ -100,7 +100,7 @@ module smon_readout (
   logic [1:0] phase;             // 0 header, 1 low half, 2 high half
   logic [7:0] frame_seq;
   logic [6:0] trace_index;
-  logic [7:0] trailer_seq;
+  logic [31:0] trailer_seq;
   item_t      issue;
   item_t      issue_late;        // trace header, two cycles ahead of its data
 
@@ -122,7 +122,7 @@ module smon_readout (
           issue.kind    = ITEM_HEADER;
           issue.written = slot_written[frame_seq[4:0]] & (slot_lap[frame_seq[4:0]] == frame_seq[7:5]);
           issue.clean   = slot_clean[frame_seq[4:0]];
-          issue.seq     = frame_seq;
+          issue.seq     = {24'd0, frame_seq};
         end else if (phase == 2'd1) begin
           issue.valid = spectrogram_read_en;
           issue.kind  = ITEM_LOW;
@@ -242,11 +242,11 @@ module smon_readout (
     case (delay3.kind)
       ITEM_HEADER: begin
         beat_header = 1'b1;
-        beat_data   = {22'd0, delay3.clean, delay3.written, 3'd0, delay3.header_type, 28'd0, delay3.seq};
+        beat_data   = {22'd0, delay3.clean, delay3.written, 3'd0, delay3.header_type, 4'd0, delay3.seq};
       end
       ITEM_TRAILER: begin
         beat_header = 1'b1;
-        beat_data   = {22'd0, 2'b00, 4'd2, 28'd0, delay3.seq};
+        beat_data   = {22'd0, 2'b00, 4'd2, 4'd0, delay3.seq};
       end
       ITEM_LOW: begin
         beat_data = delay3.bank ? spectrogram_data_high[63:0] : spectrogram_data_low[63:0];

@@ -15,8 +15,8 @@ module smon_spectrogram (
   input  logic [2:0]   event_tag,         // tag of the first frame after the event
   input  logic         command_waiting,   // a restart or release not yet applied at the input stage
   input  logic         enable,
-  input  logic         input_frame_start, // frame start at the input stage
-  input  logic [5:0]   input_frame_seq,
+  input  logic         group_start,       // the input stage's count entered a new group of 32 frames
+  input  logic [2:0]   group_number,      // frame number bits 7 to 5 of that group
   input  logic         stop_valid,        // partition port, not registered
   input  logic [7:0]   stop_seq,          // partition port, not registered
   output logic         stop_armed,
@@ -40,14 +40,14 @@ module smon_spectrogram (
   logic gated_clk;
   logic enable_seen;
   logic event_pending;
-  logic stale_stop_next;
+  logic group_clear_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
       gate_enable <= log_valid_next | log_valid | (enable ^ enable_seen) | read_active
-                   | frame_event | (event_pending & ~enable) | stale_stop_next;
+                   | frame_event | (event_pending & ~enable) | group_clear_next;
     end
   end
 
@@ -194,34 +194,44 @@ module smon_spectrogram (
     end
   end
 
-  // IDLE WRITER
-  // Frame numbers come round after 256 frames, so a slot of a writer that
-  // has written nothing for that long can match the readout's frame again.
-  // A writer that has passed two frame numbers divisible by 64 since its
-  // last frame holds none of the 32 frames up to a stop frame that reaches
-  // it then, so that stop clears every written flag.
-  logic [1:0] idle_laps;
+  // OLD SLOTS
+  // Frame numbers come round after 256 frames, so a slot that has not been written for that
+  // long, because its antenna was without samples or disabled, or because its frame was
+  // dropped lap after lap, could match the readout's frame again. Whenever the input stage's
+  // count enters a new group of 32 frames (its own, or antenna 0's while it takes no
+  // frames), the slots of the two groups that follow it modulo 8, 161 to 224 frames back,
+  // lose their written flags. No stop frame lies that far from the count, so no slot that a
+  // capture can hold is cleared. A stop that has reached the writer ends the
+  // clearing until the next restart, release or enable, so that a frozen buffer, or that of
+  // a partition disabled at the freeze, stays as it was.
   logic       frame_written;
-  logic       stale_stop;
+  logic       clearing_open;
+  logic       group_clear;
+  logic [2:0] clear_first;
+  logic [2:0] clear_second;
 
-  assign frame_written   = word_write & last_word;
-  assign stale_stop_next = stop_valid & (idle_laps == 2'd2);
+  assign frame_written    = word_write & last_word;
+  assign group_clear_next = group_start & clearing_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_laps <= 2'd0;
-    end else if (frame_written) begin
-      idle_laps <= 2'd0;
-    end else if (input_frame_start && input_frame_seq == 6'd0 && idle_laps != 2'd2) begin
-      idle_laps <= idle_laps + 2'd1;
+      clearing_open <= 1'b1;
+    end else if (stop_valid) begin
+      clearing_open <= 1'b0;
+    end else if (command_take | enable_rise) begin
+      clearing_open <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stale_stop <= 1'b0;
+      group_clear  <= 1'b0;
+      clear_first  <= 3'd0;
+      clear_second <= 3'd0;
     end else begin
-      stale_stop <= stale_stop_next;
+      group_clear  <= group_clear_next;
+      clear_first  <= group_number + 3'd1;
+      clear_second <= group_number + 3'd2;
     end
   end
 
@@ -237,8 +247,12 @@ module smon_spectrogram (
     end else if (event_take | enable_rise) begin
       slot_written <= '0;
     end else begin
-      if (stale_stop) begin
-        slot_written <= '0;
+      if (group_clear) begin
+        for (int slot = 0; slot < 32; slot++) begin
+          if (slot_lap[slot] == clear_first || slot_lap[slot] == clear_second) begin
+            slot_written[slot] <= 1'b0;
+          end
+        end
       end
       if (word_write & first_word) begin
         slot_written[frame_slot] <= 1'b0;

@@ -10,6 +10,7 @@ module smon_statistics (
   input  logic [1:0]  log_tag,
   input  logic [7:0]  log_power,
   input  logic [3:0]  frame_clean,      // indexed by log_tag
+  input  logic [3:0][23:0] frame_upper, // frame number bits 31 to 8, indexed by log_tag
   input  logic        mask_enable,
   input  logic [2:0]  average_shift,
   input  logic        mask_write_req,
@@ -19,7 +20,7 @@ module smon_statistics (
   input  logic        trace_read_req,
   input  logic [6:0]  trace_read_addr,
   output logic        trace_read_grant,
-  output logic [7:0]  trace_read_seq,   // frame at this unit's input
+  output logic [31:0] trace_read_seq,   // frame at this unit's input
   output logic [63:0] trace_word,       // three cycles after the grant
   output logic        trig,
   output logic [7:0]  trig_seq
@@ -87,11 +88,18 @@ module smon_statistics (
 
   assign slot_load = frame_start ? ~previous_frame_clean : frame_load;
 
+  // The upper bits of the frame number come from the input stage's table at the frame's
+  // slot 0, which holds them until then.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       trace_read_seq <= '0;
-    end else if (log_valid) begin
-      trace_read_seq <= log_seq;
+    end else begin
+      if (log_valid) begin
+        trace_read_seq[7:0] <= log_seq;
+      end
+      if (frame_start) begin
+        trace_read_seq[31:8] <= frame_upper[log_tag];
+      end
     end
   end
 

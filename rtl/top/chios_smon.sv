@@ -215,7 +215,10 @@ module chios_smon (
   logic        command_busy;
   logic        command_applied;
   logic [31:0] frame_count;
-  logic        count_restart;
+  logic [31:0] frame_base;
+  logic [7:0]  frame_raw;
+  logic        sync_request;
+  logic [31:0] sync_number;
   logic [31:0] trigger_frame;
   logic [31:0] stop_frame;
   logic [9:0]  trigger_source;
@@ -285,6 +288,8 @@ module chios_smon (
     .mask_data         (mask_data),
     .operand           (access_wdata[15:0]),
     .finished          (cfg_finished),
+    .sync_request      (sync_request),
+    .sync_number       (sync_number),
     .cfg_valid         (cfg_valid),
     .cfg_select        (cfg_select),
     .cfg_addr          (cfg_addr),
@@ -308,7 +313,10 @@ module chios_smon (
     .cmd_restart     (cmd_restart),
     .cmd_release     (cmd_release),
     .frame_count     (frame_count),
-    .count_restart   (count_restart),
+    .frame_base      (frame_base),
+    .frame_raw       (frame_raw),
+    .sync_request    (sync_request),
+    .sync_number     (sync_number),
     .restart_pending (restart_pending),
     .release_pending (release_pending),
     .command_busy    (command_busy),
@@ -334,6 +342,8 @@ module chios_smon (
     .command_busy     (command_busy || restart_request || release_request),
     .command_applied  (command_applied),
     .frame_count      (frame_count),
+    .frame_base       (frame_base[7:0]),
+    .frame_raw        (frame_raw),
     .trig_in_sample   (trig_in_sample),
     .trig             (centre_trig),
     .trig_seq         (centre_trig_seq),
@@ -377,10 +387,7 @@ module chios_smon (
     .start_kind    (readout_kind),
     .stop_frame    (stop_frame),
     .post_captured (post_captured),
-    .frame_count   (frame_count),
-    .count_restart (count_restart),
-    .enable        (control[7:0]),
-    .frame_start   (centre_frame_start),
+    .frame_base    (frame_base),
     .rd_start      (rd_start),
     .rd_kind       (rd_kind),
     .rd_credit     (rd_credit),

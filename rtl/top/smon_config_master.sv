@@ -15,6 +15,10 @@ module smon_config_master (
   input  logic [15:0] operand,           // word index, and the antenna mask of a mask write
   output logic        finished,
 
+  // FRAME SYNC
+  input  logic        sync_request,
+  input  logic [31:0] sync_number,
+
   // BUS ALONG THE SPINE
   output logic        cfg_valid,
   output logic [7:0]  cfg_select,
@@ -29,6 +33,7 @@ module smon_config_master (
   localparam logic [2:0] COEF_WRITE = 3'd3;
   localparam logic [2:0] MASK_DATA = 3'd4;
   localparam logic [2:0] MASK_WRITE = 3'd5;
+  localparam logic [2:0] FRAME_SYNC = 3'd6;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -64,6 +69,9 @@ module smon_config_master (
 
   // SEQUENCE
   // Each write waits for the done pulse of every partition that it selects before the next goes out.
+  // FRAME_SYNC goes to every partition in the cycle that it is asked for, and a write due in
+  // that cycle waits one more. It has no done pulse, and the partitions have taken the fields
+  // of any earlier write by then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -73,7 +81,7 @@ module smon_config_master (
       cfg_valid <= 1'b0;
       finished <= 1'b0;
     end else begin
-      cfg_valid <= 1'b0;
+      cfg_valid <= sync_request || (state == SEND);
       finished <= 1'b0;
 
       case (state)
@@ -98,9 +106,10 @@ module smon_config_master (
         end
 
         SEND: begin
-          cfg_valid <= 1'b1;
-          outstanding <= select;
-          state <= WAIT;
+          if (!sync_request) begin
+            outstanding <= select;
+            state <= WAIT;
+          end
         end
 
         WAIT: begin
@@ -137,15 +146,21 @@ module smon_config_master (
 
   smon_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (state == SEND),
+    .enable      ((state == SEND) || sync_request),
     .test_enable (scan_en),
     .gated_clk   (bus_clk)
   );
 
   always_ff @(posedge bus_clk) begin
-    cfg_select <= select;
-    cfg_addr <= step;
-    cfg_data <= step_data;
+    if (sync_request) begin
+      cfg_select <= 8'hFF;
+      cfg_addr <= FRAME_SYNC;
+      cfg_data <= sync_number;
+    end else begin
+      cfg_select <= select;
+      cfg_addr <= step;
+      cfg_data <= step_data;
+    end
   end
 
 endmodule

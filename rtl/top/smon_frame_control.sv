@@ -20,7 +20,10 @@ module smon_frame_control (
   output logic        cmd_release,
 
   output logic [31:0] frame_count,
-  output logic        count_restart,    // FRAME_COUNT returns to 0 at this edge
+  output logic [31:0] frame_base,       // antenna 0's own count at the last restart's frame 0
+  output logic [7:0]  frame_raw,        // low byte of antenna 0's own count
+  output logic        sync_request,     // send FRAME_SYNC now
+  output logic [31:0] sync_number,      // the number of antenna 0's next frame
   output logic        restart_pending,
   output logic        release_pending,
   output logic        command_busy,
@@ -70,10 +73,10 @@ module smon_frame_control (
 
   // A frame start that cuts a frame short leaves the command pending in the partitions,
   // and the top cannot tell it from a start that took the command but was misplaced
-  // otherwise. A restart is therefore recognised by frame number 0, and a release by a
-  // clean frame start. The latter may see a release one frame late, which only delays
-  // the pending flag.
-  assign took_command = restart_sent ? (frame_seq == 8'd0) : !reference_error;
+  // otherwise. A command is therefore taken as applied at a clean frame start. After a
+  // misplaced start at count 0 that applies it, that is one frame late, which delays the
+  // pending flag and FRAME_COUNT's return to 0 by a frame.
+  assign took_command = !reference_error;
   assign apply = reference_start && (phase >= APPLY_PHASE) && (restart_sent || release_sent) && took_command;
 
   // Each writer takes the command when the applied frame's slot 0 reaches it, later in a
@@ -168,24 +171,40 @@ module smon_frame_control (
   assign command_busy = restart_pending || release_pending;
 
   // FRAME COUNT
-  // The low byte follows antenna 0's own frame numbers, so it always matches the
-  // partitions, and the upper bits count its wraps.
+  // The partitions number their frames with their own counts, which a restart leaves alone.
+  // The top follows antenna 0's count and keeps its value at the restart's frame 0, and
+  // FRAME_COUNT is the difference, so that frames from before a restart are numbered down
+  // from 0xFFFFFFFF wherever they are reported.
+  logic        count_restart;
+  logic [31:0] raw_count;
+  logic [31:0] raw_next;
+
   assign count_restart = reference_start && apply && restart_sent;
+  assign raw_next = {raw_count[31:8] + 24'(frame_seq < raw_count[7:0]), frame_seq};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      raw_count <= 32'd0;
+      frame_base <= 32'd0;
       frame_count <= 32'd0;
     end else if (reference_start) begin
+      raw_count <= raw_next;
       if (count_restart) begin
+        frame_base <= raw_next;
         frame_count <= 32'd0;
       end else begin
-        frame_count[7:0] <= frame_seq;
-        if (frame_seq < frame_count[7:0]) begin
-          frame_count[31:8] <= frame_count[31:8] + 24'd1;
-        end
+        frame_count <= raw_next - frame_base;
       end
     end
   end
+
+  assign frame_raw = raw_count[7:0];
+
+  // FRAME SYNC
+  // Half a frame after antenna 0's frame start every partition is told the number of
+  // antenna 0's next frame, at the same point as the commands.
+  assign sync_request = (phase == ISSUE_PHASE) && !reference_start;
+  assign sync_number = raw_count + 32'd1;
 
   // ALIGNMENT WINDOW
   // The window covers the first frame start and the four cycles after it. Frame starts

@@ -12,10 +12,7 @@ module smon_readout_control #(
   input  logic            start_kind,
   input  logic [31:0]     stop_frame,
   input  logic [4:0]      post_captured,
-  input  logic [31:0]     frame_count,
-  input  logic            count_restart,
-  input  logic [7:0]      enable,
-  input  logic [7:0]      frame_start,
+  input  logic [31:0]     frame_base,    // antenna 0's own count at the last restart's frame 0
 
   // TO THE PARTITIONS
   output logic [7:0]      rd_start,
@@ -190,50 +187,9 @@ module smon_readout_control #(
     collect_last <= merged_last;
   end
 
-  // FRAME RECORDS
-  // A trace frame number comes from the statistics unit, which takes no frame while its
-  // antenna is disabled or without samples, so FRAME_COUNT can run far past it. Each
-  // antenna therefore keeps FRAME_COUNT from its own frame starts, but only from a start
-  // that follows an enabled one. The pipeline holds its frames in flight while the
-  // antenna is disabled, and the statistics unit takes them during the first frame after
-  // the enable. A restart clears every record along with FRAME_COUNT.
-  logic [7:0]       enabled_at_start;
-  logic [7:0]       record_load;
-  logic [7:0]       record_clk;
-  logic [7:0][31:0] frame_record;
-
-  assign record_load = count_restart ? 8'hFF : (frame_start & enable & enabled_at_start);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enabled_at_start <= 8'd0;
-    end else begin
-      enabled_at_start <= (enabled_at_start & ~frame_start) | (enable & frame_start);
-    end
-  end
-
-  for (genvar index = 0; index < 8; index++) begin : g_record
-    smon_clock_gate u_record_gate (
-      .clk         (clk),
-      .enable      (record_load[index] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (record_clk[index])
-    );
-
-    always_ff @(posedge record_clk[index]) begin
-      if (!rst_n || count_restart) begin
-        frame_record[index] <= 32'd0;
-      end else begin
-        frame_record[index] <= frame_count;
-      end
-    end
-  end
-
   // HEADER FILL
   logic        trigger_slot;
   logic        after_trigger;
-  logic [1:0]  seq_wrap;
-  logic [23:0] trace_upper;
   logic [31:0] trace_seq;
   logic [31:0] full_seq;
   logic        packet_last;
@@ -241,26 +197,9 @@ module smon_readout_control #(
 
   assign trigger_slot = !rd_kind && (frame_index == ~post_captured);
   assign after_trigger = !rd_kind && (frame_index > ~post_captured);
-  // A trace frame is the frame nearest the antenna's record with the partition's low byte.
-  // Bits 8 and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind).
-  // The record is selected a cycle ahead to keep its multiplexer off the header path.
-  logic [31:0] antenna_record;
-
-  always_ff @(posedge collect_clk) begin
-    antenna_record <= frame_record[antenna];
-  end
-
-  assign seq_wrap = 2'(({1'b0, collect_data[7:0]} - {1'b0, antenna_record[7:0]}) >> 7);
-
-  always_comb begin
-    case (seq_wrap)
-      2'b10:   trace_upper = antenna_record[31:8] + 24'd1;
-      2'b01:   trace_upper = antenna_record[31:8] - 24'd1;
-      default: trace_upper = antenna_record[31:8];
-    endcase
-  end
-
-  assign trace_seq = {trace_upper, collect_data[7:0]};
+  // A trace frame comes from the partition in its own 32-bit numbering, which a restart
+  // leaves alone, and FRAME_COUNT's numbering starts at the restart's frame 0.
+  assign trace_seq = collect_data[31:0] - frame_base;
   assign full_seq = rd_kind ? trace_seq : header_seq;
   assign packet_last = rd_kind ? collect_last : (!collect_header && beat_index == 5'd31);
   assign filled = collect_header ? {20'd0, trigger_slot, after_trigger, collect_data[41:36], 1'b0, antenna, full_seq}

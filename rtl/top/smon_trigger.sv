@@ -13,6 +13,8 @@ module smon_trigger (
   input  logic           command_busy,      // restart or release not yet in effect
   input  logic           command_applied,
   input  logic [31:0]    frame_count,
+  input  logic [7:0]     frame_base,        // low byte of antenna 0's own count at frame 0
+  input  logic [7:0]     frame_raw,         // low byte of antenna 0's own count
   input  logic           trig_in_sample,
 
   // FROM THE PARTITIONS
@@ -56,8 +58,9 @@ module smon_trigger (
   assign fire = armed_now && !command_busy && ((|hits) || external_rise || software_trigger);
 
   // The lowest antenna that hit gives the trigger frame, else the frame that antenna 0 is starting.
+  // Both are in the partitions' own numbering, as the stop frame is broadcast.
   always_comb begin
-    first_seq = frame_count[7:0];
+    first_seq = frame_raw;
     for (int index = 7; index >= 0; index--) begin
       if (hits[index]) begin
         first_seq = trig_seq[index];
@@ -116,16 +119,19 @@ module smon_trigger (
   end
 
   // FULL SEQUENCE NUMBERS
-  // The trigger frame is the frame nearest the snapshot of FRAME_COUNT that has the
-  // trigger's low byte, because a partition's count can run ahead of antenna 0's. Bits 8
-  // and 7 of the 9-bit difference mark a wrap between them (10 ahead, 01 behind). Both 32-bit
-  // values are worked out in the two cycles after the trigger.
+  // The trigger's low byte, less that of the count at the last restart's frame 0, is the
+  // low byte in FRAME_COUNT's numbering, and the trigger frame is the frame nearest the
+  // snapshot of FRAME_COUNT that has it, because a partition's count can run ahead of
+  // antenna 0's. Bits 8 and 7 of the 9-bit difference mark a wrap between them (10 ahead,
+  // 01 behind). Both 32-bit values are worked out in the two cycles after the trigger.
   logic        snapshot_valid;
   logic        trigger_frame_valid;
+  logic [7:0]  count_low;
   logic [1:0]  seq_wrap;
   logic [23:0] trigger_upper;
 
-  assign seq_wrap = 2'(({1'b0, seq_low} - {1'b0, count_snapshot[7:0]}) >> 7);
+  assign count_low = seq_low - frame_base;
+  assign seq_wrap = 2'(({1'b0, count_low} - {1'b0, count_snapshot[7:0]}) >> 7);
 
   always_comb begin
     case (seq_wrap)
@@ -145,7 +151,7 @@ module smon_trigger (
       snapshot_valid <= fire;
       trigger_frame_valid <= snapshot_valid;
       if (snapshot_valid) begin
-        trigger_frame <= {trigger_upper, seq_low};
+        trigger_frame <= {trigger_upper, count_low};
       end
       if (trigger_frame_valid) begin
         stop_frame <= trigger_frame + {27'd0, post_captured};

@@ -136,10 +136,10 @@ comes from a partition register, except ``scan_out``. All ports are on
      - One-cycle command pulses, applied at the next frame start
    * - ``stop_valid``, ``stop_seq[7:0]``
      - in
-     - Stop frame broadcast (freeze)
+     - Stop frame broadcast (freeze), in the partition's own count
    * - ``frame_start``, ``frame_seq[7:0]``
      - out
-     - One-cycle pulse for every frame start taken by the input stage, with the frame's sequence number
+     - One-cycle pulse for every frame start taken by the input stage, with the low byte of the frame's number in the partition's own count
    * - ``frame_error``
      - out
      - One-cycle pulse for a misplaced frame start
@@ -198,6 +198,10 @@ The partition's registers, written over the configuration port:
      - ``MASK_WRITE``
      - [6:0] word index. Writes ``MASK_DATA`` into the mask memory.
      - next cycle, or one later on a collision (see Collisions)
+   * - 6
+     - ``FRAME_SYNC``
+     - [31:0] antenna 0's next frame number (see Sequence numbers), written by the top into every partition once a frame
+     - none
 
 ``cfg_done`` follows within 4 cycles for a write marked "next cycle". A
 ``COEF_WRITE`` waits while every cycle carries a valid sample, so it
@@ -370,8 +374,10 @@ disabled partition always reports stopped. Triggers are ignored while a
 restart or release is pending, that is until every enabled partition has
 resumed writing, so a software trigger written together with a release is
 lost. An enabled partition without samples keeps the command pending until
-its first frame start. A disabled partition also holds a command until its
-next frame start, and may hold a restart and a release together. Once
+its first frame start, and numbers that frame as antenna 0 numbers its
+own, so its captures freeze on the same frames as the others'. A disabled
+partition also holds a command until its next frame start, and may hold a
+restart and a release together. Once
 enabled, it shows each command that it holds as pending from the
 ``CONTROL`` write until that frame start, and triggers are ignored
 meanwhile. A command held by a disabled partition does not show.
@@ -382,9 +388,9 @@ and each partition applies them at its next frame start, also while it is
 disabled. A partition frame start within 8 cycles of the delivery may apply
 the command or leave it to its next frame start. Both cancel a pending stop,
 clear ``stopped`` and clear every slot's written flag, so that a frame held
-from before is never read out as new. A restart also numbers the frame at
-which it applies as 0 (in the partitions and in ``FRAME_COUNT``) and
-restarts the warm-up. Antenna 0 must be receiving for either to take effect.
+from before is never read out as new. A restart also restarts the warm-up,
+and ``FRAME_COUNT`` is 0 at antenna 0's first frame start after the
+delivery that is not misplaced (see Sequence numbers). Antenna 0 must be receiving for either to take effect.
 While one is pending, ``STATUS`` shows it. ``STATUS.frozen`` clears when
 antenna 0 applies the release or restart, and an arm written before then has
 no effect. A restart or release leaves an armed capture armed.
@@ -392,19 +398,25 @@ no effect. A restart or release leaves an armed capture armed.
 Sequence numbers
 ----------------
 
-Each partition numbers its frames modulo 256, and the top extends these to
-32 bits. The 32-bit sequence numbers wrap modulo 2^32, so the frames before
-a restart's frame 0 are numbered down from 0xFFFFFFFF. ``FRAME_COUNT``
-counts the frame starts of antenna 0. A partition's 8-bit frame number (a
-trigger frame, or the frame of a trace header or trailer) is extended to the
-32-bit value nearest ``FRAME_COUNT`` that has the same low 8 bits, because
-an antenna's count can run ahead of antenna 0's after an early frame start.
-The frame of a trace header or trailer is extended instead to the value
-nearest the antenna's own record of ``FRAME_COUNT``. The record is loaded at
-each frame start of the antenna that follows a frame start at which it was
-also enabled, and is 0 after reset and after a restart. An antenna that
-takes no frames keeps its record, so its trace frame stays right however
-long it has been idle.
+Each partition counts its own frame starts, and a restart leaves its count
+alone. Half a frame after each frame start of antenna 0 the top writes
+antenna 0's next frame number into every partition (``FRAME_SYNC``). A
+partition takes that number at its next frame start if it had no frame
+start of its own since the sync before, or if it applies a restart there,
+as long as no frame start has followed the sync. After a time without
+samples, while enabled or not, and after a restart applied late, a
+partition therefore numbers its frames as antenna 0 does. An antenna's
+count can run ahead of antenna 0's after an early frame start, until it
+applies its next restart.
+
+``FRAME_COUNT`` is antenna 0's count less its count at the restart's frame
+0, and every 32-bit frame number that the top shows (``FRAME_COUNT``,
+``TRIGGER_FRAME``, ``STOP_FRAME`` and the headers) is in this numbering.
+The numbers wrap modulo 2^32, so the frames before a restart's frame 0 are
+numbered down from 0xFFFFFFFF. A trigger frame is the partition's frame
+number in this numbering nearest ``FRAME_COUNT``. The frame of a trace
+header or trailer is the exact number of the frame that the antenna's
+statistics unit took, however long the antenna has been idle or disabled.
 
 Frame alignment
 ---------------
@@ -449,9 +461,11 @@ was written since the last enable, restart or release, and whether its frame
 was clean. A slot reads as written only if it holds the very frame under
 whose number it is read, so a slot that still holds an older frame (after a
 dropped frame or a disable) or a later one (written after the stop frame)
-reads as not written. A stop that reaches a partition after two frame
-numbers divisible by 64 have passed since it last wrote a frame clears
-every written flag, because 8-bit frame numbers repeat after 256 frames.
+reads as not written. Slot numbers repeat after 256 frames, so whenever
+the partition's count enters a new group of 32 frames, the slots of frames
+161 to 224 frames back read as not written from then on (the count is
+antenna 0's while the partition takes no frame starts). No slot changes
+from the arrival of a stop until the next restart, release or enable.
 
 Readout
 -------
@@ -465,8 +479,8 @@ stays set until the last beat has been taken, and only then is
 ``IRQ_STATUS.readout done`` set.
 
 Packet k (0 to 31) of an antenna's spectrogram readout carries frame
-``STOP_FRAME`` - 31 + k from slot (``STOP_FRAME`` - 31 + k) mod 32, for an
-antenna that was disabled at the freeze too. Spectrogram packet, one for
+``STOP_FRAME`` - 31 + k from the slot of that frame in the partition's own
+count, for an antenna that was disabled at the freeze too. Spectrogram packet, one for
 each of the 32 frames of an antenna, oldest first:
 
 .. list-table::

@@ -195,17 +195,29 @@ no trigger.
 Sequence numbers and stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A partition's frame counter is 8 bits wide and 0 after reset. It advances
+A partition's frame counter is 32 bits wide and 0 after reset. It advances
 at every frame start taken by the input stage, enabled or not, before the
-frame takes its number, so the first frame after reset is frame 1. The frame
-at which a restart is applied is frame 0. A frame keeps the number that it had when its first
-sample entered, and every stage after the input stage carries it with the
-data. The spectrogram slot of frame f is f mod 32. With each slot the
-writer keeps bits 7 to 5 of the frame last written into it. The readout
-numbers its slots from the last stop frame that the partition received
-(0 after reset), as the top numbers the headers from ``STOP_FRAME``, and
-reads a slot as written only if its written flag is set and those bits
-match the frame that it reads.
+frame takes its number, so the first frame after reset is frame 1. A
+restart leaves it alone. Half a frame after each frame start of antenna 0
+the top writes antenna 0's next frame number into every partition
+(``FRAME_SYNC``), and a partition takes that number at its next frame start
+if no frame start of its own came in the sync period before, or if it
+applies a restart there, provided no frame start has followed the sync. A
+partition without samples, or one that applies a held restart late,
+therefore numbers its frames as antenna 0 does. ``FRAME_COUNT`` is antenna
+0's count less its value at the restart's frame 0.
+
+A frame keeps the number that it had when its first sample entered, and
+every stage after the input stage carries its low 8 bits with the data. The
+input stage keeps bits 31 to 8 of each sent frame's number in a table
+indexed by the frame tag, from which the statistics unit completes the
+number of the frame that it takes for the trace header and trailer. The
+spectrogram slot of frame f is f mod 32. With each slot the writer keeps
+bits 7 to 5 of the frame last written into it. The readout numbers its
+slots from the last stop frame that the partition received (0 after
+reset), as the top numbers the headers from ``STOP_FRAME``, and reads a
+slot as written only if its written flag is set and those bits match the
+frame that it reads.
 
 The partition writes every frame up to and including the stop frame and none
 after it. A stop frame received while the frame just finished is the stop
@@ -213,10 +225,14 @@ frame, and before the first word of the next frame has been written, stops
 the writer before that word. A stop frame that a partition's own count has
 already passed stops its writer before the next frame's first word, and the
 slots of frames written after the stop frame read as not written. Stop
-frames are compared on all 8 bits. The writer counts, up to two, the frame
-starts with a number divisible by 64 since it last wrote a frame, and a
-stop that arrives at a count of two clears every written flag, since none
-of the 32 frames up to it can then be in the buffer.
+frames are compared on all 8 bits. Whenever the input stage's count enters
+a new group of 32 frames (its own count at its frame starts, or antenna 0's
+from the syncs in a period without frame starts), the slots whose frame
+bits belong to the next two groups modulo 8, 161 to 224 frames back, lose
+their written flags. No stop frame lies that far from the count, so a slot
+never matches a frame 256 away from the one that it holds. From the arrival
+of a stop until the next restart, release or enable no slot ages, so a
+frozen buffer stays as it was.
 
 Memories
 --------
@@ -298,7 +314,7 @@ sequence number and the data, all from registers.
    * - input stage
      - ``smon_input_stage``
      - partition sample ports, commands
-     - ``in_valid``, ``in_slot[7:0]``, ``in_seq[7:0]``, ``in_i[11:0]``, ``in_q[11:0]``, frame records
+     - ``in_valid``, ``in_slot[7:0]``, ``in_seq[7:0]``, ``in_i[11:0]``, ``in_q[11:0]``, frame table
    * - window and fold
      - ``smon_window``
      - input stage stream
@@ -326,7 +342,7 @@ sequence number and the data, all from registers.
    * - control
      - ``smon_control``
      - configuration port
-     - configuration, memory write requests, ``cfg_done``
+     - configuration, memory write requests, ``cfg_done``, frame sync
 
 The input stage decides for every frame whether it is good and clean. Every
 frame that it sends to the window carries a 3-bit tag next to its sequence
@@ -446,7 +462,7 @@ Top logic
 - Register file and a configuration bus along the spine. The bus is
   pipelined, shared by all partitions, with a select line for each.
 - Capture control. Trigger combining, stop frame computation and broadcast,
-  the frame counter, restart and release delivery, the alignment check and
+  the frame counter and frame sync, restart and release delivery, the alignment check and
   interrupt status. A restart or release stays pending, and triggers are
   ignored, until no enabled partition reports ``cmd_pending``, at the
   earliest 10 cycles after the command went out, since ``cmd_pending`` comes
@@ -456,9 +472,9 @@ Top logic
   is enabled.
 - Readout. Credit-based requests to one partition at a time, a pipelined
   collection path along the spine, header completion, and a FIFO in front
-  of the AXI4-Stream output sized for the round trip. Each antenna keeps a
-  record of ``FRAME_COUNT``, loaded at its frame starts while it is
-  enabled, for the trace frame numbers.
+  of the AXI4-Stream output sized for the round trip. A trace frame comes
+  from the partition in its own 32-bit count and takes ``FRAME_COUNT``'s
+  numbering by subtracting antenna 0's count at the restart's frame 0.
 - North-edge outputs. The AXI4-Stream output stage (a two-entry skid
   buffer, so that ``axis_tready`` feeds only register enables) and the
   ``trig_out`` register stand at the north side of the spine. Port budgets

@@ -188,6 +188,32 @@ module tb_antenna_capture;
     cmd_restart = 1'b0;
   endtask
 
+  // FRAME_SYNC, as the top writes it with antenna 0's next frame number. It
+  // gets no cfg_done.
+  task automatic send_sync(input logic [31:0] number);
+    @(negedge clk);
+    cfg_valid  = 1'b1;
+    cfg_select = 1'b1;
+    cfg_addr   = 3'd6;
+    cfg_data   = number;
+    @(negedge clk);
+    cfg_valid  = 1'b0;
+    cfg_select = 1'b0;
+    repeat (20) begin
+      if (cfg_done) begin
+        fail("cfg_done after FRAME_SYNC");
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // A restart in the middle of a frame, after the sync that gives antenna
+  // 0's number for the frame that applies it
+  task automatic synced_restart(input logic [31:0] number);
+    send_sync(number);
+    pulse_restart();
+  endtask
+
   task automatic pulse_release();
     @(negedge clk);
     cmd_release = 1'b1;
@@ -307,10 +333,11 @@ module tb_antenna_capture;
     end
   endtask
 
-  // Starts the source on a restart, so that frame 0 is the first frame after it.
+  // Starts the source on a restart, so that frame 0 is the first frame after
+  // it. Antenna 0 is at a multiple of 256 there.
   task automatic start_numbered(input logic [31:0] control);
     cfg_write(0, control);
-    pulse_restart();
+    synced_restart(32'h0003_0000);
     source_on = 1'b1;
     wait_start(0);
   endtask
@@ -359,7 +386,7 @@ module tb_antenna_capture;
     cfg_write(0, 32'h0000_0000);
     wait_start(35);
     repeat (128) @(negedge clk);
-    pulse_restart();
+    synced_restart(32'h0003_0100);
     wait_start(2);
     deliver_stop(1);
     repeat (20) @(negedge clk);
@@ -471,7 +498,7 @@ module tb_antenna_capture;
     wait_start(24);
     count_updates(24);
     repeat (128) @(negedge clk);
-    pulse_restart();
+    synced_restart(32'h0003_0100);
     wait_start(0);
     repeat (5) @(negedge clk);
     if (!cmd_pending) begin
@@ -666,6 +693,48 @@ module tb_antenna_capture;
     end_case();
   endtask
 
+  // An idle partition numbers from the syncs. After frame 40 its samples stop
+  // for more than a lap while antenna 0 goes on, and its slots age by the
+  // groups of the synced numbers. Disabled and stopped a lap on, it
+  // holds none of the old frames as written, and its first frame after the
+  // idle time takes antenna 0's number.
+  task automatic case_idle_ageing();
+    logic [63:0] headers[32];
+    logic [31:0] number;
+
+    begin_case("slots of an idle partition age by the syncs");
+    reset_partition();
+    start_numbered(32'h0000_0001);
+    wait_start(40);
+    wait_start(41);
+    source_on = 1'b0;
+    number = 32'h0003_0000 + 32'd42;
+    repeat (260) begin
+      repeat (254) @(negedge clk);
+      send_sync(number);
+      number++;
+    end
+    cfg_write(0, 32'h0000_0000);
+    deliver_stop(8'd40);
+    repeat (20) @(negedge clk);
+    read_headers(headers);
+    for (int seq = 9; seq <= 40; seq++) begin
+      expect_written(headers, 40, seq, 1'b0);
+    end
+    cfg_write(0, 32'h0000_0001);
+    repeat (100) @(negedge clk);
+    send_sync(number);
+    source_count = 0;
+    source_on = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (!frame_start);
+    if (frame_seq != number[7:0]) begin
+      fail($sformatf("first frame after the idle time numbered %0d, antenna 0 at %0d", frame_seq, number[7:0]));
+    end
+    end_case();
+  endtask
+
   // SEQUENCE
   initial begin
     repeat (3) @(negedge clk);
@@ -685,6 +754,7 @@ module tb_antenna_capture;
     case_enable_four_dropped();
     case_stop_after_skip();
     case_disabled_at_freeze();
+    case_idle_ageing();
 
     if (takes_seen == 0) begin
       fail("no command was taken by a stopped writer, so the take check saw nothing");
@@ -699,7 +769,7 @@ module tb_antenna_capture;
   end
 
   initial begin
-    #20000000;
+    #40000000;
     $display("FAIL tb_antenna_capture: timeout");
     $finish;
   end

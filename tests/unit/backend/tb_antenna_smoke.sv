@@ -6,6 +6,8 @@ module tb_antenna_smoke;
   localparam int AMPLITUDE = 1500;
   localparam int STOP_FRAME = 8;
   localparam int LAST_FRAME = 11;
+  localparam logic [31:0] RESTART_NUMBER = 32'h0000_0700;   // antenna 0's number at the first restart
+  localparam logic [31:0] SECOND_RESTART_NUMBER = 32'h0001_2A00;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -189,6 +191,24 @@ module tb_antenna_smoke;
     cfg_write(0, 32'h0000_0023);
   endtask
 
+  // FRAME_SYNC, as the top writes it once a frame. It gets no cfg_done.
+  task automatic send_sync(input logic [31:0] number);
+    @(negedge clk);
+    cfg_valid  = 1'b1;
+    cfg_select = 1'b1;
+    cfg_addr   = 3'd6;
+    cfg_data   = number;
+    @(negedge clk);
+    cfg_valid  = 1'b0;
+    cfg_select = 1'b0;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      if (cfg_done) begin
+        fail("cfg_done after FRAME_SYNC");
+      end
+      @(negedge clk);
+    end
+  endtask
+
   // SAMPLES
   int  frames_sent = 0;
   bit  streaming = 1'b0;
@@ -325,8 +345,11 @@ module tb_antenna_smoke;
     $display("spectrogram: %0d bytes compared", compared);
   endtask
 
+  // The header and trailer carry the whole number of the last frame that
+  // the statistics unit took.
   task automatic check_traces();
-    if (!beat_header[0] || beat_data[0][39:36] != 4'd1 || beat_data[0][7:0] != 8'(LAST_FRAME - 1)) begin
+    if (!beat_header[0] || beat_data[0][39:36] != 4'd1
+        || beat_data[0][35:0] != {4'd0, RESTART_NUMBER + 32'(LAST_FRAME - 1)}) begin
       fail($sformatf("trace header %h", beat_data[0]));
     end
     for (int j = 0; j < 128; j++) begin
@@ -335,7 +358,7 @@ module tb_antenna_smoke;
       end
     end
     if (!beat_header[129] || !beat_last[129] || beat_data[129][39:36] != 4'd2
-        || beat_data[129][7:0] != 8'(LAST_FRAME - 1)) begin
+        || beat_data[129][35:0] != {4'd0, RESTART_NUMBER + 32'(LAST_FRAME - 1)}) begin
       fail($sformatf("trace trailer %h", beat_data[129]));
     end
   endtask
@@ -415,10 +438,11 @@ module tb_antenna_smoke;
     expected_errors.push_back(1'b1);
   endfunction
 
-  // Samples with a frame start on the first unless told otherwise, and a
-  // restart command at one of them.
+  // Samples with a frame start on the first unless told otherwise, a
+  // restart command at one of them and a sync before another.
   task automatic send_samples(input bit quiet, input int length, input bit sof = 1'b1,
-                              input int restart_at = -1);
+                              input int restart_at = -1, input int sync_at = -1,
+                              input logic [31:0] sync_value = '0);
     int slot;
 
     slot = 0;
@@ -429,6 +453,10 @@ module tb_antenna_smoke;
       rx_sof   = rx_valid && slot == 0 && sof;
       rx_i     = 12'(quiet ? quiet_i[slot] : tone_i[slot]);
       rx_q     = 12'(quiet ? quiet_q[slot] : tone_q[slot]);
+      cfg_valid  = rx_valid && slot == sync_at;
+      cfg_select = cfg_valid;
+      cfg_addr   = 3'd6;
+      cfg_data   = sync_value;
       if (rx_valid) begin
         cmd_restart = slot == restart_at;
         slot++;
@@ -438,6 +466,8 @@ module tb_antenna_smoke;
     rx_valid    = 1'b0;
     rx_sof      = 1'b0;
     cmd_restart = 1'b0;
+    cfg_valid   = 1'b0;
+    cfg_select  = 1'b0;
   endtask
 
   task automatic stop_at_start(input int seq);
@@ -543,10 +573,12 @@ module tb_antenna_smoke;
 
     configure();
 
-    // one frame before the restart, then frames 0 to LAST_FRAME
+    // One frame before the restart, then frames 0 to LAST_FRAME. The restart
+    // frame takes antenna 0's number from the sync.
+    send_frame();
+    send_sync(RESTART_NUMBER);
     fork
       begin
-        send_frame();
         @(negedge clk);
         cmd_restart = 1'b1;
         @(negedge clk);
@@ -730,15 +762,29 @@ module tb_antenna_smoke;
       fail("model exactness around the cut at frame 50");
     end
 
+    second_part = 1'b1;
+  end
+
+  // The sequence goes on in a block of its own, because the simulator
+  // splits a long block into functions and then loses a fork's join.
+  bit second_part = 1'b0;
+
+  initial begin
+    int expected_triggers[$];
+
+    wait (second_part);
+
     // Frame 68 cut after 200 samples with a restart pending at the early
-    // start, which numbers the frame after the dropped one 0.
+    // start. The frame after the dropped one applies it and takes the number
+    // of the sync that came after the early start.
     model_cut(1'b1, 200);
     model_push(1'b1, 1'b1, 1'b0);
     for (int frame = 1; frame < 6; frame++) begin
       model_push(1'b1, 1'b0, 1'b0);
     end
     send_samples(1'b1, 200, 1'b1, 120);
-    for (int frame = 69; frame < 76; frame++) begin
+    send_samples(1'b1, 256, 1'b1, -1, 100, SECOND_RESTART_NUMBER);
+    for (int frame = 70; frame < 76; frame++) begin
       send_samples(1'b1, 256);
     end
 

@@ -1,4 +1,4 @@
-// Unit testbench of the spectrogram writer: slot flags and laps, stop rules, idle writer and events.
+// Unit testbench of the spectrogram writer: slot flags and laps, stop rules, slot ageing and events.
 module tb_spectrogram;
 
   logic         clk = 1'b0;
@@ -15,8 +15,8 @@ module tb_spectrogram;
   logic [2:0]   event_tag = '0;
   logic         command_waiting = 1'b0;
   logic         enable = 1'b1;
-  logic         input_frame_start = 1'b0;
-  logic [5:0]   input_frame_seq = '0;
+  logic         group_start = 1'b0;
+  logic [2:0]   group_number = '0;
   logic         stop_valid = 1'b0;
   logic [7:0]   stop_seq = '0;
   logic         stop_armed;
@@ -48,8 +48,8 @@ module tb_spectrogram;
     .event_tag         (event_tag),
     .command_waiting   (command_waiting),
     .enable            (enable),
-    .input_frame_start (input_frame_start),
-    .input_frame_seq   (input_frame_seq),
+    .group_start       (group_start),
+    .group_number      (group_number),
     .stop_valid        (stop_valid),
     .stop_seq          (stop_seq),
     .stop_armed        (stop_armed),
@@ -82,16 +82,17 @@ module tb_spectrogram;
   // tag is not behind it, or at once while disabled. The first word stops
   // the writer when the stop frame has passed, and otherwise clears the
   // slot's flags. The last word sets the flags and the slot's lap and stops
-  // the writer on the stop frame. A stop that reaches a writer that has seen
-  // two frame numbers divisible by 64 since its last frame clears every
-  // written flag.
+  // the writer on the stop frame. When the input count enters a new group of
+  // 32 frames, the slots of the two groups after it lose their written flags,
+  // except from a stop until the next command or enable.
   bit reference_written[32];
   bit reference_clean[32];
   int reference_lap[32];
   bit reference_frozen = 1'b0;
   bit reference_armed = 1'b0;
   int reference_stop = 0;
-  int reference_idle = 0;
+  bit reference_ageing = 1'b1;
+  int groups_aged = 0;
   bit reference_event = 1'b0;
   bit reference_command = 1'b0;
   int reference_event_tag = 0;
@@ -104,6 +105,7 @@ module tb_spectrogram;
     if (reference_command) begin
       reference_armed  = 1'b0;
       reference_frozen = 1'b0;
+      reference_ageing = 1'b1;
     end
     reference_event   = 1'b0;
     reference_command = 1'b0;
@@ -134,7 +136,6 @@ module tb_spectrogram;
     reference_written[seq % 32] = 1'b1;
     reference_clean[seq % 32]   = clean;
     reference_lap[seq % 32]     = (seq >> 5) & 7;
-    reference_idle              = 0;
     if (reference_armed && reference_stop == seq) begin
       reference_frozen = 1'b1;
       reference_armed  = 1'b0;
@@ -146,11 +147,19 @@ module tb_spectrogram;
     if (!reference_frozen) begin
       reference_armed = 1'b1;
     end
-    if (reference_idle >= 2) begin
-      for (int slot = 0; slot < 32; slot++) begin
+    reference_ageing = 1'b0;
+  endfunction
+
+  function automatic void reference_group(int group);
+    if (!reference_ageing) begin
+      return;
+    end
+    for (int slot = 0; slot < 32; slot++) begin
+      if (reference_lap[slot] == ((group + 1) & 7) || reference_lap[slot] == ((group + 2) & 7)) begin
         reference_written[slot] = 1'b0;
       end
     end
+    groups_aged++;
   endfunction
 
   // The frame that the readout of the last stop frame reads from a slot.
@@ -199,20 +208,21 @@ module tb_spectrogram;
   end
 
   // INPUT FRAME STARTS
-  // The input stage reports every frame start, dropped and unsent frames
-  // included, about a frame before the frame reaches the writer.
+  // The input stage counts every frame start, dropped and unsent frames
+  // included, about a frame before the frame reaches the writer, and reports
+  // each new group of 32 frames that the count enters.
   int input_seq = 0;
 
   task automatic input_start(input int seq);
     @(negedge clk);
-    input_frame_start = 1'b1;
-    input_frame_seq   = 6'(seq);
-    input_seq         = seq & 255;
-    if (seq % 64 == 0 && reference_idle < 2) begin
-      reference_idle++;
+    input_seq = seq & 255;
+    if (3'(input_seq >> 5) != group_number) begin
+      group_start  = 1'b1;
+      group_number = 3'(input_seq >> 5);
+      reference_group(input_seq >> 5);
     end
     @(negedge clk);
-    input_frame_start = 1'b0;
+    group_start = 1'b0;
   endtask
 
   task automatic input_frames(input int frames);
@@ -253,6 +263,7 @@ module tb_spectrogram;
       for (int slot = 0; slot < 32; slot++) begin
         reference_written[slot] = 1'b0;
       end
+      reference_ageing = 1'b1;
     end
     enable_seen = enable;
   end
@@ -539,17 +550,18 @@ module tb_spectrogram;
     expect_reads("stop 18 frames after the disable", 133, 1'b0);
     expect_reads("stop 18 frames after the disable", 150, 1'b0);
 
-    // Frame 192 alone since the last frame leaves the flags alone.
-    input_frames(60);
-    deliver_stop(205);
+    // From the stop on no slot ages, although the count passes the groups of
+    // frames 96 to 159 ahead of it.
+    input_frames(200);
+    deliver_stop(94);
     if (slot_written != '1) begin
-      fail($sformatf("stop 73 frames after the disable: written %h", slot_written));
+      fail($sformatf("200 frames after the stop on frame 150: written %h", slot_written));
     end
 
     // Disabled for 254 frames after frame 242, the writer's frames 211 to
-    // 240 have the numbers of frames up to stop frame 240 again. It has seen
-    // frames 0, 64, 128 and 192 since its last frame, so the stop clears
-    // every flag.
+    // 240 have the numbers of frames up to stop frame 240 again. The enable
+    // let the slots age again, and the count passed the groups that follow
+    // theirs, so the stop finds every flag clear.
     enable = 1'b1;
     command_at_input(stream_tag + 1);
     for (int frame = 211; frame <= 242; frame++) begin
@@ -564,6 +576,41 @@ module tb_spectrogram;
       fail($sformatf("stop 254 frames after the disable: written %h", slot_written));
     end
 
+    // The writer is frozen on frame 31 of a full lap. Its slots keep their
+    // flags while the count runs 200 frames on, past the groups that follow
+    // theirs, and a release lets them age again.
+    enable = 1'b1;
+    command_at_input(stream_tag + 1);
+    for (int frame = 0; frame <= 31; frame++) begin
+      send_frame(frame, 1'b1, frame == 31 ? 200 : -1, 31);
+    end
+    input_frames(200);
+    compare("200 frames after the stop on frame 31");
+    if (slot_written != '1) begin
+      fail($sformatf("200 frames after the stop on frame 31: written %h", slot_written));
+    end
+    send_frame(233, 1'b1, -1, 0, 60, 1'b1);
+    for (int frame = 234; frame <= 265; frame++) begin
+      send_frame(frame & 255, 1'b1);
+    end
+
+    // Slot 7 is passed over lap after lap while the other slots are written.
+    // Frame 263 in it ages when the count enters frame 448, so frame 519, with
+    // the same number eight laps later, reads as not written.
+    taken = groups_aged;
+    for (int frame = 266; frame <= 520; frame++) begin
+      if (frame % 32 != 7) begin
+        send_frame(frame & 255, 1'b1);
+      end
+    end
+    deliver_stop(520 & 255);
+    expect_reads("slot passed over for eight laps", 519 & 255, 1'b0);
+    expect_reads("slot passed over for eight laps", 518 & 255, 1'b1);
+    expect_reads("slot passed over for eight laps", 520 & 255, 1'b1);
+    if (slot_written[7] || groups_aged - taken != 8) begin
+      fail($sformatf("slot passed over for eight laps: written %h, %0d groups", slot_written, groups_aged - taken));
+    end
+
     if (errors == 0) begin
       $display("PASS tb_spectrogram");
     end else begin
@@ -573,7 +620,7 @@ module tb_spectrogram;
   end
 
   initial begin
-    #5000000;
+    #10000000;
     $display("FAIL tb_spectrogram: timeout");
     $finish;
   end

@@ -11,6 +11,7 @@ module tb_statistics;
   logic [1:0]  log_tag = '0;
   logic [7:0]  log_power = '0;
   logic [3:0]  frame_clean = '0;
+  logic [3:0][23:0] frame_upper = '0;
   logic        mask_enable = 1'b1;
   logic [2:0]  average_shift = 3'd2;
   logic        mask_write_req = 1'b0;
@@ -20,7 +21,7 @@ module tb_statistics;
   logic        trace_read_req = 1'b0;
   logic [6:0]  trace_read_addr = '0;
   logic        trace_read_grant;
-  logic [7:0]  trace_read_seq;
+  logic [31:0] trace_read_seq;
   logic [63:0] trace_word;
   logic        trig;
   logic [7:0]  trig_seq;
@@ -38,6 +39,7 @@ module tb_statistics;
     .log_tag          (log_tag),
     .log_power        (log_power),
     .frame_clean      (frame_clean),
+    .frame_upper      (frame_upper),
     .mask_enable      (mask_enable),
     .average_shift    (average_shift),
     .mask_write_req   (mask_write_req),
@@ -69,6 +71,10 @@ module tb_statistics;
   int          trace_grants = 0;
   int          updates = 0;
   bit          traffic = 1'b1;
+  logic [31:0] input_number = '0;    // whole number of the frame at the input
+  logic [31:0] expected_read_seq = '0;
+  int          read_seq_errors = 0;
+  logic [23:0] granted_upper[$];
 
   function automatic void update_slot(int slot, int level, bit load);
     int     word;
@@ -145,6 +151,20 @@ module tb_statistics;
       end
       if (trace_read_grant) begin
         trace_grants++;
+        if (granted_upper.size() == 0 || granted_upper[$] != trace_read_seq[31:8]) begin
+          granted_upper.push_back(trace_read_seq[31:8]);
+        end
+      end
+
+      // the frame number at the input, whole, from the cycle after each slot
+      if (trace_read_seq !== expected_read_seq) begin
+        read_seq_errors++;
+        if (read_seq_errors < 10) begin
+          $display("ERROR %0t trace_read_seq %h, expected %h", $time, trace_read_seq, expected_read_seq);
+        end
+      end
+      if (log_valid) begin
+        expected_read_seq = input_number;
       end
     end
   end
@@ -152,7 +172,9 @@ module tb_statistics;
   // LOG STREAM
   // Frame tags count every frame start, dropped frames and restarts included,
   // and the input stage clears the next frame's entry before slot 0 of this
-  // one arrives.
+  // one arrives. The entry of this frame's upper number bits is taken over by
+  // the frame four tags later once slot 0 has passed, as early as the input
+  // stage can do it.
   int next_slot = 0;
   int frame_tag = 3;
 
@@ -160,13 +182,15 @@ module tb_statistics;
     frame_tag++;
   endtask
 
-  task automatic send_frame(input int seq, input bit clean, input int gap_percent);
+  task automatic send_frame(input logic [31:0] seq, input bit clean, input int gap_percent);
     bit next_valid;
     int slot;
 
     @(negedge clk);
     frame_clean[frame_tag % 4]       = clean;
     frame_clean[(frame_tag + 1) % 4] = 1'b0;
+    frame_upper[frame_tag % 4]       = seq[31:8];
+    frame_upper[(frame_tag + 1) % 4] = ~seq[31:8];
     log_tag = 2'(frame_tag);
     slot       = 0;
     next_valid = 1'b1;
@@ -174,9 +198,13 @@ module tb_statistics;
     while (slot < 256) begin
       @(negedge clk);
       log_valid = next_valid;
+      if (slot == 1) begin
+        frame_upper[frame_tag % 4] = seq[31:8] + 24'h5A5A5;
+      end
       if (log_valid) begin
         log_slot  = 8'(slot);
         log_seq   = 8'(seq);
+        input_number = seq;
         log_power = 8'($urandom_range(0, 255));
         slot++;
         next_slot = slot % 256;
@@ -271,57 +299,65 @@ module tb_statistics;
       write_mask(word, random_limits());
     end
 
-    // warm-up, first clean frame loads, later ones update
+    // Warm-up, first clean frame loads, later ones update. The frame numbers
+    // pass a byte boundary.
     for (int frame = 0; frame < 3; frame++) begin
-      send_frame(frame, 1'b0, 13);
+      send_frame(32'h0012_34FB + 32'(frame), 1'b0, 13);
     end
     for (int frame = 3; frame < 8; frame++) begin
-      send_frame(frame, 1'b1, 13);
+      send_frame(32'h0012_34FB + 32'(frame), 1'b1, 13);
     end
 
     // An early frame start cut frame 8, which arrives whole and not clean.
     // Frame 9 was dropped, and the warm-up starts again with frame 10.
-    send_frame(8, 1'b0, 13);
+    send_frame(32'h0012_3503, 1'b0, 13);
     skip_frame();
     for (int frame = 10; frame < 13; frame++) begin
-      send_frame(frame, 1'b0, 13);
+      send_frame(32'h0012_34FB + 32'(frame), 1'b0, 13);
     end
-    send_frame(13, 1'b1, 13);
+    send_frame(32'h0012_3508, 1'b1, 13);
 
     // shifts, gaps and a frame without mask checks
     settle();
     average_shift = 3'd7;
-    send_frame(14, 1'b1, 40);
+    send_frame(32'h0012_3509, 1'b1, 40);
     settle();
     average_shift = 3'd0;
-    send_frame(15, 1'b1, 0);
+    send_frame(32'h0012_350A, 1'b1, 0);
     settle();
     average_shift = 3'd1;
     mask_enable   = 1'b0;
-    send_frame(16, 1'b1, 13);
+    send_frame(32'h0012_350B, 1'b1, 13);
     settle();
     mask_enable   = 1'b1;
     for (int frame = 17; frame < 22; frame++) begin
       average_shift = 3'($urandom_range(1, 7));
-      send_frame(frame, 1'b1, 13);
+      send_frame(32'h0012_34FB + 32'(frame), 1'b1, 13);
       settle();
     end
 
-    // A restart numbers the frame after 24 as 0. Frame 24 must still update
-    // and check its slots although the restart frame's entry is already clear.
-    send_frame(22, 1'b1, 13);
-    send_frame(23, 1'b1, 13);
+    // A restart after frame 24 numbers its frame from antenna 0's count. Frame
+    // 24 must still update and check its slots although the restart frame's
+    // entry is already clear.
+    send_frame(32'h0012_3511, 1'b1, 13);
+    send_frame(32'h0012_3512, 1'b1, 13);
     updates_before = updates;
-    send_frame(24, 1'b1, 13);
+    send_frame(32'h0012_3513, 1'b1, 13);
     if (updates != updates_before + 256) begin
       $error("frame 24 before a restart: %0d slots updated", updates - updates_before);
       errors++;
     end
     for (int frame = 0; frame < 3; frame++) begin
-      send_frame(frame, 1'b0, 13);
+      send_frame(32'h0012_35F0 + 32'(frame), 1'b0, 13);
     end
-    send_frame(3, 1'b1, 13);
-    send_frame(4, 1'b1, 13);
+    send_frame(32'h0012_35F3, 1'b1, 13);
+    send_frame(32'h0012_35F4, 1'b1, 13);
+
+    // The antenna was disabled for 300 frames, so the next frame lies past
+    // the next byte boundary. Its number and the last one before the disable
+    // must both be read whole.
+    send_frame(32'h0012_3720, 1'b0, 13);
+    send_frame(32'h0012_3721, 1'b0, 13);
 
     traffic = 1'b0;
     repeat (100) @(negedge clk);
@@ -346,9 +382,14 @@ module tb_statistics;
       $error("triggers %p, expected %p", actual_triggers, expected_triggers);
       errors++;
     end
-    if (compared != 256 || mask_collisions == 0 || trace_grants < 200 || expected_triggers.size() < 5) begin
-      $error("weak run: %0d slots compared, %0d collisions, %0d trace reads, %0d triggers",
-             compared, mask_collisions, trace_grants, expected_triggers.size());
+    if (read_seq_errors != 0) begin
+      $display("ERROR trace_read_seq wrong in %0d cycles", read_seq_errors);
+      errors++;
+    end
+    if (compared != 256 || mask_collisions == 0 || trace_grants < 200 || expected_triggers.size() < 5
+        || granted_upper.size() < 3) begin
+      $error("weak run: %0d slots compared, %0d collisions, %0d trace reads, %0d triggers, %0d upper values read",
+             compared, mask_collisions, trace_grants, expected_triggers.size(), granted_upper.size());
       errors++;
     end
 

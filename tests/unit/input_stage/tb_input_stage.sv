@@ -14,6 +14,8 @@ module tb_input_stage;
   logic        enable = 1'b0;
   logic        cmd_restart = 1'b0;
   logic        cmd_release = 1'b0;
+  logic        sync_valid = 1'b0;
+  logic [31:0] sync_number = '0;
   logic        in_valid;
   logic [7:0]  in_slot;
   logic [7:0]  in_seq;
@@ -24,10 +26,13 @@ module tb_input_stage;
   logic [7:0]  frame_seq;
   logic        frame_error;
   logic [3:0]  frame_clean;
+  logic [3:0][23:0] frame_upper;
   logic        frame_event;
   logic        event_command;
   logic [2:0]  event_tag;
   logic        command_waiting;
+  logic        group_start;
+  logic [2:0]  group_number;
 
   smon_input_stage dut (.*);
 
@@ -49,7 +54,14 @@ module tb_input_stage;
   // in the next cycle.
   bit         model_started;
   int         model_count;
-  int         model_seq;
+  bit [31:0]  model_seq;
+  bit [31:0]  model_sync;         // number of the last FRAME_SYNC
+  bit         model_sync_fresh;   // no frame start since it
+  bit         model_period_start; // a frame start in the current sync period
+  bit         model_idle;         // the last whole sync period had no frame start
+  int         model_group;
+  bit [23:0]  model_upper[4];
+  bit [3:0]   model_upper_known;
   bit         model_restart_pending;
   bit         model_release_pending;
   bit         model_frame_processed;
@@ -70,6 +82,7 @@ module tb_input_stage;
   bit         expect_event;
   bit         expect_command;
   int         expect_event_tag;
+  bit         expect_group_start;
 
   // inputs as the DUT registered them at the last edge
   bit          last_valid;
@@ -84,11 +97,20 @@ module tb_input_stage;
   int starts_seen = 0;
   int errors_seen = 0;
   int clean_frames = 0;
+  int idle_takes = 0;
+  int restart_takes = 0;
+  int groups_seen = 0;
 
   task automatic model_reset();
     model_started = 0;
     model_count = 0;
     model_seq = 0;
+    model_sync = 0;
+    model_sync_fresh = 0;
+    model_period_start = 0;
+    model_idle = 0;
+    model_group = 0;
+    model_upper_known = '0;
     model_restart_pending = 0;
     model_release_pending = 0;
     model_frame_processed = 0;
@@ -102,6 +124,7 @@ module tb_input_stage;
     expect_error = 0;
     expect_event = 0;
     expect_command = 0;
+    expect_group_start = 0;
     last_valid = 0;
     last_restart = 0;
     last_release = 0;
@@ -115,12 +138,15 @@ module tb_input_stage;
     bit release_applied;
     bit warm;
     bit steady;
+    bit take;
+    bit idle_period;
     int slot;
 
     expect_valid = 0;
     expect_start = 0;
     expect_error = 0;
     expect_event = 0;
+    expect_group_start = 0;
 
     if (!enable) begin
       model_enable_dropped = 1;
@@ -139,7 +165,19 @@ module tb_input_stage;
         release_applied = !cut && model_release_pending;
         steady = model_frame_processed && !model_enable_dropped;
         warm = steady && !misplaced && !restart_applied;
-        model_seq = restart_applied ? 0 : (model_seq + 1) % 256;
+        // The synced number is taken after a sync period without frame starts, or at a
+        // restart, and only while no frame start has followed that sync.
+        take = model_sync_fresh && (model_idle || restart_applied);
+        idle_takes += int'(take && model_idle);
+        restart_takes += int'(take && !model_idle);
+        model_seq = take ? model_sync : model_seq + 1;
+        model_sync_fresh = 0;
+        model_idle = 0;
+        model_period_start = 1;
+        if (int'(model_seq[7:5]) != model_group) begin
+          expect_group_start = 1;
+          model_group = int'(model_seq[7:5]);
+        end
         if (!cut) begin
           model_restart_pending = 0;
           model_release_pending = 0;
@@ -149,6 +187,8 @@ module tb_input_stage;
         if (model_frame_processed && !cut) begin
           model_tag = (model_tag + 1) % 8;
           model_clean[model_tag % 4] = 0;
+          model_upper[model_tag % 4] = model_seq[31:8];
+          model_upper_known[model_tag % 4] = 1;
         end
         expect_command = restart_applied || release_applied;
         expect_event = expect_command || (model_frame_processed && !steady);
@@ -167,7 +207,7 @@ module tb_input_stage;
         if (model_frame_processed) begin
           expect_valid = 1;
           expect_slot = slot;
-          expect_seq = model_seq;
+          expect_seq = int'(model_seq[7:0]);
           expect_tag = model_tag;
           expect_sample = last_sample;
           if (slot == 255 && !model_dropped) begin
@@ -179,6 +219,20 @@ module tb_input_stage;
             end
           end
         end
+      end
+    end
+
+    // A frame start in the cycle of a sync belongs to the period before it. A sync that
+    // ends a period without frame starts moves the group to antenna 0's count.
+    if (sync_valid) begin
+      idle_period = !model_period_start;
+      model_idle = idle_period;
+      model_sync = sync_number;
+      model_sync_fresh = 1;
+      model_period_start = 0;
+      if (idle_period && int'(sync_number[7:5]) != model_group) begin
+        expect_group_start = 1;
+        model_group = int'(sync_number[7:5]);
       end
     end
 
@@ -198,11 +252,16 @@ module tb_input_stage;
 
   bit [3:0] table_clean;
   bit [3:0] previous_clean;
+  bit [23:0] table_upper[4];
+  bit [3:0] table_upper_known;
+  int       table_group;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       model_reset();
       table_clean = '0;
+      table_upper_known = '0;
+      table_group = 0;
     end else begin
       // outputs of this cycle against the expectation of the last edge
       check("in_valid", 32'(in_valid), 32'(expect_valid));
@@ -216,11 +275,19 @@ module tb_input_stage;
       check("frame_start", 32'(frame_start), 32'(expect_start));
       check("frame_error", 32'(frame_error), 32'(expect_error));
       if (expect_start) begin
-        check("frame_seq", 32'(frame_seq), 32'(expect_start_seq));
+        check("frame_seq", 32'(frame_seq), 32'(expect_start_seq & 255));
         starts_seen++;
       end
       errors_seen += int'(frame_error);
       check("frame_clean", 32'(frame_clean), 32'(table_clean));
+      for (int entry = 0; entry < 4; entry++) begin
+        if (table_upper_known[entry]) begin
+          check($sformatf("frame_upper[%0d]", entry), 32'(frame_upper[entry]), 32'(table_upper[entry]));
+        end
+      end
+      check("group_start", 32'(group_start), 32'(expect_group_start));
+      check("group_number", 32'(group_number), 32'(table_group));
+      groups_seen += int'(group_start);
       check("frame_event", 32'(frame_event), 32'(expect_event));
       if (expect_event) begin
         check("event_command", 32'(event_command), 32'(expect_command));
@@ -233,8 +300,11 @@ module tb_input_stage;
 
       // next expectation
       model_step();
-      expect_start_seq = model_seq;
+      expect_start_seq = int'(model_seq[7:0]);
       table_clean = model_clean;
+      table_upper = model_upper;
+      table_upper_known = model_upper_known;
+      table_group = model_group;
     end
 
     last_valid   = rx_valid;
@@ -249,6 +319,7 @@ module tb_input_stage;
   // shows its tag with its first sample, in the cycle of its frame start.
   int record_count = 0;
   int record_seq[int];
+  bit [31:0] record_number[int];   // whole number, for frames sent on
   bit record_error[int];
   bit record_command[int];
   bit record_sent[int];
@@ -265,6 +336,7 @@ module tb_input_stage;
     if (rst_n) begin
       if (frame_start) begin
         record_seq[record_count]     = int'(frame_seq);
+        record_number[record_count]  = {frame_upper[in_tag[1:0]], frame_seq};
         record_error[record_count]   = frame_error;
         record_command[record_count] = frame_event && event_command;
         record_sent[record_count]    = in_valid && in_slot == 8'd0;
@@ -304,6 +376,25 @@ module tb_input_stage;
     end
   endtask
 
+  task automatic expect_number(input string name, input int index, input bit [31:0] number);
+    if (!record_sent[index] || record_number[index] != number) begin
+      errors++;
+      $display("ERROR %s, frame start %0d: sent %0d number %h, expected %h", name, index, record_sent[index],
+               record_number[index], number);
+    end
+  endtask
+
+  // Frame starts first to last are numbered on from the first.
+  task automatic expect_counting(input string name, input int first, input int last);
+    for (int index = first + 1; index <= last; index++) begin
+      if (record_seq[index] != (record_seq[first] + index - first) % 256) begin
+        errors++;
+        $display("ERROR %s, frame start %0d: seq %0d after %0d at frame start %0d", name, index,
+                 record_seq[index], record_seq[first], first);
+      end
+    end
+  endtask
+
   // Frame starts first to last are clean from first_clean on.
   task automatic expect_clean_from(input string name, input int first, input int first_clean, input int last);
     for (int index = first; index <= last; index++) begin
@@ -333,11 +424,31 @@ module tb_input_stage;
     rx_sof = 0;
   endtask
 
+  // FRAME_SYNC for one cycle, between samples
+  task automatic send_sync(input bit [31:0] number);
+    sync_valid = 1;
+    sync_number = number;
+    @(negedge clk);
+    sync_valid = 0;
+  endtask
+
+  // Syncs every period cycles while no samples come
+  task automatic idle_syncs(input int syncs, input int period, input bit [31:0] first_number);
+    for (int k = 0; k < syncs; k++) begin
+      idle(period - 1);
+      send_sync(first_number + 32'(k));
+    end
+  endtask
+
   // One frame of length samples; actions at given counts
   task automatic frame(input int length, input int gap_percent,
                        input int restart_at = -1, input int release_at = -1,
-                       input int enable_off_at = -1, input int enable_on_at = -1);
+                       input int enable_off_at = -1, input int enable_on_at = -1,
+                       input int sync_at = -1, input bit [31:0] sync_value = 0);
     for (int n = 0; n < length; n++) begin
+      if (n == sync_at) begin
+        send_sync(sync_value);
+      end
       cmd_restart = (n == restart_at);
       cmd_release = (n == release_at);
       if (n == enable_off_at) begin
@@ -349,6 +460,19 @@ module tb_input_stage;
       sample(n == 0, gap_percent);
       cmd_restart = 0;
       cmd_release = 0;
+    end
+  endtask
+
+  // A frame whose start comes in the cycle of a sync
+  task automatic sync_with_start(input bit [31:0] number, input int restart_at = -1);
+    sample(1, 0);
+    sync_valid = 1;
+    sync_number = number;
+    for (int n = 1; n < 256; n++) begin
+      cmd_restart = (n == restart_at);
+      sample(0, 0);
+      sync_valid = 0;
+      cmd_restart = 0;
     end
   endtask
 
@@ -385,13 +509,15 @@ module tb_input_stage;
     // early frame start with a restart pending at it
     first = record_count;
     frame(100, 10, 50);
-    for (int f = 0; f < 6; f++) begin
+    frame(256, 0, -1, -1, -1, -1, 128, 32'h0001_2300);
+    for (int f = 0; f < 5; f++) begin
       frame(256, 0);
     end
     idle(3);
     expect_record("cut frame", first, -1, 0, -1, 0, 100);
     expect_record("dropped frame", first + 1, (record_seq[first] + 1) % 256, 1, 0, 0, 256);
     expect_record("restart after the dropped frame", first + 2, 0, 0, 1, -1, 256);
+    expect_number("restart after the dropped frame", first + 2, 32'h0001_2300);
     if (record_event_tag[first + 2] != record_tag[first + 2] || record_event_tag[first + 1] != -1) begin
       errors++;
       $display("ERROR restart after the dropped frame: event tag %0d, frame tag %0d", record_event_tag[first + 2],
@@ -438,7 +564,7 @@ module tb_input_stage;
 
     // count 0 without sof, with a restart pending at it
     first = record_count;
-    frame(256, 0, 100);
+    frame(256, 0, 100, -1, -1, -1, 200, 32'h00AB_CD00);
     for (int n = 0; n < 256; n++) begin
       sample(0, 0);
     end
@@ -447,6 +573,7 @@ module tb_input_stage;
     end
     idle(3);
     expect_record("frame without sof", first + 1, 0, 1, 1, 0, 256);
+    expect_number("frame without sof", first + 1, 32'h00AB_CD00);
     expect_clean_from("warm-up after a missing sof", first + 1, first + 4, first + 6);
 
     // Enable falls in the middle of a frame, which is still sent whole. A
@@ -454,7 +581,7 @@ module tb_input_stage;
     // event, with the tag of the next frame sent.
     frame(256, 0, -1, -1, 50);
     first = record_count;
-    frame(256, 0, 10);
+    frame(256, 0, 10, -1, -1, -1, 200, 32'h0000_0500);
     frame(256, 0);
     idle(3);
     expect_record("restart while disabled", first + 1, 0, 0, 1, 0, 0);
@@ -492,17 +619,19 @@ module tb_input_stage;
 
     // A restart after frame 24: frame 24 keeps its clean entry while the
     // restart's frame 0 starts.
-    frame(256, 0, 100);
+    frame(256, 0, 100, -1, -1, -1, 200, 32'h0000_7700);
     first = record_count;
     for (int f = 0; f < 24; f++) begin
       frame(256, 0);
     end
-    frame(256, 0, 128);
+    frame(256, 0, 128, -1, -1, -1, 200, 32'h0000_9900);
     frame(256, 0);
     frame(256, 0);
     idle(3);
     expect_record("frame 24", first + 24, 24, 0, 0, 1, 256);
+    expect_number("frame 24", first + 24, 32'h0000_7718);
     expect_record("restart after frame 24", first + 25, 0, 0, 1, 0, 256);
+    expect_number("restart after frame 24", first + 25, 32'h0000_9900);
     if (!record_previous_clean[first + 25]) begin
       errors++;
       $display("ERROR the restart's frame 0 clears the clean entry of frame 24");
@@ -543,6 +672,76 @@ module tb_input_stage;
                record_table[first + 9]);
     end
 
+    // SYNCED NUMBERS
+    // Syncs while frames keep coming are not taken, whatever they carry.
+    first = record_count;
+    for (int f = 0; f < 4; f++) begin
+      frame(256, 5, -1, -1, -1, -1, 128, 32'h5555_0000 + 32'(f));
+    end
+    frame(256, 0);
+    idle(3);
+    expect_counting("syncs while frames come", first, first + 4);
+
+    // The restart waits at an early start that came after the sync, so the frame that
+    // applies it counts on.
+    first = record_count;
+    frame(150, 0, 50, -1, -1, -1, 100, 32'h6666_6600);
+    for (int f = 0; f < 3; f++) begin
+      frame(256, 0);
+    end
+    idle(3);
+    expect_record("restart after a cut and an old sync", first + 2, (record_seq[first] + 2) % 256, 0, 1, -1, 256);
+
+    // a long gap after a single sync is no whole sync period
+    first = record_count;
+    frame(256, 0, -1, -1, -1, -1, 100, 32'h7777_7700);
+    idle(1000);
+    frame(256, 0);
+    frame(256, 0);
+    idle(3);
+    expect_counting("one sync in a long gap", first, first + 2);
+
+    // After two sync periods without frame starts the next frame takes the last sync,
+    // across a byte and a group boundary.
+    first = record_count;
+    frame(256, 0);
+    idle_syncs(3, 300, 32'h0001_00FE);
+    for (int f = 0; f < 3; f++) begin
+      frame(256, 0);
+    end
+    idle(3);
+    expect_number("first frame after an idle period", first + 1, 32'h0001_0100);
+    expect_number("second frame after an idle period", first + 2, 32'h0001_0101);
+
+    // A sync in the cycle of a frame start belongs to the period before it. The next
+    // frame counts on, and takes the sync only when it applies a restart.
+    first = record_count;
+    sync_with_start(32'h0002_3456);
+    frame(256, 0);
+    sync_with_start(32'h0002_4500, 50);
+    frame(256, 0);
+    frame(256, 0);
+    idle(3);
+    expect_counting("sync with a frame start", first, first + 2);
+    expect_number("restart after a sync with a frame start", first + 3, 32'h0002_4500);
+
+    // Disabled for 300 frames, the stage counts on, and the first frame sent after it
+    // carries the new upper bits.
+    first = record_count;
+    frame(256, 0);
+    frame(256, 0, -1, -1, 0);
+    for (int f = 0; f < 299; f++) begin
+      frame(256, 0);
+    end
+    frame(256, 0, -1, -1, -1, 0);
+    frame(256, 0);
+    idle(3);
+    expect_number("first frame after 300 disabled frames", first + 301, record_number[first] + 32'd301);
+    if (record_sent[first + 300]) begin
+      errors++;
+      $display("ERROR frame start %0d sent while disabled", first + 300);
+    end
+
     // reset in the middle of a frame
     frame(50, 0);
     rst_n = 0;
@@ -556,9 +755,16 @@ module tb_input_stage;
 
     $display("input stage: %0d samples out, %0d frame starts, %0d frame errors, %0d clean frames",
              samples_out, starts_seen, errors_seen, clean_frames);
-    if (errors_seen != 10) begin
+    $display("input stage: %0d syncs taken after an idle period, %0d at a restart, %0d group starts",
+             idle_takes, restart_takes, groups_seen);
+    if (errors_seen != 11) begin
       errors++;
-      $display("ERROR %0d frame errors, expected 10", errors_seen);
+      $display("ERROR %0d frame errors, expected 11", errors_seen);
+    end
+    if (idle_takes < 1 || restart_takes < 6 || groups_seen < 10) begin
+      errors++;
+      $display("ERROR weak run: %0d idle takes, %0d restart takes, %0d group starts", idle_takes, restart_takes,
+               groups_seen);
     end
     if (clean_frames < 10) begin
       errors++;

@@ -97,11 +97,18 @@ module smon_antenna (
       enable <= 1'b0;
       done_waiting <= 1'b0;
     end else begin
-      if (cfg_valid_q && cfg_select_q) begin
+      // FRAME_SYNC gets no done pulse and leaves a waiting write alone.
+      if (cfg_valid_q && cfg_select_q && cfg_addr_q == 3'd6) begin
+        syncs_seen[index] <= syncs_seen[index] + 1;
+        cfg_register[index][6] <= cfg_data_q;
+        cfg_count_by_addr[index][6] <= cfg_count_by_addr[index][6] + 1;
+      end
+      if (cfg_valid_q && cfg_select_q && cfg_addr_q != 3'd6) begin
         cfg_writes[index] <= cfg_writes[index] + 1;
         cfg_last_addr[index] <= cfg_addr_q;
         cfg_register[index][cfg_addr_q] <= cfg_data_q;
         cfg_count_by_addr[index][cfg_addr_q] <= cfg_count_by_addr[index][cfg_addr_q] + 1;
+        cfg_log[index].push_back({cfg_addr_q, cfg_data_q});
         if (cfg_addr_q == 3'd0) begin
           enable <= cfg_data_q[0];
         end
@@ -125,11 +132,39 @@ module smon_antenna (
   logic       release_pending;
   logic       frozen;
   logic [7:0] stop_frame;
-  logic [7:0] next_seq;
-  logic       writer_waiting;   // command applied at a frame start, not yet taken by the writer
-  int         writer_countdown;
+  logic        writer_waiting;   // command applied at a frame start, not yet taken by the writer
+  int          writer_countdown;
+  logic [31:0] count;
+  logic [31:0] next_count;
+  logic [31:0] sync_number;
+  logic        sync_fresh;       // no frame start since the last sync
+  logic        start_seen;       // a frame start since the last sync
+  logic        sync_idle;        // the last whole sync period had no frame start
+  logic        cut;
+  logic        sync_now;
 
-  assign next_seq = (restart_pending && !(started && slot != 8'd0)) ? 8'd0 : frame_seq + 8'd1;
+  // The number of the last sync is taken after a sync period without frame starts, or by
+  // a restart, if no frame start came after that sync.
+  assign cut = started && slot != 8'd0;
+  assign next_count = (sync_fresh && (sync_idle || (restart_pending && !cut))) ? sync_number : count + 32'd1;
+  assign sync_now = reset_q && cfg_valid_q && cfg_select_q && cfg_addr_q == 3'd6;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      sync_fresh <= 1'b0;
+      start_seen <= 1'b0;
+      sync_idle <= 1'b0;
+    end else if (sync_now) begin
+      sync_number <= cfg_data_q;
+      sync_fresh <= 1'b1;
+      start_seen <= 1'b0;
+      sync_idle <= !(start_seen || (rx_valid_q && rx_sof_q));
+    end else if (rx_valid_q && rx_sof_q) begin
+      sync_fresh <= 1'b0;
+      start_seen <= 1'b1;
+      sync_idle <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     frame_start <= 1'b0;
@@ -139,6 +174,7 @@ module smon_antenna (
       slot <= 8'd0;
       started <= 1'b0;
       frame_seq <= 8'd0;
+      count <= 32'd0;
       restart_pending <= 1'b0;
       release_pending <= 1'b0;
       stop_armed <= 1'b0;
@@ -181,6 +217,7 @@ module smon_antenna (
       if (stop_valid) begin
         stop_armed <= 1'b1;
         stop_frame <= stop_seq;
+        stop_seq_seen[index] <= stop_seq;
         stop_taken[index] <= cycle + 1;
       end
 
@@ -192,12 +229,14 @@ module smon_antenna (
           started <= 1'b1;
           slot <= 8'd1;
           frame_start <= 1'b1;
-          frame_seq <= next_seq;
-          current_seq[index] <= next_seq;
+          count <= next_count;
+          frame_seq <= next_count[7:0];
+          current_seq[index] <= next_count[7:0];
+          current_count[index] <= next_count;
           // a frame start that cuts a frame short leaves commands pending
           if ((restart_pending || release_pending) && !(started && slot != 8'd0)) begin
             if (restart_pending) begin
-              applied_restart_seq[index] <= next_seq;
+              applied_restart_count[index] <= next_count;
               restarts_applied[index] <= restarts_applied[index] + 1;
             end
             if (release_pending) begin
@@ -279,11 +318,11 @@ module smon_antenna (
         if (kind) begin
           if (beat == 0 || beat == 129) begin
             rd_header <= 1'b1;
-            rd_data <= {24'd0, (beat == 0) ? 4'd1 : 4'd2, 28'd0, frame_seq};
+            rd_data <= {24'd0, (beat == 0) ? 4'd1 : 4'd2, 4'd0, count};
             if (beat == 0) begin
-              trace_first_seq[index] <= frame_seq;
+              trace_first_seq[index] <= count;
             end else begin
-              trace_last_seq[index] <= frame_seq;
+              trace_last_seq[index] <= count;
             end
           end else begin
             rd_data <= data_beat(beat);

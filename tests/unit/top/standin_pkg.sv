@@ -10,6 +10,8 @@ package standin_pkg;
   logic [2:0]  cfg_last_addr [8];
   logic [31:0] cfg_register [8][8];     // last data per partition register
   int     cfg_count_by_addr [8][8];
+  logic [34:0] cfg_log [8][$];          // address and data of every write but FRAME_SYNC
+  int     syncs_seen [8];
 
   // COMMANDS AND FREEZE
   longint restart_seen [8];             // cycle at which cmd_restart was taken
@@ -19,7 +21,9 @@ package standin_pkg;
   bit     trig_request [8];
   logic [7:0] trig_request_seq [8];
   logic [7:0] current_seq [8];
-  logic [7:0] applied_restart_seq [8];
+  logic [31:0] current_count [8];       // own count, whole
+  logic [31:0] applied_restart_count [8];
+  logic [7:0] stop_seq_seen [8];
   int     restarts_applied [8];
   int     releases_applied [8];
   int     writer_delay [8];             // cycles from applying a command to the writer taking it
@@ -28,7 +32,7 @@ package standin_pkg;
   // READOUT
   int     readout_latency = 4;
   int     readout_errors;
-  logic [7:0] trace_first_seq [8];
-  logic [7:0] trace_last_seq [8];
+  logic [31:0] trace_first_seq [8];
+  logic [31:0] trace_last_seq [8];
 
 endpackage

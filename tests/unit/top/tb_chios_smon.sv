@@ -187,6 +187,22 @@ module tb;
     end
   end
 
+  // FRAME NUMBERING
+  // FRAME_COUNT and every frame number the top shows count from antenna 0's own count at
+  // the frame that applied the last restart.
+  function automatic logic [31:0] expected_base();
+    return (restarts_applied[0] > 0) ? applied_restart_count[0] : 32'd0;
+  endfunction
+
+  // Cycles in which FRAME_SYNC meets a configuration write due on the bus
+  int sync_collisions;
+
+  always @(posedge clk) begin
+    if (dut.u_config.state == 2'd1 && dut.u_config.sync_request) begin
+      sync_collisions <= sync_collisions + 1;
+    end
+  end
+
   // STREAM SINK
   typedef struct packed {
     logic        user;
@@ -287,12 +303,13 @@ module tb;
     check(dut.frame_count == count, $sformatf("FRAME_COUNT %0d, waited for %0d", dut.frame_count, count));
   endtask
 
-  // An armed capture triggered by a stand-in hit with the given frame number.
+  // An armed capture triggered by a stand-in hit, with the frame number in FRAME_COUNT's
+  // numbering. The stand-in reports it in its own.
   task automatic hit_capture(input int antenna, input logic [31:0] count, input logic [7:0] seq,
                              input logic [31:0] expected, input int post);
     apb_write(COMMAND, 32'h2);
     wait_frame_count(count);
-    trig_request_seq[antenna] = seq;
+    trig_request_seq[antenna] = seq + 8'(expected_base());
     trig_request[antenna] = 1'b1;
     wait_clk(12);
     expect_read(TRIGGER_FRAME, expected);
@@ -300,12 +317,6 @@ module tb;
     apb_write(COMMAND, 32'h4);
     wait_status(5, 1'b0, 10, "release after the hit");
   endtask
-
-  function automatic logic [31:0] nearest_frame(input logic [31:0] count, input logic [7:0] seq);
-    logic [7:0] difference;
-    difference = seq - count[7:0];
-    return count + {{24{difference[7]}}, difference};
-  endfunction
 
   // READOUT CHECKS
   task automatic collect(input int count, input int limit_cycles);
@@ -365,7 +376,7 @@ module tb;
     errors = 0;
     beat = beats.pop_front();
     if (!(beat.user && !beat.last && beat.data[39:36] == 4'd1 && beat.data[34:32] == 3'(antenna)
-          && beat.data[7:0] == trace_first_seq[antenna] && beat.data[31:0] <= count_after
+          && beat.data[31:0] == trace_first_seq[antenna] - expected_base() && beat.data[31:0] <= count_after
           && count_after - beat.data[31:0] < 32'd256 && beat.data[63:40] == 24'd0)) begin
       errors++;
       $display("  trace header: user %0d last %0d data %h (count %0d)", beat.user, beat.last, beat.data, count_after);
@@ -378,7 +389,8 @@ module tb;
     end
     beat = beats.pop_front();
     if (!(beat.user && beat.last && beat.data[39:36] == 4'd2 && beat.data[34:32] == 3'(antenna)
-          && beat.data[7:0] == trace_last_seq[antenna] && count_after - beat.data[31:0] < 32'd256)) begin
+          && beat.data[31:0] == trace_last_seq[antenna] - expected_base()
+          && count_after - beat.data[31:0] < 32'd256)) begin
       errors++;
       $display("  trace trailer: user %0d last %0d data %h", beat.user, beat.last, beat.data);
     end
@@ -508,9 +520,51 @@ module tb;
     wait_clk(8 * 260);
     wait_mid_frame();
     apb_read(FRAME_COUNT, value);
-    check(value == 32'(current_seq[0]) && value >= 7, $sformatf("FRAME_COUNT %0d follows antenna 0 (%0d)", value, current_seq[0]));
+    check(value == current_count[0] && value >= 7, $sformatf("FRAME_COUNT %0d follows antenna 0 (%0d)", value, current_count[0]));
     expect_read(ERROR_DETAIL, 32'd0);
     expect_read(IRQ_STATUS, 32'd0);
+
+    // CONFIGURATION WRITES AROUND FRAME_SYNC
+    // Coefficient writes start at every point of antenna 0's frame, so some meet the sync.
+    // Each partition must see every write once, in order, and a sync once a frame.
+    $display("%0t ns  configuration writes around FRAME_SYNC", $time / 1000);
+    begin
+      logic [34:0] expected [$];
+      int first [8];
+      int syncs;
+      int bad;
+      for (int n = 0; n < 8; n++) begin
+        first[n] = cfg_log[n].size();
+      end
+      syncs = syncs_seen[0];
+      started = cycle;
+      for (int k = 0; k < 64; k++) begin
+        apb_write(COEF_LO, 32'hC0E0_0000 + 32'(k));
+        apb_write(COEF_HI, 32'hC0E1_0000 + 32'(k));
+        do @(posedge clk); while (position[0] != 96 + 2 * (k % 32));
+        apb_write(COEF_WRITE, 32'(k));
+        expected.push_back({3'd1, 32'hC0E0_0000 + 32'(k)});
+        expected.push_back({3'd2, 32'hC0E1_0000 + 32'(k)});
+        expected.push_back({3'd3, 32'(k)});
+      end
+      bad = 0;
+      for (int n = 0; n < 8; n++) begin
+        if (cfg_log[n].size() != first[n] + expected.size()) begin
+          bad++;
+        end else begin
+          for (int i = 0; i < expected.size(); i++) begin
+            bad += int'(cfg_log[n][first[n] + i] != expected[i]);
+          end
+        end
+      end
+      check(bad == 0, $sformatf("coefficient writes around FRAME_SYNC: %0d wrong", bad));
+      check(sync_collisions > 0, $sformatf("FRAME_SYNC met a write due on the bus %0d times", sync_collisions));
+      check(syncs_seen[0] - syncs >= int'((cycle - started) / 260) - 1,
+            $sformatf("%0d syncs in %0d cycles", syncs_seen[0] - syncs, cycle - started));
+      $display("  %0d syncs met a write due on the bus", sync_collisions);
+    end
+    apb_write(COEF_LO, 32'hAA11_CC22);
+    apb_write(COEF_HI, 32'h3333_4444);
 
     // RESTART
     $display("%0t ns  restart", $time / 1000);
@@ -522,7 +576,8 @@ module tb;
       bit same;
       same = 1'b1;
       for (int n = 1; n < 8; n++) begin
-        same &= (restart_seen[n] == restart_seen[0]) && (restarts_applied[n] == 1) && (applied_restart_seq[n] == 8'd0);
+        same &= (restart_seen[n] == restart_seen[0]) && (restarts_applied[n] == 1)
+                && (applied_restart_count[n] == applied_restart_count[0]);
       end
       check(same && restarts_applied[0] == 1, "restart reached every partition in the same cycle and was applied once");
     end
@@ -533,10 +588,12 @@ module tb;
       bit same;
       same = 1'b1;
       for (int n = 1; n < 8; n++) begin
-        same &= (current_seq[n] == current_seq[0]);
+        same &= (current_count[n] == current_count[0]);
       end
-      check(same && value == 32'(current_seq[0]) && value >= 2 && value <= 4,
-            $sformatf("FRAME_COUNT %0d restarted with the partitions (%0d)", value, current_seq[0]));
+      check(same && value == current_count[0] - applied_restart_count[0] && value >= 2 && value <= 4,
+            $sformatf("FRAME_COUNT %0d restarted with the partitions (count %0d, restart at %0d)", value,
+                      current_count[0], applied_restart_count[0]));
+      check(applied_restart_count[0][7:0] != 8'd0, "antenna 0's count at the restart has a low byte to convert");
     end
 
     // TRIGGER AND FREEZE
@@ -551,7 +608,7 @@ module tb;
       logic [31:0] expected_trigger;
       seq = current_seq[5] - 8'd1;
       count = dut.frame_count;
-      expected_trigger = count - 32'((count[7:0] - seq) & 8'hFF);
+      expected_trigger = count - 32'((count[7:0] - (seq - 8'(expected_base()))) & 8'hFF);
       trig_request_seq[5] = seq;
       trig_request[5] = 1'b1;
       wait_clk(12);
@@ -560,6 +617,10 @@ module tb;
               $sformatf("freeze register of partition %0d at %0d cycles", n, stop_taken[n] - trig_raised[5]));
       end
       check(trig_out_pulses == 1, "trig_out pulsed once");
+      for (int n = 0; n < 8; n++) begin
+        check(stop_seq_seen[n] == 8'(expected_trigger + 32'd16 + expected_base()),
+              $sformatf("stop frame %h broadcast to partition %0d in its own numbering", stop_seq_seen[n], n));
+      end
       expect_read(FREEZE_LATENCY, 32'd4);
       expect_read(TRIGGER_SOURCE, 32'h20);
       expect_read(TRIGGER_FRAME, expected_trigger);
@@ -724,16 +785,17 @@ module tb;
       wait_clk(20);
       expect_read(STATUS, 32'h10, 32'h10);
       apb_read(FRAME_COUNT, value);
-      check(value == 32'(current_seq[0]) && value != 32'd0,
-            $sformatf("FRAME_COUNT %0d not restarted at the cut frame (%0d)", value, current_seq[0]));
+      check(value == current_count[0] - expected_base() && value != 32'd0,
+            $sformatf("FRAME_COUNT %0d not restarted at the cut frame (%0d)", value, current_count[0]));
       wait_status(4, 1'b0, 5, "restart across a cut frame");
       check(restarts_applied[0] == applied + 1 && restarts_applied[1] == applied + 1,
             "restart applied once, after the cut frame");
       wait_clk(2 * 260);
       wait_mid_frame();
       apb_read(FRAME_COUNT, value);
-      check(value == 32'(current_seq[0]) && value <= 3,
-            $sformatf("FRAME_COUNT %0d restarted with antenna 0 (%0d)", value, current_seq[0]));
+      check(value == current_count[0] - applied_restart_count[0] && value <= 3,
+            $sformatf("FRAME_COUNT %0d restarted with antenna 0 (count %0d, restart at %0d)", value,
+                      current_count[0], applied_restart_count[0]));
     end
 
     // RESTART WAITING FOR A SLOW WRITER
@@ -960,15 +1022,14 @@ module tb;
       count = dut.frame_count;
       beat = beats.pop_front();
       header = beat.data[31:0];
-      check(beat.user && beat.data[7:0] == trace_first_seq[1] && header == nearest_frame(count, trace_first_seq[1])
-            && header - count <= 32'd1,
+      check(beat.user && header == trace_first_seq[1] - expected_base() && header - count <= 32'd1,
             $sformatf("trace header of the antenna ahead: frame %h (FRAME_COUNT %h)", header, count));
       for (int word = 0; word < 128; word++) begin
         void'(beats.pop_front());
       end
       beat = beats.pop_front();
-      check(beat.user && beat.last && beat.data[7:0] == trace_last_seq[1]
-            && beat.data[31:0] == nearest_frame(count, trace_last_seq[1]) && beat.data[31:0] - header <= 32'd1,
+      check(beat.user && beat.last && beat.data[31:0] == trace_last_seq[1] - expected_base()
+            && beat.data[31:0] - header <= 32'd1,
             $sformatf("trace trailer of the antenna ahead: frame %h (header %h)", beat.data[31:0], header));
     end
     apb_write(ERROR_DETAIL, 32'hFFFF);
@@ -978,7 +1039,8 @@ module tb;
 
     // TRACE OF AN ANTENNA WITHOUT SAMPLES
     // Antenna 1's frame stays the one of its last frame start, however far FRAME_COUNT
-    // runs past it, and a restart numbers the traces from 0 again.
+    // runs past it. When its samples return it numbers its frames as antenna 0 does, and
+    // a restart numbers the traces from 0 again.
     $display("%0t ns  trace of an antenna without samples", $time / 1000);
     apb_write(CONTROL, 32'h0000_00FF);
     begin
@@ -988,7 +1050,7 @@ module tb;
       silent[1] = 1'b1;
       wait_clk(2 * 260);
       wait_mid_frame();
-      expected = nearest_frame(dut.frame_count, current_seq[1]);
+      expected = current_count[1] - expected_base();
       wait_frame_count(dut.frame_count + 32'd150);
       apb_write(READOUT, 32'h0000_0103);
       collect(260, 8000);
@@ -999,7 +1061,7 @@ module tb;
         beat = beats.pop_front();
         header = beat.data[31:0];
         if (antenna == 0) begin
-          check(beat.user && header == nearest_frame(count, trace_first_seq[0]) && count - header <= 32'd1,
+          check(beat.user && header == trace_first_seq[0] - expected_base() && count - header <= 32'd1,
                 $sformatf("trace header of antenna 0: frame %h (FRAME_COUNT %h)", header, count));
         end else begin
           check(beat.user && header == expected,
@@ -1017,13 +1079,17 @@ module tb;
       end
       silent[1] = 1'b0;
       wait_clk(2 * 260);
+      wait_mid_frame();
+      check(current_count[1] == current_count[0],
+            $sformatf("antenna 1 back from 150 frames without samples at %0d, antenna 0 at %0d", current_count[1],
+                      current_count[0]));
       apb_write(COMMAND, 32'h1);
-      do @(posedge clk); while (!dut.count_restart);
+      do @(posedge clk); while (!dut.u_frame.count_restart);
       wait_clk(20);
       apb_write(READOUT, 32'h0000_0101);
       collect(130, 4000);
       beat = beats.pop_front();
-      check(beat.user && beat.data[31:0] == 32'd0 && trace_first_seq[0] == 8'd0,
+      check(beat.user && beat.data[31:0] == 32'd0 && trace_first_seq[0] == expected_base(),
             $sformatf("trace header in the frame of the restart: frame %h (FRAME_COUNT %h)", beat.data[31:0], dut.frame_count));
       beats.delete();
       wait_status(3, 1'b0, 5, "trace end");

@@ -563,43 +563,92 @@
 
   // 3
   // A restart right after a frame start whose number is a multiple of 4, and a trace readout
-  // of antennas 0 to 6 about a frame later. Each entry must show its state after one of the
-  // frames from the header's frame minus 1 to the trailer's frame, counted across the restart
-  // as N - 2, N - 1, N, 0, 1 and so on.
-  logic [63:0] trace_before_restart [8][3][128];
+  // of antennas 0 to 6 about a frame later. Header and trailer give the frames as FRAME_COUNT
+  // numbers them, so the frames before the restart are -1, -2 and so on, and each entry must
+  // show its state after one of the frames from the header's frame minus 1 to the trailer's.
 
-  // Place of a header or trailer frame in that sequence, by its low byte, or -1.
-  function automatic int restart_place(input logic [7:0] low, input longint previous);
-    for (int k = 0; k < 3; k++) begin
-      if (low == 8'(previous - 2 + k)) begin
-        return k;
+  // Trace packet of one antenna: 130 beats, the header and trailer frames sign-extended.
+  task automatic take_trace_packet(input string name, input int a, output longint header,
+                                   output longint trailer, output logic [63:0] words [128],
+                                   output bit complete);
+    beat_t beat;
+    bit    missing;
+
+    complete = 1'b1;
+    for (int b = 0; b < 130; b++) begin
+      next_beat(beat, missing);
+      if (missing) begin
+        fail($sformatf("%s: trace readout stops at antenna %0d beat %0d", name, a, b));
+        complete = 1'b0;
+        return;
+      end
+      if (b == 0) begin
+        header = longint'($signed(beat.data[31:0]));
+      end else if (b < 129) begin
+        words[b - 1] = beat.data;
+      end else begin
+        trailer = longint'($signed(beat.data[31:0]));
       end
     end
-    if (int'(low) < 32) begin
-      return 3 + int'(low);
-    end
-    return -1;
-  endfunction
+  endtask
 
-  function automatic string restart_place_name(input int place, input longint previous);
-    return (place < 3) ? $sformatf("%0d", previous - 2 + place) : $sformatf("%0d", place - 3);
+  // Entries of a trace packet that match the model's state after none of the frames from
+  // header - 1 to trailer. The first is reported.
+  function automatic int trace_misses(input string name, input int a, input longint header,
+                                      input longint trailer, input logic [63:0] words [128]);
+    logic [31:0] value;
+    int          entry;
+    bit          found;
+    longint      older;
+    int          misses;
+
+    misses = 0;
+    for (longint f = header - 1; f <= trailer; f++) begin
+      if (trace_history_seq[a][history_entry(f)] != f) begin
+        fail($sformatf("bench: %s has no model trace of antenna %0d after frame %0d", name, a, f));
+        return 0;
+      end
+    end
+    for (int j = 0; j < 128; j++) begin
+      for (int half = 0; half < 2; half++) begin
+        value = words[j][32 * half +: 32];
+        found = 1'b0;
+        for (longint f = header - 1; f <= trailer && !found; f++) begin
+          entry = history_entry(f);
+          found = trace_history[a][entry][j][32 * half +: 32] == value;
+        end
+        if (found) begin
+          continue;
+        end
+        if (misses == 0) begin
+          older = NO_FRAME;
+          for (longint f = header - 4; f < header - 1; f++) begin
+            entry = history_entry(f);
+            if (trace_history_seq[a][entry] == f && trace_history[a][entry][j][32 * half +: 32] == value) begin
+              older = f;
+            end
+          end
+          fail($sformatf("%s: antenna %0d trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %0d to %0d (header frame 0x%08h, trailer frame 0x%08h)",
+                         name, a, j + 128 * half, value,
+                         (older != NO_FRAME) ? $sformatf(", its state after frame %0d", older) : "",
+                         header - 1, trailer, 32'(header), 32'(trailer)));
+        end
+        misses++;
+      end
+    end
+    return misses;
   endfunction
 
   task automatic case_restart_frame_table();
-    beat_t       beat;
-    bit          missing;
     longint      frame;
     longint      previous;
     longint      written_cycle;
     longint      wait_until;
+    longint      header;
+    longint      trailer;
     logic [63:0] words [128];
-    logic [63:0] header;
-    logic [31:0] value;
     logic [31:0] data;
-    int          first;
-    int          last;
-    int          older;
-    bit          found;
+    bit          complete;
     int          misses;
     int          entry;
 
@@ -608,7 +657,7 @@
     gap_percent = 10;
     ready_mode = READY_ALWAYS;
 
-    // numbers from 32 up keep the frames before the restart apart from those after it
+    // numbers from 32 up keep the low bytes before the restart apart from those after it
     frame = latest_frame0 + 2;
     while ((seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 4 != 0
            || (seq_ring[latest_frame0 % 64] + frame - latest_frame0) % 256 < 32) begin
@@ -624,13 +673,12 @@
     end
     wait_frame(restart_frame);
     for (int a = 0; a < 7; a++) begin
-      for (int k = 0; k < 3; k++) begin
-        entry = int'((previous - 2 + k) % 64);
-        if (trace_history_seq[a][entry] != previous - 2 + k || !trace_history_loaded[a][entry]) begin
-          fail($sformatf("bench: case 3 has no model trace of antenna %0d after frame %0d", a,
-                         previous - 2 + k));
+      for (longint f = -3; f < 0; f++) begin
+        entry = history_entry(f);
+        if (trace_history_seq[a][entry] != f || !trace_history_loaded[a][entry]) begin
+          fail($sformatf("bench: case 3 has no model trace of antenna %0d after frame %0d (%0d before the restart)",
+                         a, f, previous + 1 + f));
         end
-        trace_before_restart[a][k] = trace_history[a][entry];
       end
     end
     wait_until = written_cycle + 300 + longint'($urandom_range(100, 0));
@@ -641,61 +689,18 @@
     beat_queue.delete();
     reg_write(REG_READOUT, 32'h0000_017F);
     for (int a = 0; a < 7; a++) begin
-      for (int b = 0; b < 130; b++) begin
-        next_beat(beat, missing);
-        if (missing) begin
-          fail($sformatf("case 3: trace readout stops at antenna %0d beat %0d", a, b));
-          return;
-        end
-        if (b == 0) begin
-          header = beat.data;
-        end else if (b < 129) begin
-          words[b - 1] = beat.data;
-        end
+      take_trace_packet("case 3", a, header, trailer, words, complete);
+      if (!complete) begin
+        return;
       end
-      first = restart_place(header[7:0], previous) - 1;
-      last = restart_place(beat.data[7:0], previous);
-      if (first < 0 || last < first || last - 3 > frame_seq32[a]) begin
-        fail($sformatf("case 3: antenna %0d trace header frame 0x%08h and trailer frame 0x%08h around the restart after frame %0d",
-                       a, header[31:0], beat.data[31:0], previous));
+      if (header < -2 || trailer < header || trailer > frame_seq32[a]) begin
+        fail($sformatf("case 3: antenna %0d trace header frame 0x%08h and trailer frame 0x%08h, expected frames from 0xFFFFFFFE (%0d, before the restart) to %0d in order",
+                       a, 32'(header), 32'(trailer), previous - 1, frame_seq32[a]));
         continue;
       end
-
-      misses = 0;
-      for (int j = 0; j < 128; j++) begin
-        for (int half = 0; half < 2; half++) begin
-          value = words[j][32 * half +: 32];
-          found = 1'b0;
-          for (int place = first; place <= last && !found; place++) begin
-            if (place < 3) begin
-              found = trace_before_restart[a][place][j][32 * half +: 32] == value;
-            end else begin
-              entry = (place - 3) % 64;
-              found = trace_history_seq[a][entry] == place - 3
-                      && trace_history[a][entry][j][32 * half +: 32] == value;
-            end
-          end
-          if (found) begin
-            continue;
-          end
-          if (misses == 0) begin
-            older = -1;
-            for (int place = 0; place < first && place < 3; place++) begin
-              if (trace_before_restart[a][place][j][32 * half +: 32] == value) begin
-                older = place;
-              end
-            end
-            fail($sformatf("case 3: antenna %0d trace entry of slot %0d is 0x%08h%s, expected its state after one of frames %s to %s (header frame %0d, trailer frame %0d)",
-                           a, j + 128 * half, value,
-                           (older >= 0) ? {", its state after frame ", restart_place_name(older, previous)} : "",
-                           restart_place_name(first, previous), restart_place_name(last, previous),
-                           header[31:0], beat.data[31:0]));
-          end
-          misses++;
-        end
-      end
-      note($sformatf("case 3: antenna %0d read in frames %s to %s, %0d of 256 entries outside them", a,
-                     restart_place_name(first + 1, previous), restart_place_name(last, previous), misses));
+      misses = trace_misses("case 3", a, header, trailer, words);
+      note($sformatf("case 3: antenna %0d read in frames %0d to %0d, %0d of 256 entries outside them", a,
+                     header, trailer, misses));
     end
     poll_status(1 << STATUS_BUSY, 0, 4, data);
     clear_irq(1 << IRQ_DONE);
@@ -1275,7 +1280,7 @@
     wait_frame(source);
     frame = seq_ring[source % 64];
     for (int back = 1; back <= 2; back++) begin
-      entry = int'((frame - back) % 64);
+      entry = history_entry(frame - back);
       if (trace_history_seq[1][entry] != frame - back || !trace_history_loaded[1][entry]) begin
         fail($sformatf("bench: case 6e has no model trace of antenna 1 after frame %0d", frame - back));
         return;
@@ -1283,7 +1288,7 @@
     end
     changed = 0;
     for (int j = 0; j < 128; j++) begin
-      changed += (trace_history[1][(frame - 1) % 64][j] != trace_history[1][(frame - 2) % 64][j]);
+      changed += (trace_history[1][history_entry(frame - 1)][j] != trace_history[1][history_entry(frame - 2)][j]);
     end
     if (changed == 0) begin
       fail($sformatf("bench: case 6e frame %0d changes no trace word", frame - 1));
@@ -1332,13 +1337,13 @@
         value = words[j][32 * half +: 32];
         found = 1'b0;
         for (longint f = header - 1; f <= trailer && !found; f++) begin
-          entry = int'(f % 64);
+          entry = history_entry(f);
           found = trace_history_seq[1][entry] == f && trace_history[1][entry][j][32 * half +: 32] == value;
         end
         if (found) begin
           continue;
         end
-        entry = int'((frame - 2) % 64);
+        entry = history_entry(frame - 2);
         if (trace_history[1][entry][j][32 * half +: 32] == value) begin
           stale++;
         end
@@ -1347,7 +1352,7 @@
                          j + 128 * half, value,
                          (stale > 0) ? $sformatf(", its state after frame %0d", frame - 2) : "",
                          header - 1, trailer, frame - 1,
-                         trace_history[1][(frame - 1) % 64][j][32 * half +: 32], frame, frame + 3));
+                         trace_history[1][history_entry(frame - 1)][j][32 * half +: 32], frame, frame + 3));
         end
         misses++;
       end
@@ -1391,7 +1396,7 @@
 
     // The frame in which CONTROL was written may reach the statistics unit or not.
     for (int k = 0; k < 3; k++) begin
-      entry = int'((disabled - 2 + k) % 64);
+      entry = history_entry(disabled - 2 + k);
       if (trace_history_seq[1][entry] != disabled - 2 + k || !trace_history_loaded[1][entry]) begin
         fail($sformatf("bench: case 6f has no model trace of antenna 1 after frame %0d",
                        disabled - 2 + k));
@@ -1476,4 +1481,486 @@
     end
     poll_status(1 << STATUS_BUSY, 0, 4, data);
     clear_irq(1 << IRQ_DONE);
+  endtask
+
+  // CASES OF RELEASE 1.7
+
+  // 7A
+  // Antenna 1 is disabled in frame 37 after a restart and has no samples from its second frame
+  // start after that. Its slots still hold frames up to about 38, which come round in the 8-bit
+  // numbers 256 frames later, so a capture 260 to 276 frames after the disable must read none
+  // of its 32 frames as written.
+  task automatic case_slots_without_samples();
+    logic [31:0] data;
+    logic [31:0] stop;
+    longint      source;
+    longint      disabled;
+    longint      trigger;
+    longint      seq;
+    bit          complete;
+    int          written;
+    int          first;
+
+    case_begin("case 7a: slots of an antenna without samples", 8'h03, 8'h03, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 2;
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 37);
+    wait_phase(40, 120);
+    source = latest_frame0;
+    disabled = frame_seq32[0];
+    write_control(8'h01, 8'h00, 2);
+    drop_index[1] = (source + 2) * 256;
+    drop_count[1] = 32'h7FFF_FFFF;
+
+    wait_frame(source + 260 + longint'($urandom_range(16, 0)));
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    trigger = frame_seq32[0];
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 7a: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_STOP_FRAME, stop);
+    if (longint'(stop) != trigger) begin
+      fail($sformatf("case 7a: STOP_FRAME reads %0d, expected %0d", stop, trigger));
+    end
+    take_spectrogram("case 7a", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+
+    written = 0;
+    first = -1;
+    for (int p = 0; p < 32; p++) begin
+      seq = longint'(stop) - 31 + p;
+      if (header_seq(1, p) != seq) begin
+        fail($sformatf("case 7a: antenna 1 packet %0d has header frame 0x%08h, expected %0d", p,
+                       packet_header[1][p][31:0], seq));
+        break;
+      end
+      if (packet_header[1][p][40]) begin
+        written++;
+        if (first < 0) begin
+          first = p;
+        end
+      end
+    end
+    note($sformatf("case 7a: antenna 1 disabled in frame %0d, %0d of its frames %0d to %0d read written",
+                   disabled, written, stop - 31, stop));
+    if (written > 0) begin
+      seq = longint'(stop) - 31 + first;
+      fail($sformatf("case 7a: %0d of antenna 1's frames %0d to %0d read written, the first frame %0d (%0d of 256 slots differ from its frame %0d), expected none written; disabled in frame %0d, no samples from frame %0d",
+                     written, stop - 31, stop, seq, misses_against(1, first, seq - 256), seq - 256,
+                     disabled, disabled + 2));
+    end
+  endtask
+
+  // 7B
+  // An early frame start at count 100 of antenna 1's frames x, x + 32, ..., x + 224 cuts each
+  // of them, and the aligned frame start cuts the frame that it began, so x + 1 and x + 2 are
+  // dropped in each of eight laps and their slots keep frames x - 31 and x - 30. Antenna 1
+  // counts one more frame ahead of antenna 0 at every lap and has a frame start in every sync
+  // period, so the rules number and drop the same frames as before, and its lap starts lie 31
+  // source frames apart. The packets of x + 225 and x + 226 must read not written, and the
+  // frames after them up to the stop frame, which antenna 1 wrote ahead of antenna 0, written.
+  task automatic case_slot_dropped_in_eight_laps();
+    logic [31:0] data;
+    logic [31:0] stop;
+    longint      first;
+    longint      trigger;
+    longint      seq;
+    bit          complete;
+    int          misses;
+    int          unwritten;
+
+    case_begin("case 7b: a slot dropped in eight laps", 8'h03, 8'h03, 2);
+    restart_at(165, 225, 1'b0);
+    first = 43;
+    early_index[1] = (restart_frame + first) * 256 + 100;
+    early_spacing[1] = 31 * 256;
+    early_repeats[1] = 7;
+
+    wait_frame(restart_frame + first + 229 + longint'($urandom_range(16, 0)));
+    if (frame_seq32[1] != frame_seq32[0] + 8) begin
+      fail($sformatf("bench: case 7b antenna 1 counts frame %0d with antenna 0 at %0d, expected eight ahead",
+                     frame_seq32[1], frame_seq32[0]));
+    end
+    reg_write(REG_POST_TRIGGER, 0);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    wait_phase(40, 120);
+    trigger = frame_seq32[0];
+    reg_write(REG_COMMAND, COMMAND_SOFTWARE);
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 4, data);
+    if (!data[STATUS_FROZEN]) begin
+      fail($sformatf("case 7b: the capture never freezes (STATUS 0x%08h)", data));
+      return;
+    end
+    reg_read(REG_STOP_FRAME, stop);
+    if (longint'(stop) != trigger) begin
+      fail($sformatf("case 7b: STOP_FRAME reads %0d, expected %0d", stop, trigger));
+    end
+    take_spectrogram("case 7b", 8'h02, complete);
+    if (!complete) begin
+      return;
+    end
+
+    for (int p = 0; p < 32; p++) begin
+      if (header_seq(1, p) != longint'(stop) - 31 + p) begin
+        fail($sformatf("case 7b: antenna 1 packet %0d has header frame 0x%08h, expected %0d", p,
+                       packet_header[1][p][31:0], longint'(stop) - 31 + p));
+        return;
+      end
+    end
+    for (longint k = 225; k <= 226; k++) begin
+      seq = first + k;
+      if (packet_header[1][int'(seq - stop + 31)][40]) begin
+        fail($sformatf("case 7b: antenna 1 frame %0d reads written (%0d of 256 slots differ from its frame %0d), expected not written; frames %0d and %0d of every lap from %0d on were dropped",
+                       seq, misses_against(1, int'(seq - stop + 31), seq - 256), seq - 256,
+                       first + 1, first + 2, first));
+      end
+    end
+    note($sformatf("case 7b: stop frame %0d, antenna 1 frames %0d and %0d read written %0d and %0d", stop,
+                   first + 225, first + 226, packet_header[1][int'(first + 225 - stop + 31)][40],
+                   packet_header[1][int'(first + 226 - stop + 31)][40]));
+    unwritten = 0;
+    for (longint f = first + 227; f <= longint'(stop); f++) begin
+      misses = packet_misses(1, int'(f - stop + 31));
+      if (!packet_header[1][int'(f - stop + 31)][40]) begin
+        unwritten++;
+      end else if (misses > 0) begin
+        fail($sformatf("case 7b: antenna 1 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+                       f, misses));
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("case 7b: %0d of antenna 1's frames %0d to %0d read not written", unwritten,
+                     first + 227, stop));
+    end
+  endtask
+
+  // 7C
+  // Antenna 1 is disabled ten frames after a restart and enabled again 132 to 140 frames later.
+  // A trace readout placed just before its second frame start after the enable, while its
+  // statistics unit still works on the frames held from before the disable, must give the
+  // last frame that unit took as its header frame, not a frame 256 later.
+  task automatic case_trace_after_enable();
+    apb_result_t result;
+    logic [63:0] words [128];
+    logic [63:0] kept [3][128];
+    logic [31:0] value;
+    logic [31:0] data;
+    longint      disabled;
+    longint      enabled;
+    longint      source;
+    longint      header;
+    longint      trailer;
+    longint      frame_cycle;
+    longint      lead;
+    real         duration;
+    bit          complete;
+    bit          found;
+    int          entry;
+    int          misses;
+
+    case_begin("case 7c: trace frame numbers after an enable", 8'h03, 8'h03, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 10);
+    write_control(8'h01, 8'h00, 2);
+    disabled = frame_seq32[1];
+    wait_frames(2);
+    for (int k = 0; k < 3; k++) begin
+      entry = history_entry(disabled - 2 + k);
+      if (trace_history_seq[1][entry] != disabled - 2 + k || !trace_history_loaded[1][entry]) begin
+        fail($sformatf("bench: case 7c has no model trace of antenna 1 after frame %0d",
+                       disabled - 2 + k));
+        return;
+      end
+      kept[k] = trace_history[1][entry];
+    end
+
+    wait_frame(restart_frame + disabled + 132 + longint'($urandom_range(8, 0)));
+    wait_phase(40, 100);
+    source = latest_frame0;
+    enabled = frame_seq32[0];
+    write_control(8'h03, 8'h00, 2);
+
+    // Valid stays high for the last samples before the second frame start, so that the write
+    // can be placed on its cycle. An APB write started half a pclk period after an edge ends
+    // a fixed number of pclk periods later, which the first write measures.
+    wait_frame(source + 1);
+    while (source_next < (source + 2) * 256 - 240) begin
+      @(posedge clk);
+    end
+    gap_mode = GAPS_NONE;
+    @(posedge pclk);
+    #0.5;
+    reg_write_timed(REG_IRQ_ENABLE, 32'h0, result);
+    duration = result.done_ns - result.start_ns;
+    forever begin
+      @(posedge pclk);
+      #0.5;
+      frame_cycle = cycle + gap_left + ((source + 2) * 256 - source_next) + 2;
+      lead = frame_cycle - cycle - longint'((duration + pclk_period_ns - 0.5) / period_ns);
+      if (lead <= 11) begin
+        break;
+      end
+    end
+    beat_queue.delete();
+    reg_write_timed(REG_READOUT, 32'h0000_0102, result);
+    wait_frame(source + 2);
+    gap_mode = GAPS_RANDOM;
+    lead = start_ring[(source + 2) % 64] - result.done_cycle;
+    note($sformatf("case 7c: READOUT written %0d cycles before antenna 1's frame %0d starts", lead,
+                   enabled + 2));
+    if (lead < 4 || lead > 14) begin
+      fail($sformatf("bench: case 7c READOUT written %0d cycles before the frame start, not 4 to 14",
+                     lead));
+    end
+
+    take_trace_packet("case 7c", 1, header, trailer, words, complete);
+    if (!complete) begin
+      return;
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+    note($sformatf("case 7c: antenna 1 disabled in frame %0d, enabled in frame %0d, trace read in frames %0d to %0d",
+                   disabled, enabled, header, trailer));
+    if (header < disabled - 1 || header > disabled || trailer <= enabled || trailer > frame_seq32[1]) begin
+      fail($sformatf("case 7c: antenna 1 trace header frame 0x%08h and trailer frame 0x%08h, expected header %0d or %0d, the last frame that its statistics unit took before the disable in frame %0d, and trailer from %0d to %0d",
+                     32'(header), 32'(trailer), disabled - 1, disabled, disabled, enabled + 1,
+                     frame_seq32[1]));
+      return;
+    end
+
+    // each entry after the header's frame or the one before, or after a frame since the enable
+    misses = 0;
+    for (int j = 0; j < 128; j++) begin
+      for (int half = 0; half < 2; half++) begin
+        value = words[j][32 * half +: 32];
+        found = 1'b0;
+        for (longint f = header - 1; f <= header && !found; f++) begin
+          found = kept[f - disabled + 2][j][32 * half +: 32] == value;
+        end
+        for (longint f = enabled + 1; f <= trailer && !found; f++) begin
+          entry = history_entry(f);
+          found = trace_history_seq[1][entry] == f && trace_history[1][entry][j][32 * half +: 32] == value;
+        end
+        if (!found && misses == 0) begin
+          fail($sformatf("case 7c: antenna 1 trace entry of slot %0d is 0x%08h, expected its state after frame %0d or %0d, or after one of frames %0d to %0d",
+                         j + 128 * half, value, header - 1, header, enabled + 1, trailer));
+        end
+        misses += found ? 0 : 1;
+      end
+    end
+    if (misses > 1) begin
+      fail($sformatf("case 7c: %0d of 256 trace entries of antenna 1 match none of those frames", misses));
+    end
+  endtask
+
+  // 7D
+  // A trace readout just after a restart. The frames from before the restart's frame 0 are
+  // numbered down from 0xFFFFFFFF, so antenna 0's header, read as frame 0 starts, gives one of
+  // them. The report's run read 0xFFFFFFFF there, but with other valid gaps the statistics
+  // unit is still on the frame before, 0xFFFFFFFE, and the trace entries tell the two apart
+  // no better, so both are taken. Then the same with all eight antennas receiving and
+  // antennas 0 to 6 read.
+  function automatic bit trace_frames_wrong(input int a, input longint header, input longint trailer);
+    return (a == 0 && header >= 0) || header < -2 || trailer < header || trailer > frame_seq32[a];
+  endfunction
+
+  function automatic string expected_header(input int a, input longint previous);
+    return (a == 0) ? $sformatf("0xFFFFFFFE or 0xFFFFFFFF (frame %0d or %0d before the restart)",
+                                previous - 1, previous)
+                    : $sformatf("from 0xFFFFFFFE (frame %0d before the restart)", previous - 1);
+  endfunction
+
+  task automatic case_trace_after_restart();
+    longint      header;
+    longint      trailer;
+    longint      previous;
+    longint      written_cycle;
+    logic [63:0] words [128];
+    logic [31:0] data;
+    bit          complete;
+    int          misses;
+
+    case_begin("case 7d: trace frame numbers just after a restart", 8'h03, 8'h03, 2);
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 10;
+    restart_at(165, 225, 1'b0);
+    wait_frame(restart_frame + 50 + longint'($urandom_range(20, 0)));
+    wait_phase(10, 30);
+    command(COMMAND_RESTART);
+    previous = frame_seq32[0];
+    wait_frame(restart_frame);
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_0103);
+    for (int a = 0; a < 2; a++) begin
+      take_trace_packet("case 7d", a, header, trailer, words, complete);
+      if (!complete) begin
+        return;
+      end
+      if (trace_frames_wrong(a, header, trailer)) begin
+        fail($sformatf("case 7d: antenna %0d trace header frame 0x%08h and trailer frame 0x%08h, expected header %s and frames in order up to %0d",
+                       a, 32'(header), 32'(trailer), expected_header(a, previous), frame_seq32[a]));
+        continue;
+      end
+      misses = trace_misses("case 7d", a, header, trailer, words);
+      note($sformatf("case 7d: antenna %0d read in frames %0d to %0d, %0d of 256 entries outside them",
+                     a, header, trailer, misses));
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+
+    // all eight antennas, short gaps
+    case_begin("case 7d: trace frame numbers after a restart, eight antennas", 8'hFF, 8'hFF, 3);
+    gap_mode = GAPS_SHORT;
+    gap_percent = 5;
+    wait_frames(8);
+    wait_phase(0, 40);
+    command(COMMAND_RESTART);
+    written_cycle = cycle;
+    previous = frame_seq32[0];
+    wait_cycles(300 + $urandom_range(100, 0));
+    beat_queue.delete();
+    reg_write(REG_READOUT, 32'h0000_017F);
+    for (int a = 0; a < 7; a++) begin
+      take_trace_packet("case 7d", a, header, trailer, words, complete);
+      if (!complete) begin
+        return;
+      end
+      if (trace_frames_wrong(a, header, trailer)) begin
+        fail($sformatf("case 7d: antenna %0d trace header frame 0x%08h and trailer frame 0x%08h with eight antennas, expected header %s and frames in order up to %0d",
+                       a, 32'(header), 32'(trailer), expected_header(a, previous), frame_seq32[a]));
+        continue;
+      end
+      misses = trace_misses("case 7d", a, header, trailer, words);
+      note($sformatf("case 7d: antenna %0d read in frames %0d to %0d, %0d of 256 entries outside them",
+                     a, header, trailer, misses));
+    end
+    poll_status(1 << STATUS_BUSY, 0, 4, data);
+    clear_irq(1 << IRQ_DONE);
+  endtask
+
+  // 7E
+  // Antenna 3 is enabled without samples, with its mask, and holds a restart that antennas 0
+  // to 2 applied. It starts receiving the given number of frames later and applies the restart
+  // in step with antenna 0. A hit on its slot 128 40 frames after that must trigger in the
+  // frame that FRAME_COUNT gives it and freeze antenna 0 on the 16 frames either side.
+  task automatic case_late_restart(input int late);
+    string       name;
+    logic [31:0] data;
+    logic [31:0] trigger;
+    logic [31:0] stop;
+    logic [31:0] source_bits;
+    longint      event_source;
+    longint      event_frame;
+    longint      hit;
+    longint      limit;
+    bit          complete;
+    int          misses;
+    int          unwritten;
+
+    name = $sformatf("case 7e (%0d frames)", late);
+    case_begin($sformatf("%s: trigger from an antenna that applied a restart late", name), 8'h0F,
+               8'h07, 2);
+    signals_centred();
+    gap_mode = GAPS_RANDOM;
+    gap_percent = 2;
+    write_control(8'h0F, 8'h08, 2);
+    wait_phase(165, 225);
+    command(COMMAND_RESTART);
+    wait_frame(restart_frame + 2);
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_RESTARTING]) begin
+      fail($sformatf("%s: STATUS reads 0x%08h two frames after the restart while antenna 3 has no samples, expected restart pending",
+                     name, data));
+    end
+
+    receive_from(3, restart_frame + late);
+    wait_frame(restart_frame + late);
+    poll_status(1 << STATUS_RESTARTING, 0, 3, data);
+    if (data[STATUS_RESTARTING]) begin
+      fail($sformatf("%s: STATUS.restart pending is still set three frames after antenna 3 starts (0x%08h)",
+                     name, data));
+      return;
+    end
+    if (frame_seq32[3] != frame_seq32[0] || antenna_model[3].last_log[128] > 50) begin
+      fail($sformatf("bench: %s antenna 3 counts frame %0d with antenna 0 at %0d, slot 128 of antenna 3 at level %0d",
+                     name, frame_seq32[3], frame_seq32[0], antenna_model[3].last_log[128]));
+    end
+
+    wait_frame(restart_frame + late + 40);
+    write_mask_word(0, 32'h3C00_FF00, 8'h08);
+    reg_write(REG_POST_TRIGGER, 50);
+    reg_write(REG_COMMAND, COMMAND_ARM);
+    check_frame_count();
+
+    // a tone in bin 1 on rx3 for one frame
+    event_source = latest_frame0 + 2;
+    event_frame = event_source - restart_frame;
+    set_event(event_source, 128, 8'h08, 1800.0);
+    hit = last_hit_seq[3];
+    limit = cycle + 8 * 400;
+    while (last_hit_seq[3] == hit && cycle < limit) begin
+      @(posedge clk);
+    end
+    hit = last_hit_seq[3];
+    if (hit < event_frame || hit > event_frame + 3) begin
+      fail($sformatf("bench: %s model hit in frame %0d, the tone is in frame %0d", name, hit,
+                     event_frame));
+      return;
+    end
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, 24, data);
+    set_event(-1, 128, 8'h08, 1800.0);
+    reg_read(REG_TRIGGER_SOURCE, source_bits);
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    reg_read(REG_STOP_FRAME, stop);
+    note($sformatf("%s: TRIGGER_SOURCE 0x%03h, TRIGGER_FRAME %0d, STOP_FRAME %0d, model hit in frame %0d",
+                   name, source_bits, trigger, stop, hit));
+    if (!data[STATUS_FROZEN] || source_bits != 32'h008 || longint'(trigger) != hit
+        || longint'(stop) != hit + 16) begin
+      fail($sformatf("%s: TRIGGER_SOURCE 0x%03h, TRIGGER_FRAME %0d, STOP_FRAME %0d, STATUS 0x%08h, expected antenna 3's hit in frame %0d, stop frame %0d and frozen (rx3 from frame %0d)",
+                     name, source_bits, trigger, stop, data, hit, hit + 16, late));
+      if (!data[STATUS_FROZEN]) begin
+        return;
+      end
+    end
+    take_spectrogram(name, 8'h01, complete);
+    if (!complete) begin
+      return;
+    end
+
+    // antenna 0 holds the 16 frames up to the trigger frame and the 16 after it
+    unwritten = 0;
+    for (int p = 0; p < 32; p++) begin
+      if (header_seq(0, p) != hit - 15 + p) begin
+        fail($sformatf("%s: antenna 0 packet %0d has header frame 0x%08h, expected %0d", name, p,
+                       packet_header[0][p][31:0], hit - 15 + p));
+        return;
+      end
+      if (!packet_header[0][p][40]) begin
+        unwritten++;
+        continue;
+      end
+      misses = packet_misses(0, p);
+      if (misses > 0) begin
+        fail($sformatf("%s: antenna 0 frame %0d reads written, but %0d of 256 slots are not that frame's, expected its own data",
+                       name, hit - 15 + p, misses));
+      end
+      if (packet_header[0][p][43] != (p == 15) || packet_header[0][p][42] != (p > 15)) begin
+        fail($sformatf("%s: antenna 0 frame %0d has trigger flags %0d%0d, trigger frame %0d", name,
+                       hit - 15 + p, packet_header[0][p][43], packet_header[0][p][42], hit));
+      end
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("%s: %0d of antenna 0's 32 frames %0d to %0d read not written, expected all written",
+                     name, unwritten, hit - 15, hit + 16));
+    end
   endtask

@@ -402,8 +402,8 @@ Each partition counts its own frame starts, and a restart leaves its count
 alone. Half a frame after each frame start of antenna 0 the top writes
 antenna 0's next frame number into every partition (``FRAME_SYNC``). A
 partition takes that number at its next frame start if it had no frame
-start of its own since the sync before, or if it applies a restart there,
-as long as no frame start has followed the sync. After a time without
+start of its own since the sync before (or since reset), or if it applies a
+restart there, as long as no frame start has followed the sync. After a time without
 samples, while enabled or not, and after a restart applied late, a
 partition therefore numbers its frames as antenna 0 does. An antenna's
 count can run ahead of antenna 0's after an early frame start, until it

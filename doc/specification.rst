@@ -201,7 +201,8 @@ frame takes its number, so the first frame after reset is frame 1. A
 restart leaves it alone. Half a frame after each frame start of antenna 0
 the top writes antenna 0's next frame number into every partition
 (``FRAME_SYNC``), and a partition takes that number at its next frame start
-if no frame start of its own came in the sync period before, or if it
+if no frame start of its own came in the sync period before (or since
+reset), or if it
 applies a restart there, provided no frame start has followed the sync. A
 partition without samples, or one that applies a held restart late,
 therefore numbers its frames as antenna 0 does. ``FRAME_COUNT`` is antenna

@@ -202,27 +202,13 @@ What failed or went unchecked
 Limits
 ------
 
-These were found by reasoning, and no bench run reaches them:
+These were found by reasoning, and no bench run reaches them. Release 1.8
+mends the others that this record listed, the 8-bit slot frames, the trace
+frames after an enable or a restart and the late-applied restart
+(``runs/frame_numbers.rst``).
 
-- An antenna without samples counts no frames, so its old frames can match
-  the 8-bit numbers of a much later stop frame and read as written. The
-  idle clear assumes a stop frame less than about 33 frames behind the
-  partition's own count and under about 97 ahead of it.
-- An enabled writer that drops the same slot in eight 32-frame laps in a
-  row can still match its frame bits.
 - A slot that reads as not written still reports the clean bit of the
   frame that it holds.
-- An idle antenna that is enabled again can give a trace frame 256 off
-  between its second enabled frame start and its statistics unit's first
-  new frame, and one enabled for only about one frame start can leave a
-  new frame behind an old record.
-- A partition that applies a held restart late numbers its frames from 0 at
-  that start, so it runs behind the others until the next restart with
-  every antenna receiving. Its captures then freeze on its own count.
-- A trace readout just after a restart can carry a frame from before the
-  restart, which the record, 0 after the restart, extends upwards from 0
-  rather than below 0xFFFFFFFF.
-- The reference model does not follow the idle clear.
 - A ``CONTROL`` disable cuts the frame in flight in the writer and the
   statistics unit, so the last frame written or taken can be the one
   before the frame of the write. The interface allows it without saying so.

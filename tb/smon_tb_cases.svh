@@ -1964,3 +1964,90 @@
                      name, unwritten, hit - 15, hit + 16));
     end
   endtask
+
+  // 7F
+  // Antenna 0 hits slot 128 in frame F while the capture is not armed, then not again before
+  // frame F + 256, which has the same 8-bit number. Armed, that hit must trigger in frame
+  // F + 256, though the partition last raised its trigger in a frame of that number. The
+  // window carries a one-frame tone into later frames, so the armed tone is placed that many
+  // frames further on, to make F + 256 its first hit.
+  task automatic case_hit_a_lap_later();
+    logic [31:0] data;
+    logic [31:0] trigger;
+    longint      offset;
+    longint      source;
+    longint      first;
+    longint      last;
+    longint      limit;
+    int          pulses;
+
+    case_begin("case 7f: a mask hit 256 frames after the last one", 8'h01, 8'h01, 2);
+    signals_centred();
+    expected_trig_out = trig_out_count;
+    last_hit_seq[0] = -1;
+    write_mask_open();
+    write_mask_word(0, 32'h3C00_FF00, 8'h01);
+    write_control(8'h01, 8'h01, 2);
+    restart_at(165, 225, 1'b1);
+    if (antenna_model[0].last_log[128] > 50 || last_hit_seq[0] >= 0) begin
+      fail($sformatf("bench: case 7f slot 128 of antenna 0 at level %0d, last hit in frame %0d",
+                     antenna_model[0].last_log[128], last_hit_seq[0]));
+    end
+
+    // a tone in bin 1 for one frame, not armed
+    offset = frame_seq32[0] - latest_frame0;
+    source = latest_frame0 + 2;
+    pulses = trig_out_count;
+    set_event(source, 128, 8'h01, 1800.0);
+    limit = cycle + 8 * 400;
+    while (last_hit_seq[0] < 0 && cycle < limit) begin
+      @(posedge clk);
+    end
+    first = last_hit_seq[0];
+    wait_frame(source + 6);
+    set_event(-1, 128, 8'h01, 1800.0);
+    last = last_hit_seq[0];
+    if (first < source + offset || last > source + offset + 3) begin
+      fail($sformatf("bench: case 7f model hits in frames %0d to %0d, the tone is in frame %0d",
+                     first, last, source + offset));
+      return;
+    end
+    if (trig_out_count != pulses) begin
+      fail($sformatf("case 7f: a mask hit in frame %0d while not armed gives a trig_out pulse", first));
+      return;
+    end
+
+    // the same tone a lap later, armed
+    source += 256 + (last - first);
+    wait_frame(source - 3);
+    set_post_trigger(25);
+    wait_phase(20, 200);
+    command(COMMAND_ARM);
+    if (last_hit_seq[0] != last || trig_out_count != pulses) begin
+      fail($sformatf("bench: case 7f antenna 0 hits in frame %0d before the arm, last expected %0d",
+                     last_hit_seq[0], last));
+      return;
+    end
+    set_event(source, 128, 8'h01, 1800.0);
+    wait_frame(source + 1);
+    wait_cycles(300);
+    set_event(-1, 128, 8'h01, 1800.0);
+    if (!capture_stopping || trigger_seq32 != last + 256) begin
+      fail($sformatf("bench: case 7f model triggers %0d in frame %0d, expected frame %0d",
+                     capture_stopping, trigger_seq32, last + 256));
+      return;
+    end
+    poll_status(1 << STATUS_FROZEN, 1 << STATUS_FROZEN, post_trigger_frames(25) + 4, data);
+    reg_read(REG_TRIGGER_FRAME, trigger);
+    note($sformatf("case 7f: hits in frames %0d to %0d not armed, TRIGGER_FRAME %0d, STATUS 0x%08h",
+                   first, last, trigger, data));
+    if (!data[STATUS_FROZEN] || longint'(trigger) != last + 256) begin
+      fail($sformatf("case 7f: STATUS 0x%08h, TRIGGER_FRAME %0d after a hit in frame %0d, expected frozen and trigger frame %0d; antenna 0 last hit in frame %0d, while not armed, and in no frame since",
+                     data, trigger, last + 256, last + 256, last));
+      if (!data[STATUS_FROZEN]) begin
+        return;
+      end
+    end
+    wait_frozen();
+    readout_spectrogram(8'h01);
+  endtask

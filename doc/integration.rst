@@ -9,7 +9,7 @@ on the macros' typical-only views are estimates.
 Top-level block
 ---------------
 
-- Outline 606.1 x 311.0 um, about twice as wide as tall. Sample ports
+- Outline 611.3 x 314.3 um, about twice as wide as tall. Sample ports
   (``rx0`` to ``rx7``) lie on the south edge, every other port on the north
   edge, on M7.
 - Signals route up to M7. M8 and M9 carry power, and M9 is the supply pin
@@ -18,8 +18,8 @@ Top-level block
   by half a pitch in x and y, each 16 um pad over the M9 straps of its
   supply. ``signoff/chios_smon.bumps.toml`` lists the feed points (written
   by ``make bumps``).
-- At the sustained workload the design draws about 620 mW (77.0 mW per
-  partition, of which 50.1 mW are macros, estimates, release 1.6).
+- At the sustained workload the design draws about 623 mW (77.3 mW per
+  partition, estimates, release 1.8).
 - Input and output delays are the specification's shares of the period:
   samples 45% of ``clk``, AXI4-Stream 50%, triggers 55%, APB 40% of
   ``pclk``. Every output comes straight from a register, and every top
@@ -149,9 +149,10 @@ out, while the partition's own port paths were the tightest of the design
 (setup +1.3 ps, hold +1.0 ps at sign-off under version 1). Version 2 moves
 100 ps of each boundary path to the partition, which leaves the top at
 least 60 ps of setup slack into a partition and 16 ps out of one. Release
-1.6 measured +127.7 ps into a partition and +89.3 ps out of one
-(``u_ant6``, ``scan_out[12]``, timed in the functional mode, below). The functional boundary margin out of
-a partition is not reported apart from the scan outputs. The budgets are
+1.8 measured +115.7 ps into a partition and +101.8 ps out of one
+(``u_ant6``, ``scan_out[12]``, timed in the functional mode, below). The
+functional boundary margin out of a partition is not reported apart from
+the scan outputs. The budgets are
 revised this once.
 ``set budget_version 1`` before the functional SDC is read selects version 1.
 
@@ -159,7 +160,7 @@ Worst slack per context
 -----------------------
 
 ``make flat-timing`` on the final databases of both levels (the
-``make signoff`` run of ``runs/capture.rst``, release 1.6) times each of the
+``make signoff`` run of ``runs/frame_numbers.rst``, release 1.8) times each of the
 eight instances through the one partition netlist, with extracted
 parasitics of both levels, at SS (setup, hold and the clock gating checks)
 and FF (hold and gating hold). The contexts are the paths inside the
@@ -171,78 +172,78 @@ views, are estimates, and have more slack than these. N is R0 and FS is MX.
 ::
 
     instance  orient  context                SS setup    SS hold  SS gating_setup  SS gating_hold    FF hold  FF gating_hold
-    u_ant0    N       inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant0    N       top_to_partition          134.5       89.6             none            none       22.8            none
-    u_ant0    N       partition_to_top          128.0      162.1             none            none       66.7            none
-    u_ant1    N       inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant1    N       top_to_partition          132.0       97.3             none            none       31.0            none
-    u_ant1    N       partition_to_top           99.0      175.4             none            none       74.2            none
-    u_ant2    N       inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant2    N       top_to_partition          135.7       89.2             none            none       30.0            none
-    u_ant2    N       partition_to_top           92.2      160.7             none            none       67.7            none
-    u_ant3    N       inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant3    N       top_to_partition          133.7       92.8             none            none       24.9            none
-    u_ant3    N       partition_to_top           98.3      154.9             none            none       78.2            none
-    u_ant4    FS      inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant4    FS      top_to_partition          131.2       96.9             none            none       24.8            none
-    u_ant4    FS      partition_to_top          121.0      164.1             none            none       65.7            none
-    u_ant5    FS      inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant5    FS      top_to_partition          127.7      100.2             none            none       33.3            none
-    u_ant5    FS      partition_to_top          118.1      146.1             none            none       70.3            none
-    u_ant6    FS      inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant6    FS      top_to_partition          134.0       96.9             none            none       32.8            none
-    u_ant6    FS      partition_to_top           89.3      194.0             none            none       79.6            none
-    u_ant7    FS      inside                     33.2       27.9            355.6           144.1        8.8            75.2
-    u_ant7    FS      top_to_partition          130.6       99.1             none            none       27.3            none
-    u_ant7    FS      partition_to_top           97.4      178.3             none            none       74.9            none
+    u_ant0    N       inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant0    N       top_to_partition          143.1       84.6             none            none       35.3            none
+    u_ant0    N       partition_to_top          193.0      143.3             none            none       62.9            none
+    u_ant1    N       inside                     31.4       30.1            281.9           145.9        9.0            76.4
+    u_ant1    N       top_to_partition          130.3       99.6             none            none       49.5            none
+    u_ant1    N       partition_to_top          183.5      169.2             none            none       67.3            none
+    u_ant2    N       inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant2    N       top_to_partition          121.1       85.5             none            none       36.6            none
+    u_ant2    N       partition_to_top          102.0      153.1             none            none       68.5            none
+    u_ant3    N       inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant3    N       top_to_partition          132.7       83.7             none            none       35.2            none
+    u_ant3    N       partition_to_top          112.6      171.2             none            none       76.4            none
+    u_ant4    FS      inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant4    FS      top_to_partition          139.5       88.8             none            none       37.9            none
+    u_ant4    FS      partition_to_top          187.1      140.0             none            none       61.6            none
+    u_ant5    FS      inside                     31.4       30.1            281.9           145.9        9.0            76.4
+    u_ant5    FS      top_to_partition          127.5      103.3             none            none       52.1            none
+    u_ant5    FS      partition_to_top          190.0      149.4             none            none       68.4            none
+    u_ant6    FS      inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant6    FS      top_to_partition          120.3       87.0             none            none       35.2            none
+    u_ant6    FS      partition_to_top          101.8      156.8             none            none       68.7            none
+    u_ant7    FS      inside                     31.4       30.1            281.8           145.9        9.0            76.4
+    u_ant7    FS      top_to_partition          115.7       90.5             none            none       39.2            none
+    u_ant7    FS      partition_to_top          104.9      143.8             none            none       69.2            none
 
     Worst boundary path of each instance and check
 
-    u_ant0    SS setup     128.0  u_ant0/u_fft.u_rotate6.product_quarter[0]$_DFF_P_/QN -> scan_out[1]
-    u_ant0    SS hold       89.6  rx0_valid -> u_ant0/u_input_stage.sample_valid$_SDFF_PP0_/D
-    u_ant0    FF hold       22.8  scan_in[0] -> u_ant0/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant1    SS setup      99.0  u_ant1/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[2]
-    u_ant1    SS hold       97.3  scan_in[3] -> u_ant1/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant1    FF hold       31.0  scan_in[2] -> u_ant1/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant2    SS setup      92.2  u_ant2/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[4]
-    u_ant2    SS hold       89.2  scan_in[5] -> u_ant2/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant2    FF hold       30.0  scan_in[4] -> u_ant2/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant3    SS setup      98.3  u_ant3/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[6]
-    u_ant3    SS hold       92.8  scan_in[7] -> u_ant3/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant3    FF hold       24.9  scan_in[6] -> u_ant3/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant4    SS setup     121.0  u_ant4/u_fft.u_rotate6.product_quarter[0]$_DFF_P_/QN -> scan_out[9]
-    u_ant4    SS hold       96.9  scan_in[9] -> u_ant4/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant4    FF hold       24.8  scan_in[8] -> u_ant4/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant5    SS setup     118.1  u_ant5/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[10]
-    u_ant5    SS hold      100.2  scan_in[11] -> u_ant5/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant5    FF hold       33.3  scan_in[10] -> u_ant5/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant6    SS setup      89.3  u_ant6/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[12]
-    u_ant6    SS hold       96.9  scan_in[13] -> u_ant6/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant6    FF hold       32.8  scan_in[12] -> u_ant6/u_input_stage.in_q[10]$_DFF_P_/SI
-    u_ant7    SS setup      97.4  u_ant7/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[14]
-    u_ant7    SS hold       99.1  scan_in[15] -> u_ant7/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    u_ant7    FF hold       27.3  scan_in[14] -> u_ant7/u_input_stage.in_q[10]$_DFF_P_/SI
+    u_ant0    SS setup     143.1  scan_in[0] -> u_ant0/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant0    SS hold       84.6  scan_in[1] -> u_ant0/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant0    FF hold       35.3  scan_in[1] -> u_ant0/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant1    SS setup     130.3  scan_in[2] -> u_ant1/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant1    SS hold       99.6  scan_in[3] -> u_ant1/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant1    FF hold       49.5  scan_in[3] -> u_ant1/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant2    SS setup     102.0  u_ant2/u_fft.u_rotate6.y_re[0]$_DFF_P_/QN -> scan_out[4]
+    u_ant2    SS hold       85.5  scan_in[5] -> u_ant2/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant2    FF hold       36.6  scan_in[5] -> u_ant2/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant3    SS setup     112.6  u_ant3/u_fft.u_stage8.y_im[5]$_DFF_P_/QN -> scan_out[7]
+    u_ant3    SS hold       83.7  scan_in[7] -> u_ant3/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant3    FF hold       35.2  scan_in[7] -> u_ant3/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant4    SS setup     139.5  scan_in[8] -> u_ant4/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant4    SS hold       88.8  scan_in[9] -> u_ant4/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant4    FF hold       37.9  scan_in[9] -> u_ant4/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant5    SS setup     127.5  scan_in[10] -> u_ant5/u_input_stage.in_q[11]$_DFF_P_/SI
+    u_ant5    SS hold      103.3  scan_in[11] -> u_ant5/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant5    FF hold       52.1  scan_in[11] -> u_ant5/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant6    SS setup     101.8  u_ant6/u_fft.u_rotate6.y_re[0]$_DFF_P_/QN -> scan_out[12]
+    u_ant6    SS hold       87.0  scan_in[13] -> u_ant6/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant6    FF hold       35.2  scan_in[13] -> u_ant6/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant7    SS setup     104.9  u_ant7/u_fft.u_rotate6.y_re[0]$_DFF_P_/QN -> scan_out[14]
+    u_ant7    SS hold       90.5  scan_in[15] -> u_ant7/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    u_ant7    FF hold       39.2  scan_in[15] -> u_ant7/u_power_log.i_cross[8]$_DFFE_PP_/SI
 
     Worst path of each context and check
 
-    SS setup         inside                 33.2  u_ant0/u_fft.u_stage2.y_im[6]$_DFF_P_/QN -> u_ant0/u_fft.u_rotate2.im_sine[28]$_DFF_P_/D
-    SS hold          inside                 27.9  u_ant0/u_control.mask_write_data[17]$_SDFFE_PP0P_/QN -> u_ant0/u_control.mask_write_data[15]$_SDFFE_PP0P_/SI
-    SS gating_setup  inside                355.6  u_ant0/u_input_stage.in_valid$_SDFF_PP0_/QN -> u_ant0/u_window.u_memory_gate.u_icg/ENA
-    SS gating_hold   inside                144.1  u_ant0/u_window.u_coefficients.read_returning$_SDFF_PP0_/QN -> u_ant0/u_window.clockgate$_4/ENA
-    FF hold          inside                  8.8  u_ant0/u_window.partial_slot[7]$_DFF_P_/QN -> u_ant0/u_window.partial_slot[5]$_DFF_P_/SI
-    FF gating_hold   inside                 75.2  u_ant0/u_statistics.u_mask.read_returning$_DFF_P_/QN -> u_ant0/u_statistics.clockgate$_7/ENA
-    SS setup         top_to_partition      127.7  scan_in[10] -> u_ant5/u_input_stage.in_q[10]$_DFF_P_/SI
-    SS hold          top_to_partition       89.2  scan_in[5] -> u_ant2/u_power_log.q_lower_square[7]$_DFFE_PP_/SI
-    FF hold          top_to_partition       22.8  scan_in[0] -> u_ant0/u_input_stage.in_q[10]$_DFF_P_/SI
-    SS setup         partition_to_top       89.3  u_ant6/u_fft.u_stage6.delay_re[2][22]$_DFF_P_/QN -> scan_out[12]
-    SS hold          partition_to_top      146.1  u_ant5/u_readout.rd_data[62]$_DFFE_PP_/QN -> u_port5.rd_data_out[62]$_DFF_P_/D
-    FF hold          partition_to_top       65.7  u_ant4/u_input_stage.frame_start$_SDFF_PP0_/QN -> u_port4.frame_start_out$_SDFF_PP0_/D
+    SS setup         inside                 31.4  u_ant0/u_fft.u_stage4.delay_re[15][0]$_DFF_P_/QN -> u_ant0/u_fft.u_stage4.delay_re[0][22]$_DFF_P_/D
+    SS hold          inside                 30.1  u_ant0/u_fft.u_stage4.delay_im[6][8]$_DFF_P_/QN -> u_ant0/u_fft.u_stage4.delay_im[6][13]$_DFF_P_/SI
+    SS gating_setup  inside                281.8  u_ant0/u_input_stage.in_valid$_SDFF_PP0_/QN -> u_ant0/u_window.u_memory_gate.u_icg/ENA
+    SS gating_hold   inside                145.9  u_ant0/u_window.u_coefficients.read_returning$_SDFF_PP0_/QN -> u_ant0/u_window.clockgate$_4/ENA
+    FF hold          inside                  9.0  u_ant0/u_fft.u_stage4.delay_im[3][18]$_DFF_P_/QN -> u_ant0/u_fft.u_stage4.delay_im[3][17]$_DFF_P_/SI
+    FF gating_hold   inside                 76.4  u_ant0/u_statistics.u_mask.read_returning$_DFF_P_/QN -> u_ant0/u_statistics.clockgate$_7/ENA
+    SS setup         top_to_partition      115.7  rx7_i[5] -> u_ant7/u_input_stage.sample_i[5]$_DFF_P_/D
+    SS hold          top_to_partition       83.7  scan_in[7] -> u_ant3/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    FF hold          top_to_partition       35.2  scan_in[13] -> u_ant6/u_power_log.i_cross[8]$_DFFE_PP_/SI
+    SS setup         partition_to_top      101.8  u_ant6/u_fft.u_rotate6.y_re[0]$_DFF_P_/QN -> scan_out[12]
+    SS hold          partition_to_top      140.0  u_ant4/u_statistics.trig_seq[2]$_SDFFE_PP0P_/QN -> u_port4.trig_seq_out[2]$_DFF_P_/D
+    FF hold          partition_to_top       61.6  u_ant4/u_statistics.trig_seq[2]$_SDFFE_PP0P_/QN -> u_port4.trig_seq_out[2]$_DFF_P_/D
 
     PASS flat-timing: 8 instances, every context meets SS setup, SS hold, SS gating_setup, SS gating_hold, FF hold, FF gating_hold
 
-The least setup slack is +33.2 ps, inside the partition, and the least
-boundary setup +89.3 ps, from ``u_ant6``'s last scan flop to
-``scan_out[12]`` in the functional mode. The least FF hold is +8.8 ps,
+The least setup slack is +31.4 ps, inside the partition, and the least
+boundary setup +101.8 ps, from ``u_ant6``'s last scan flop to
+``scan_out[12]`` in the functional mode. The least FF hold is +9.0 ps,
 inside the partition.
 
 Hand-off views

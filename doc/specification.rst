@@ -527,11 +527,11 @@ logic. The floorplan script derives the outline from the synthesized
 netlist at 53% starting utilization of cells and macros over the core,
 taken square, with the die width a multiple of 0.432 um (the top's M5 pin
 and site grid) and the core a whole number of rows. The netlist of release
-1.6 gives
+1.8 gives
 
-    (4,781.8 um2 of cells + 5,773.6 um2 of macros) / 0.53 = 19,916 um2
+    (4,958.6 um2 of cells + 5,773.6 um2 of macros) / 0.53 = 20,249 um2
 
-a core of 141.264 x 140.94 um and a die of 143.424 x 143.1 um. The first
+a core of 142.128 x 142.56 um and a die of 144.288 x 144.72 um. The first
 synthesis gave 144.72 um square (``runs/trial_synthesis.rst``), and the
 plan's 130 x 125 um assumed about 2,900 um2 of cells.
 
@@ -589,8 +589,8 @@ The spares' leakage and the flops' clock load count in the power figures.
 
 The top is about twice as wide as tall, with the partitions in two rows of
 four and plain channels of at most 10 um between them. Four partitions,
-three channels of 9.94 um and margins of 2.16 um give 606.1 um, and two rows
-with a 20.5 um spine give 311.0 um (aspect 1.95). The upper row is
+three channels of 9.94 um and margins of 2.16 um give 611.3 um, and two rows
+with a 20.5 um spine give 314.3 um (aspect 1.95). The upper row is
 placed R0 and the lower row MX, so every partition faces the central
 horizontal spine with the same edge and the same pin order. The top logic
 sits in the spine. Samples cross the lower row on M7 to reach the spine,
@@ -632,9 +632,9 @@ of its net in each piece, so that each partition's current enters the top's
 grid where the top feeds it. The joints stand 7.408 um (VDD) and 4.808 um
 (VSS) past the partition's west edge, modulo 10.8 um, in the gaps that the
 stacks leave over all four columns, and the top's grid stage stops if a
-joint lies under a stack. The partition's drop is 0.51% (VDD) and 0.54%
-(VSS) of its 1%, and the top's 1.12% and 1.42% of its 2%, in release 1.6
-(``runs/capture.rst``). The drop along M6 within a piece, about 0.08%,
+joint lies under a stack. The partition's drop is 0.51% (VDD) and 0.61%
+(VSS) of its 1%, and the top's 1.21% and 1.49% of its 2%, in release 1.8
+(``runs/frame_numbers.rst``). The drop along M6 within a piece, about 0.08%,
 is in neither figure (``runs/top_drop.rst``), and the sum of all three stays
 under 3% per rail.
 

@@ -372,3 +372,38 @@ of 20, and the partition 30 of 30 and 18 of 20, both above their bars.
    * - partition 103 (control)
      - the trace write-back address loaded in every cycle
      - survivor, as before
+
+Release 1.8
+-----------
+
+The numbering repairs of ``runs/frame_numbers.rst`` changed the RTL, so
+the draws moved again. In the release run of commit ab36670 the partition
+caught 30 of 30 and 18 of 20, and the top 29 of 30 and 16 of 20, all above their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changed
+     - Test or reason
+   * - top 25 (all)
+     - bit 4 of the FFT requantizer's saturation value in ``u_ant7``
+     - survivor, no input reaches the saturation (as before)
+   * - top 94 (control)
+     - a trace register-file read enable stuck at 1
+     - survivor, extra reads whose data nothing uses (as before)
+   * - top 97 (control)
+     - ``hit_seen`` of ``u_ant0``'s statistics unit never cleared at slot 0
+     - case 7f of ``test=mask`` (commit 369e3aa, after the release run): a mask hit 256 frames after the last frame that raised the trigger, at the same slot, must trigger. With the mutant applied by hand: ``case 7f: STATUS 0x0000ff04, TRIGGER_FRAME 267 after a hit in frame 266, expected frozen and trigger frame 266``. Before release 1.8 a restart numbered the partitions' frames from 0 again, so frame numbers came round quickly; now they repeat only after 256 frames
+   * - top 104 (control)
+     - ``~active`` taken out of the warm-up restart in ``u_ant0``
+     - survivor, as in release 1.6
+   * - top 106 (control)
+     - ``!stop_pending`` taken out of the end of a pending restart or release
+     - survivor, as in release 1.6
+   * - partition 92 (control)
+     - ``cmd_pending`` held a cycle after the writer has taken the command
+     - the partition's capture bench, as in release 1.5
+   * - partition 104 (control)
+     - the trace write-back address loaded in every cycle
+     - survivor, as partition 103 in release 1.6

@@ -36,3 +36,6 @@ capture_release,chios_smon,make signoff from a clean checkout at 3c528a6 (SIGNOF
 capture_release,both,flat timing of eight contexts at 3c528a6,33.2,0,8.8 (FF),,,,capture.rst
 equivalence_release,smon_antenna,make signoff from a clean checkout at cca6746 (SIGNOFF PASS; --release PASS; routed equivalence proved with the synthesis hints in 65 s),27.6,0,8.8 (FF),0 (after repair),0,20524 (die),equivalence.rst
 equivalence_release,chios_smon,make signoff from a clean checkout at cca6746 (SIGNOFF PASS; --release PASS; hand-off read-back PASS),84.4,0,12.0 (FF),2 (after repair),0,189058 (die),equivalence.rst
+numbers_release,smon_antenna,make signoff from a clean checkout at ab36670 (SIGNOFF PASS; --release PASS; routed equivalence proved with the synthesis hints in 70 s),21.4,0,9.0 (FF),17 tracks (global route; 0 edges short),0,20881 (die),frame_numbers.rst
+numbers_release,chios_smon,make signoff from a clean checkout at ab36670 (SIGNOFF PASS; --release PASS; hand-off read-back PASS),55.4,0,6.9 (FF),3 tracks (global route; 0 edges short),0,192110 (die),frame_numbers.rst
+numbers_release,both,flat timing of eight contexts at ab36670,31.4,0,9.0 (FF),,,,frame_numbers.rst

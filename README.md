@@ -9,57 +9,55 @@ reads out. It is built in ASAP7 at 1.125 GHz as eight placed copies of one
 hardened partition (`smon_antenna`, eleven SRAM macros) and the top
 (`chios_smon`).
 
-![Routed top of releases 1.6 and 1.7 (one layout): eight partitions in two rows of four around the spine, with the spare groups](runs/capture_chios_smon_routed.png)
+![Routed top of release 1.8: eight partitions in two rows of four around the spine, with the spare groups](runs/numbers_chios_smon_routed.png)
 
-**Status.** Release 1.7 (commit cca6746) is signed off: SIGNOFF PASS at
+**Status.** Release 1.8 (commit ab36670) is signed off: SIGNOFF PASS at
 both levels, in its run of record and in `signoff run --release`, and every
-own check passes (`runs/equivalence.rst`). Its RTL and layout are release
-1.6's; it changes only the search of the routed partition's equivalence
-check, which now starts from the synthesis hints and proves the routed
-netlist equal to the RTL, where the unguided search of release 1.6's run
-ended inconclusive. Release 1.6 repaired six faults that release 1.5 left in
-captures, pending commands and frame numbers: every partition numbers its
-readout from the last stop frame broadcast, a slot reads as written only
-while it holds the very frame read, a command held by an idle partition
-shows as pending once the partition is enabled, dropped frames keep the
-frame tag of the frame that they cut, and a trace frame extends near its
-antenna's own record of `FRAME_COUNT`. A trigger while every antenna is
-disabled sets no frozen (`runs/capture.rst`). Release 1.3's ECO files are
-kept in `eco/` and run at its commit 86b7baf.
+own check passes (`runs/frame_numbers.rst`). It repairs three faults of
+frame numbering that release 1.7 left: a slot that held a frame 256 older
+than the one read read as written, trace frames were wrong after an enable
+and after a restart, and a partition that applied a held restart late
+numbered its frames apart from the others. Each partition now counts its
+own frames in 32 bits, takes antenna 0's number from a frame sync after a
+time without frame starts and at a restart, completes its trace frames
+exactly, and ages old slots by groups of 32 frames. `FRAME_COUNT` counts
+from antenna 0's count at the restart's frame 0. Both levels were laid out
+again from the RTL. Release 1.3's ECO files are kept in `eco/` and run at
+its commit 86b7baf.
 
 ## Targets
 
-Measured figures come from release 1.7's run of record, `make signoff` from
-a clean checkout of commit cca6746 (`runs/equivalence.rst`), unless the row
-names another run. Every figure it recorded equals release 1.6's, whose
-record (`runs/capture.rst`) holds the details. Power and drop rest on the macros' typical-only views
+Measured figures come from release 1.8's run of record, `make signoff` from
+a clean checkout of commit ab36670 (`runs/frame_numbers.rst`), unless the
+row names another run. Power and drop rest on the macros' typical-only views
 and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +27.6 ps, top +84.4 ps | `runs/capture.rst` |
-| Hold at SS and FF | no violation | worst hold at FF: partition +8.8 ps, top +12.0 ps | `runs/capture.rst` |
-| Flat timing, both corners, eight contexts | no violation | every context positive at both corners; least inside a partition: setup +33.2 ps, SS hold +27.9 ps, FF hold +8.8 ps, clock gating setup +355.6 ps and FF hold +75.2 ps; least boundary FF hold +22.8 ps (`u_ant0` scan input), least boundary setup +89.3 ps (`u_ant6` `scan_out[12]`) | `runs/capture.rst` |
-| Clock gate enables after reset | known after every main reset that the interface allows | no unknown enable, gated clock or control output at any of the 36 gates after a reset of 2 clk edges, synthesized and routed partition | `make check-reset-x` in `runs/capture.rst` |
+| Main clock at SS (0.63 V, 100 C) | 1.125 GHz | worst setup slack at sign-off: partition +21.4 ps, top +55.4 ps | `runs/frame_numbers.rst` |
+| Hold at SS and FF | no violation | worst hold at FF: partition +9.0 ps, top +6.9 ps | `runs/frame_numbers.rst` |
+| Flat timing, both corners, eight contexts | no violation | every context positive at both corners; least inside a partition: setup +31.4 ps, SS hold +30.1 ps, FF hold +9.0 ps, clock gating setup +281.8 ps and FF hold +76.4 ps; least boundary FF hold +35.2 ps (`u_ant3` and `u_ant6` scan inputs), least boundary setup +101.8 ps (`u_ant6` `scan_out[12]`) | `runs/frame_numbers.rst` |
+| Clock gate enables after reset | known after every main reset that the interface allows | no unknown enable, gated clock or control output at any of the 36 gates after a reset of 2 clk edges, synthesized and routed partition | `make check-reset-x` in `runs/frame_numbers.rst` |
 | Throughput | 1 bin per valid cycle per antenna | 1.0 | bench run `test=workload` |
 | Trigger to freeze in all eight | at most 5 cycles | 4 | bench run `test=trigger` |
-| Idle standard-cell power | at most 15% of the sustained workload's | 5.5% of the whole design (12.19 of 221.62 mW, typical) | `runs/capture.rst` |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.51% VDD, 0.54% VSS; top 1.12% VDD, 1.42% VSS at 40 um bumps | `runs/capture.rst` |
-| Power at the sustained workload | (input to the drop) | 77.0 mW per partition, 620.4 mW in all | `runs/capture.rst` |
-| SLVT share | at most 25% of cells | partition 7.4%, top 6.5% (own cells) | `make check-slvt` in `runs/capture.rst` |
-| Partition size | about 27,000 cells | 32,473 after synthesis | `runs/capture.rst` |
-| Top size (own logic) | about 11,000 cells | 8,211 after synthesis | `runs/capture.rst` |
-| Partition outline | rectangle, aspect at most 1.5, 53% start | 143.424 x 143.1 um (20,524 um2), aspect 1.00, 53.0% at floorplan | `runs/capture.rst` |
-| Top outline | about 2:1, two rows of four, channels at most 10 um | 607.8 x 311.0 um (189,058 um2, 1.95), channels 9.94 um | `runs/capture.rst` |
-| Spare cells | partition: every row site within 20 um of a group | partition 36 groups, 576 cells, farthest site 18.01 um; top 8 groups, 128 cells (7 on `clk`, 1 on `pclk`) | own floorplan check in `runs/capture.rst` |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/capture.rst` |
-| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels; 592 unused spare flops on no chain | `runs/capture.rst` |
-| Sign-off | SIGNOFF PASS at both levels and every own check | SIGNOFF PASS at both, also with `--release`; every own check passes, the routed partition's equivalence included (65 s) | `runs/equivalence.rst` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 7.1% of the whole design (15.89 of 224.08 mW, typical) | `runs/frame_numbers.rst` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | partition 0.51% VDD, 0.61% VSS; top 1.21% VDD, 1.49% VSS at 40 um bumps | `runs/frame_numbers.rst` |
+| Power at the sustained workload | (input to the drop) | 77.3 mW per partition, 622.7 mW in all | `runs/frame_numbers.rst` |
+| SLVT share | at most 25% of cells | partition 7.2%, top 7.7% (own cells) | `make check-slvt` in `runs/frame_numbers.rst` |
+| Partition size | about 27,000 cells | 33,596 after synthesis | `runs/frame_numbers.rst` |
+| Top size (own logic) | about 11,000 cells | 8,158 after synthesis | `runs/frame_numbers.rst` |
+| Partition outline | rectangle, aspect at most 1.5, 53% start | 144.288 x 144.72 um (20,881 um2), aspect 1.00, 53.0% at floorplan | `runs/frame_numbers.rst` |
+| Top outline | about 2:1, two rows of four, channels at most 10 um | 611.3 x 314.3 um (192,110 um2, 1.95), channels 9.94 um | `runs/frame_numbers.rst` |
+| Spare cells | partition: every row site within 20 um of a group | partition 36 groups, 576 cells, farthest site 17.94 um; top 8 groups, 128 cells (7 on `clk`, 1 on `pclk`) | own floorplan check in `runs/frame_numbers.rst` |
+| Routing layers | partitions to M6, top to M7, M8 and M9 power | as specified (sign-off routing check) | `runs/frame_numbers.rst` |
+| Scan | full scan, every chain shifts | 18 of 18 chains through the routed levels; 592 unused spare flops on no chain | `runs/frame_numbers.rst` |
+| Sign-off | SIGNOFF PASS at both levels and every own check | SIGNOFF PASS at both, also with `--release`; every own check passes, the routed partition's equivalence included | `runs/frame_numbers.rst` |
 
 ## Releases
 
 | Release | Commit | What changed | Run of record |
 |---|---|---|---|
+| 1.8 | ab36670 | repairs of frame numbering in the RTL (a frame sync from the top and 32-bit partition counts that a restart leaves alone, `FRAME_COUNT` from antenna 0's count at the restart's frame 0, exact trace frames from the partition, old slots aged by groups of 32 frames); a bench case for each fault; both levels laid out again; SIGNOFF PASS at both levels and every own check | `make signoff` at ab36670, `runs/frame_numbers.rst` |
 | 1.7 | cca6746 | the routed partition's equivalence check starts from the synthesis hints, and searches again without them only after no answer; RTL and layout as 1.6; SIGNOFF PASS at both levels and every own check | `make signoff` at cca6746, `runs/equivalence.rst` |
 | 1.6 | 3c528a6 | repairs of captures, pending commands and frame numbers in the RTL (readout numbered from the last stop frame, frame bits kept with each slot, held commands shown as pending, tags only for frames that leave the window, trace frames near each antenna's record, no frozen after a trigger with every antenna disabled); a bench case for each fault; SIGNOFF PASS at both levels, routed equivalence inconclusive (pending) | `make signoff` at 3c528a6, `runs/capture.rst` |
 | 1.5 | 2e02158 | repairs of captures, restarts and frame numbers in the RTL (writer events with frame tags, `cmd_pending` from each partition, no stop while every antenna is disabled, slot flags after the stop frame, nearest-value frame numbers); a bench case for each fault; SIGNOFF PASS at both levels | `make signoff` at 2e02158, `runs/repair.rst` |
@@ -86,15 +84,16 @@ Known limitations:
 - The DRC check runs the deck on a draw of windows, not the whole die.
 - Sign-off's `rtl` check rests 795 of the partition's 22,189 compare
   points on random cycles, not on a proof.
-- The configured draws leave survivors (top 25, 94, 104, 106;
-  partition 92, 103) whose reasons are in `runs/mutants.rst`. Partition 92
-  moves the end of a pending restart or release by one cycle, which the
-  interface does not fix; only the partition's capture unit bench fails it.
-- The capture and frame-number rules have limits that no bench run
-  reaches, listed in `runs/capture.rst`: chiefly an antenna without
-  samples, whose old frames can match the 8-bit numbers of a much later
-  stop frame, and a partition that applies a held restart late and then
-  runs behind the others.
+- The configured draws of release 1.8's run leave survivors (top 25, 94,
+  104, 106; partition 92, 104) whose reasons are in `runs/mutants.rst`.
+  Partition 92 moves the end of a pending restart or release by one cycle,
+  which the interface does not fix; only the partition's capture unit bench
+  fails it. Top survivor 97 of that run is caught by bench case 7f, added
+  after it (commit 369e3aa).
+- The frame-number rules have limits that no bench run reaches, listed in
+  `runs/frame_numbers.rst`: chiefly a partition whose count runs ahead of
+  antenna 0's after early frame starts, which keeps its own numbering, and
+  so its own stop frame, until its next restart.
 - The spare flops' clocks draw 0.84 mW in the whole design, 7% of the idle
   standard-cell power (`runs/spares.rst`).
 - Release 1.2 missed its two recovery goals, cells after synthesis and
